@@ -1,0 +1,487 @@
+Riverain-ILU plan
+=================
+
+Riverain-ILU is the inter-layer upsampler of the camera encoder's spatial
+enhancement layer. It resamples one base-layer picture at a time to the
+enhancement resolution, at ratios from 1.5 to 2 in each direction, following
+the spatial-scalability resampling of the H.264 SVC annex. Intra macroblocks
+take the 4-tap texture filter on luma and the bilinear filter on chroma. All
+other macroblocks take bilinear residual upsampling. The block delivers four
+luma samples and one Cb and one Cr sample per ``clk`` cycle at 140 MHz.
+
+It is one flat hardened block, ``riverain_ilu``, in IHP SG13G2, with eight
+256x48 and one 256x16 single-port SRAMs. The ports and registers are in
+*Riverain-ILU interface*. This document gives the resampling rules, the
+architecture, the floorplan and the clocking.
+
+Resampling
+----------
+
+The rules below are exact. The reference model in ``model/`` implements them,
+and the RTL matches the model bit for bit. ``//`` is integer division of
+non-negative numbers, ``>>`` an arithmetic shift (rounding toward minus
+infinity), and ``clip(v, a, b)`` limits ``v`` to ``[a, b]``.
+
+Configuration
+~~~~~~~~~~~~~
+
+At start the core copies the registers. With ``W = BASE_WIDTH``,
+``H = BASE_HEIGHT``, ``SW = SCALED_WIDTH``, ``SH = SCALED_HEIGHT``,
+``LO = LEFT_OFFSET`` and ``TO = TOP_OFFSET``, each component gets these
+parameters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - luma
+     - chroma
+   * - ``refW``, ``refH``
+     - ``W``, ``H``
+     - ``W/2``, ``H/2``
+   * - ``sW``, ``sH``
+     - ``SW``, ``SH``
+     - ``SW/2``, ``SH/2``
+   * - ``offX``, ``offY``
+     - ``LO``, ``TO``
+     - ``LO/2``, ``TO/2``
+   * - ``phaseX``, ``phaseY``
+     - 0, 0
+     - ``CHROMA_PHASE_X_PLUS1 - 1``, ``CHROMA_PHASE_Y_PLUS1 - 1``
+   * - ``refPhaseX``, ``refPhaseY``
+     - 0, 0
+     - ``REF_CHROMA_PHASE_X_PLUS1 - 1``, ``REF_CHROMA_PHASE_Y_PLUS1 - 1``
+   * - samples a row
+     - ``W``
+     - ``W/2``
+
+The scales and offsets are then::
+
+    scaleX = ((refW << 16) + (sW >> 1)) // sW
+    scaleY = ((refH << 16) + (sH >> 1)) // sH
+    addX   = (((refW * (2 + phaseX)) << 14) + (sW >> 1)) // sW + 2048
+    deltaX = 4 * (2 + refPhaseX)
+
+For a frame picture (``FIELD`` clear)::
+
+    addY   = (((refH * (2 + phaseY)) << 14) + (sH >> 1)) // sH + 2048
+    deltaY = 4 * (2 + refPhaseY)
+    rows   = refH                 # base rows of the component
+    top    = offY                 # first row of the scaled region
+    height = sH                   # rows of the scaled region
+
+For a field picture (``FIELD`` set, ``BOTTOM`` = b)::
+
+    phaseY'    = phaseY + 4 * b
+    refPhaseY' = refPhaseY + 4 * b
+    addY   = (((refH * (2 + phaseY')) << 13) + (sH >> 1)) // sH + 2048
+    deltaY = 2 * (2 + refPhaseY')
+    rows   = refH / 2
+    top    = offY / 2
+    height = sH / 2
+
+The core computes the eight divisions (``scaleX``, ``scaleY``, ``addX`` and
+``addY`` for each component) with a sequential divider after the copy.
+
+Positions
+~~~~~~~~~
+
+For an output sample at column ``x`` and row ``y`` of its component::
+
+    xRef16 = (((x - offX) * scaleX + addX) >> 12) - deltaX
+    yRef16 = (((y - top)  * scaleY + addY) >> 12) - deltaY
+    xRef = xRef16 >> 4      px = xRef16 & 15
+    yRef = yRef16 >> 4      py = yRef16 & 15
+
+The sample lies in the scaled region when ``offX <= x < offX + sW`` and
+``top <= y < top + height``. A sample outside the region is 0.
+
+Output word ``n`` of output luma row ``y`` carries luma columns ``4n`` to
+``4n+3`` of row ``y``, and Cb and Cr of chroma column ``2n + (y mod 2)`` of
+chroma row ``y >> 1``. A frame picture has ``OUT_HEIGHT`` output rows, a
+field picture ``OUT_HEIGHT/2``.
+
+Taps
+~~~~
+
+``cx(c)`` clamps a column to ``[0, samples a row - 1]`` and ``cy(r)`` a row to
+``[0, rows - 1]``. ``S(r, c)`` is the stored base sample of the component.
+
+* Luma taps form a 4x4 array ``T[i][j] = S(cy(yRef - 1 + i), cx(xRef - 1 + j))``
+  for ``i, j`` in 0 to 3. The reference tap is ``(1, 1)``.
+* Chroma taps form a 2x2 array ``T[i][j] = S(cy(yRef + i), cx(xRef + j))`` for
+  ``i, j`` in 0 to 1, taken from Cb for the Cb sample and from Cr for the Cr
+  sample. The reference tap is ``(0, 0)``.
+
+Each tap is identified by its clamped row and column.
+
+Macroblocks
+~~~~~~~~~~~
+
+A macroblock is ``u`` samples square, with ``u`` = 16 for luma and 8 for
+chroma. A sample at row ``r`` and column ``c`` lies in macroblock column
+``c // u``, at ``rx = c mod u`` within it.
+
+In a frame picture the macroblocks form vertical pairs. Row ``r`` lies in pair
+``p = r // (2u)``. The pair at pair row ``p`` and column ``m`` is a field pair
+when bit 2 (field) of the mode word of macroblock row ``2p``, column ``m`` is
+set. The field flag of the lower macroblock is stored and not used.
+
+* In a frame pair, row ``r`` lies in macroblock row ``r // u`` at
+  ``ry = r mod u``.
+* In a field pair, row ``r`` lies in macroblock row ``2p + (r mod 2)`` at
+  ``ry = (r mod 2u) // 2``. The upper macroblock holds the even rows of the
+  pair and the lower one the odd rows.
+
+In a field picture row ``r`` lies in macroblock row ``r // u`` at
+``ry = r mod u``, and the field flags are not used.
+
+The reference macroblock of an output sample is the macroblock of its
+reference tap. The sample is texture when the reference macroblock is intra
+(bit 0), and residual otherwise.
+
+A transform block is ``bs`` samples square within one macroblock, with
+``bs`` = 8 for luma when the macroblock's transform8x8 flag (bit 1) is set,
+and 4 otherwise. Chroma always uses ``bs`` = 4, because the 8x8 transform
+applies to luma only. Two samples share a transform block when they share the
+macroblock and ``ry // bs`` and ``rx // bs`` are equal.
+
+Substitution
+~~~~~~~~~~~~
+
+The block decides each tap on the whole array, before filtering. ``(ih, jh)``
+is the reference tap, and ``G`` is the home set:
+
+* for a texture sample, the samples of the reference macroblock;
+* for a residual sample, the samples of the reference tap's transform block.
+
+A tap is substituted when
+
+* the sample is texture, ``CONSTRAINED_INTRA`` is set, and the tap's own
+  macroblock is not intra, or
+* the sample is residual and the tap is not in ``G``.
+
+A substituted tap ``(i, j)`` takes the value of tap ``(i', j')``, where
+
+* ``i'`` is the row index nearest to ``i`` for which tap ``(i', jh)`` is in
+  ``G``, ties going to the index nearer ``ih``;
+* ``j'`` is the column index nearest to ``j`` for which tap ``(ih, j')`` is
+  in ``G``, ties going to the index nearer ``jh``.
+
+Tap ``(i', j')`` is always in ``G``, so a texture tap is always replaced by a
+sample of an intra macroblock and a residual tap by a sample of the reference
+transform block. At a corner, a diagonal neighbour that is not intra takes the
+reference macroblock's sample next to it even when both side neighbours are
+intra. With ``CONSTRAINED_INTRA`` clear, texture taps are used as stored.
+
+In a field pair the rows of one macroblock are every second row, so a
+residual tap on the other parity is always replaced by a row of the reference
+tap's parity.
+
+Filters
+~~~~~~~
+
+Every sample uses one formula. ``e`` is a row of coefficients chosen by the
+phase::
+
+    h[i] = sum over j of e(px)[j] * T'[i][j]
+    v    = sum over i of e(py)[i] * h[i]
+    out  = (v + 512) >> 10
+
+``T'`` is the tap array after substitution. Texture luma uses the 4-tap table
+below. Residual luma uses ``e(p) = [0, 32 - 2p, 2p, 0]`` and chroma of both
+kinds ``e(p) = [32 - 2p, 2p]``, which is the bilinear filter
+``((16 - p) * a + p * b)`` in each direction with ``(sum + 128) >> 8``.
+Texture output is clipped to ``[0, 255]`` and residual output to
+``[-256, 255]``.
+
+.. list-table:: Luma texture coefficients
+   :header-rows: 1
+
+   * - phase
+     - e[0]
+     - e[1]
+     - e[2]
+     - e[3]
+   * - 0
+     - 0
+     - 32
+     - 0
+     - 0
+   * - 1
+     - -1
+     - 32
+     - 2
+     - -1
+   * - 2
+     - -2
+     - 31
+     - 4
+     - -1
+   * - 3
+     - -3
+     - 30
+     - 6
+     - -1
+   * - 4
+     - -3
+     - 28
+     - 8
+     - -1
+   * - 5
+     - -4
+     - 26
+     - 11
+     - -1
+   * - 6
+     - -4
+     - 24
+     - 14
+     - -2
+   * - 7
+     - -3
+     - 22
+     - 16
+     - -3
+   * - 8
+     - -3
+     - 19
+     - 19
+     - -3
+   * - 9
+     - -3
+     - 16
+     - 22
+     - -3
+   * - 10
+     - -2
+     - 14
+     - 24
+     - -4
+   * - 11
+     - -1
+     - 11
+     - 26
+     - -4
+   * - 12
+     - -1
+     - 8
+     - 28
+     - -3
+   * - 13
+     - -1
+     - 6
+     - 30
+     - -3
+   * - 14
+     - -1
+     - 4
+     - 31
+     - -2
+   * - 15
+     - -1
+     - 2
+     - 32
+     - -1
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - AXI4-Lite endpoint
+     - ``ilu_axi_endpoint``
+     - AXI4-Lite to a single-beat local bus
+   * - register file
+     - ``ilu_regfile``
+     - registers, one-cycle acknowledge, synchronous reset, start and abort
+       toggles, done counter
+   * - row-buffer writer
+     - ``ilu_row_writer``
+     - packs the base stream into the free row buffer
+   * - mode map
+     - ``ilu_mode_map``
+     - stores mode words, serves reads, arbitrates the single port
+   * - position and phase generator
+     - ``ilu_position``
+     - picture control, divider, positions, phases, cropping, tap decisions,
+       read addresses
+   * - window aligner
+     - ``ilu_window``
+     - capture, sliding windows, per-lane tap extraction and substitution
+   * - luma lane
+     - ``ilu_luma_lane``
+     - one luma sample per cycle, 4-tap texture or bilinear residual
+   * - chroma lane
+     - ``ilu_chroma_lane``
+     - one Cb or Cr sample per cycle, bilinear
+   * - output buffer
+     - ``ilu_output``
+     - two-entry output register and the registered ``advance``
+   * - wrappers
+     - ``ilu_sram_row``, ``ilu_sram_map``, ``ilu_clock_gate``,
+       ``ilu_reset_sync``
+     - macros, clock gates and the reset synchronizer
+
+``LUMA_LANES`` is a parameter of the top, 4 or 2. With 2, the lanes compute
+samples 0 and 1 of a word in one cycle and samples 2 and 3 in the next, so a
+word takes two cycles. ``CAPABILITY.LUMA_LANES`` reports it.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_luma_buf[0..4]``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - base luma row ``m`` in buffer ``m mod 5``, word ``w`` at address ``w``
+   * - ``u_chroma_buf[0..2]``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - base chroma row ``k`` in buffer ``k mod 3``, word ``w`` at address ``w``
+   * - ``u_mode_map``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - mode word of macroblock row ``q``, column ``m`` at ``(q mod 4) * 64 + m``
+
+A 960-sample row is 240 words. Bits 47:36 of a row word are written as zero.
+The wrappers tie A_BM high, A_DLY high and the BIST pins low, and hold A_MEN
+low in ``test_mode``. A_DOUT goes straight into a capture register in the
+wrapper.
+
+Pipeline
+~~~~~~~~
+
+Edge 0 is the ``clk`` edge at which the row buffers take a read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - read address taken by the macros
+   * - 1
+     - A_DOUT in the capture registers
+   * - 2
+     - window registers updated
+   * - 3
+     - taps extracted and substituted per lane
+   * - 4, 5
+     - horizontal pass (products, then sums)
+   * - 6, 7
+     - vertical pass, then rounding, clipping and kind select
+   * - 8
+     - output register
+
+The latency from a read to the registered output is 8 cycles, within the
+bound of 10 that the encoder's skid buffer allows.
+
+The pipeline moves on one registered signal, ``advance``, which the output
+buffer computes from its fill and ``out_ready``. No port reaches a stage enable
+in the same cycle. The row buffers read only in cycles in which ``advance`` is
+high. When ``advance`` is low every stage holds and no buffer reads, so each
+A_DOUT keeps the word of the last read and the capture registers take it at
+the next advance. The window is therefore frozen without a replay. Each
+stage's registers sit behind clock gates enabled by ``advance``.
+
+The generator and the read address also wait for ``rows_ready``, a register
+that is high only when every base row and mode word that the current output
+row needs has been written. The capture and window registers and all later
+stages move on ``advance`` alone and carry a valid bit, so words already read
+always reach the output within the latency bound. A row buffer is released to
+the writer only after the last read of it has been captured.
+
+The window holds three words of each tap row. For output word ``n`` its first
+word is::
+
+    wb = clip(min(xRefL(4n) - 1, 2 * xRefC(2n)) >> 2, 0, W/4 - 3)
+
+where ``xRefL`` and ``xRefC`` are the luma and chroma reference columns. All
+luma taps of the word then lie in samples ``4wb`` to ``4wb + 11`` and all
+chroma taps in chroma columns ``2wb`` to ``2wb + 5``, which the model checks
+for every supported configuration. ``wb`` grows by 0 or 1 from word to word,
+so one read per cycle keeps the window filled, and each output row starts with
+two extra reads.
+
+Read-address loop
+~~~~~~~~~~~~~~~~~
+
+The row-buffer read address advances in the same cycle as the lane position
+accumulators. The generator computes one cycle ahead whether the next advance
+moves the window, and keeps ``address + 1`` in registers. The path in the
+cycle is then the front enable AND the registered flag, a 2:1 select and the
+buffered wire to the address pins. The mode map's address is computed a
+macroblock column ahead and is off this loop. Tap and kind selects are
+registered per lane one stage ahead of extraction, so the shared flags fan
+out through registers.
+
+Streams
+~~~~~~~
+
+The writer takes a row only into a free buffer of its component, so no buffer
+is read and written in the same cycle. With the stream order of the interface
+(chroma row ``k``, then luma rows ``2k`` and ``2k+1``), each row can be
+written before the window needs it. At ratio 2 with the default phases, luma
+row ``m`` is first needed at output row ``2m - 3`` and its buffer is free from
+output row ``2m - 6``. The model checks for every supported ratio, phase and
+crop that no row that the window waits for is queued behind a row that cannot
+be written yet, and reports the stall cycles at picture start.
+
+The generator keeps the flags of two macroblock columns of two macroblock
+pairs (four macroblock rows) in registers, and fetches each new column's four
+words ahead of use. That takes four reads every 8 output words at ratio 2 and
+every 6 at ratio 1.5. Reads have priority, and a mode word waits with
+``mode_ready`` low when it meets a read. A macroblock row's map slot is free
+once no tap of the current output row can reach it.
+
+Control, resets and clocks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.142 ns
+     - core, everything but the endpoint and the register file
+   * - ``clk_ctrl``
+     - 14.284 ns, ``clk`` divided by 2 by the chip's clock unit
+     - AXI4-Lite endpoint and register file
+
+Both clocks rise together at the ports. Transfers between the domains are
+synchronous and timed at 7.142 ns, with no synchronizer. A ``clk_ctrl``
+register sees only every other ``clk`` edge, so nothing crosses as a one-cycle
+pulse. A start and an abort cross to the core as toggles, and the core answers
+each with a toggle of its own. Picture done crosses back as a toggle. Busy and
+error are levels read live from the core.
+
+Each domain passes its own reset to the other as a registered level. While
+either reset is active, the receiver of each toggle loads its stored copy from
+the live toggle and raises no event. A reset of one domain alone therefore
+never creates a start, an abort or a done count.
+
+``rst_n`` is synchronized by ``ilu_reset_sync`` on assertion and release, so
+no core register changes between ``clk`` edges, and the core registers reset
+synchronously. ``s_axi_aresetn`` is synchronous to ``clk_ctrl``, as the
+endpoint and register file expect. The shadow configuration in the generator
+and the writer is reset only by ``rst_n``.
+
+Test
+----
+
+The modes are ``func`` and ``shift``. Every register is scanned, in eight
+chains of one clock each, stitched by placement. ``scan_en``, ``test_mode``,
+``scan_in[7:0]`` and ``scan_out[7:0]`` are ports of the RTL, with the outputs
+tied low until insertion. In ``shift`` both clocks run at 40 ns from their
+ports. ``test_mode`` opens every clock gate through its test enable and
+bypasses the reset synchronizer. No chain ends on the reset synchronizer's
+first stage.
