@@ -156,7 +156,8 @@ field picture ``BASE_HEIGHT/32``.
 
 ``mode_ready`` is low until a start is taken and after the last word of the
 picture. While a picture runs it is low when the map slot of the next word is
-still in use, and in any cycle in which the map port is read.
+still in use, or when the previous word still waits for the map port, on which
+reads come first.
 
 Output stream
 -------------
@@ -311,8 +312,8 @@ Requests that meet
    * - configuration written in the cycle that the start is taken
      - the write is made on a ``clk_ctrl`` edge and the copy is taken on a later
        ``clk`` edge, so the new value is used
-   * - mode word arriving in a cycle in which the map is read
-     - ``mode_ready`` is low in that cycle, the word is taken later
+   * - mode word meeting a map read
+     - the read is made first and the word is written in a later cycle
    * - base word for a row whose buffer is still in use
      - ``base_ready`` is low until the buffer is free
 
