@@ -10,8 +10,12 @@
     "rtl/ilu_regfile.sv",
     "rtl/ilu_row_writer.sv",
     "rtl/ilu_mode_map.sv",
+    "rtl/ilu_divider.sv",
+    "rtl/ilu_luma_decision.sv",
+    "rtl/ilu_chroma_decision.sv",
     "rtl/ilu_position.sv",
     "rtl/ilu_window.sv",
+    "rtl/ilu_luma_coefficients.sv",
     "rtl/ilu_luma_lane.sv",
     "rtl/ilu_chroma_lane.sv",
     "rtl/ilu_output.sv",
@@ -19,24 +23,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_ctrl", "period_ns": 14.284, "target_ns": 14.284}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_ctrl",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "riverain_ilu_tb",
-    "files": ["tb/riverain_ilu_tb.sv"],
+    "files": [
+      "tb/riverain_ilu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ilu_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/func.sdc"]},
-  "goal": {"figure": "luma_per_lane_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "luma_per_lane_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
