@@ -329,7 +329,13 @@ Architecture
 
 ``LUMA_LANES`` is a parameter of the top, 4 or 2. With 2, the lanes compute
 samples 0 and 1 of a word in one cycle and samples 2 and 3 in the next, so a
-word takes two cycles. ``CAPABILITY.LUMA_LANES`` reports it.
+word takes two cycles. ``CAPABILITY.LUMA_LANES`` reports it. The first
+synthesis counted 72,900 cells with four lanes and 47,400 with two (see the
+run record *Synthesis at two and four luma lanes*), and the value nearer the
+planned 32,000 is kept, so the block is built with two lanes. It then delivers
+two luma samples and one chroma sample per cycle, which takes a 1080p picture
+in about 1,040,000 cycles, or 7.4 ms. Four channels at 30 pictures a second
+use 89% of the core clock.
 
 Memories
 ~~~~~~~~
@@ -474,6 +480,158 @@ no core register changes between ``clk`` edges, and the core registers reset
 synchronously. ``s_axi_aresetn`` is synchronous to ``clk_ctrl``, as the
 endpoint and register file expect. The shadow configuration in the generator
 and the writer is reset only by ``rst_n``.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5:1, wider east-west. Its size follows from the
+synthesized netlist, so the floorplan stage measures the cells after ABC's
+buffers are removed, every flop is replaced by its scan twin and every tied
+pin has its own tie cell. Cells and macros must fill 52% of the core less the
+keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
+``my`` and a keep-out of side ``h/4``, that area is::
+
+    (1.5h - 2mx)(h - 2my) - (h/4 - mx)(h/4 - my) = (cells + macros) / 0.52
+
+The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
+and the core is snapped to whole rows (3.78 um) and sites (0.48 um). At four
+lanes the stage reads 1,090,329 um2 of cells and 594,926 um2 of macros, which
+gives these sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 2279.52 um x 1519.56 um
+   * - core
+     - 2259.36 um x 1496.88 um
+   * - keep-out (southwest, a quarter of the die height in whole rows)
+     - 381.78 um square
+   * - core less keep-out
+     - 3,244,299 um2, 51.95% filled at the start
+   * - row buffer (RM_IHPSG13_1P_256x48_c2_bm_bist)
+     - 596.48 um x 118.78 um
+   * - mode map (RM_IHPSG13_1P_256x16_c2_bm_bist)
+     - 236.8 um x 118.78 um
+   * - channels N and S
+     - 100 um
+   * - spine
+     - 60 um
+   * - macro halo (rows cut around every macro)
+     - 10 um
+
+If you change the RTL, the die follows at the next ``make floorplan``, and
+``scripts/check_floorplan.py`` holds the result to 52% within half a point.
+
+Keep-out
+~~~~~~~~
+
+The keep-out square at the southwest corner of the die is reserved for the
+chip's process and temperature monitor. It carries a placement blockage and
+routing blockages on Metal1 to Metal5, and no rows are left in it, so it
+takes no cells, rails or vias. TopMetal1 straps may cross it.
+
+Macros
+~~~~~~
+
+The eight row buffers form two columns of four against the north and west
+core edges, which leaves the keep-out 451 um below the block. From the north,
+row 1 is in R0 with its pins facing south, channel N follows, row 2 is in MX
+facing north, row 3 in R0 back to back with row 2, channel S follows, and row
+4 is in MX facing north. Every channel is therefore served by four macros,
+whose pins all lie on one long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west column
+     - east column
+     - orientation
+   * - 1
+     - ``g_luma[0]``
+     - ``g_luma[4]``
+     - R0
+   * - 2
+     - ``g_luma[1]``
+     - ``g_chroma[0]``
+     - MX
+   * - 3
+     - ``g_luma[2]``
+     - ``g_chroma[1]``
+     - R0
+   * - 4
+     - ``g_luma[3]``
+     - ``g_chroma[2]``
+     - MX
+
+The mode map sits 20 um under row 4, centred on the spine, in R0 with its pins
+facing south.
+
+A channel holds the capture registers of its four macros (144 flops), their
+address selects and the window registers of its rows (about 330 flops). At
+scan-flop size and twice that area again for the selects and the write-data
+and address buffers, that is about 60,000 um2, or 48 um of the 1253 um channel
+length at full density. At the placement density of 60% it needs 80 um, and
+the two halos take 20 um more, so each channel is 100 um wide. The spine is
+60 um wide, so 40 um of rows remain between the halos for the clock roots and
+the nets that join the two channels.
+
+The write data and the read address reach every row buffer over the channels
+and the spine. The farthest address pin (the west end of row 1) lies about
+1000 um of wire from the generator where the spine meets channel S, which is
+more than the 700 um that the budget allows.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``base_valid``, ``base_ready``, ``base_data``
+     - west
+     - mouth of channel N
+   * - ``mode_valid``, ``mode_ready``, ``mode_data``
+     - west
+     - mouth of channel S
+   * - ``out_valid``, ``out_ready``, ``out_data``
+     - east
+     - 300 um around the middle
+   * - ``clk``, ``clk_ctrl``, ``rst_n``
+     - north
+     - top of the spine
+   * - ``s_axi_*``
+     - north
+     - first four fifths of the east region
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - last fifth of the east region
+
+Signal pins are on Metal3 (west and east) and Metal4 (north). Signals route
+on Metal2 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, vertical TopMetal1 straps (5 um wide at a 75.6 um
+pitch), which are also the block's supply pins, and horizontal Metal5 straps
+(2 um wide at a 20.16 um pitch) over the macros and their halos. The Metal5
+straps cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) and join the TopMetal1 straps. In the core the rails join the
+TopMetal1 straps directly, because Metal5 straps there would run parallel to
+the rails and join none of them. Nothing is drawn on TopMetal2.
+
+Placement
+~~~~~~~~~
+
+Global placement aims at a density of 60%, and the placed design must stay
+under 70% in every bin of 10 rows square (37.8 um) that is at least half
+placeable, so that the later change can add delay cells anywhere.
 
 Test
 ----

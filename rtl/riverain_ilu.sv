@@ -3,7 +3,7 @@
 module riverain_ilu
   import ilu_pkg::*;
 #(
-  parameter int LUMA_LANES = 4
+  parameter int LUMA_LANES = 2
 ) (
   input  logic        clk,
   input  logic        clk_ctrl,
