@@ -272,7 +272,7 @@ start ends the request, so ``PENDING`` clears and ``BUSY`` stays low.
 A configuration is taken when all of these hold, otherwise the start is refused:
 
 * ``BASE_WIDTH`` is a multiple of 16 from 16 to 960, and ``BASE_HEIGHT`` a
-  multiple of 32 from 32 to 1008.
+  multiple of 32 from 32 to 992.
 * ``OUT_WIDTH`` is a multiple of 16 from 16 to 1920, and ``OUT_HEIGHT`` a
   multiple of 32 from 32 to 2016.
 * ``2 * SCALED_WIDTH >= 3 * BASE_WIDTH`` and ``SCALED_WIDTH <= 2 * BASE_WIDTH``,

@@ -432,13 +432,47 @@ Streams
 ~~~~~~~
 
 The writer takes a row only into a free buffer of its component, so no buffer
-is read and written in the same cycle. With the stream order of the interface
-(chroma row ``k``, then luma rows ``2k`` and ``2k+1``), each row can be
-written before the window needs it. At ratio 2 with the default phases, luma
-row ``m`` is first needed at output row ``2m - 3`` and its buffer is free from
-output row ``2m - 6``. The model checks for every supported ratio, phase and
-crop that no row that the window waits for is queued behind a row that cannot
-be written yet, and reports the stall cycles at picture start.
+is read and written in the same cycle. A row is released as soon as the front
+has issued, and the capture registers have taken, the last read of an output
+row that uses it, and before the front waits for the next output row. A
+release that waited for the next row to start would deadlock: with
+``CHROMA_PHASE_Y_PLUS1`` 0 and ``REF_CHROMA_PHASE_Y_PLUS1`` 2 at 960x544 to
+1446x820, the front would wait at output row 76 for luma row 52, queued behind
+chroma row 26, whose buffer frees only when row 76 starts. Map slots are
+released by the same rule.
+
+With the stream order of the interface (chroma row ``k``, then luma rows
+``2k`` and ``2k+1``) and this release rule, the model's stream check finds no
+deadlock for any supported ratio, phase, field parity and crop. At ratio 2 with
+the default phases, luma row ``m`` is first needed at output row ``2m - 3``
+and its buffer is free from output row ``2m - 5``. Some configurations still
+stall at row boundaries, mostly near ratio 1.5 with uncommon vertical phases,
+because chroma row ``k`` comes before luma row ``2k`` in the stream and only
+three chroma buffers exist.
+
+.. list-table:: Stream check at one word per cycle (model)
+   :header-rows: 1
+
+   * - picture
+     - stall at picture start (cycles)
+     - later stalls (cycles)
+     - words per cycle
+   * - 1080p (960x544 to 1920x1088)
+     - 721
+     - 0
+     - 0.994
+   * - 720p (864x480 to 1296x720, output 1280x720)
+     - 759
+     - 0
+     - 0.991
+   * - 1080p, vertical chroma phases 0 and 2
+     - 721
+     - 269
+     - 0.994
+   * - 720p, vertical chroma phases 0 and 2
+     - 649
+     - 13,557
+     - 0.936
 
 The generator keeps the flags of two macroblock columns of two macroblock
 pairs (four macroblock rows) in registers, and fetches each new column's four

@@ -102,7 +102,7 @@ module ilu_position
     logic ok;
     ok = 1'b1;
     if (c.base_width[3:0] != 4'd0 || c.base_width < 10'd16 || c.base_width > 10'd960) ok = 1'b0;
-    if (c.base_height[4:0] != 5'd0 || c.base_height < 10'd32 || c.base_height > 10'd1008) ok = 1'b0;
+    if (c.base_height[4:0] != 5'd0 || c.base_height < 10'd32) ok = 1'b0;
     if (c.out_width[3:0] != 4'd0 || c.out_width < 12'd16 || c.out_width > 12'd1920) ok = 1'b0;
     if (c.out_height[4:0] != 5'd0 || c.out_height < 12'd32 || c.out_height > 12'd2016) ok = 1'b0;
     if ({c.scaled_width, 1'b0} < 13'(c.base_width) + {2'b00, c.base_width, 1'b0}) ok = 1'b0;
