@@ -49,13 +49,24 @@
   "bench": {
     "top": "riverain_ilu_tb",
     "files": [
+      "tb/ilu_tb_pkg.sv",
       "tb/riverain_ilu_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ratio15",
+      "+test=modes",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
+      "+test=sequence",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=reset_sweep",
+      "+test=axi"
     ]
   },
   "spec": "doc/plan.rst",

@@ -338,10 +338,16 @@ Resets
        taken, the AXI4-Lite endpoint
      - the running picture, which finishes with its copied configuration
 
-``rst_n`` is asserted asynchronously and synchronized to ``clk``. The core is in
-reset from the second rising ``clk`` edge after ``rst_n`` falls until the second
-rising edge after it rises. ``s_axi_aresetn`` is sampled on rising ``clk_ctrl``
-edges.
+``rst_n`` is asserted asynchronously and synchronized to ``clk`` by two
+registers. Counting the first rising ``clk`` edge at which ``rst_n`` is
+sampled low as edge 1, the synchronized reset is asserted at edge 2 and the
+core's registers take their reset values at edge 3. On release, counted the
+same way from the first edge at which ``rst_n`` is sampled high, the
+synchronized reset is released at edge 2 and the core works normally from
+edge 3. The core is in reset from edge 3 of the assertion to edge 3 of the
+release. ``s_axi_aresetn`` is sampled on rising ``clk_ctrl`` edges, and the
+control registers take their reset values at the first edge at which it is
+sampled low.
 
 While the core is in reset, ``base_ready``, ``mode_ready`` and ``out_valid``
 are low. While the control domain is in reset, ``s_axi_awready``,

@@ -528,9 +528,10 @@ keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
     (1.5h - 2mx)(h - 2my) - (h/4 - mx)(h/4 - my) = (cells + macros) / 0.52
 
 The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
-and the core is snapped to whole rows (3.78 um) and sites (0.48 um). At four
-lanes the stage reads 1,090,329 um2 of cells and 594,926 um2 of macros, which
-gives these sizes.
+and the core is snapped to whole rows (3.78 um) and sites (0.48 um). With two
+luma lanes the stage reads 752,314 um2 of cells and 594,926 um2 of macros,
+which gives these sizes. Four lanes (1,090,329 um2 of cells) give a die of
+2279.52 um by 1519.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -538,13 +539,13 @@ gives these sizes.
    * - item
      - size
    * - die
-     - 2279.52 um x 1519.56 um
+     - 2041.44 um x 1360.80 um
    * - core
-     - 2259.36 um x 1496.88 um
+     - 2021.28 um x 1338.12 um
    * - keep-out (southwest, a quarter of the die height in whole rows)
-     - 381.78 um square
+     - 340.20 um square
    * - core less keep-out
-     - 3,244,299 um2, 51.95% filled at the start
+     - 2,596,152 um2, 51.89% filled at the start
    * - row buffer (RM_IHPSG13_1P_256x48_c2_bm_bist)
      - 596.48 um x 118.78 um
    * - mode map (RM_IHPSG13_1P_256x16_c2_bm_bist)
@@ -571,7 +572,7 @@ Macros
 ~~~~~~
 
 The eight row buffers form two columns of four against the north and west
-core edges, which leaves the keep-out 451 um below the block. From the north,
+core edges, which leaves the keep-out 334 um below the block. From the north,
 row 1 is in R0 with its pins facing south, channel N follows, row 2 is in MX
 facing north, row 3 in R0 back to back with row 2, channel S follows, and row
 4 is in MX facing north. Every channel is therefore served by four macros,
@@ -635,16 +636,16 @@ Pins
      - mouth of channel S
    * - ``out_valid``, ``out_ready``, ``out_data``
      - east
-     - 300 um around the middle
+     - 600 um around the middle
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
      - top of the spine
    * - ``s_axi_*``
      - north
-     - first four fifths of the east region
+     - west 85% of the east region
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
-     - last fifth of the east region
+     - east 15% of the east region
 
 Signal pins are on Metal3 (west and east) and Metal4 (north). Signals route
 on Metal2 to Metal5.
@@ -663,9 +664,10 @@ the rails and join none of them. Nothing is drawn on TopMetal2.
 Placement
 ~~~~~~~~~
 
-Global placement aims at a density of 60%, and the placed design must stay
-under 70% in every bin of 10 rows square (37.8 um) that is at least half
-placeable, so that the later change can add delay cells anywhere.
+Global placement aims at a density of 55% with one site of padding on each
+side of every cell, and detailed placement keeps the padding. The placed
+design must stay under 70% in every bin of 10 rows square (37.8 um) that is at
+least half placeable, so that the later change can add delay cells anywhere.
 
 Test
 ----
