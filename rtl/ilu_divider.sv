@@ -3,6 +3,7 @@
 module ilu_divider (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [25:0] numerator,
   input  logic [11:0] divisor,
@@ -40,13 +41,33 @@ module ilu_divider (
     end
   end
 
+  logic divisor_clk;
+  logic step_clk;
+
+  ilu_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (divisor_clk)
+  );
+
+  ilu_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || running),
+    .test_enable (test_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    denominator <= divisor;
+  end
+
   // restoring step, quotient bits shift in behind the numerator bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (start) begin
-      remainder   <= {2'b00, numerator[25:16]};
-      shift       <= numerator[15:0];
-      denominator <= divisor;
-    end else if (running) begin
+      remainder <= {2'b00, numerator[25:16]};
+      shift     <= numerator[15:0];
+    end else begin
       if (!trial[12]) begin
         remainder <= trial[11:0];
       end else begin

@@ -7,6 +7,7 @@ module ilu_position
 ) (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         test_mode,
 
   input  config_t      registers,
   input  logic         start_toggle,
@@ -70,8 +71,6 @@ module ilu_position
     logic [1:0]      chroma_frame_block;
     logic [1:0]      chroma_field_row;
     logic [1:0]      chroma_field_block;
-    logic [9:0]      luma_first;
-    logic [9:0]      chroma_first;
   } row_record_t;
 
   // one slot of the front pipeline
@@ -212,14 +211,21 @@ module ilu_position
   logic [12:0] luma_bottom;
   logic [12:0] chroma_bottom;
 
-  always_ff @(posedge clk) begin
-    if (state == PICTURE_SETUP) begin
-      right_edge    <= {1'b0, picture.left_offset} + {1'b0, picture.scaled_width};
-      luma_bottom   <= {1'b0, luma_top} + (field_picture ? {2'b00, picture.scaled_height[11:1]}
-                                                         : {1'b0, picture.scaled_height});
-      chroma_bottom <= {1'b0, chroma_top} + (field_picture ? {3'b000, picture.scaled_height[11:2]}
-                                                           : {2'b00, picture.scaled_height[11:1]});
-    end
+  logic edge_clk;
+
+  ilu_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (state == PICTURE_SETUP),
+    .test_enable (test_mode),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    right_edge    <= {1'b0, picture.left_offset} + {1'b0, picture.scaled_width};
+    luma_bottom   <= {1'b0, luma_top} + (field_picture ? {2'b00, picture.scaled_height[11:1]}
+                                                       : {1'b0, picture.scaled_height});
+    chroma_bottom <= {1'b0, chroma_top} + (field_picture ? {3'b000, picture.scaled_height[11:2]}
+                                                         : {2'b00, picture.scaled_height[11:1]});
   end
 
   // Setup: eight divisions, then lane and row start values
@@ -246,6 +252,7 @@ module ilu_position
   ilu_divider u_divider (
     .clk       (clk),
     .reset_n   (reset_n),
+    .test_mode (test_mode),
     .start     (divide_start),
     .numerator (divide_numerator),
     .divisor   (divide_divisor),
@@ -470,30 +477,44 @@ module ilu_position
   end
 
   // division operands are held in registers for the divider
-  always_ff @(posedge clk) begin
-    if (state == PICTURE_SETUP && setup_phase == SETUP_DIVIDE) begin
-      divide_divisor <= divide_scaled;
-      case (divide_shift)
-        2'd0:    divide_numerator <= {divide_product, 13'd0} | 26'(divide_scaled[11:1]);
-        2'd1:    divide_numerator <= {divide_product[11:0], 14'd0} | 26'(divide_scaled[11:1]);
-        default: divide_numerator <= {divide_product[9:0], 16'd0} | 26'(divide_scaled[11:1]);
-      endcase
-    end
+  logic operand_clk;
+
+  ilu_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (state == PICTURE_SETUP && setup_phase == SETUP_DIVIDE),
+    .test_enable (test_mode),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    divide_divisor <= divide_scaled;
+    case (divide_shift)
+      2'd0:    divide_numerator <= {divide_product, 13'd0} | 26'(divide_scaled[11:1]);
+      2'd1:    divide_numerator <= {divide_product[11:0], 14'd0} | 26'(divide_scaled[11:1]);
+      default: divide_numerator <= {divide_product[9:0], 16'd0} | 26'(divide_scaled[11:1]);
+    endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PICTURE_SETUP && setup_phase == SETUP_WAIT && divide_done) begin
-      case (setup_step[2:0])
-        3'd0:    scale_x        <= divide_quotient;
-        3'd2:    scale_x_chroma <= divide_quotient;
-        3'd4:    scale_y        <= divide_quotient;
-        3'd6:    scale_y_chroma <= divide_quotient;
-        3'd1:    add_x          <= divide_quotient;
-        3'd3:    add_x_chroma   <= divide_quotient;
-        3'd5:    add_y          <= divide_quotient;
-        default: add_y_chroma   <= divide_quotient;
-      endcase
-    end
+  // Quotients shift in from the top in division order, so that after the eighth
+  // one every register holds its own and no select is needed.
+  logic quotient_clk;
+
+  ilu_clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (state == PICTURE_SETUP && setup_phase == SETUP_WAIT && divide_done),
+    .test_enable (test_mode),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    add_y_chroma   <= divide_quotient;
+    scale_y_chroma <= add_y_chroma;
+    add_y          <= scale_y_chroma;
+    scale_y        <= add_y;
+    add_x_chroma   <= scale_y;
+    scale_x_chroma <= add_x_chroma;
+    add_x          <= scale_x_chroma;
+    scale_x        <= add_x;
   end
 
   always_ff @(posedge clk) begin
@@ -523,17 +544,21 @@ module ilu_position
 
   assign store_value = state == PICTURE_SETUP && setup_phase == SETUP_STORE;
 
-  always_ff @(posedge clk) begin
-    if (store_value) begin
-      case (setup_step)
-        STEP_LUMA_REWIND:   luma_rewind            <= mac_value;
-        STEP_CHROMA_REWIND: chroma_rewind          <= mac_value;
-        STEP_REWIND_TO_ODD: rewind_to_odd          <= mac_value;
-        STEP_REWIND_TO_EVEN: rewind_to_even        <= mac_value;
-        default: begin
-        end
-      endcase
-    end
+  // rewinds shift in like the quotients, steps 12 to 15 in order
+  logic rewind_clk;
+
+  ilu_clock_gate u_rewind_gate (
+    .clk         (clk),
+    .enable      (store_value && setup_step >= STEP_LUMA_REWIND && setup_step <= STEP_REWIND_TO_EVEN),
+    .test_enable (test_mode),
+    .gated_clk   (rewind_clk)
+  );
+
+  always_ff @(posedge rewind_clk) begin
+    rewind_to_even <= mac_value;
+    rewind_to_odd  <= rewind_to_even;
+    chroma_rewind  <= rewind_to_odd;
+    luma_rewind    <= chroma_rewind;
   end
 
   assign setup_done = start_values_ready;
@@ -570,6 +595,8 @@ module ilu_position
   row_record_t next_row;
   logic        next_valid;
   logic        next_started;
+  logic [9:0]  next_luma_first;
+  logic [9:0]  next_chroma_first;
   logic [9:0]  next_luma_last;
   logic [9:0]  next_chroma_last;
   logic [6:0]  next_map_need;
@@ -577,7 +604,6 @@ module ilu_position
   // fetch queue entry of the next row
   logic        queue_valid;
   logic [6:0]  queue_base;
-  logic [6:0]  queue_need;
   logic [6:0]  queue_release;
 
   logic        take_next_row;
@@ -711,69 +737,85 @@ module ilu_position
           chroma_in_rows <= {3'b000, row_count[10:1]} >= {1'b0, chroma_top}
                          && {3'b000, row_count[10:1]} < chroma_bottom;
         end
-        ROW_TRACK: begin
-          // clamped rows move by at most one per output row; row 0 starts below buffer 5
-          for (int i = 0; i < 4; i++) begin
-            luma_tap_row[i] <= luma_clamped[i];
-            if (row_count == 11'd0) begin
-              luma_tap_buffer[i] <= luma_clamped[i][2:0];
-            end else if (luma_clamped[i] != luma_tap_row[i]) begin
-              luma_tap_buffer[i] <= (luma_tap_buffer[i] == 3'd4) ? 3'd0 : luma_tap_buffer[i] + 3'd1;
-            end
-          end
-          for (int i = 0; i < 2; i++) begin
-            chroma_tap_row[i] <= chroma_clamped[i];
-            if (row_count == 11'd0) begin
-              chroma_tap_buffer[i] <= chroma_clamped[i][1:0];
-            end else if (chroma_clamped[i] != chroma_tap_row[i]) begin
-              chroma_tap_buffer[i] <= (chroma_tap_buffer[i] == 2'd2) ? 2'd0 : chroma_tap_buffer[i] + 2'd1;
-            end
-          end
-        end
         default: begin
         end
       endcase
     end
   end
 
+  // tap rows of the next output row
+  logic track_clk;
+
+  ilu_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (row_phase == ROW_TRACK),
+    .test_enable (test_mode),
+    .gated_clk   (track_clk)
+  );
+
+  // clamped rows move by at most one per output row; row 0 starts below buffer 5
+  always_ff @(posedge track_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      luma_tap_row[i] <= luma_clamped[i];
+      if (row_count == 11'd0) begin
+        luma_tap_buffer[i] <= luma_clamped[i][2:0];
+      end else if (luma_clamped[i] != luma_tap_row[i]) begin
+        luma_tap_buffer[i] <= (luma_tap_buffer[i] == 3'd4) ? 3'd0 : luma_tap_buffer[i] + 3'd1;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      chroma_tap_row[i] <= chroma_clamped[i];
+      if (row_count == 11'd0) begin
+        chroma_tap_buffer[i] <= chroma_clamped[i][1:0];
+      end else if (chroma_clamped[i] != chroma_tap_row[i]) begin
+        chroma_tap_buffer[i] <= (chroma_tap_buffer[i] == 2'd2) ? 2'd0 : chroma_tap_buffer[i] + 2'd1;
+      end
+    end
+  end
+
   // record written at the end of the row engine sequence
-  always_ff @(posedge clk) begin
-    if (row_phase == ROW_WRITE) begin
-      next_row.parity         <= row_count[0];
-      next_row.luma_buffer    <= luma_tap_buffer;
-      next_row.luma_phase_y   <= luma_y_low[15:12];
-      next_row.chroma_buffer  <= chroma_tap_buffer;
-      next_row.chroma_phase_y <= chroma_y_low[15:12];
-      next_row.luma_in_rows   <= luma_in_rows;
-      next_row.chroma_in_rows <= chroma_in_rows;
-      for (int i = 0; i < 4; i++) begin
-        next_row.luma_pair[i]        <= luma_tap_row[i][9:5] != pair_low;
-        next_row.luma_frame_row[i]   <= luma_tap_row[i][4];
-        next_row.luma_frame_block[i] <= luma_tap_row[i][3:2];
-        next_row.luma_field_row[i]   <= luma_tap_row[i][0];
-        next_row.luma_field_block[i] <= luma_tap_row[i][4:3];
-      end
-      for (int i = 0; i < 2; i++) begin
-        next_row.chroma_pair[i]        <= chroma_tap_row[i][8:4] != pair_low;
-        next_row.chroma_frame_row[i]   <= chroma_tap_row[i][3];
-        next_row.chroma_frame_block[i] <= chroma_tap_row[i][2];
-        next_row.chroma_field_row[i]   <= chroma_tap_row[i][0];
-        next_row.chroma_field_block[i] <= chroma_tap_row[i][3];
-      end
-      next_row.luma_first   <= luma_tap_row[0];
-      next_row.chroma_first <= chroma_tap_row[0];
-      next_luma_last        <= luma_tap_row[3];
-      next_chroma_last      <= chroma_tap_row[1];
-      queue_base            <= {1'b0, pair_low, 1'b0};
-      if (field_picture) begin
-        next_map_need <= {1'b0, mb_high} + 7'd1;
-        queue_need    <= {1'b0, mb_high} + 7'd1;
-        queue_release <= {1'b0, mb_low};
-      end else begin
-        next_map_need <= {1'b0, pair_high, 1'b0} + 7'd2;
-        queue_need    <= {1'b0, pair_high, 1'b0} + 7'd2;
-        queue_release <= {1'b0, pair_low, 1'b0};
-      end
+  logic record_clk;
+
+  ilu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (row_phase == ROW_WRITE),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    next_row.parity         <= row_count[0];
+    next_row.luma_buffer    <= luma_tap_buffer;
+    next_row.luma_phase_y   <= luma_y_low[15:12];
+    next_row.chroma_buffer  <= chroma_tap_buffer;
+    next_row.chroma_phase_y <= chroma_y_low[15:12];
+    next_row.luma_in_rows   <= luma_in_rows;
+    next_row.chroma_in_rows <= chroma_in_rows;
+    for (int i = 0; i < 4; i++) begin
+      next_row.luma_pair[i]        <= luma_tap_row[i][9:5] != pair_low;
+      next_row.luma_frame_row[i]   <= luma_tap_row[i][4];
+      next_row.luma_frame_block[i] <= luma_tap_row[i][3:2];
+      next_row.luma_field_row[i]   <= luma_tap_row[i][0];
+      next_row.luma_field_block[i] <= luma_tap_row[i][4:3];
+    end
+    for (int i = 0; i < 2; i++) begin
+      next_row.chroma_pair[i]        <= chroma_tap_row[i][8:4] != pair_low;
+      next_row.chroma_frame_row[i]   <= chroma_tap_row[i][3];
+      next_row.chroma_frame_block[i] <= chroma_tap_row[i][2];
+      next_row.chroma_field_row[i]   <= chroma_tap_row[i][0];
+      next_row.chroma_field_block[i] <= chroma_tap_row[i][3];
+    end
+    next_luma_first       <= luma_tap_row[0];
+    next_chroma_first     <= chroma_tap_row[0];
+    next_luma_last        <= luma_tap_row[3];
+    next_chroma_last      <= chroma_tap_row[1];
+    queue_base            <= {1'b0, pair_low, 1'b0};
+    if (field_picture) begin
+      next_map_need <= {1'b0, mb_high} + 7'd1;
+      queue_release <= {1'b0, mb_low};
+    end else begin
+      next_map_need <= {1'b0, pair_high, 1'b0} + 7'd2;
+      queue_release <= {1'b0, pair_low, 1'b0};
     end
   end
 
@@ -973,57 +1015,115 @@ module ilu_position
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PICTURE_SETUP) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (store_value && setup_step == STEP_LUMA_LANES && setup_lane == 2'(k)) begin
-          luma_low[k]      <= mac_value[15:0];
-          luma_position[k] <= mac_value[28:16];
-        end
-        luma_carry[k] <= 1'b0;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (store_value && setup_step == STEP_CHROMA_LANES) begin
-          chroma_low[k]      <= mac_value[15:0];
-          chroma_position[k] <= mac_value[28:16];
-        end
-        chroma_carry[k] <= 1'b0;
-      end
-      stage0_luma_addend   <= ADD_NONE;
-      stage0_chroma_addend <= ADD_NONE;
-      stage0_sample_addend <= ADD_NONE;
-    end else if (state == PICTURE_RUN && step) begin
-      if (inject.valid && inject.word) begin
-        for (int k = 0; k < LANES; k++) begin
-          {luma_carry[k], luma_low[k]} <= {1'b0, luma_low[k]} + {1'b0, luma_addend_value[15:0]};
-        end
-        {chroma_carry[0], chroma_low[0]} <= {1'b0, chroma_low[0]} + {1'b0, chroma_addend_value[15:0]};
-        {chroma_carry[1], chroma_low[1]} <= {1'b0, chroma_low[1]} + {1'b0, sample_addend_value[15:0]};
-        stage0_luma_addend   <= luma_addend;
-        stage0_chroma_addend <= chroma_addend;
-        stage0_sample_addend <= sample_addend;
-      end
+  // Lane start values shift in from the top, lane 0 first. Carries and addends
+  // need no clearing, because every word writes them before the high half uses them.
+  logic                   store_luma_lanes;
+  logic                   store_chroma_lanes;
+  logic                   load_low;
+  logic                   load_high;
+  logic [LANES-1:0][15:0] luma_low_sum;
+  logic [LANES-1:0]       luma_low_carry;
+  logic [1:0][15:0]       chroma_low_sum;
+  logic [1:0]             chroma_low_carry;
 
-      // the high half follows one entry behind with the registered carry
-      if (stage0.valid && stage0.word) begin
-        for (int k = 0; k < LANES; k++) begin
-          luma_position[k] <= luma_position[k]
-                            + addend_value(stage0_luma_addend, luma_step, luma_rewind, luma_rewind)
-                              [28:16]
-                            + 13'(luma_carry[k]);
-          luma_phase[k]    <= luma_low[k][15:12];
-        end
-        chroma_position[0] <= chroma_position[0]
-                            + addend_value(stage0_chroma_addend, chroma_step, chroma_rewind, chroma_rewind)
-                              [28:16]
-                            + 13'(chroma_carry[0]);
-        chroma_position[1] <= chroma_position[1]
-                            + addend_value(stage0_sample_addend, chroma_step, rewind_to_odd, rewind_to_even)
-                              [28:16]
-                            + 13'(chroma_carry[1]);
-        chroma_phase       <= chroma_low[1][15:12];
+  assign store_luma_lanes   = store_value && setup_step == STEP_LUMA_LANES;
+  assign store_chroma_lanes = store_value && setup_step == STEP_CHROMA_LANES;
+  assign load_low           = state == PICTURE_RUN && step && inject.valid && inject.word;
+  assign load_high          = state == PICTURE_RUN && step && stage0.valid && stage0.word;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      {luma_low_carry[k], luma_low_sum[k]} = {1'b0, luma_low[k]} + {1'b0, luma_addend_value[15:0]};
+    end
+    {chroma_low_carry[0], chroma_low_sum[0]} = {1'b0, chroma_low[0]} + {1'b0, chroma_addend_value[15:0]};
+    {chroma_low_carry[1], chroma_low_sum[1]} = {1'b0, chroma_low[1]} + {1'b0, sample_addend_value[15:0]};
+  end
+
+  logic luma_low_clk;
+  logic chroma_low_clk;
+  logic luma_high_clk;
+  logic chroma_high_clk;
+
+  ilu_clock_gate u_luma_low_gate (
+    .clk         (clk),
+    .enable      (store_luma_lanes || load_low),
+    .test_enable (test_mode),
+    .gated_clk   (luma_low_clk)
+  );
+
+  ilu_clock_gate u_chroma_low_gate (
+    .clk         (clk),
+    .enable      (store_chroma_lanes || load_low),
+    .test_enable (test_mode),
+    .gated_clk   (chroma_low_clk)
+  );
+
+  ilu_clock_gate u_luma_high_gate (
+    .clk         (clk),
+    .enable      (store_luma_lanes || load_high),
+    .test_enable (test_mode),
+    .gated_clk   (luma_high_clk)
+  );
+
+  ilu_clock_gate u_chroma_high_gate (
+    .clk         (clk),
+    .enable      (store_chroma_lanes || load_high),
+    .test_enable (test_mode),
+    .gated_clk   (chroma_high_clk)
+  );
+
+  // low halves
+  always_ff @(posedge luma_low_clk) begin
+    if (store_luma_lanes) begin
+      luma_low <= {mac_value[15:0], luma_low[LANES-1:1]};
+    end else begin
+      luma_low <= luma_low_sum;
+    end
+    luma_carry         <= luma_low_carry;
+    stage0_luma_addend <= luma_addend;
+  end
+
+  always_ff @(posedge chroma_low_clk) begin
+    if (store_chroma_lanes) begin
+      chroma_low[0] <= mac_value[15:0];
+      chroma_low[1] <= mac_value[15:0];
+    end else begin
+      chroma_low <= chroma_low_sum;
+    end
+    chroma_carry         <= chroma_low_carry;
+    stage0_chroma_addend <= chroma_addend;
+    stage0_sample_addend <= sample_addend;
+  end
+
+  // high halves, one entry behind with the registered carry
+  always_ff @(posedge luma_high_clk) begin
+    if (store_luma_lanes) begin
+      luma_position <= {mac_value[28:16], luma_position[LANES-1:1]};
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        luma_position[k] <= luma_position[k]
+                          + addend_value(stage0_luma_addend, luma_step, luma_rewind, luma_rewind)[28:16]
+                          + 13'(luma_carry[k]);
       end
     end
+    for (int k = 0; k < LANES; k++) begin
+      luma_phase[k] <= luma_low[k][15:12];
+    end
+  end
+
+  always_ff @(posedge chroma_high_clk) begin
+    if (store_chroma_lanes) begin
+      chroma_position[0] <= mac_value[28:16];
+      chroma_position[1] <= mac_value[28:16];
+    end else begin
+      chroma_position[0] <= chroma_position[0]
+                          + addend_value(stage0_chroma_addend, chroma_step, chroma_rewind, chroma_rewind)[28:16]
+                          + 13'(chroma_carry[0]);
+      chroma_position[1] <= chroma_position[1]
+                          + addend_value(stage0_sample_addend, chroma_step, rewind_to_odd, rewind_to_even)[28:16]
+                          + 13'(chroma_carry[1]);
+    end
+    chroma_phase <= chroma_low[1][15:12];
   end
 
   // Stage 2: first window word
@@ -1034,7 +1134,6 @@ module ilu_position
   logic [LANES-1:0][3:0]  stage2_luma_phase;
   logic [12:0]            stage2_chroma_position;
   logic [3:0]             stage2_chroma_phase;
-  logic [7:0]             window_previous;
 
   logic signed [13:0] luma_candidate;
   logic signed [13:0] chroma_candidate;
@@ -1063,22 +1162,38 @@ module ilu_position
     end else if (step) begin
       stage2 <= stage1;
       if (stage1.word) begin
-        stage2.read <= !stage1.part && (stage1.first || window_start != window_previous);
+        stage2.read <= !stage1.part && (stage1.first || window_start != stage2_window);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      if (stage1.valid && stage1.word && !stage1.part) begin
-        window_previous <= window_start;
-        stage2_window   <= window_start;
-      end
-      stage2_luma_position   <= luma_position;
-      stage2_luma_phase      <= luma_phase;
-      stage2_chroma_position <= chroma_position[1];
-      stage2_chroma_phase    <= chroma_phase;
-    end
+  logic window_clk;
+  logic stage2_clk;
+
+  ilu_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (step && stage1.valid && stage1.word && !stage1.part),
+    .test_enable (test_mode),
+    .gated_clk   (window_clk)
+  );
+
+  ilu_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (step && stage1.valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  // the window of the previous word stays for part 1 and for the read decision
+  always_ff @(posedge window_clk) begin
+    stage2_window <= window_start;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_luma_position   <= luma_position;
+    stage2_luma_phase      <= luma_phase;
+    stage2_chroma_position <= chroma_position[1];
+    stage2_chroma_phase    <= chroma_phase;
   end
 
   // Stage 3: tap offsets in the window, region columns, macroblock columns
@@ -1180,20 +1295,28 @@ module ilu_position
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      stage3_address       <= stage2.word ? stage2_window + 8'd2 : {7'd0, stage2.pre_address};
-      stage3_window_low    <= stage2_window[1:0];
-      stage3_luma_offset   <= luma_offset;
-      stage3_luma_phase    <= stage2_luma_phase;
-      stage3_luma_inside   <= luma_inside;
-      stage3_chroma_offset <= chroma_offset;
-      stage3_chroma_phase  <= stage2_chroma_phase;
-      stage3_chroma_inside <= chroma_inside;
-      stage3_advance       <= column_advance;
-      stage3_pops          <= stage2.valid ? pops : 2'd0;
-      stage3_skip          <= stage2.valid ? skip : 6'd0;
-    end
+  // every use of the stage 3 fields is qualified by stage3.valid
+  logic stage3_clk;
+
+  ilu_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (step && stage2.valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_address       <= stage2.word ? stage2_window + 8'd2 : {7'd0, stage2.pre_address};
+    stage3_window_low    <= stage2_window[1:0];
+    stage3_luma_offset   <= luma_offset;
+    stage3_luma_phase    <= stage2_luma_phase;
+    stage3_luma_inside   <= luma_inside;
+    stage3_chroma_offset <= chroma_offset;
+    stage3_chroma_phase  <= stage2_chroma_phase;
+    stage3_chroma_inside <= chroma_inside;
+    stage3_advance       <= column_advance;
+    stage3_pops          <= pops;
+    stage3_skip          <= skip;
   end
 
   // Mode flags: two macroblock columns in registers, four prefetched slots
@@ -1230,15 +1353,22 @@ module ilu_position
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step && stage3.valid && !aborting) begin
-      if (stage3.first) begin
-        flags_left  <= slot_flags[slot_read[1:0]];
-        flags_right <= (stage3_pops == 2'd2) ? slot_flags[slot_read[1:0] + 2'd1] : '0;
-      end else if (stage3_advance) begin
-        flags_left  <= flags_right;
-        flags_right <= (stage3_pops == 2'd1) ? slot_flags[slot_read[1:0]] : '0;
-      end
+  logic flags_clk;
+
+  ilu_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (step && stage3.valid && !aborting && (stage3.first || stage3_advance)),
+    .test_enable (test_mode),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
+    if (stage3.first) begin
+      flags_left  <= slot_flags[slot_read[1:0]];
+      flags_right <= (stage3_pops == 2'd2) ? slot_flags[slot_read[1:0] + 2'd1] : '0;
+    end else begin
+      flags_left  <= flags_right;
+      flags_right <= (stage3_pops == 2'd1) ? slot_flags[slot_read[1:0]] : '0;
     end
   end
 
@@ -1295,7 +1425,7 @@ module ilu_position
       if (fetch_take_row) begin
         fetch_active          <= 1'b1;
         fetch_base            <= queue_base;
-        fetch_need            <= queue_need;
+        fetch_need            <= next_map_need;
         fetch_release         <= queue_release;
         fetch_release_pending <= 1'b1;
         fetch_column          <= '0;
@@ -1390,49 +1520,65 @@ module ilu_position
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage4_clk;
+  logic decision_clk;
+
+  assign take_next_row = step && stage3.valid && stage3.first;
+
+  ilu_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (step && stage3.valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage4_clk)
+  );
+
+  ilu_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (take_next_row),
+    .test_enable (test_mode),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     logic signed [5:0] tap;
     logic [4:0]        position;
     logic [3:0]        chroma_position_in;
-    if (step) begin
-      stage4_address <= stage3_address;
-      for (int k = 0; k < LANES; k++) begin
-        for (int j = 0; j < 4; j++) begin
-          tap = $signed({stage3_luma_offset[k][4], stage3_luma_offset[k]}) + 6'(j);
-          if (tap < 0) begin
-            tap = 6'd0;
-          end else if (tap > 6'sd11) begin
-            tap = 6'd11;
-          end
-          position = {1'b0, tap[3:0]} + {1'b0, stage3_window_low, 2'b00};
-          stage4_luma_column[k][j] <= tap[3:0];
-          stage4_luma_side[k][j]   <= position[4];
-          stage4_luma_block[k][j]  <= position[3:2];
-        end
-      end
-      stage4_luma_phase  <= stage3_luma_phase;
-      stage4_luma_inside <= stage3_luma_inside;
-      for (int j = 0; j < 2; j++) begin
-        tap = 6'($signed(stage3_chroma_offset)) + 6'(j);
+    stage4_address <= stage3_address;
+    for (int k = 0; k < LANES; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        tap = $signed({stage3_luma_offset[k][4], stage3_luma_offset[k]}) + 6'(j);
         if (tap < 0) begin
           tap = 6'd0;
-        end else if (tap > 6'sd5) begin
-          tap = 6'd5;
+        end else if (tap > 6'sd11) begin
+          tap = 6'd11;
         end
-        chroma_position_in          = {1'b0, tap[2:0]} + {1'b0, stage3_window_low, 1'b0};
-        stage4_chroma_column[j] <= tap[2:0];
-        stage4_chroma_side[j]   <= chroma_position_in[3];
-        stage4_chroma_block[j]  <= chroma_position_in[2];
-      end
-      stage4_chroma_phase  <= stage3_chroma_phase;
-      stage4_chroma_inside <= stage3_chroma_inside;
-      if (stage3.valid && stage3.first) begin
-        decision_row <= next_row;
+        position = {1'b0, tap[3:0]} + {1'b0, stage3_window_low, 2'b00};
+        stage4_luma_column[k][j] <= tap[3:0];
+        stage4_luma_side[k][j]   <= position[4];
+        stage4_luma_block[k][j]  <= position[3:2];
       end
     end
+    stage4_luma_phase  <= stage3_luma_phase;
+    stage4_luma_inside <= stage3_luma_inside;
+    for (int j = 0; j < 2; j++) begin
+      tap = 6'($signed(stage3_chroma_offset)) + 6'(j);
+      if (tap < 0) begin
+        tap = 6'd0;
+      end else if (tap > 6'sd5) begin
+        tap = 6'd5;
+      end
+      chroma_position_in      = {1'b0, tap[2:0]} + {1'b0, stage3_window_low, 1'b0};
+      stage4_chroma_column[j] <= tap[2:0];
+      stage4_chroma_side[j]   <= chroma_position_in[3];
+      stage4_chroma_block[j]  <= chroma_position_in[2];
+    end
+    stage4_chroma_phase  <= stage3_chroma_phase;
+    stage4_chroma_inside <= stage3_chroma_inside;
   end
 
-  assign take_next_row = step && stage3.valid && stage3.first;
+  always_ff @(posedge decision_clk) begin
+    decision_row <= next_row;
+  end
 
   // Stage 5: tap decisions into the issue registers
 
@@ -1566,53 +1712,120 @@ module ilu_position
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_now && stage4.read) begin
-      read_address <= stage4_address;
-    end
+  logic address_clk;
+  logic issue_clk;
+
+  ilu_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue_now && stage4.read),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  ilu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_now),
+    .test_enable (test_mode),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_address <= stage4_address;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_now) begin
-      issue_part   <= stage4.part;
-      issue_luma   <= luma_decision;
-      issue_chroma <= chroma_decision;
-      issue_row.luma_buffer    <= decision_row.luma_buffer;
-      issue_row.luma_phase_y   <= decision_row.luma_phase_y;
-      issue_row.chroma_buffer  <= decision_row.chroma_buffer;
-      issue_row.chroma_phase_y <= decision_row.chroma_phase_y;
-    end
+  always_ff @(posedge issue_clk) begin
+    issue_part               <= stage4.part;
+    issue_luma               <= luma_decision;
+    issue_chroma             <= chroma_decision;
+    issue_row.luma_buffer    <= decision_row.luma_buffer;
+    issue_row.luma_phase_y   <= decision_row.luma_phase_y;
+    issue_row.chroma_buffer  <= decision_row.chroma_buffer;
+    issue_row.chroma_phase_y <= decision_row.chroma_phase_y;
   end
 
   assign read_enable = state == PICTURE_RUN && !aborting;
 
   // Row releases, taken words and the end of the picture
 
+  // A row closes when its last word is issued. Its buffers are released to the
+  // lowest tap rows of the next output row once the capture registers have taken
+  // the last read, without waiting for that row to start, because the writer
+  // may need those buffers to complete it.
+  logic       row_closing;
+  logic [1:0] closing_ticks;
+  logic       closing_known;
+  logic [9:0] closing_luma;
+  logic [9:0] closing_chroma;
+  logic       row_closes;
+  logic       closing_load;
+
+  assign row_closes   = issue_now && stage4.last && !stage4.last_row;
+  assign closing_load = next_valid && (row_closes || (row_closing && !closing_known));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      row_closing        <= 1'b0;
+      closing_ticks      <= '0;
+      closing_known      <= 1'b0;
       luma_release_row   <= '0;
       chroma_release_row <= '0;
       final_ticks        <= '0;
     end else if (picture_start) begin
+      // the rows below the first output row go as soon as it is known
+      row_closing        <= 1'b1;
+      closing_ticks      <= 2'd2;
+      closing_known      <= 1'b0;
       luma_release_row   <= '0;
       chroma_release_row <= '0;
       final_ticks        <= '0;
-    end else if (state == PICTURE_RUN && advance) begin
-      // rows of the previous output row were read at least three ticks ago
-      if (issue_now && stage4.first) begin
-        luma_release_row   <= decision_row.luma_first;
-        chroma_release_row <= decision_row.chroma_first;
+    end else if (state == PICTURE_RUN) begin
+      if (row_closing && next_valid) begin
+        closing_known <= 1'b1;
+      end
+
+      if (advance) begin
+        if (row_closes) begin
+          row_closing   <= 1'b1;
+          closing_ticks <= '0;
+          closing_known <= next_valid;
+        end else if (row_closing && closing_ticks != 2'd2) begin
+          closing_ticks <= closing_ticks + 2'd1;
+        end
+      end
+
+      if (row_closing && closing_known && closing_ticks == 2'd2) begin
+        row_closing        <= 1'b0;
+        luma_release_row   <= closing_luma;
+        chroma_release_row <= closing_chroma;
       end
 
       // after the last capture every row is free, so the writer can drain the stream
-      if (walk_issued && final_ticks != 2'd3) begin
-        final_ticks <= final_ticks + 2'd1;
-      end
-      if (final_ticks == 2'd2) begin
-        luma_release_row   <= luma_rows;
-        chroma_release_row <= chroma_rows;
+      if (advance) begin
+        if (walk_issued && final_ticks != 2'd3) begin
+          final_ticks <= final_ticks + 2'd1;
+        end
+        if (final_ticks == 2'd2) begin
+          luma_release_row   <= luma_rows;
+          chroma_release_row <= chroma_rows;
+        end
       end
     end
+  end
+
+  // Latch the next row's lowest rows when the row closes, or when the row engine
+  // writes them later, because the record moves on before the release is due.
+  logic closing_clk;
+
+  ilu_clock_gate u_closing_gate (
+    .clk         (clk),
+    .enable      (closing_load),
+    .test_enable (test_mode),
+    .gated_clk   (closing_clk)
+  );
+
+  always_ff @(posedge closing_clk) begin
+    closing_luma   <= next_luma_first;
+    closing_chroma <= next_chroma_first;
   end
 
   logic [9:0]  taken_word;

@@ -174,6 +174,7 @@ module riverain_ilu
   ) u_position (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .test_mode           (test_mode),
     .registers           (registers),
     .start_toggle        (start_toggle),
     .abort_toggle        (abort_toggle),
