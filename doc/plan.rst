@@ -653,9 +653,11 @@ on Metal2 to Metal5.
 Power grid
 ~~~~~~~~~~
 
-The grid has Metal1 rails, vertical TopMetal1 straps (5 um wide at a 75.6 um
-pitch), which are also the block's supply pins, and horizontal Metal5 straps
-(2 um wide at a 20.16 um pitch) over the macros and their halos. The Metal5
+The grid has Metal1 rails, vertical TopMetal1 straps (2.2 um wide, one pair
+every 37.8 um), which are also the block's supply pins, and horizontal Metal5
+straps (2 um wide at a 20.16 um pitch) over the macros and their halos. The
+TopMetal1 pitch is set by the spine, whose 40 um of rows between the halos must
+be crossed by a strap of each supply, since no other layer joins those rails. The Metal5
 straps cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
 ``VSS!``) and join the TopMetal1 straps. In the core the rails join the
 TopMetal1 straps directly, because Metal5 straps there would run parallel to

@@ -113,6 +113,13 @@ module ilu_output #(
     end
   end
 
-  assign out_taken = out_valid & out_ready;
+  // register the handshake so that out_ready reaches only this flop
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_taken <= 1'b0;
+    end else begin
+      out_taken <= out_valid & out_ready;
+    end
+  end
 
 endmodule
