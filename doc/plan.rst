@@ -529,9 +529,9 @@ keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
 
 The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
 and the core is snapped to whole rows (3.78 um) and sites (0.48 um). With two
-luma lanes the stage reads 752,314 um2 of cells and 594,926 um2 of macros,
-which gives these sizes. Four lanes (1,090,329 um2 of cells) give a die of
-2279.52 um by 1519.56 um.
+luma lanes the last run read 735,973 um2 of cells and 594,926 um2 of macros,
+which gave these sizes. Four lanes (1,070,287 um2 of cells) give a die of
+2262.24 um by 1508.22 um.
 
 .. list-table::
    :header-rows: 1
@@ -539,13 +539,13 @@ which gives these sizes. Four lanes (1,090,329 um2 of cells) give a die of
    * - item
      - size
    * - die
-     - 2041.44 um x 1360.80 um
+     - 2024.16 um x 1349.46 um
    * - core
-     - 2021.28 um x 1338.12 um
+     - 2004.00 um x 1326.78 um
    * - keep-out (southwest, a quarter of the die height in whole rows)
-     - 340.20 um square
+     - 336.42 um square
    * - core less keep-out
-     - 2,596,152 um2, 51.89% filled at the start
+     - 2,552,781 um2, 52.14% filled at the start
    * - row buffer (RM_IHPSG13_1P_256x48_c2_bm_bist)
      - 596.48 um x 118.78 um
    * - mode map (RM_IHPSG13_1P_256x16_c2_bm_bist)
@@ -564,15 +564,16 @@ Keep-out
 ~~~~~~~~
 
 The keep-out square at the southwest corner of the die is reserved for the
-chip's process and temperature monitor. It carries a placement blockage and
-routing blockages on Metal1 to Metal5, and no rows are left in it, so it
-takes no cells, rails or vias. TopMetal1 straps may cross it.
+chip's process and temperature monitor. It carries routing blockages on Metal1
+to Metal5 and a placement blockage that reaches one row higher, so that no row
+or rail touches its edge. It therefore takes no cells, rails or vias.
+TopMetal1 straps may cross it.
 
 Macros
 ~~~~~~
 
 The eight row buffers form two columns of four against the north and west
-core edges, which leaves the keep-out 334 um below the block. From the north,
+core edges, which leaves the keep-out 327 um below the block. From the north,
 row 1 is in R0 with its pins facing south, channel N follows, row 2 is in MX
 facing north, row 3 in R0 back to back with row 2, channel S follows, and row
 4 is in MX facing north. Every channel is therefore served by four macros,

@@ -1,0 +1,97 @@
+# Riverain-ILU build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+include flow/config.mk
+
+RUN ?= lanes$(LUMA_LANES)
+export RESULTS = $(CURDIR)/build/flow/$(RUN)
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export THREADS ?= 8
+
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(RESULTS)/orfs FLOW_VARIANT=$(RUN) NUM_CORES=$(THREADS)
+ORFS_RESULTS = $(RESULTS)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RUN)
+ORFS_REPORTS = $(RESULTS)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RUN)
+
+# Stage settings
+# Each stage depends on a file that holds the settings it reads, rewritten
+# only when they change, so a new value reruns that stage and the ones after.
+COMMON_VARS = PLATFORM_DIR SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+SYNTH_VARS = DESIGN_NAME VERILOG_FILES LUMA_LANES SYNTH_HDL_FRONTEND VERILOG_TOP_PARAMS \
+	SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_TYP_LIBS
+SCAN_VARS = REMOVE_ABC_BUFFERS
+FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN KEEPOUT_FRACTION TRACK_PITCH_X TRACK_PITCH_Y
+MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO
+PINS_VARS = PIN_LAYER_H PIN_LAYER_V
+PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
+PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(RESULTS)/%.settings: FORCE
+	@mkdir -p $(RESULTS)
+	@printf '%s\n' $(foreach name,$(COMMON_VARS) $($*_VARS),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings of $* changed"; fi
+
+FORCE:
+
+STAGE_COMMON = flow/open.tcl flow/func.sdc
+
+.PHONY: FORCE synth scan floorplan macros pins pdn place check-floorplan report-place run-tcl clean-run
+.DELETE_ON_ERROR:
+.PRECIOUS: $(RESULTS)/%.settings
+
+synth: $(RESULTS)/1_synth.v
+scan: $(RESULTS)/2_1_scan.odb
+floorplan: $(RESULTS)/2_2_floorplan.odb
+macros: $(RESULTS)/2_3_macros.odb
+pins: $(RESULTS)/2_4_pins.odb
+pdn: $(RESULTS)/2_5_pdn.odb
+place: $(RESULTS)/3_2_detail_place.odb
+
+# Synthesis
+# ORFS keeps its own dependencies, so clear its synthesis first to make it
+# take new settings.
+$(RESULTS)/1_synth.v: $(VERILOG_FILES) design.json flow/func.sdc $(RESULTS)/SYNTH.settings
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(RESULTS)/1_synth_stat.txt
+
+# Own stages, each from the database of the one before
+$(RESULTS)/2_1_scan.odb: $(RESULTS)/1_synth.v flow/scan.tcl $(STAGE_COMMON) $(RESULTS)/SCAN.settings
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(RESULTS)/2_1_scan.log
+
+$(RESULTS)/2_2_floorplan.odb: $(RESULTS)/2_1_scan.odb flow/floorplan.tcl $(STAGE_COMMON) $(RESULTS)/FLOORPLAN.settings
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(RESULTS)/2_2_floorplan.log
+
+$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_floorplan.odb flow/macros.tcl $(STAGE_COMMON) $(RESULTS)/MACROS.settings
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(RESULTS)/2_3_macros.log
+
+$(RESULTS)/2_4_pins.odb: $(RESULTS)/2_3_macros.odb flow/pins.tcl $(STAGE_COMMON) $(RESULTS)/PINS.settings
+	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(RESULTS)/2_4_pins.log
+
+$(RESULTS)/2_5_pdn.odb: $(RESULTS)/2_4_pins.odb flow/pdn.tcl $(STAGE_COMMON) $(RESULTS)/PDN.settings
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(RESULTS)/2_5_pdn.log
+
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_5_pdn.odb flow/global_place.tcl $(STAGE_COMMON) $(RESULTS)/PLACE.settings
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(RESULTS)/3_1_global_place.log
+
+$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_COMMON) $(RESULTS)/PLACE.settings
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(RESULTS)/3_2_detail_place.log
+
+# Checks
+check-floorplan: $(RESULTS)/3_2_detail_place.odb
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
+
+clean-run:
+	rm -rf $(RESULTS)
+
+# Run a script in the flow's setting (make run-tcl SCRIPT=...)
+run-tcl:
+	$(OPENROAD) $(SCRIPT)
+
+# Timing and congestion at detailed placement, nothing saved
+report-place: $(RESULTS)/3_2_detail_place.odb
+	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(RESULTS)/3_2_report.log

@@ -1,0 +1,66 @@
+# Riverain-ILU flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Design
+export DESIGN_NAME = riverain_ilu
+export DESIGN_NICKNAME = riverain_ilu
+export PLATFORM = ihp-sg13g2
+export LUMA_LANES ?= 2
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/flow/func.sdc
+
+# The flow times scan_en and test_mode as live inputs, so shift paths get hold repair.
+export SCAN_FREE = 1
+
+# Macros
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LUMA_LANES $(LUMA_LANES)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 52
+export ASPECT_RATIO = 1.5
+export CORE_MARGIN = 10.08
+export KEEPOUT_FRACTION = 0.25
+export CHANNEL_WIDTH = 100
+export SPINE_WIDTH = 60
+export MACRO_HALO = 10
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PIN_LAYER_H = Metal3
+export PIN_LAYER_V = Metal4
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Power grid
+export METAL5_STRAP_WIDTH = 2.0
+export METAL5_STRAP_PITCH = 20.16
+export TOPMETAL1_STRAP_WIDTH = 2.2
+export TOPMETAL1_STRAP_PITCH = 37.8
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PLACE_PADDING = 1
+export MAX_BIN_DENSITY = 0.70
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

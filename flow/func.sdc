@@ -1,0 +1,72 @@
+# Riverain-ILU functional constraints
+
+# clk
+create_clock -name clk -period 7.142 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.04 [get_clocks clk]
+
+# clk_ctrl
+create_generated_clock -name clk_ctrl -divide_by 2 -source [get_ports clk] [get_ports clk_ctrl]
+set_clock_uncertainty -setup 0.21 [get_clocks clk_ctrl]
+set_clock_uncertainty -hold 0.04 [get_clocks clk_ctrl]
+
+# The two clock ports may arrive up to 50 ps apart either way, so transfers
+# between the domains carry that skew on top of the clock uncertainty.
+foreach {launch capture} {clk clk_ctrl clk_ctrl clk} {
+  set_clock_uncertainty -setup 0.26 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold 0.09 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan shift and test mode off in functional use. The flow sets
+# SCAN_FREE and leaves both free, so that shift paths get hold repair.
+if {![info exists ::env(SCAN_FREE)] || !$::env(SCAN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.2 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# Samples, modes and output
+set core_inputs [get_ports {base_valid base_data[*] mode_valid mode_data[*] out_ready}]
+set core_outputs [get_ports {base_ready mode_ready out_valid out_data[*]}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 3.2 $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set_output_delay {*}$outside -max 2.9 $core_outputs
+set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# Scan ports carry the core budget here. With scan_en and test_mode held,
+# only the flow's free copy times them.
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 3.2 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 2.9 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set outside [at_mean_arrival clk_ctrl]
+set_input_delay {*}$outside -max 7.1 $axi_inputs
+set_input_delay {*}$outside -min 0.0 $axi_inputs
+set_output_delay {*}$outside -max 7.1 $axi_outputs
+set_output_delay {*}$outside -min 0.0 $axi_outputs
+
+# Core reset
+# rst_n is asynchronous and enters only the reset synchronizer (and its
+# test_mode bypass). Bound its wire to one clk period in place of a clocked
+# check, and drop the hold check, which means nothing for an asynchronous input.
+set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
