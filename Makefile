@@ -38,7 +38,7 @@ FORCE:
 
 STAGE_COMMON = flow/open.tcl flow/func.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place check-floorplan report-place run-tcl clean-run
+.PHONY: FORCE synth scan floorplan macros pins pdn place check-floorplan report-place run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings
 
@@ -95,3 +95,26 @@ run-tcl:
 # Timing and congestion at detailed placement, nothing saved
 report-place: $(RESULTS)/3_2_detail_place.odb
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(RESULTS)/3_2_report.log
+
+# Model checks
+model-check:
+	@echo "model: regenerating the shared cases"
+	rm -rf build/model-check && mkdir -p build/model-check/cases
+	python3 tests/cases/make_cases.py --out build/model-check/cases
+	for file in tests/cases/*.hex tests/cases/cases.list; do \
+	  cmp $$file build/model-check/cases/$$(basename $$file) || exit 1; \
+	done
+	@echo "model: window rule"
+	python3 model/ilu_model.py window --widths 960,864,352,64,16
+	@echo "model: stream schedule"
+	python3 model/stream_check.py --quick --jobs 4
+
+# Continuous integration
+# The sign-off groups that need only the sources, the model's checks, the flow
+# through placement with the early sign-off run, and the floorplan check.
+ci: model-check
+	signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) place
+	signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
+	@echo "ci: passed"

@@ -60,7 +60,7 @@ export TOPMETAL1_STRAP_WIDTH = 2.2
 export TOPMETAL1_STRAP_PITCH = 37.8
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
 export PLACE_PADDING = 1
 export MAX_BIN_DENSITY = 0.70
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

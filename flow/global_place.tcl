@@ -6,10 +6,9 @@ open_stage 2_5_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Spread the cells
-# A site of padding on each side keeps room beside every cell for the repair
-# buffers that follow and for the delay cells of a later change.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
+# Padding is left to detailed placement, because here it raises the placer's
+# own target density above PLACE_DENSITY and crowds the port registers.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -57,11 +57,11 @@ set_io_pin_constraint -group -order -region [format "left:%.2f-%.2f" {*}$channel
 set_io_pin_constraint -group -order -region [format "left:%.2f-%.2f" {*}$channel_south] \
   -pin_names [ports {mode_valid mode_ready mode_data[*]}]
 
-# Output on the east edge, spread over its middle 600 um
+# Output on the east edge, spread over its middle 1000 um
 # The pins are left ungrouped, because a group packs them together and its
 # port buffers and output registers then crowd one spot.
 set middle [expr {$die_height / 2}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$middle - 300}] [expr {$middle + 300}]] \
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$middle - 500}] [expr {$middle + 500}]] \
   -pin_names [ports {out_valid out_ready out_data[*]}]
 
 # Clocks and reset at the top of the spine

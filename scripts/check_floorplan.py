@@ -331,6 +331,19 @@ def check_macros(block, settings):
            f"mode map {mode_map.getOrient()} under the block at the spine")
 
 
+def check_supplies(block):
+    missing = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                missing.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report(not missing, f"{len(missing)} supply pins off their supply net {missing[:5]}")
+
+
 def check_density(block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -408,6 +421,7 @@ def main():
     check_layers(block, settings)
     check_pins(block, side)
     check_macros(block, settings)
+    check_supplies(block)
     check_density(block, settings)
 
     print(f"check_floorplan: {len(failures)} failed", flush=True)
