@@ -1,0 +1,72 @@
+Riverain-ILU runs
+=================
+
+Each row is one run that decided something. Timing is the worst setup slack
+at the slow corner in ``func``, with ideal clocks and placement-estimated
+wires until a clock tree exists. Overflow before global routing is the global
+placer's routability estimate (share of overflowed tiles), not a routing
+result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis, 4 lanes
+     - 8fc903b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 932,200
+     - *Synthesis at two and four luma lanes*
+   * - synthesis, 2 lanes
+     - 8fc903b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 630,200
+     - *Synthesis at two and four luma lanes*
+   * - placement, 4 lanes
+     - 4575217
+     - detailed placement
+     - -0.239
+     - -4.32
+     - not run
+     - 17.8% (estimate)
+     - not run
+     - 1,090,329 after scan
+     - *Placement at four and two luma lanes*
+   * - placement, 2 lanes, padded global placement
+     - 4575217
+     - detailed placement
+     - -0.068
+     - -0.13
+     - not run
+     - 22.4% (estimate)
+     - not run
+     - 752,172 after scan
+     - *Placement at four and two luma lanes* (2 bins over 70%)
+   * - placement, 2 lanes
+     - a9a4ffb
+     - detailed placement
+     - -0.150
+     - -0.159
+     - not run
+     - 21.7% (estimate)
+     - not run
+     - 752,172 after scan
+     - *Placement at four and two luma lanes*, section *Density*

@@ -1,0 +1,103 @@
+# Riverain-ILU
+
+Riverain-ILU is the inter-layer upsampler of a four-channel camera encoder's
+H.264 SVC spatial enhancement layer. It resamples a base picture of up to 960
+samples a row to enhancement resolution at ratios from 1.5 to 2, with the
+4-tap texture filter in intra macroblocks and bilinear residual upsampling
+elsewhere, constrained-intra and transform-edge substitution, cropping, field
+pictures and chroma phases. It is one flat block, `riverain_ilu`, in IHP
+SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
+block is built with two luma lanes, the count that the first synthesis chose.
+
+![Placed block: row buffers at the north-west, generator (orange), window
+(dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
+(light blue); the keep-out is hatched](runs/placement.png)
+
+The block is placed but not routed, and it is **not signed off**.
+
+## Targets
+
+Figures come from the run folder and commit named in the last column. Timing
+at placement uses ideal clocks and placement-estimated wires, so it is an
+estimate of what routing will give.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -0.150 ns, TNS -0.159 ns (placement) | `make place`, a9a4ffb |
+| read-address loop (address register to A_ADDR) | kept in the records | +5.63 ns (placement) | `make place`, a9a4ffb |
+| row-buffer read (A_DOUT to capture register) | | +0.64 ns (placement) | `make place`, a9a4ffb |
+| hold uncertainty | 40 ps | not measured yet (no clock tree) | |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | written in `flow/func.sdc`; early sign-off sdc check passes | `signoff run --early`, a9a4ffb |
+| max transition on core nets | 1.2 ns | 0 violations after placement repair (estimate) | `make place`, a9a4ffb |
+| hold buffers | under 8% of cell area | not measured yet | |
+| static IR drop | 2% a rail | not measured yet | |
+| read-to-output latency | at most 10 cycles | 8 by design, measurement script open | |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 4575217 |
+| cells | 64,000, synthesis at most 1.5 times that | 47,354 logic cells, 630,200 um2 | `make synth`, 4575217 |
+| starting utilization | 52% of the core less the keep-out | 52.14% | `make place`, a9a4ffb |
+| placement density | under 70% in every 37.8 um bin | 67.8% worst bin | `make place`, a9a4ffb |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, 4b45576 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, 4b45576 |
+
+## State of the work
+
+Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
+review table (`doc/design_review.rst`), the integration notes, the Python
+reference model with its stream and window checks, the full RTL, the
+self-checking testbench (11 runs, every output word checked), the constraints
+for `func` and `shift`, and the flow through detailed placement with its
+floorplan check.
+
+Open: scan stitching, the clock trees, routing, GDS, the whole sign-off run,
+the hand-off views, the latency and four-state simulation scripts, the scan
+shift simulation, and the hold and transition change for the outdoor part.
+`signoff/pending` lists what the sign-off command will find missing.
+
+## Building and testing
+
+The test command, also run by `.ci/run`, is
+
+    make ci
+
+It regenerates the shared cases and runs the model's checks, runs
+`signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants`,
+runs the flow through detailed placement (`make place`), the early sign-off
+run on the placed database, and the floorplan check
+(`scripts/check_floorplan.py`). It takes about 20 minutes on 15 cores.
+
+| target | what it does |
+|---|---|
+| `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
+| `make place` | scan replacement, floorplan, macros, pins, power grid, global and detailed placement |
+| `make report-place` | timing and congestion of the placed database |
+| `make model-check` | the model's case, window and stream checks |
+| `make ci` | all of the above that CI runs |
+
+`build/` holds every result. Make it a link to a folder outside the checkout
+if you want results to survive a new clone.
+
+## Tools
+
+The project needs these installed tools, and no others:
+
+- `signoff` 1.6d, the sign-off command, configured in `signoff/`;
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`);
+- Yosys 0.69 with its built-in `read_slang`;
+- Verilator 5.046 and Icarus Verilog 13;
+- KLayout with its Python module (`$PYTHON_EXE`);
+- Python 3 (standard library only);
+- the IHP SG13G2 kit (`$PDK_ROOT`), with its standard cells and SRAM macros.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | the top-level testbench |
+| `model/` | the Python reference model and the stream check |
+| `tests/cases/` | cases generated by `tests/cases/make_cases.py` |
+| `flow/` | constraints and the flow's Tcl stages |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run records and the table of runs |
