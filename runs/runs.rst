@@ -41,7 +41,7 @@ result.
      - 630,200
      - *Synthesis at two and four luma lanes*
    * - placement, 4 lanes
-     - 4575217
+     - 8e2f866
      - detailed placement
      - -0.239
      - -4.32
@@ -51,7 +51,7 @@ result.
      - 1,090,329 after scan
      - *Placement at four and two luma lanes*
    * - placement, 2 lanes, padded global placement
-     - 4575217
+     - 8e2f866
      - detailed placement
      - -0.068
      - -0.13
