@@ -23,24 +23,26 @@ to 15 from a second one.
      - high
      - Word n of row 2j carries chroma column 2n and word n of row 2j+1 column
        2n+1, so luma and chroma share one word address and one flag set.
-     - bench ``macroblocks`` (intra and residual alternating by column,
-       chroma checked at every macroblock edge in both rows of a pair)
+     - bench ``test=modes`` (pictures ``ci_corners`` and ``residual_edges``,
+       chroma checked in every word of both rows of a pair), model cases
+       ``constrained_corners`` and ``residual_edges``
    * - 2
      - The map was read every cycle with priority, so the writes of macroblock
        rows 4 to 33 never got the port and later rows used row 0's flags.
      - high
      - The map is read only when a new macroblock column comes within reach,
        four words a column, and reads leave most cycles to writes.
-     - bench ``macroblocks`` (eight macroblock rows, a different pattern in
-       every row)
+     - bench ``test=modes`` (picture ``mb_rows``, eight macroblock rows with a
+       different pattern in every row), model case ``mode_rows``
    * - 3
      - First 720p picture after idle: output row 1 read the buffer of base row
        2 while the writer was still filling it.
      - medium
      - A registered ``rows_ready`` holds the front until every row and mode
        word of the next output row is complete.
-     - bench ``ratio15`` and ``workload`` (first picture after reset at full
-       rate), ``stalls`` (base stream slowed and paused)
+     - bench ``test=workload`` and ``test=ratio15`` (first picture after
+       reset at full rate, ratio 2 and 1.5), ``test=stalls`` (input gaps and
+       output stalls)
    * - 4
      - Holding the whole pipeline for a missing row held words already read
        and broke the 10-cycle read-to-output bound.
@@ -48,23 +50,25 @@ to 15 from a second one.
      - Only the generator and the read address wait for ``rows_ready``. The
        capture and window registers and later stages move on ``advance`` with
        valid bits.
-     - bench ``stalls`` (random input gaps), latency measured in simulation
+     - bench ``test=stalls`` (random input gaps), latency measured by
+       ``scripts/latency.sh``
    * - 5
      - ``clk_ctrl`` samples every other ``clk`` edge, so a one-cycle core pulse
        at an odd edge was lost and a two-cycle start was seen twice.
      - high
      - Start and abort cross as toggles, done as a toggle, busy and error as
        live levels, and ``rst_n`` is synchronized on assertion and release.
-     - bench ``resets`` (start, done and error at both ``clk`` phases,
-       ``rst_n`` in every cycle of a transfer)
+     - bench ``test=sequence`` (start, done and error at both ``clk``
+       phases), ``test=reset_sweep`` (``rst_n`` in every cycle of a transfer
+       between the clocks)
    * - 6
      - A control reset at row 300 of a cropped picture returned the
        configuration to reset values, and the rest of the picture used crop 0.
      - high
      - The configuration is copied at start into shadow registers that only
        ``rst_n`` resets.
-     - bench ``resets`` (control reset alone in mid-picture, picture checked
-       to its end)
+     - bench ``test=control_reset`` (control reset alone in mid-picture, the
+       picture checked to its end)
    * - 7
      - Constrained intra at a corner: taps in the diagonal macroblock, not
        intra, while both side neighbours were intra kept residual values when
@@ -72,14 +76,15 @@ to 15 from a second one.
      - high
      - Every tap is judged by its own macroblock on the whole array, and the
        plan defines the replacement for every case, corners included.
-     - model and bench ``intra`` (all four corner orientations)
+     - bench ``test=modes`` (pictures ``ci_corners`` and ``ci_corners_15``,
+       all four corner orientations), model case ``constrained_corners``
    * - 8
      - An abort at base row 200 left the old picture's words in the read agent,
        and the next start took them as its first rows.
      - medium
      - After an abort the writers discard words up to the counts latched at
        start, and the read agent must be reset with ``rst_n``.
-     - bench ``abort``
+     - bench ``test=sequence`` (``abort_a`` then ``after_abort``)
    * - 9
      - Budgeted from their arithmetic the units came to about 39,000 cells with
        four lanes, and the first floorplan had too little area for the scan
@@ -88,7 +93,7 @@ to 15 from a second one.
      - Unit budgets raised, die sized from the first synthesis at both lane
        counts, shared work between lanes allowed where the model shows it
        bit-exact.
-     - first synthesis at ``LUMA_LANES`` 2 and 4, recorded in runs/
+     - run record *Synthesis at two and four luma lanes*
    * - 10
      - After a start and a finished picture, a reset of one domain alone
        returned one side of the start toggle to 0, so the other side saw a
@@ -98,8 +103,9 @@ to 15 from a second one.
      - Each domain passes its reset to the other as a registered level, and
        while either reset is active every toggle receiver copies the live
        toggle and raises no event.
-     - bench ``resets`` (each reset alone after an odd number of starts, done
-       count checked)
+     - bench ``test=core_reset``, ``test=control_reset`` and
+       ``test=reset_sweep`` (each reset alone after a finished picture, done
+       count and pending start checked)
    * - 11
      - An inter macroblock with the 8x8 flag and chroma columns 3 and 4 of 40
        and -40 gave 20 at position 3 + 4/16, because the 8x8 flag was applied
@@ -108,7 +114,8 @@ to 15 from a second one.
      - medium
      - The 8x8 flag selects the luma block size only. Chroma residual taps
        always stop at 4x4 chroma block edges.
-     - model case ``chroma_edge`` with an explicit check, bench ``residual``
+     - model case ``chroma_residual_8x8`` with an explicit check, bench
+       ``test=modes`` (picture ``residual_edges``)
    * - 12
      - With the capture and window registers in the front, a 300-cycle pause
        of the read agent at a row boundary froze the last read words for 300
@@ -117,7 +124,7 @@ to 15 from a second one.
      - ``rows_ready`` gates only the generator and new reads. Capture and
        window move on ``advance`` with valid bits, and a buffer is released
        only after its last read has been captured.
-     - bench ``stalls``, latency measured in simulation
+     - bench ``test=stalls``, latency measured by ``scripts/latency.sh``
    * - 13
      - Field macroblock pairs in macroblock rows 0 to 3: output rows 63 and 64
        use base rows 30 to 33, which lie in four macroblock rows, but only two
@@ -127,7 +134,8 @@ to 15 from a second one.
        words are fetched a column, each tap row's macroblock follows the pair's
        field flag and the row parity, and ``rows_ready`` waits for both rows of
        a pair.
-     - model and bench ``pairs``
+     - bench ``test=modes`` (pictures ``field_pairs`` and
+       ``field_pairs_15``), model case ``field_pairs``
    * - 14
      - An abort after 100,000 of 518,400 words sent no more words, so the
        encoder took the next picture's first words as the rest of the aborted
@@ -136,7 +144,8 @@ to 15 from a second one.
      - An aborted picture delivers all of its words, with zero data from the
        abort on. The encoder's input must be reset with ``rst_n``, like the
        read agent.
-     - bench ``abort`` (word count and zero data checked)
+     - bench ``test=sequence`` (``abort_a``: word count and zero data
+       checked)
    * - 15
      - The block timed the two clock ports as coincident. A ``clk_ctrl`` that
        arrives 120 ps late breaks hold on a core-to-control path that signs off
@@ -145,4 +154,5 @@ to 15 from a second one.
      - The integration notes bound the port skew to 50 ps, and the SDC adds it
        to the uncertainty between ``clk`` and ``clk_ctrl`` in both
        directions.
-     - sign-off timing with the added uncertainty
+     - ``flow/func.sdc`` (0.26 ns setup and 0.09 ns hold uncertainty between
+       the clocks), sign-off timing
