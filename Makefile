@@ -28,6 +28,7 @@ MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO
 PINS_VARS = PIN_LAYER_H PIN_LAYER_V
 PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
 PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_BALANCE_BUF
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -49,6 +50,7 @@ macros: $(RESULTS)/2_3_macros.odb
 pins: $(RESULTS)/2_4_pins.odb
 pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
+cts: $(RESULTS)/4_1_clock_tree.odb
 
 # Synthesis
 # ORFS keeps its own dependencies, so clear its synthesis first to make it
@@ -75,11 +77,14 @@ $(RESULTS)/2_4_pins.odb: $(RESULTS)/2_3_macros.odb flow/pins.tcl $(STAGE_COMMON)
 $(RESULTS)/2_5_pdn.odb: $(RESULTS)/2_4_pins.odb flow/pdn.tcl $(STAGE_COMMON) $(RESULTS)/PDN.settings
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(RESULTS)/2_5_pdn.log
 
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_5_pdn.odb flow/global_place.tcl $(STAGE_COMMON) $(RESULTS)/PLACE.settings
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_5_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(STAGE_COMMON) $(RESULTS)/PLACE.settings
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(RESULTS)/3_1_global_place.log
 
 $(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_COMMON) $(RESULTS)/PLACE.settings
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(RESULTS)/3_2_detail_place.log
+
+$(RESULTS)/4_1_clock_tree.odb: $(RESULTS)/3_2_detail_place.odb flow/clock_tree.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/CTS.settings
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(RESULTS)/4_1_clock_tree.log
 
 # Checks
 check-floorplan: $(RESULTS)/3_2_detail_place.odb

@@ -64,3 +64,12 @@ export PLACE_DENSITY = 0.50
 export PLACE_PADDING = 1
 export MAX_BIN_DENSITY = 0.70
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets, so no leaf cluster may be larger.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BALANCE_BUF = sg13g2_buf_8

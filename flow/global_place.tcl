@@ -10,6 +10,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # own target density above PLACE_DENSITY and crowds the port registers.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Stitch the scan chains by location
+source [file dirname [info script]]/scan_chains.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

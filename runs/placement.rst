@@ -149,6 +149,29 @@ legalization. Ungrouping the output pins did not change that.
      - 6 bins, worst 76.9%
      - 2 bins, worst 72.7%
 
+Run 6 (commit a9a4ffb, two lanes) moved the padding from global to detailed
+placement, set the target to 50% and spread the output pins over 1000 um of
+the east edge. Without padding the placer keeps its target near the setting
+(0.538 after its timing-driven step), and the detailed placer's padding still
+leaves a site beside every cell. The worst bin fell to 67.8%, with none over
+70%::
+
+    [INFO GPL-0110] Timing-driven: new target density: 0.5382584
+    pass  worst bin density 67.8% at (1295.3, 1296.5) um over 37.80 um bins, 0 bins over 70%
+
+Its timing at placement, which the README quotes, is this::
+
+    worst setup                 -0.150 ns  g_lane[1].u_luma_lane/row_sum[1][0] -> g_lane[1].u_luma_lane/slope_weighted[18]
+    read-address loop            5.631 ns  u_position/read_address[6] -> g_luma[3].u_luma_buf/u_sram/A_ADDR[6]
+    row-buffer read (A_DOUT)     0.637 ns  g_chroma[2].u_chroma_buf/u_sram/A_DOUT[24] -> g_chroma[2].u_chroma_buf/read_data[24]
+    inputs to registers          0.115 ns  base_valid -> u_row_writer/luma_slot[3]
+    registers to outputs         2.288 ns  u_map/mode_ready -> mode_ready
+    clk_ctrl to clk              1.417 ns  u_regfile/registers[72] -> u_position/state[1]
+    tns max -0.159
+
+The worst path is the vertical slope product of a luma lane, 37 gates deep,
+which timing repair after the clock tree is expected to recover.
+
 Power grid
 ----------
 
@@ -172,7 +195,7 @@ sdc.
 Open and not run
 ----------------
 
-* Both lane counts fail the 70% bin rule in the last run (6 and 2 bins).
+* Four lanes fail the 70% bin rule in run 5 (6 bins) and were not rerun.
 * Congestion is given by the global placer's estimate only. A trial global
   route of the first two-lane placement, which was not kept, reported
   1,168 congested gcells, 1,040 of them with no capacity at macro edges where

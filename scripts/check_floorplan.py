@@ -12,6 +12,10 @@ BIN_ROWS = 10
 MIN_FREE_SHARE = 0.5
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
+CHAIN_COUNT = 8
+CHAIN_BALANCE = 3
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+SYNCHRONIZER_FIRST_STAGE = "u_reset_sync/reset_sampled_n$_DFF_P_"
 
 failures = []
 
@@ -141,6 +145,99 @@ def check_scan(block):
     report(replaced > 0 and not plain,
            f"{replaced} scan flops, {len(plain)} registers without scan {plain[:3]}")
     report(not loose, f"{len(loose)} scan flops with SCE off scan_en {loose[:3]}")
+
+
+def clock_port(iterm):
+    for _ in range(32):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if re.match(r"^sg13g2_s?lgcp_", master):
+            iterm = inst.findITerm("CLK")
+        elif re.match(r"^sg13g2_(buf|inv)_", master):
+            iterm = inst.findITerm("A")
+        else:
+            return None
+    return None
+
+
+def scan_successors(net):
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current is None:
+            continue
+        found += [term.getName() for term in current.getBTerms() if term.getName().startswith("scan_out[")]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            name = iterm.getMTerm().getName()
+            if name == "SCD":
+                found.append(inst)
+            elif PASS_THROUGH.match(inst.getMaster().getName()) and name == "A":
+                pending.append(inst.findITerm("X").getNet())
+    return found
+
+
+def check_chains(block):
+    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    seen = {}
+    lengths = {}
+    problems = []
+    for index in range(CHAIN_COUNT):
+        start = block.findBTerm(f"scan_in[{index}]")
+        if start is None:
+            problems.append(f"no port scan_in[{index}]")
+            continue
+        chain = []
+        net = start.getNet()
+        end = None
+        while True:
+            successors = scan_successors(net)
+            if len(successors) != 1:
+                where = chain[-1].getName() if chain else f"scan_in[{index}]"
+                problems.append(f"chain {index} forks or stops after {where} ({len(successors)} scan loads)")
+                break
+            successor = successors[0]
+            if isinstance(successor, str):
+                end = successor
+                break
+            if successor.getName() in seen:
+                problems.append(f"{successor.getName()} on chains {seen[successor.getName()]} and {index}")
+                break
+            seen[successor.getName()] = index
+            chain.append(successor)
+            net = successor.findITerm("Q").getNet()
+        if end != f"scan_out[{index}]":
+            if end is not None:
+                problems.append(f"chain {index} from scan_in[{index}] ends at {end}")
+            continue
+        clocks = {clock_port(flop.findITerm("CLK")) for flop in chain}
+        if len(clocks) != 1 or None in clocks:
+            problems.append(f"chain {index} runs on clocks {sorted(str(clock) for clock in clocks)}")
+        if chain and chain[-1].getName() == SYNCHRONIZER_FIRST_STAGE:
+            problems.append(f"chain {index} ends on the reset synchronizer's first stage")
+        lengths[index] = (len(chain), clocks.pop() if len(clocks) == 1 else None)
+        print(f"      chain {index}: {len(chain)} flops on {lengths[index][1]}, "
+              f"last {chain[-1].getName() if chain else 'none'}", flush=True)
+
+    missing = sorted(set(flops) - set(seen))
+    report(not missing, f"{len(seen)} of {len(flops)} scan flops on a chain, {len(missing)} on none {missing[:3]}")
+    report(not problems, f"{len(lengths)} of {CHAIN_COUNT} chains run from scan_in to scan_out on one clock, "
+                         f"{len(problems)} faults {problems[:3]}")
+    for clock in sorted({clock for _, clock in lengths.values() if clock}):
+        sizes = [size for size, owner in lengths.values() if owner == clock]
+        report(max(sizes) - min(sizes) <= CHAIN_BALANCE,
+               f"{len(sizes)} chains on {clock} hold {min(sizes)} to {max(sizes)} flops (within {CHAIN_BALANCE})")
 
 
 def check_keepout(block, side):
@@ -416,6 +513,7 @@ def main():
     side = keepout_side(block, settings)
     placed_utilization(block, side)
     check_scan(block)
+    check_chains(block)
     check_keepout(block, side)
     check_chip_layers(block)
     check_layers(block, settings)
@@ -423,6 +521,13 @@ def main():
     check_macros(block, settings)
     check_supplies(block)
     check_density(block, settings)
+
+    final = folder / "6_final.odb"
+    if final.is_file():
+        print(f"check_floorplan: chains in {final}", flush=True)
+        _, block = open_database(final)
+        check_scan(block)
+        check_chains(block)
 
     print(f"check_floorplan: {len(failures)} failed", flush=True)
     return 1 if failures else 0

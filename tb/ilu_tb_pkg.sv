@@ -123,6 +123,11 @@ package ilu_tb_pkg;
     longint last_out_edge;
     longint start_edge;
     int     zero_words;
+    longint row_taken_edge[];
+    bit     row_stalled[];
+    int     base_row_free[];
+    longint base_row_edge[];
+    longint mode_row_edge[];
 
     function new(string name_in, int width, int height, int scaled_w, int scaled_h,
                  int out_w, int out_h);
@@ -324,6 +329,66 @@ package ilu_tb_pkg;
         c.height = s_h / 2;
       end
       return c;
+    endfunction
+
+    // Return the lowest tap row of a component at output row y. Rows outside
+    // the scaled region still step the positions, so the formula applies to
+    // every output row.
+    function int lowest_tap_row(bit chroma, int y);
+      component_t c;
+      longint row, y_ref;
+      c = component[chroma];
+      row = chroma ? y / 2 : y;
+      y_ref = ((((row - c.top) * c.scale_y + c.add_y) >>> 12) - c.delta_y) >>> 4;
+      return clip(chroma ? y_ref : y_ref - 1, 0, c.rows - 1);
+    endfunction
+
+    function int highest_tap_row(bit chroma, int y);
+      component_t c;
+      longint row, y_ref;
+      c = component[chroma];
+      row = chroma ? y / 2 : y;
+      y_ref = ((((row - c.top) * c.scale_y + c.add_y) >>> 12) - c.delta_y) >>> 4;
+      return clip(chroma ? y_ref + 1 : y_ref + 2, 0, c.rows - 1);
+    endfunction
+
+    // Return the clk edge at which the last base and mode word that output
+    // row y reads was taken, or -1 if one has not been taken yet. A frame
+    // picture needs both macroblock rows of a pair.
+    function longint inputs_taken_edge(int y);
+      int luma_row, chroma_row, mode_row;
+      longint last;
+      luma_row = highest_tap_row(0, y);
+      chroma_row = highest_tap_row(1, y);
+      if (field) mode_row = (luma_row / 16 > chroma_row / 8) ? luma_row / 16 : chroma_row / 8;
+      else mode_row = 2 * ((luma_row / 32 > chroma_row / 16) ? luma_row / 32 : chroma_row / 16) + 1;
+      last = base_row_edge[3 * (luma_row / 2) + 1 + luma_row % 2];
+      if (base_row_edge[3 * chroma_row] < 0 || mode_row_edge[mode_row] < 0 || last < 0) return -1;
+      if (base_row_edge[3 * chroma_row] > last) last = base_row_edge[3 * chroma_row];
+      if (mode_row_edge[mode_row] > last) last = mode_row_edge[mode_row];
+      return last;
+    endfunction
+
+    // For each base row of the stream, find the output row whose start shows
+    // that the row's buffer is free: the first one that no longer reads the
+    // row held there before. -1 marks a buffer free from the start.
+    function void find_buffer_rows();
+      base_row_free = new[chroma_rows * 3];
+      foreach (base_row_free[s]) begin
+        bit chroma;
+        int previous;
+        chroma = s % 3 == 0;
+        previous = chroma ? s / 3 - 3 : 2 * (s / 3) + s % 3 - 1 - 5;
+        base_row_free[s] = -1;
+        if (previous >= 0) begin
+          base_row_free[s] = out_rows;
+          for (int y = 0; y < out_rows; y++)
+            if (lowest_tap_row(chroma, y) > previous) begin
+              base_row_free[s] = y;
+              break;
+            end
+        end
+      end
     endfunction
 
     function int stored(int plane, int row, int column);
@@ -528,6 +593,14 @@ package ilu_tb_pkg;
           word[53:45] = sample(2, 2 * n + y % 2, y / 2);
           expected[y * words_per_row + n] = word;
         end
+      row_taken_edge = new[out_rows];
+      foreach (row_taken_edge[y]) row_taken_edge[y] = -1;
+      row_stalled = new[out_rows];
+      base_row_edge = new[chroma_rows * 3];
+      foreach (base_row_edge[r]) base_row_edge[r] = -1;
+      mode_row_edge = new[mb_rows];
+      foreach (mode_row_edge[r]) mode_row_edge[r] = -1;
+      find_buffer_rows();
     endfunction
 
     function string cover_text();

@@ -186,7 +186,27 @@ module riverain_ilu_tb;
   bit     mode_probe = 0;
   bit     flush_request = 0;
 
+  // base_ready must be high once the buffer of the next base row is free.
+  // The tb sees a buffer as free two cycles after the first word of the
+  // output row that no longer reads the row held in it has been taken.
+  function automatic void check_base_ready();
+    picture p;
+    int stream_row;
+    int free_row;
+    if (base_queue.size() == 0 || sink_queue.size() == 0 || base_index == 0 || base_probe) return;
+    p = base_queue[0];
+    if (sink_queue[0] != p || p.aborted) return;
+    stream_row = base_index / (p.base_width / 4);
+    free_row = p.base_row_free[stream_row];
+    if (free_row >= p.out_rows) return;
+    if (free_row >= 0 && (p.row_taken_edge[free_row] < 0 || p.row_taken_edge[free_row] > cycle - 2)) return;
+    if (base_ready !== 1'b1)
+      fail($sformatf("%s: base_ready low at clk cycle %0d with base row %0d of the stream waiting, whose buffer is free since output row %0d",
+                     p.name, cycle, stream_row, free_row));
+  endfunction
+
   always @(posedge clk) begin
+    if (rst_n && !flush_request) check_base_ready();
     if (!rst_n || flush_request) begin
       base_index = 0;
       base_probe = !rst_n;
@@ -194,6 +214,8 @@ module riverain_ilu_tb;
       base_data <= {4'($urandom()), 32'($urandom())};
     end else begin
       if (base_valid && base_ready && !base_probe) begin
+        if (base_index % (base_queue[0].base_width / 4) == base_queue[0].base_width / 4 - 1)
+          base_queue[0].base_row_edge[base_index / (base_queue[0].base_width / 4)] = cycle;
         base_index++;
         if (base_index >= base_queue[0].base_words.size()) begin
           void'(base_queue.pop_front());
@@ -220,6 +242,8 @@ module riverain_ilu_tb;
       mode_data <= 16'($urandom());
     end else begin
       if (mode_valid && mode_ready && !mode_probe) begin
+        if (mode_index % mode_queue[0].mb_columns == mode_queue[0].mb_columns - 1)
+          mode_queue[0].mode_row_edge[mode_index / mode_queue[0].mb_columns] = cycle;
         mode_index++;
         if (mode_index >= mode_queue[0].mode_words.size()) begin
           void'(mode_queue.pop_front());
@@ -251,6 +275,31 @@ module riverain_ilu_tb;
                      word[44:36], word[53:45]);
   endfunction
 
+  // Check the spacing of output rows once a picture is delivered. Two rows
+  // that saw no output stall, and whose input words had all been taken
+  // before the first of them, start a word time per word plus two refill
+  // reads apart.
+  int luma_lanes = 0;
+
+  function automatic void check_row_period(picture p);
+    int row_cycles;
+    int checked;
+    longint inputs;
+    if (p.aborted || luma_lanes == 0) return;
+    row_cycles = p.words_per_row * (4 / luma_lanes) + 2;
+    checked = 0;
+    for (int y = 1; y < p.out_rows; y++) begin
+      if (p.row_stalled[y - 1] || p.row_stalled[y] || p.row_taken_edge[y - 1] < 0) continue;
+      inputs = p.inputs_taken_edge(y);
+      if (inputs < 0 || inputs >= p.row_taken_edge[y - 1]) continue;
+      checked++;
+      if (p.row_taken_edge[y] - p.row_taken_edge[y - 1] != row_cycles)
+        fail($sformatf("%s: output row %0d started %0d clk cycles after row %0d, expected %0d",
+                       p.name, y, p.row_taken_edge[y] - p.row_taken_edge[y - 1], y - 1, row_cycles));
+    end
+    $display("[%0.1f ns] %s: %0d pairs of output rows %0d clk cycles apart", $realtime, p.name, checked, row_cycles);
+  endfunction
+
   function automatic void check_word(logic [53:0] word);
     picture     p;
     logic [53:0] normal;
@@ -263,6 +312,7 @@ module riverain_ilu_tb;
     normal = p.expected[sink_index];
     forced_zero = p.aborted && present_edge > p.abort_edge + 4;
     if (p.first_out_edge < 0) p.first_out_edge = cycle;
+    if (sink_index % p.words_per_row == 0) p.row_taken_edge[sink_index / p.words_per_row] = cycle;
     if (p.aborted && word == 0) p.zero_words++;
     if (forced_zero ? word != 0 : (word != normal && !(p.aborted && word == 0))) begin
       fail($sformatf("%s word %0d (row %0d, word %0d of the row) at clk cycle %0d: expected %s, got %s",
@@ -272,6 +322,7 @@ module riverain_ilu_tb;
     sink_index++;
     if (sink_index >= p.expected.size()) begin
       p.last_out_edge = cycle;
+      check_row_period(p);
       void'(sink_queue.pop_front());
       sink_index = 0;
     end
@@ -290,6 +341,8 @@ module riverain_ilu_tb;
       if (hold_check && (out_valid !== 1'b1 || out_data !== held_data))
         fail($sformatf("out_data or out_valid changed while out_valid was high and out_ready low (clk cycle %0d)", cycle));
       if (out_valid && present_edge < 0) present_edge = cycle - 1;
+      if (out_ready !== 1'b1 && sink_queue.size() != 0)
+        sink_queue[0].row_stalled[sink_index / sink_queue[0].words_per_row] = 1;
       if (out_valid && out_ready) begin
         check_word(out_data);
         present_edge = -1;
@@ -1653,6 +1706,8 @@ module riverain_ilu_tb;
 
   // main sequence
   initial begin
+    logic [31:0] capability;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1670,6 +1725,8 @@ module riverain_ilu_tb;
     rst_n = 1;
     wait_cycles(3);
     outputs_defined = 1;
+    read_register(ADDR_CAPABILITY, capability);
+    luma_lanes = capability[3:0];
     check_reset_registers("after power-up reset");
     check_status(0, 0, 0, 0, "after power-up reset");
 
