@@ -278,14 +278,15 @@ module riverain_ilu_tb;
   // Check the spacing of output rows once a picture is delivered. Two rows
   // that saw no output stall, and whose input words had all been taken
   // before the first of them, start a word time per word plus two refill
-  // reads apart.
+  // reads apart. Rows under 16 words are left out, because the generator
+  // needs about 24 cycles to prepare each row.
   int luma_lanes = 0;
 
   function automatic void check_row_period(picture p);
     int row_cycles;
     int checked;
     longint inputs;
-    if (p.aborted || luma_lanes == 0) return;
+    if (p.aborted || luma_lanes == 0 || p.words_per_row < 16) return;
     row_cycles = p.words_per_row * (4 / luma_lanes) + 2;
     checked = 0;
     for (int y = 1; y < p.out_rows; y++) begin
@@ -330,6 +331,10 @@ module riverain_ilu_tb;
 
   int stall_burst_left = 0;
 
+  // single out_ready pulses of 1 to 4 cycles after every pulse_every words
+  int pulse_every = 0;
+  int pulse_left = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       sink_index = 0;
@@ -346,6 +351,7 @@ module riverain_ilu_tb;
       if (out_valid && out_ready) begin
         check_word(out_data);
         present_edge = -1;
+        if (pulse_every != 0 && sink_index % pulse_every == 0) pulse_left = 1 + (sink_index / pulse_every) % 4;
       end
       hold_check = out_valid && !out_ready;
       held_data = out_data;
@@ -366,7 +372,10 @@ module riverain_ilu_tb;
         out_ready <= cycle + 1 >= release_last_at;
       else if (last_word && last_word_parity >= 0)
         out_ready <= (cycle + 1) % 2 == last_word_parity;
-      else
+      else if (pulse_left > 0) begin
+        out_ready <= 0;
+        pulse_left--;
+      end else
         out_ready <= $urandom_range(99) >= out_stall;
     end
   end
@@ -906,6 +915,28 @@ module riverain_ilu_tb;
     p.ref_chroma_phase_y_plus1 = 2;
     prepare(p);
     run_picture(p);
+
+    // rows below the scaled region, frame and field
+    p = new_picture("crop_bottom", 32, 32, 48, 48, 48, 96);
+    prepare(p);
+    run_picture(p);
+
+    p = new_picture("crop_bottom_field", 32, 64, 48, 96, 64, 192);
+    set_field(p, 1);
+    prepare(p);
+    run_picture(p);
+
+    // single output stalls that walk along the rows, with the rows after each checked
+    p = new_picture("pulses_a", 32, 32, 56, 56, 64, 64);
+    pulse_every = 3 * p.out_width / 4 + 1;
+    prepare(p);
+    run_picture(p);
+
+    p = new_picture("pulses_b", 48, 32, 72, 48, 80, 64);
+    pulse_every = 3 * p.out_width / 4 + 1;
+    prepare(p);
+    run_picture(p);
+    pulse_every = 0;
   endtask
 
   // macroblock modes: constrained intra corners, transform edges, field pairs
