@@ -386,8 +386,15 @@ Edge 0 is the ``clk`` edge at which the row buffers take a read address.
    * - 8
      - output register
 
-The latency from a read to the registered output is 8 cycles, within the
-bound of 10 that the encoder's skid buffer allows.
+The latency of an output word counts from edge 0 of the read issued with it
+(with two lanes, with its first part) to the edge at which the word enters the
+output register. It is 8 cycles with four lanes and 9 with two, because the
+second part follows one cycle later, within the bound of 10 that the
+encoder's skid buffer allows. ``scripts/latency.sh`` measures it in
+simulation, without backpressure and with the base stream starved in
+mid-row. Near the right edge of a row the window stops moving, so the last
+words of a row reuse window words read up to 17 cycles before they leave.
+Those reads were already delivered with earlier words.
 
 The pipeline moves on one registered signal, ``advance``, which the output
 buffer computes from its fill and ``out_ready``. No port reaches a stage enable
