@@ -31,13 +31,13 @@ estimate of what routing will give.
 | max transition on core nets | 1.2 ns | 0 violations after placement repair (estimate) | `make place`, a9a4ffb |
 | hold buffers | under 8% of cell area | not measured yet | |
 | static IR drop | 2% a rail | not measured yet | |
-| read-to-output latency | at most 10 cycles | 8 by design, measurement script open | |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 94fb646 |
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 4575217 |
 | cells | 64,000, synthesis at most 1.5 times that | 47,354 logic cells, 630,200 um2 | `make synth`, 4575217 |
 | starting utilization | 52% of the core less the keep-out | 52.14% | `make place`, a9a4ffb |
 | placement density | under 70% in every 37.8 um bin | 67.8% worst bin | `make place`, a9a4ffb |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, 4b45576 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, 4b45576 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, 94fb646 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (one survivor, below) | `signoff --only mutants`, 94fb646 |
 
 ## State of the work
 
@@ -49,9 +49,23 @@ for `func` and `shift`, and the flow through detailed placement with its
 floorplan check.
 
 Open: scan stitching, the clock trees, routing, GDS, the whole sign-off run,
-the hand-off views, the latency and four-state simulation scripts, the scan
-shift simulation, and the hold and transition change for the outdoor part.
-`signoff/pending` lists what the sign-off command will find missing.
+the hand-off views, the scan shift simulation, and the hold and transition
+change for the outdoor part. `signoff/pending` lists what the sign-off
+command will find missing.
+
+Known weaknesses:
+
+- One mutant survives: the clamp of the luma reference row at the bottom of
+  the picture (`rtl/ilu_position.sv`, `value >= rows` in `clamp_row`). A scan
+  of every legal height, ratio and field parity with the plan's formulas shows
+  that the reference row stays inside the picture within the scaled region,
+  and samples outside it are forced to zero, so no test at the ports can see
+  it. The mutant proof did not decide it in its time.
+- `LUMA_LANES` = 4 is synthesized and placed but not simulated by the bench,
+  which cannot override parameters.
+- The four-state check runs on the synthesized netlist, because Icarus 13
+  cannot read the RTL (a part select of a function result in
+  `rtl/ilu_position.sv`).
 
 ## Building and testing
 
