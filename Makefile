@@ -28,7 +28,11 @@ MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO
 PINS_VARS = PIN_LAYER_H PIN_LAYER_V
 PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
 PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_BALANCE_BUF
+CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_BALANCE_BUF
+REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUFFER_PERCENT
+ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING SETUP_SLACK_MARGIN TNS_END_PERCENT
+FILL_VARS = FILL_CELLS
+DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -39,7 +43,7 @@ FORCE:
 
 STAGE_COMMON = flow/open.tcl flow/func.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place check-floorplan report-place run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings
 
@@ -51,6 +55,9 @@ pins: $(RESULTS)/2_4_pins.odb
 pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
+repair: $(RESULTS)/4_2_repair.odb
+route: $(RESULTS)/5_3_detail_route.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
 # ORFS keeps its own dependencies, so clear its synthesis first to make it
@@ -86,9 +93,56 @@ $(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_pla
 $(RESULTS)/4_1_clock_tree.odb: $(RESULTS)/3_2_detail_place.odb flow/clock_tree.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/CTS.settings
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(RESULTS)/4_1_clock_tree.log
 
+$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_clock_tree.odb flow/repair_timing.tcl $(STAGE_COMMON) $(RESULTS)/REPAIR.settings
+	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(RESULTS)/4_2_repair.log
+
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/global_route.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE.settings
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(RESULTS)/5_1_global_route.log
+
+$(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_global_route.odb flow/fill.tcl $(STAGE_COMMON) $(RESULTS)/FILL.settings
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(RESULTS)/5_2_fill.log
+
+$(RESULTS)/5_3_detail_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl $(STAGE_COMMON) $(RESULTS)/DETAIL_ROUTE.settings
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(RESULTS)/5_3_detail_route.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_3_detail_route.odb flow/final.tcl $(STAGE_COMMON)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
+
+# Stream the GDS
+# KLayout reads the LEF paths in the .lyt relative to the DEF's folder, and
+# a wrong path drops the vias with only a warning, so the .lyt is written
+# next to the DEF.
+$(RESULTS)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RESULTS)/6_final_gds.log
+
+# Hand-off views, each timing view in a session with one corner loaded
+VIEWS_DIR = $(CURDIR)/build/views
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+
 # Checks
 check-floorplan: $(RESULTS)/3_2_detail_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
+
+# Skew between the clock trees at the transfer registers, one corner a session
+SKEW_DATABASE ?= $(RESULTS)/6_final.odb
+clock-skew:
+	for corner in slow fast; do \
+	  SKEW_CORNER=$$corner SKEW_DATABASE=$(SKEW_DATABASE) $(OPENROAD) scripts/clock_skew.tcl || exit 1; \
+	done
 
 clean-run:
 	rm -rf $(RESULTS)
@@ -100,6 +154,11 @@ run-tcl:
 # Timing and congestion at detailed placement, nothing saved
 report-place: $(RESULTS)/3_2_detail_place.odb
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(RESULTS)/3_2_report.log
+
+# Timing of any saved stage, nothing saved (make report STAGE=6_final)
+STAGE ?= 6_final
+report:
+	REPORT_STAGE=$(STAGE) $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(RESULTS)/$(STAGE)_report.log
 
 # Model checks
 model-check:
@@ -114,6 +173,20 @@ model-check:
 	@echo "model: stream schedule"
 	python3 model/stream_check.py --quick --jobs 4
 
+# Sign-off
+# Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
+# command and the project's own checks run. All of them run even when one
+# fails, and the target fails if any did.
+signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/riverain_ilu.toml --record || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS) || status=1; \
+	for corner in slow fast; do \
+	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
+	echo "signoff: passed"
+
 # Continuous integration
 # The sign-off groups that need only the sources, the model's checks, the flow
 # through placement with the early sign-off run, and the floorplan check.
@@ -122,4 +195,6 @@ ci: model-check
 	$(MAKE) place
 	signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
+	sh scripts/latency.sh
+	sh scripts/four_state.sh $(RESULTS)/1_synth.v
 	@echo "ci: passed"

@@ -16,6 +16,7 @@ export SDC_FILE = $(PROJECT_DIR)/flow/func.sdc
 export SCAN_FREE = 1
 
 # Macros
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -25,6 +26,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fa
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -51,7 +53,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYER_H = Metal3
 export PIN_LAYER_V = Metal4
-export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.25 Metal4 0 Metal5 0
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export DETAIL_ROUTE_ITERATIONS = 64
 
 # Power grid
 export METAL5_STRAP_WIDTH = 2.0
@@ -69,7 +75,15 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # The kit's fanout limit of 8 holds on clock nets, so no leaf cluster may be larger.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_GATE_CLUSTER_SIZE = 4
+export CTS_GATE_CLUSTER_DIAMETER = 100
 export CTS_BALANCE_BUF = sg13g2_buf_8
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+export HOLD_BUFFER_PERCENT = 10

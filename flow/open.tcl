@@ -29,3 +29,32 @@ proc save_stage {name} {
   write_db $::env(RESULTS)/$name.odb
   puts "saved $name.odb"
 }
+
+# Time the ports against the built tree
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again.
+proc time_with_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
+# Share of standard-cell area in the hold buffers that repair_timing added
+proc hold_buffer_share {} {
+  set block [ord::get_db_block]
+  set cells 0.0
+  set hold 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cells [expr {$cells + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  puts [format "hold buffers: %d cells, %.2f%% of standard-cell area" $count [expr {100.0 * $hold / $cells}]]
+}

@@ -1,13 +1,26 @@
-# Placement timing report
+# Timing report of a stage
 
 source [file dirname [info script]]/open.tcl
 
 # Time the functional mode, with scan_en and test_mode held low
 set ::env(SCAN_FREE) 0
-open_stage 3_2_detail_place
-estimate_parasitics -placement
+set stage 3_2_detail_place
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
+open_stage $stage
 
-set report $::env(RESULTS)/3_2_detail_place.timing.rpt
+# Extract routed wires, estimate placed ones
+if {[string match 6_* $stage] || [string match 5_3_* $stage]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+if {![string match 3_* $stage]} {
+  time_with_tree
+}
+
+set report $::env(RESULTS)/$stage.timing.rpt
 set row_buffers [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"]
 set mode_map [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x16_c2_bm_bist"]
 set address_pins [get_pins -of_objects $row_buffers -filter "name =~ A_ADDR*"]
@@ -23,7 +36,14 @@ foreach port [all_inputs] {
 
 proc worst {title args} {
   upvar report report
-  set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack {*}$args] 0]
+  set delay max
+  set corner slow
+  if {[lindex $args 0] eq "-hold"} {
+    set delay min
+    set corner fast
+    set args [lrange $args 1 end]
+  }
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack {*}$args] 0]
   if {$path eq ""} {
     set line [format "%-34s no path" $title]
   } else {
@@ -50,6 +70,7 @@ worst "clk_ctrl to clk_ctrl" -from [get_clocks clk_ctrl] -to [get_clocks clk_ctr
 worst "clk to clk_ctrl" -from [get_clocks clk] -to [get_clocks clk_ctrl]
 worst "clk_ctrl to clk" -from [get_clocks clk_ctrl] -to [get_clocks clk]
 worst "rst_n bound" -from [get_ports rst_n]
+worst "worst hold (fast)" -hold
 
 # Keep the full paths of the two memory loops
 report_checks -path_delay max -corner slow -from $address_registers -to $address_pins -format full_clock_expanded >> $report
@@ -57,4 +78,6 @@ report_checks -path_delay max -corner slow -from $read_pins -format full_clock_e
 report_checks -path_delay max -corner slow -group_path_count 5 >> $report
 report_tns -digits 3 >> $report
 report_worst_slack -max -digits 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+report_worst_slack -min -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -1,0 +1,61 @@
+# Skew between clk and clk_ctrl
+
+# Latest arrival of the rising clock edge at a register's clock pin
+proc clock_pin_latency {cell} {
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# List {offset launch capture} for every pair of scan flops that transfers
+# between the two clocks at one corner, where offset is the clk register's
+# clock latency less the clk_ctrl register's. Ports, macros and clock gates
+# are left out, because they are timed against the mean arrival or are no
+# register.
+proc transfer_skews {corner} {
+  sta::worst_slack_cmd max
+  set skews {}
+  foreach {launch capture} {clk clk_ctrl clk_ctrl clk} {
+    set ends [find_timing_paths -path_delay max -corner $corner \
+      -from [get_clocks $launch] -to [get_clocks $capture] \
+      -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set start [get_property $end startpoint]
+      set finish [get_property $end endpoint]
+      if {[get_property $start is_port] || [get_property $finish is_port]} {
+        continue
+      }
+      set start_cell [get_cells -of_objects $start]
+      set finish_cell [get_cells -of_objects $finish]
+      if {![string match sg13g2_sdf* [get_property $start_cell ref_name]] \
+          || ![string match sg13g2_sdf* [get_property $finish_cell ref_name]]} {
+        continue
+      }
+      set offset [expr {[clock_pin_latency $start_cell] - [clock_pin_latency $finish_cell]}]
+      if {$launch eq "clk_ctrl"} {
+        set offset [expr {-$offset}]
+      }
+      lappend skews [list $offset [get_full_name $start_cell] [get_full_name $finish_cell]]
+    }
+  }
+  return $skews
+}
+
+# Mean offset and the pair of largest skew from transfer_skews
+proc skew_summary {skews} {
+  if {![llength $skews]} {
+    error "no register transfers between clk and clk_ctrl were found"
+  }
+  set total 0.0
+  set worst [lindex $skews 0]
+  foreach item $skews {
+    set total [expr {$total + [lindex $item 0]}]
+    if {abs([lindex $item 0]) > abs([lindex $worst 0])} {
+      set worst $item
+    }
+  }
+  return [list [expr {$total / [llength $skews]}] $worst]
+}
