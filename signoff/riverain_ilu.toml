@@ -37,3 +37,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, asserted and released through ilu_reset_sync"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of both responses is always 0"
