@@ -70,3 +70,13 @@ result.
      - not run
      - 752,172 after scan
      - *Placement at four and two luma lanes*, section *Density*
+   * - routed, 2 lanes
+     - c43474d
+     - detailed routing, GDS, whole sign-off
+     - -1.060 (sign-off)
+     - -51.3 (sign-off)
+     - -0.841 slow, -0.331 fast (sign-off)
+     - 0 (global route)
+     - 0 (router); deck not finished
+     - 864,139
+     - *Scan, clock trees and routing*, *First whole sign-off run*

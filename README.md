@@ -9,11 +9,13 @@ pictures and chroma phases. It is one flat block, `riverain_ilu`, in IHP
 SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
 block is built with two luma lanes, the count that the first synthesis chose.
 
-![Placed block: row buffers at the north-west, generator (orange), window
+![Routed block: row buffers at the north-west, generator (orange), window
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
-(light blue); the keep-out is hatched](runs/placement.png)
+(light blue); the keep-out is hatched](runs/routed.png)
 
-The block is placed but not routed, and it is **not signed off**.
+The block is routed once, with a GDS, and it is **not signed off**: the first
+whole sign-off run fails on setup, hold, slew, antennas and the RTL
+comparison (`signoff/pending`, run record *First whole sign-off run*).
 
 ## Targets
 
@@ -23,14 +25,15 @@ estimate of what routing will give.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -0.150 ns, TNS -0.159 ns (placement) | `make place`, a9a4ffb |
-| read-address loop (address register to A_ADDR) | kept in the records | +5.63 ns (placement) | `make place`, a9a4ffb |
-| row-buffer read (A_DOUT to capture register) | | +0.64 ns (placement) | `make place`, a9a4ffb |
-| hold uncertainty | 40 ps | not measured yet (no clock tree) | |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | written in `flow/func.sdc`; early sign-off sdc check passes | `signoff run --early`, a9a4ffb |
-| max transition on core nets | 1.2 ns | 0 violations after placement repair (estimate) | `make place`, a9a4ffb |
-| hold buffers | under 8% of cell area | not measured yet | |
-| static IR drop | 2% a rail | not measured yet | |
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -1.060 ns, TNS -51.3 ns (routed) | `signoff run`, c43474d |
+| read-address loop (address register to A_ADDR) | kept in the records | +5.555 ns (routed, the flow's own extraction) | `make final`, c43474d |
+| row-buffer read (A_DOUT to capture register) | | +0.970 ns (routed, the flow's own extraction, which reads about 2 ns more setup slack than sign-off) | `make final`, c43474d |
+| hold, 40 ps uncertainty | no negative slack | -0.841 ns slow, -0.331 ns fast (routed) | `signoff run`, c43474d |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `signoff run`, c43474d |
+| max transition on core nets | 1.2 ns | 364 pins over, worst 2.41 ns (routed, no repair after routing) | `signoff run`, c43474d |
+| hold buffers | under 8% of cell area | 0.16% (84 cells) | `make route`, c43474d |
+| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 414 ps slow, 171 ps fast (routed) | `scripts/clock_skew.tcl`, c43474d |
+| static IR drop | 2% a rail | passes the sign-off check | `signoff run`, c43474d |
 | read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 94fb646 |
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 4575217 |
 | cells | 64,000, synthesis at most 1.5 times that | 47,354 logic cells, 630,200 um2 | `make synth`, 4575217 |
@@ -45,13 +48,16 @@ Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the integration notes, the Python
 reference model with its stream and window checks, the full RTL, the
 self-checking testbench (11 runs, every output word checked), the constraints
-for `func` and `shift`, and the flow through detailed placement with its
-floorplan check.
+for `func` and `shift`, the flow through scan stitching, clock trees,
+routing and GDS, a first whole sign-off run, and the project's own checks
+(floorplan and chains, scan shift through every chain, latency, four-state
+after reset, hold-buffer share, clock skew between the domains).
 
-Open: scan stitching, the clock trees, routing, GDS, the whole sign-off run,
-the hand-off views, the scan shift simulation, and the hold and transition
-change for the outdoor part. `signoff/pending` lists what the sign-off
-command will find missing.
+Open: timing, slew, antenna and clock-skew closure after routing, the cause
+of the RTL comparison's 52 registers, the DRC result, the recorded sign-off
+figures, the hand-off views built from the routed database, the RTL freeze,
+and the hold and transition change for the outdoor part. `signoff/pending`
+lists every open sign-off item with its figure.
 
 Known weaknesses:
 
@@ -76,13 +82,19 @@ The test command, also run by `.ci/run`, is
 It regenerates the shared cases and runs the model's checks, runs
 `signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants`,
 runs the flow through detailed placement (`make place`), the early sign-off
-run on the placed database, and the floorplan check
-(`scripts/check_floorplan.py`). It takes about 20 minutes on 15 cores.
+run on the placed database, the floorplan and chain check
+(`scripts/check_floorplan.py`), the latency check and the four-state check.
+It takes about 15 minutes on 15 cores. The scan shift simulation
+(`scripts/scan_shift.sh`) and the clock-skew script run on a routed database,
+outside CI.
 
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
-| `make place` | scan replacement, floorplan, macros, pins, power grid, global and detailed placement |
+| `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
+| `make repair`, `make route`, `make final` | clock trees and timing repair, global and detailed routing, the final database and GDS |
+| `make signoff` | the whole sign-off run with `--record` and the project's own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make report-place` | timing and congestion of the placed database |
 | `make model-check` | the model's case, window and stream checks |
 | `make ci` | all of the above that CI runs |
