@@ -77,6 +77,6 @@ result.
      - -51.3 (sign-off)
      - -0.841 slow, -0.331 fast (sign-off)
      - 0 (global route)
-     - 0 (router); deck not finished
+     - 0 (router); 2,325 deck markers (M2.b, NW.b1)
      - 864,139
      - *Scan, clock trees and routing*, *First whole sign-off run*

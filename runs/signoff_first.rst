@@ -21,7 +21,10 @@ constraints, exceptions, SDC and LVS pass. These fail::
     fail registers: 52 of 5222 registers' next states differ from the RTL: u_position.chroma_candidate[10] ...
     fail constant_output: 2 constant outputs not listed under [[allow]]: s_axi_bresp[0], s_axi_rresp[0]
 
-The KLayout DRC deck had not finished when this record was written.
+The kit's KLayout deck reported 1,937 ``M2.b`` markers (back end) and 388
+``NW.b1`` markers (wells); one part of the extra rules had not finished when
+this record was written. The router's own checker found no violation, so the
+``M2.b`` markers are not yet explained.
 
 Diagnosis
 ---------

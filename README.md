@@ -14,7 +14,7 @@ block is built with two luma lanes, the count that the first synthesis chose.
 (light blue); the keep-out is hatched](runs/routed.png)
 
 The block is routed once, with a GDS, and it is **not signed off**: the first
-whole sign-off run fails on setup, hold, slew, antennas and the RTL
+whole sign-off run fails on setup, hold, slew, antennas, DRC and the RTL
 comparison (`signoff/pending`, run record *First whole sign-off run*).
 
 ## Targets
@@ -54,7 +54,8 @@ routing and GDS, a first whole sign-off run, and the project's own checks
 after reset, hold-buffer share, clock skew between the domains).
 
 Open: timing, slew, antenna and clock-skew closure after routing, the cause
-of the RTL comparison's 52 registers, the DRC result, the recorded sign-off
+of the RTL comparison's 52 registers, the DRC markers (1,937 M2.b and 388
+NW.b1 in the first GDS), the recorded sign-off
 figures, the hand-off views built from the routed database, the RTL freeze,
 and the hold and transition change for the outdoor part. `signoff/pending`
 lists every open sign-off item with its figure.
