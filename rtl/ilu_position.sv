@@ -988,9 +988,11 @@ module ilu_position
   assign sample_addend_value = addend_value(sample_addend, chroma_step, rewind_to_odd, rewind_to_even);
 
   entry_t                 stage0;
-  addend_t                stage0_luma_addend;
-  addend_t                stage0_chroma_addend;
-  addend_t                stage0_sample_addend;
+  // Keep these as plain binary registers. Yosys would recode them one-hot and
+  // drop the unused codes, which the RTL comparison cannot map back.
+  (* fsm_encoding = "none" *) addend_t stage0_luma_addend;
+  (* fsm_encoding = "none" *) addend_t stage0_chroma_addend;
+  (* fsm_encoding = "none" *) addend_t stage0_sample_addend;
   logic [LANES-1:0][15:0] luma_low;
   logic [LANES-1:0]       luma_carry;
   logic [1:0][15:0]       chroma_low;
