@@ -27,12 +27,13 @@ FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN KEEPOUT_FRACTION TRAC
 MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO
 PINS_VARS = PIN_LAYER_H PIN_LAYER_V
 PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
-PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHANNEL_WIDTH MACRO_HALO
 CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_BALANCE_BUF
 REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUFFER_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING SETUP_SLACK_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
+ECO_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ECO_SETUP_MARGIN
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -41,9 +42,9 @@ $(RESULTS)/%.settings: FORCE
 
 FORCE:
 
-STAGE_COMMON = flow/open.tcl flow/func.sdc
+STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route eco final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings
 
@@ -56,7 +57,7 @@ pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
 repair: $(RESULTS)/4_2_repair.odb
-route: $(RESULTS)/5_3_detail_route.odb
+route: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
@@ -96,7 +97,7 @@ $(RESULTS)/4_1_clock_tree.odb: $(RESULTS)/3_2_detail_place.odb flow/clock_tree.t
 $(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_clock_tree.odb flow/repair_timing.tcl $(STAGE_COMMON) $(RESULTS)/REPAIR.settings
 	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(RESULTS)/4_2_repair.log
 
-$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/global_route.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE.settings
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/global_route.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE.settings
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(RESULTS)/5_1_global_route.log
 
 $(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_global_route.odb flow/fill.tcl $(STAGE_COMMON) $(RESULTS)/FILL.settings
@@ -105,7 +106,13 @@ $(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_global_route.odb flow/fill.tcl $(STAGE_C
 $(RESULTS)/5_3_detail_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl $(STAGE_COMMON) $(RESULTS)/DETAIL_ROUTE.settings
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(RESULTS)/5_3_detail_route.log
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_3_detail_route.odb flow/final.tcl $(STAGE_COMMON)
+$(RESULTS)/5_3_detail_route.spef: $(RESULTS)/5_3_detail_route.odb flow/extract_stage.tcl $(STAGE_COMMON)
+	EXTRACT_STAGE=5_3_detail_route $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(RESULTS)/5_3_extract.log
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef flow/eco.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ECO.settings
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_4_eco.odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 # Stream the GDS

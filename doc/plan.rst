@@ -559,6 +559,8 @@ which gave these sizes. Four lanes (1,070,287 um2 of cells) give a die of
      - 236.8 um x 118.78 um
    * - channels N and S
      - 100 um
+   * - seam between rows 2 and 3
+     - 20 um
    * - spine
      - 60 um
    * - macro halo (rows cut around every macro)
@@ -580,11 +582,13 @@ Macros
 ~~~~~~
 
 The eight row buffers form two columns of four against the north and west
-core edges, which leaves the keep-out 327 um below the block. From the north,
+core edges, which leaves the keep-out 307 um below the block. From the north,
 row 1 is in R0 with its pins facing south, channel N follows, row 2 is in MX
-facing north, row 3 in R0 back to back with row 2, channel S follows, and row
-4 is in MX facing north. Every channel is therefore served by four macros,
-whose pins all lie on one long edge.
+facing north, row 3 in R0 faces row 2 across a 20 um seam, channel S
+follows, and row 4 is in MX facing north. Every channel is therefore served
+by four macros, whose pins all lie on one long edge. The seam is two halos
+wide because the macros' Metal2 stubs end 25 nm from their north edges, and
+two abutted rows break the Metal2 spacing rule (M2.b) along the whole seam.
 
 .. list-table::
    :header-rows: 1
@@ -674,10 +678,38 @@ the rails and join none of them. Nothing is drawn on TopMetal2.
 Placement
 ~~~~~~~~~
 
-Global placement aims at a density of 55% with one site of padding on each
-side of every cell, and detailed placement keeps the padding. The placed
-design must stay under 70% in every bin of 10 rows square (37.8 um) that is at
-least half placeable, so that the later change can add delay cells anywhere.
+Global placement aims at a density of 50%, and detailed placement adds one
+site of padding on each side of every cell. The placed design must stay under
+70% in every bin of 10 rows square (37.8 um) that is at least half placeable,
+so that the later change can add delay cells anywhere.
+
+Each row buffer's own cells (address multiplexer, tie cells, capture gate and
+capture registers) are set in the half of the channel that its pins face,
+beside the pins that they connect to, and held there during global placement,
+while the channels are blocked for every other cell. Without this, half of
+one row buffer's capture registers were placed beyond the macro and window
+logic filled the channels, so that nets ran around the macros.
+
+Clock trees and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock pin is taken off the tree before it is built and joined to
+the input net of its capture gate afterwards, through a buffer of its own at
+the pin, so that the macro is clocked ahead of its capture registers by the
+gate's delay. A clock net that the tree builder leaves with more than eight
+loads is split under new buffers. The ``clk_ctrl`` tree gets a chain of
+buffers at its root until its mean arrival at the registers that transfer
+between the domains is within half a buffer of ``clk``. The chain is set
+again on global-route wires, where the trees came out 0.41 ns apart in the
+first run.
+
+Setup and hold are repaired after the tree, slew and setup again on
+global-route wires, and everything once more on the extracted wires of the
+detailed route. That last step legalizes the changed cells, reroutes only the
+nets whose pins changed or moved, repairs antennas on the final wires and
+fills the rows again. Extraction uses the kit's rules, with the slow corner's
+wire capacitance 12% over nominal and the fast corner's 12% under, as the
+sign-off reads them.
 
 Test
 ----

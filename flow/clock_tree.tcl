@@ -46,6 +46,67 @@ foreach {sram_pin gate_pin} $sram_clocks {
   $sram_pin connect [$gate_pin getNet]
 }
 
+proc sta_pin {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# Drive each SRAM clock pin from a buffer at the pin
+# On the gate's input net, the macro's pin and its wire slowed the edge at
+# the registers of the same net to 324 ps at typical in the first run.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach {sram_pin gate_pin} $sram_clocks {
+  lassign [$sram_pin getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -load_pins [sta_pin $sram_pin] \
+    -location $location -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+  incr index
+}
+
+# Split clock nets over the fanout limit
+# The tree builder left up to 32 loads on the root of some small gated
+# trees. Their loads are cut into strips by x, each under a new buffer.
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set groups [expr {($count + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  puts "clock tree: splitting [$net getName] ($count loads) into $groups groups"
+  for {set start 0} {$start < $count} {incr start $size} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [lrange $loads $start [expr {$start + $size - 1}]] {
+      lassign $load x y iterm
+      lappend pins [sta_pin $iterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $pins -location $location \
+      -buffer_name clkbuf_split_$index -net_name clknet_split_$index
+    incr index
+  }
+}
+
 # Pull clock buffers back to the side of their sinks
 # The tree builder moves a buffer that lands on a macro to the nearest free
 # row, which can be the far side of the macro from its sinks. Its net then
@@ -116,30 +177,10 @@ estimate_parasitics -placement
 
 # Delay clk_ctrl to meet clk at the transfer registers
 # clk_ctrl reaches about 220 registers and clk about 5,000, so the clk_ctrl
-# tree is shallower. The tree builder balances each tree on its own, so
-# buffers go in at the clk_ctrl root until its mean arrival at the registers
-# that transfer between the domains is within half a buffer of clk. The
-# offset is measured without the OCV derates, which would add to one side.
+# tree is shallower and gets a chain of buffers at its root. The global
+# route stage sets the chain again on routed wires.
 source [file dirname [info script]]/transfer_skew.tcl
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set step_delay 0.0
-for {set step 0} {$step < 32} {incr step} {
-  lassign [skew_summary [transfer_skews slow]] offset worst
-  puts [format "clock tree: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \
-    $offset {*}$worst]
-  if {$step > 0} {
-    set step_delay [expr {$last_offset - $offset}]
-  }
-  if {$offset < max(0.06, $step_delay / 2)} {
-    break
-  }
-  set root [[[ord::get_db_block] findBTerm clk_ctrl] getNet]
-  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -net [$root getName] \
-    -buffer_name clk_ctrl_balance_$step -net_name clk_ctrl_balance
-  estimate_parasitics -placement
-  set last_offset $offset
-}
+balance_clk_ctrl $::env(CTS_BALANCE_BUF) {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
 global_connect

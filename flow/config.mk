@@ -87,3 +87,5 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 export HOLD_BUFFER_PERCENT = 10
+# Rerouted nets come out slower than their placement estimate.
+export ECO_SETUP_MARGIN = 0.1

@@ -5,10 +5,80 @@ open_stage 2_5_pdn
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Hold the row buffers' own cells in their channels
+# Capture registers placed on the far side of a row buffer wired around the
+# macro, and window logic in the channels made long detours, in the first
+# run. Fences for them diverged in the placer (GPL-0307), so each row
+# buffer's address multiplexer, tie cells, capture gate and capture
+# registers are set in the half channel that its pins face, beside the pins
+# they connect to, and held there while the rest is spread. The channels
+# are blocked for the other cells meanwhile.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set half [expr {round(($::env(CHANNEL_WIDTH) - 2 * $::env(MACRO_HALO)) / 2.0 * $dbu)}]
+set channel_blockages {}
+set held {}
+foreach macro [$block getInsts] {
+  set name [$macro getName]
+  if {![[$macro getMaster] isBlock] || [string match u_mode_map* $name]} {
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set top [expr {[$box yMin] - $halo}]
+    set bottom [expr {$top - $half}]
+  } else {
+    set bottom [expr {[$box yMax] + $halo}]
+    set top [expr {$bottom + $half}]
+  }
+  lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+  set prefix [string range $name 0 [string last /u_sram $name]]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set rows [expr {max(1, ($top - $bottom) / $row_height - 1)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sum 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $macro} {
+          lassign [$other getAvgXY] found x y
+          incr sum $x
+          incr pins
+        }
+      }
+    }
+    set x [expr {$pins ? $sum / $pins : $center}]
+    set y [expr {$bottom + ($count % $rows) * $row_height}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr count
+  }
+  puts "global place: $count cells of $prefix held in the channel"
+}
+
 # Spread the cells
 # Padding is left to detailed placement, because here it raises the placer's
 # own target density above PLACE_DENSITY and crowds the port registers.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Free the channel cells for legalization
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Stitch the scan chains by location
 source [file dirname [info script]]/scan_chains.tcl

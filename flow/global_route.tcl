@@ -27,12 +27,20 @@ report_tns -digits 3
 # Repair on global-route wires and route what changed
 # Nets that the router took around a macro or a crowded channel mouth are
 # slower than placement foresaw, so slew and setup are repaired again. Hold
-# is left to the repair after the tree, because hold repair here reroutes
+# is left to the repair on routed wires, because hold repair here reroutes
 # the changed nets after every step and ran for over 15 minutes.
+global_route -start_incremental
+
+# Set the clk_ctrl balance chain on routed wires
+# The chain sized on placement estimates left clk_ctrl 0.41 ns late at the
+# transfer registers after routing in the first run.
+source [file dirname [info script]]/transfer_skew.tcl
+balance_clk_ctrl $::env(CTS_BALANCE_BUF) {estimate_parasitics -global_routing}
+time_with_tree
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt
 estimate_parasitics -global_routing

@@ -41,12 +41,15 @@ set halo $::env(MACRO_HALO)
 # Stack the rows from the north edge
 # Rows 1 and 3 face south (R0) and rows 2 and 4 north (MX), so channel N
 # lies between rows 1 and 2 and channel S between rows 3 and 4. Rows 2 and 3
-# sit back to back.
+# face each other with their north edges, where the macros' Metal2 stubs end
+# 25 nm from the outline, so abutted rows broke the Metal2 spacing rule
+# (M2.b) along the seam. Two halos keep them apart.
+set seam [expr {2 * $halo}]
 set row_y [list \
   [expr {$core_top - $height}] \
   [expr {$core_top - 2 * $height - $channel}] \
-  [expr {$core_top - 3 * $height - $channel}] \
-  [expr {$core_top - 4 * $height - 2 * $channel}]]
+  [expr {$core_top - 3 * $height - $channel - $seam}] \
+  [expr {$core_top - 4 * $height - 2 * $channel - $seam}]]
 set row_orient {R0 MX R0 MX}
 set column_x [list $core_left [expr {$core_left + $width + $spine}]]
 set columns {

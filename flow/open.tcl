@@ -1,5 +1,7 @@
 # Stage setup
 
+source [file dirname [info script]]/extract.tcl
+
 # Read the kit and the macros at both corners
 proc read_views {} {
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef

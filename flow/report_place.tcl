@@ -11,8 +11,8 @@ if {[info exists ::env(REPORT_STAGE)]} {
 open_stage $stage
 
 # Extract routed wires, estimate placed ones
-if {[string match 6_* $stage] || [string match 5_3_* $stage]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+if {[string match 6_* $stage] || [string match 5_[34]_* $stage]} {
+  extract_routed {slow fast}
 } else {
   estimate_parasitics -placement
 }

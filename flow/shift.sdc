@@ -34,6 +34,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 1.2 [current_design]
+set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
 

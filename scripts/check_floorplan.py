@@ -414,7 +414,9 @@ def check_macros(block, settings):
         report(orients == ["R0", "MX", "R0", "MX"],
                f"{column} column from the north {orients} (expected R0 MX R0 MX)")
         report(insts[0].getBBox().yMax() == core.yMax(), f"{column} column against the north core edge")
-        report(insts[1].getBBox().yMin() == insts[2].getBBox().yMax(), f"{column} rows 2 and 3 back to back")
+        seam = (insts[1].getBBox().yMin() - insts[2].getBBox().yMax()) / dbu
+        halo = float(setting(settings, "MACRO_HALO"))
+        report(abs(seam - 2 * halo) < 0.01, f"{column} rows 2 and 3 {seam:.2f} um apart (two halos)")
         channel_north = (insts[0].getBBox().yMin() - insts[1].getBBox().yMax()) / dbu
         channel_south = (insts[2].getBBox().yMin() - insts[3].getBBox().yMax()) / dbu
         width = float(setting(settings, "CHANNEL_WIDTH"))

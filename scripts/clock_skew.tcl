@@ -1,6 +1,7 @@
 # Skew between the two clock trees
 
 source [file dirname [info script]]/../flow/transfer_skew.tcl
+source [file dirname [info script]]/../flow/extract.tcl
 
 set corner $::env(SKEW_CORNER)
 set database $::env(SKEW_DATABASE)
@@ -34,7 +35,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   puts "clock_skew: extracting routed wires"
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  extract_routed $corner
 } else {
   puts "clock_skew: estimating placed wires"
   estimate_parasitics -placement

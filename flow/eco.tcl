@@ -1,0 +1,105 @@
+# Repair on routed wires
+
+source [file dirname [info script]]/open.tcl
+open_stage 5_3_detail_route
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Summarize timing and electrical misses
+proc report_state {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(RESULTS)/5_4_eco.electrical.rpt
+  set misses 0
+  set stream [open $::env(RESULTS)/5_4_eco.electrical.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      incr misses
+    }
+  }
+  close $stream
+  puts "eco: $misses slew, capacitance and fanout misses"
+}
+
+# Time on extracted wires
+# The placement estimate comes first only to give repair a wire model for
+# the nets that it changes. Without one it timed them with no wire at all
+# (EST-0027), and its setup repairs came out 0.6 ns short once rerouted.
+estimate_parasitics -placement
+read_corner_spefs $::env(RESULTS)/5_3_detail_route.spef {slow fast}
+time_with_tree
+report_state "routed database"
+
+# Record every net's pins and their cells
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+global_route -start_incremental
+set before [net_signatures]
+
+# Repair slew, capacitance, fanout, setup and hold
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_state "after repair, changed nets estimated"
+
+# Legalize the new and resized cells
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+detailed_placement
+check_placement -verbose
+
+# Reroute the nets whose pins changed or moved
+set after [net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: rerouting $rerouted nets"
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_4_eco.congestion.rpt
+detailed_route \
+  -output_drc $::env(RESULTS)/5_4_eco.drc.rpt \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -verbose 1
+
+# Repair antennas on the final wires
+for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+  repair_antennas $::env(ANTENNA_DIODE)
+  detailed_route \
+    -output_drc $::env(RESULTS)/5_4_eco.drc.rpt \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
+}
+check_antennas -report_file $::env(RESULTS)/5_4_eco.antenna.rpt
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+save_stage 5_4_eco
