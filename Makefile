@@ -191,6 +191,10 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; \
+	openroad -python -exit scripts/hold_share.py $(RESULTS)/6_final.odb || status=1; \
+	sh scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	sh scripts/four_state.sh $(RESULTS)/6_final.v || status=1; \
+	sh scripts/latency.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
 	echo "signoff: passed"
 

@@ -113,7 +113,19 @@ proc stitch_chain {block index flops} {
     }
     odb::dbNet_destroy $old
   }
-  $scan_out connect $net
+
+  # Gate scan_out with scan_en
+  # Most chains end on a register without reset, whose unknown value would
+  # otherwise reach the port after reset in functional use.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [new_net $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  $scan_out connect $gated
+  set port_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $gate setLocation [$port_box xMin] [$port_box yMin]
+  $gate setPlacementStatus PLACED
 }
 
 set block [ord::get_db_block]

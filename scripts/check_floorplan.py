@@ -15,6 +15,7 @@ CHIP_LAYERS = ["TopVia2", "TopMetal2"]
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 3
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+SCAN_OUT_GATE = re.compile(r"^sg13g2_and2_\d+$")
 SYNCHRONIZER_FIRST_STAGE = "u_reset_sync/reset_sampled_n$_DFF_P_"
 
 failures = []
@@ -184,6 +185,9 @@ def scan_successors(net):
             if name == "SCD":
                 found.append(inst)
             elif PASS_THROUGH.match(inst.getMaster().getName()) and name == "A":
+                pending.append(inst.findITerm("X").getNet())
+            elif SCAN_OUT_GATE.match(inst.getMaster().getName()) and name == "A" \
+                    and driven_by_port(inst.findITerm("B").getNet(), "scan_en"):
                 pending.append(inst.findITerm("X").getNet())
     return found
 

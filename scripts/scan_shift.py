@@ -11,6 +11,7 @@ CHAIN_COUNT = 8
 FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+SCAN_OUT_GATE = re.compile(r"^sg13g2_and2_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
 
@@ -57,6 +58,11 @@ def trace_back(iterm, through_gates):
     return None, inversions, f"{iterm.getInst().getName()} is more than 256 cells from a port"
 
 
+def from_port(iterm, port):
+    source, inversions, _ = trace_back(iterm, False)
+    return isinstance(source, odb.dbBTerm) and source.getName() == port and inversions % 2 == 0
+
+
 def describe(source):
     if isinstance(source, odb.dbBTerm):
         return f"port {source.getName()}"
@@ -100,6 +106,8 @@ def trace_chain(block, index):
         if BUFFER.match(name) or INVERTER.match(name):
             if INVERTER.match(name):
                 inversions += 1
+            iterm = inst.findITerm("A")
+        elif SCAN_OUT_GATE.match(name) and from_port(inst.findITerm("B"), "scan_en"):
             iterm = inst.findITerm("A")
         elif FLOP.match(name) and source.getMTerm().getName() == "Q":
             if inst.getId() in seen:
