@@ -3,6 +3,12 @@
 source [file dirname [info script]]/open.tcl
 open_stage 4_2_repair
 
+# Set up the legalizer before any buffer goes in
+# insert_buffer legalizes its new cell and crashed (SIGFPE in the
+# legalizer's grid) in a session that had not yet placed anything.
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+detailed_placement
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
