@@ -33,7 +33,7 @@ REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING SETUP_SLACK_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
-ECO_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ECO_SETUP_MARGIN
+ECO_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ECO_SETUP_MARGIN CTS_BALANCE_BUF
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -97,7 +97,7 @@ $(RESULTS)/4_1_clock_tree.odb: $(RESULTS)/3_2_detail_place.odb flow/clock_tree.t
 $(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_clock_tree.odb flow/repair_timing.tcl $(STAGE_COMMON) $(RESULTS)/REPAIR.settings
 	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(RESULTS)/4_2_repair.log
 
-$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/global_route.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE.settings
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_repair.odb flow/global_route.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE.settings
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(RESULTS)/5_1_global_route.log
 
 $(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_global_route.odb flow/fill.tcl $(STAGE_COMMON) $(RESULTS)/FILL.settings
@@ -109,7 +109,7 @@ $(RESULTS)/5_3_detail_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl $
 $(RESULTS)/5_3_detail_route.spef: $(RESULTS)/5_3_detail_route.odb flow/extract_stage.tcl $(STAGE_COMMON)
 	EXTRACT_STAGE=5_3_detail_route $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(RESULTS)/5_3_extract.log
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef flow/eco.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ECO.settings
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef flow/eco.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ECO.settings
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_4_eco.odb flow/final.tcl $(STAGE_COMMON)

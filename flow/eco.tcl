@@ -1,6 +1,8 @@
 # Repair on routed wires
 
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/scan_setup.tcl
+source [file dirname [info script]]/transfer_skew.tcl
 open_stage 5_3_detail_route
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -35,6 +37,7 @@ proc report_state {title} {
 estimate_parasitics -placement
 read_corner_spefs $::env(RESULTS)/5_3_detail_route.spef {slow fast}
 time_with_tree
+release_scan_setup
 report_state "routed database"
 
 # Record every net's pins and their cells
@@ -51,9 +54,28 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Set up the legalizer before any buffer goes in
+# insert_buffer legalizes its new cell and crashed (SIGFPE in the
+# legalizer's grid) in a session that had not yet placed anything.
 remove_fillers
-global_route -start_incremental
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+detailed_placement
 set before [net_signatures]
+global_route -start_incremental
+
+# Move clk_ctrl onto clk on the extracted wires
+# Buffers only go into the chain here. Taking one out of the routed chain
+# stopped the incremental router (GRT-0703) in a trial.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [skew_summary [transfer_skews slow]] offset worst
+if {$offset > 0.06} {
+  balance_clk_ctrl $::env(CTS_BALANCE_BUF) {}
+} else {
+  puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, chain left as it is" $offset]
+}
+time_with_tree
+release_scan_setup
 
 # Repair slew, capacitance, fanout, setup and hold
 repair_design

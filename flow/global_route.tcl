@@ -1,13 +1,8 @@
 # Global routing
 
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/scan_setup.tcl
 open_stage 4_2_repair
-
-# Set up the legalizer before any buffer goes in
-# insert_buffer legalizes its new cell and crashed (SIGFPE in the
-# legalizer's grid) in a session that had not yet placed anything.
-set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-detailed_placement
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -26,6 +21,7 @@ global_route -congestion_iterations 100 -verbose \
 # Time on global-route wires
 estimate_parasitics -global_routing
 time_with_tree
+release_scan_setup
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -36,14 +32,6 @@ report_tns -digits 3
 # is left to the repair on routed wires, because hold repair here reroutes
 # the changed nets after every step and ran for over 15 minutes.
 global_route -start_incremental
-
-# Set the clk_ctrl balance chain on routed wires
-# The chain sized on placement estimates left clk_ctrl 0.41 ns late at the
-# transfer registers after routing in the first run.
-source [file dirname [info script]]/transfer_skew.tcl
-balance_clk_ctrl $::env(CTS_BALANCE_BUF) {estimate_parasitics -global_routing}
-time_with_tree
-
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)

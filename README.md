@@ -85,15 +85,20 @@ It regenerates the shared cases and runs the model's checks, runs
 runs the flow through detailed placement (`make place`), the early sign-off
 run on the placed database, the floorplan and chain check
 (`scripts/check_floorplan.py`), the latency check and the four-state check.
-It takes about 15 minutes on 15 cores. The scan shift simulation
-(`scripts/scan_shift.sh`) and the clock-skew script run on a routed database,
-outside CI.
+It takes about 15 minutes on 15 cores. `make signoff` rebuilds everything
+from synthesis to the GDS, runs the whole sign-off with `--record`, and then
+runs the project's own checks on the routed database: the floorplan and
+chain check, the clock skew between `clk` and `clk_ctrl` at both corners
+(`scripts/clock_skew.tcl`), the hold-buffer share (`scripts/hold_share.py`),
+the scan shift simulation through every chain (`scripts/scan_shift.sh`), the
+four-state check on the final netlist and the latency check. It takes about
+two and a half hours on 15 cores.
 
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
 | `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
-| `make repair`, `make route`, `make final` | clock trees and timing repair, global and detailed routing, the final database and GDS |
+| `make repair`, `make route`, `make final` | clock trees and timing repair; global and detailed routing with the repair on extracted wires (`flow/eco.tcl`); the final database and GDS |
 | `make signoff` | the whole sign-off run with `--record` and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make report-place` | timing and congestion of the placed database |
