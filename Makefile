@@ -186,7 +186,7 @@ model-check:
 # fails, and the target fails if any did.
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/riverain_ilu.toml --record || status=1; \
+	SCAN_FREE=0 signoff run signoff/riverain_ilu.toml --record -j $(THREADS) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS) || status=1; \
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
@@ -202,9 +202,9 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 # The sign-off groups that need only the sources, the model's checks, the flow
 # through placement with the early sign-off run, and the floorplan check.
 ci: model-check
-	signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	SCAN_FREE=0 signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place
-	signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
+	SCAN_FREE=0 signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
 	sh scripts/latency.sh
 	sh scripts/four_state.sh $(RESULTS)/1_synth.v

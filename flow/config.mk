@@ -12,7 +12,8 @@ export LUMA_LANES ?= 2
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(PROJECT_DIR)/flow/func.sdc
 
-# The flow times scan_en and test_mode as live inputs, so shift paths get hold repair.
+# The flow times scan_en and test_mode as live inputs, so shift paths get hold
+# repair. Sign-off runs must see SCAN_FREE=0, or func loses its case analysis.
 export SCAN_FREE = 1
 
 # Macros
