@@ -65,14 +65,32 @@ global_route -start_incremental
 
 # Move clk_ctrl onto clk on the extracted wires
 # Buffers only go into the chain here. Taking one out of the routed chain
-# stopped the incremental router (GRT-0703) in a trial.
+# stopped the incremental router (GRT-0703) in a trial, and insert_buffer
+# stops on SPEF parasitics (EST-0104), so the count is taken from the
+# extracted offset and the buffers go in on placement estimates, before the
+# SPEF is read again. Each buffer of the chain moves the offset by about
+# 0.093 ns at slow.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 lassign [skew_summary [transfer_skews slow]] offset worst
-if {$offset > 0.06} {
-  balance_clk_ctrl $::env(CTS_BALANCE_BUF) {}
-} else {
-  puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, chain left as it is" $offset]
+set count [expr {max(0, int(round($offset / 0.093)))}]
+puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, adding %d balance buffers" $offset $count]
+estimate_parasitics -placement
+set root [[$block findBTerm clk_ctrl] getNet]
+for {set index 0} {$index < $count} {incr index} {
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -net [$root getName] \
+    -buffer_name clk_ctrl_balance_eco_$index -net_name clk_ctrl_balance_eco
+  set root [[$block findBTerm clk_ctrl] getNet]
+}
+
+# Read the SPEF again over the estimates
+# Repair stopped on the parasitics' state (EST-0104) when the SPEF was last
+# read before the incremental router started, so it is read again here.
+read_corner_spefs $::env(RESULTS)/5_3_detail_route.spef {slow fast}
+if {$count > 0} {
+  lassign [skew_summary [transfer_skews slow]] offset worst
+  puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \
+    $offset {*}$worst]
 }
 time_with_tree
 release_scan_setup

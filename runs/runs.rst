@@ -80,3 +80,23 @@ result.
      - 0 (router); 2,325 deck markers (M2.b, NW.b1)
      - 864,139
      - *Scan, clock trees and routing*, *First whole sign-off run*
+   * - repair on extracted wires, trial on the first routed database
+     - 2d3fb54
+     - repair and reroute (``5_4_eco``)
+     - -1.175 (flow, capacitance scale added afterwards)
+     -
+     - -0.055 fast (flow)
+     -
+     - 0 (router)
+     -
+     - *Extraction in the flow*
+   * - routed, 2 lanes, second
+     - da5d258
+     - detailed routing, repair on extracted wires, GDS, whole sign-off
+     - -2.362 (sign-off)
+     - -24.73 (sign-off)
+     - -0.582 slow, -0.492 fast (sign-off)
+     - 0 (global route)
+     - 0 (router); deck markers in the record
+     - 871,975
+     - *Second routed run*

@@ -13,52 +13,75 @@ block is built with two luma lanes, the count that the first synthesis chose.
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
 (light blue); the keep-out is hatched](runs/routed.png)
 
-The block is routed once, with a GDS, and it is **not signed off**: the first
-whole sign-off run fails on setup, hold, slew, antennas, DRC and the RTL
-comparison (`signoff/pending`, run record *First whole sign-off run*).
+The block is routed, with a GDS, and it is **not signed off**. The last whole
+sign-off run (commit da5d258 for the flow and the RTL, `make signoff` at
+962d8ad) leaves setup, hold, slew, capacitance, port skew and clock-pin slew
+open; everything else passes, DRC and LVS included (`signoff/pending`, run
+record *Second routed run*). The block has one level, so its own timing is
+the flat timing.
+
+## RTL freeze
+
+The RTL is frozen at commit 7714592. After it, an RTL change needs a reason
+from a report, a review or a failing test, written in its commit. The 52%
+rule gives a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
+2004.00 um by 1326.78 um.
 
 ## Targets
 
-Figures come from the run folder and commit named in the last column. Timing
-at placement uses ideal clocks and placement-estimated wires, so it is an
-estimate of what routing will give.
+Figures come from the run and commit named in the last column. `make
+signoff` at 962d8ad judged the layout built from da5d258; its figures are in
+`runs/signoff.csv`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -1.060 ns, TNS -51.3 ns (routed) | `signoff run`, c43474d |
-| read-address loop (address register to A_ADDR) | kept in the records | +5.555 ns (routed, the flow's own extraction) | `make final`, c43474d |
-| row-buffer read (A_DOUT to capture register) | | +0.970 ns (routed, the flow's own extraction, which reads about 2 ns more setup slack than sign-off) | `make final`, c43474d |
-| hold, 40 ps uncertainty | no negative slack | -0.841 ns slow, -0.331 ns fast (routed) | `signoff run`, c43474d |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `signoff run`, c43474d |
-| max transition on core nets | 1.2 ns | 364 pins over, worst 2.41 ns (routed, no repair after routing) | `signoff run`, c43474d |
-| hold buffers | under 8% of cell area | 0.16% (84 cells) | `make route`, c43474d |
-| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 414 ps slow, 171 ps fast (routed) | `scripts/clock_skew.tcl`, c43474d |
-| static IR drop | 2% a rail | passes the sign-off check | `signoff run`, c43474d |
-| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 94fb646 |
-| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 4575217 |
-| cells | 64,000, synthesis at most 1.5 times that | 47,354 logic cells, 630,200 um2 | `make synth`, 4575217 |
-| starting utilization | 52% of the core less the keep-out | 52.14% | `make place`, a9a4ffb |
-| placement density | under 70% in every 37.8 um bin | 67.8% worst bin | `make place`, a9a4ffb |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, 94fb646 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (one survivor, below) | `signoff --only mutants`, 94fb646 |
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -2.362 ns, 73 endpoints, TNS -24.73 ns | `make signoff`, da5d258 |
+| read-address loop (address register to A_ADDR) | kept in the records | +4.113 ns | `make report STAGE=6_final`, da5d258 |
+| row-buffer read (A_DOUT to capture register) | kept in the records | +1.435 ns | `make report STAGE=6_final`, da5d258 |
+| hold, 40 ps uncertainty | no negative slack | -0.582 ns slow, -0.536 ns typical, -0.492 ns fast (input ports to `u_map`) | `make signoff`, da5d258 |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, da5d258 |
+| port registers | within 500 ps of the mean clock arrival | 1.106 ns late at slow (22 of 172) | `make signoff`, da5d258 |
+| max transition | 1.2 ns, and the Liberty pin limits | 167 pins over at slow, worst 4.633 ns at an SRAM data pin | `make signoff`, da5d258 |
+| clock-pin slew at typical | 150 ps | 467 ps on 5 of 5153 pins | `make signoff`, da5d258 |
+| fanout | 8, clocks too | no pin over | `make signoff`, da5d258 |
+| antennas | the kit's rules | no net over | `make signoff`, da5d258 |
+| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, da5d258 |
+| hold buffers | under 8% of cell area | 0.43% (229 cells) | `scripts/hold_share.py`, da5d258 |
+| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 109 ps slow, 50 ps fast | `scripts/clock_skew.tcl`, da5d258 |
+| static IR drop | 2% a rail | 0.19% | `make signoff`, da5d258 |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 962d8ad |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 962d8ad |
+| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties) | `make signoff`, da5d258 |
+| cell area | | 871,975 um2 of standard cells after routing | `make signoff`, da5d258 |
+| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, da5d258 |
+| placement density | under 70% in every 37.8 um bin | 65.1% worst bin | `scripts/check_floorplan.py`, da5d258 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, 962d8ad |
+| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, 962d8ad |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, da5d258 |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, da5d258 |
+
+The SDCs set no clock-path transition limit, so the clock-slew script that
+the plan asks for in that case has nothing to check, and the only clock-pin
+slew figure is sign-off's at typical.
 
 ## State of the work
 
 Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the integration notes, the Python
-reference model with its stream and window checks, the full RTL, the
-self-checking testbench (11 runs, every output word checked), the constraints
-for `func` and `shift`, the flow through scan stitching, clock trees,
-routing and GDS, a first whole sign-off run, and the project's own checks
-(floorplan and chains, scan shift through every chain, latency, four-state
-after reset, hold-buffer share, clock skew between the domains).
+reference model with its stream and window checks, the full RTL (frozen),
+the self-checking testbench (11 runs, every output word checked), the
+constraints for `func` and `shift`, the flow from synthesis through scan
+stitching, clock trees, routing, the repair on extracted wires and the GDS,
+two whole sign-off runs, and the project's own checks (floorplan and chains,
+scan shift through every chain, latency, four-state after reset, hold-buffer
+share, clock skew between the domains), all of which pass on the second
+routed database.
 
-Open: timing, slew, antenna and clock-skew closure after routing, the cause
-of the RTL comparison's 52 registers, the DRC markers (1,937 M2.b and 388
-NW.b1 in the first GDS), the recorded sign-off
-figures, the hand-off views built from the routed database, the RTL freeze,
-and the hold and transition change for the outdoor part. `signoff/pending`
-lists every open sign-off item with its figure.
+Open: timing, slew and port-skew closure (the sample and mode port logic is
+placed away from its pins, `runs/route2.rst`), the hand-off views built from
+the routed database (`make views` was not run end to end), and the hold and
+transition change for the outdoor part. `signoff/pending` lists every open
+sign-off item with its figure.
 
 Known weaknesses:
 
@@ -70,9 +93,19 @@ Known weaknesses:
   it. The mutant proof did not decide it in its time.
 - `LUMA_LANES` = 4 is synthesized and placed but not simulated by the bench,
   which cannot override parameters.
-- The four-state check runs on the synthesized netlist, because Icarus 13
-  cannot read the RTL (a part select of a function result in
-  `rtl/ilu_position.sv`).
+- The four-state check runs on netlists, because Icarus 13 cannot read the
+  RTL (a part select of a function result in `rtl/ilu_position.sv`).
+- The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
+  cannot see nets into the macros' pins, and the kit's stricter antenna deck
+  has not been run on the GDS.
+- The DRC run treats the SRAMs as black boxes. The NW.b1 markers of the first
+  GDS came from that view at the abutted seam; with the rows apart there are
+  none, but the seam was not checked with the macros' full layout in place.
+- Timing before routing uses the platform's wire models at nominal
+  capacitance, while sign-off reads the slow corner 12% higher, so placement
+  and global-route slack are optimistic.
+- The repair on extracted wires times the nets it changes on placement
+  estimates, which do not see detours around the macros.
 
 ## Building and testing
 
