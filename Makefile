@@ -46,7 +46,7 @@ STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc
 
 .PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route eco final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
-.PRECIOUS: $(RESULTS)/%.settings
+.PRECIOUS: $(RESULTS)/%.settings $(RESULTS)/%.spef
 
 synth: $(RESULTS)/1_synth.v
 scan: $(RESULTS)/2_1_scan.odb
@@ -57,7 +57,7 @@ pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
 repair: $(RESULTS)/4_2_repair.odb
-route: $(RESULTS)/5_4_eco.odb
+route: $(RESULTS)/5_5_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
@@ -106,13 +106,23 @@ $(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_global_route.odb flow/fill.tcl $(STAGE_C
 $(RESULTS)/5_3_detail_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl $(STAGE_COMMON) $(RESULTS)/DETAIL_ROUTE.settings
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(RESULTS)/5_3_detail_route.log
 
-$(RESULTS)/5_3_detail_route.spef: $(RESULTS)/5_3_detail_route.odb flow/extract_stage.tcl $(STAGE_COMMON)
-	EXTRACT_STAGE=5_3_detail_route $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(RESULTS)/5_3_extract.log
+# Extraction of a routed stage, for the repair that follows it
+$(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract_stage.tcl $(STAGE_COMMON)
+	EXTRACT_STAGE=$* $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(RESULTS)/$*_extract.log
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef flow/eco.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ECO.settings
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
+# Repair on extracted wires, in two rounds
+# The first round's changed nets are timed on placement estimates, which run
+# straight through the macros, so its reroutes leave misses that a second
+# round on their extraction repairs (setup -2.36 to -1.18 ns in a trial).
+ECO_DEPENDS = flow/eco.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ECO.settings
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_4_eco.odb flow/final.tcl $(STAGE_COMMON)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef $(ECO_DEPENDS)
+	ECO_INPUT=5_3_detail_route ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
+
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef $(ECO_DEPENDS)
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_5_eco.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_5_eco.odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 # Stream the GDS

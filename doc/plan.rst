@@ -704,10 +704,12 @@ again on global-route wires, where the trees came out 0.41 ns apart in the
 first run.
 
 Setup and hold are repaired after the tree, slew and setup again on
-global-route wires, and everything once more on the extracted wires of the
-detailed route. That last step legalizes the changed cells, reroutes only the
-nets whose pins changed or moved, repairs antennas on the final wires and
-fills the rows again. Extraction uses the kit's rules, with the slow corner's
+global-route wires, and everything in two more rounds on the extracted wires
+of the detailed route. Each round legalizes the changed cells, reroutes only
+the nets whose pins changed or moved, repairs antennas on the final wires and
+fills the rows again. A round times the nets that it changes on placement
+estimates, which run straight through the macros, so the second round
+repairs what the first round's reroutes left. Extraction uses the kit's rules, with the slow corner's
 wire capacitance 12% over nominal and the fast corner's 12% under, as the
 sign-off reads them.
 

@@ -3,7 +3,9 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan_setup.tcl
 source [file dirname [info script]]/transfer_skew.tcl
-open_stage 5_3_detail_route
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -18,9 +20,9 @@ proc report_state {title} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(RESULTS)/5_4_eco.electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(RESULTS)/$::output.electrical.rpt
   set misses 0
-  set stream [open $::env(RESULTS)/5_4_eco.electrical.rpt]
+  set stream [open $::env(RESULTS)/$::output.electrical.rpt]
   while {[gets $stream line] >= 0} {
     if {[string match *VIOLATED* $line]} {
       incr misses
@@ -35,7 +37,7 @@ proc report_state {title} {
 # the nets that it changes. Without one it timed them with no wire at all
 # (EST-0027), and its setup repairs came out 0.6 ns short once rerouted.
 estimate_parasitics -placement
-read_corner_spefs $::env(RESULTS)/5_3_detail_route.spef {slow fast}
+read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 time_with_tree
 release_scan_setup
 report_state "routed database"
@@ -86,7 +88,7 @@ for {set index 0} {$index < $count} {incr index} {
 # Read the SPEF again over the estimates
 # Repair stopped on the parasitics' state (EST-0104) when the SPEF was last
 # read before the incremental router started, so it is read again here.
-read_corner_spefs $::env(RESULTS)/5_3_detail_route.spef {slow fast}
+read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 if {$count > 0} {
   lassign [skew_summary [transfer_skews slow]] offset worst
   puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \
@@ -121,9 +123,9 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "eco: rerouting $rerouted nets"
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_4_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/$::output.congestion.rpt
 detailed_route \
-  -output_drc $::env(RESULTS)/5_4_eco.drc.rpt \
+  -output_drc $::env(RESULTS)/$::output.drc.rpt \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -verbose 1
 
@@ -131,15 +133,15 @@ detailed_route \
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE)
   detailed_route \
-    -output_drc $::env(RESULTS)/5_4_eco.drc.rpt \
+    -output_drc $::env(RESULTS)/$::output.drc.rpt \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -verbose 1
 }
-check_antennas -report_file $::env(RESULTS)/5_4_eco.antenna.rpt
+check_antennas -report_file $::env(RESULTS)/$::output.antenna.rpt
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-save_stage 5_4_eco
+save_stage $output
