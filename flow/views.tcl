@@ -14,12 +14,14 @@ read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $::env(RESULTS)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+source [file dirname [info script]]/extract.tcl
+extract_routed $corner
 
 # Hold scan and test mode off for the functional views
 set ::env(SCAN_FREE) 0

@@ -97,6 +97,16 @@ result.
      - -24.73 (sign-off)
      - -0.582 slow, -0.492 fast (sign-off)
      - 0 (global route)
-     - 0 (router); deck markers in the record
+     - 0 (router); 0 deck markers
      - 871,975
      - *Second routed run*
+   * - routed, 2 lanes, second, two repair rounds
+     - b181793
+     - second repair round on extracted wires, GDS, whole sign-off
+     - -1.184 (sign-off)
+     - -4.37 (sign-off)
+     - met slow, -0.101 fast (sign-off)
+     - 0 (global route)
+     - 0 (router); 0 deck markers
+     - 875,925
+     - *Second routed run*, section *Second repair round*

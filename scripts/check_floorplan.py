@@ -125,7 +125,7 @@ def driven_by_port(net, port):
         if any(term.getName() == port for term in net.getBTerms()):
             return True
         drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-        if len(drivers) != 1 or not re.match(r"^sg13g2_buf_", drivers[0].getInst().getMaster().getName()):
+        if len(drivers) != 1 or not PASS_THROUGH.match(drivers[0].getInst().getMaster().getName()):
             return False
         net = drivers[0].getInst().findITerm("A").getNet()
     return False

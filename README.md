@@ -14,10 +14,10 @@ block is built with two luma lanes, the count that the first synthesis chose.
 (light blue); the keep-out is hatched](runs/routed.png)
 
 The block is routed, with a GDS, and it is **not signed off**. The last whole
-sign-off run (commit da5d258 for the flow and the RTL, `make signoff` at
-962d8ad) leaves setup, hold, slew, capacitance, port skew and clock-pin slew
-open; everything else passes, DRC and LVS included (`signoff/pending`, run
-record *Second routed run*). The block has one level, so its own timing is
+sign-off run (`make signoff` at commit b181793) leaves setup, hold at the fast
+and typical corners, slew, capacitance, port skew and clock-pin slew open;
+everything else passes, DRC and LVS included (`signoff/pending`, run record
+*Second routed run*). The block has one level, so its own timing is
 the flat timing.
 
 ## RTL freeze
@@ -30,41 +30,46 @@ rule gives a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
 ## Targets
 
 Figures come from the run and commit named in the last column. `make
-signoff` at 962d8ad judged the layout built from da5d258; its figures are in
+signoff` at b181793 built the layout and judged it; its figures are in
 `runs/signoff.csv`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -2.362 ns, 73 endpoints, TNS -24.73 ns | `make signoff`, da5d258 |
-| read-address loop (address register to A_ADDR) | kept in the records | +4.113 ns | `make report STAGE=6_final`, da5d258 |
-| row-buffer read (A_DOUT to capture register) | kept in the records | +1.435 ns | `make report STAGE=6_final`, da5d258 |
-| hold, 40 ps uncertainty | no negative slack | -0.582 ns slow, -0.536 ns typical, -0.492 ns fast (input ports to `u_map`) | `make signoff`, da5d258 |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, da5d258 |
-| port registers | within 500 ps of the mean clock arrival | 1.106 ns late at slow (22 of 172) | `make signoff`, da5d258 |
-| max transition | 1.2 ns, and the Liberty pin limits | 167 pins over at slow, worst 4.633 ns at an SRAM data pin | `make signoff`, da5d258 |
-| clock-pin slew at typical | 150 ps | 467 ps on 5 of 5153 pins | `make signoff`, da5d258 |
-| fanout | 8, clocks too | no pin over | `make signoff`, da5d258 |
-| antennas | the kit's rules | no net over | `make signoff`, da5d258 |
-| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, da5d258 |
-| hold buffers | under 8% of cell area | 0.43% (229 cells) | `scripts/hold_share.py`, da5d258 |
-| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 109 ps slow, 50 ps fast | `scripts/clock_skew.tcl`, da5d258 |
-| static IR drop | 2% a rail | 0.19% | `make signoff`, da5d258 |
-| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 962d8ad |
-| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 962d8ad |
-| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties) | `make signoff`, da5d258 |
-| cell area | | 871,975 um2 of standard cells after routing | `make signoff`, da5d258 |
-| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, da5d258 |
-| placement density | under 70% in every 37.8 um bin | 65.1% worst bin | `scripts/check_floorplan.py`, da5d258 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, 962d8ad |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, 962d8ad |
-| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, da5d258 |
-| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, da5d258 |
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -1.184 ns, 15 endpoints, TNS -4.37 ns | `make signoff`, b181793 |
+| read-address loop (address register to A_ADDR) | kept in the records | +4.084 ns | `make report STAGE=6_final`, b181793 |
+| row-buffer read (A_DOUT to capture register) | kept in the records | +1.434 ns | `make report STAGE=6_final`, b181793 |
+| hold, 40 ps uncertainty | no negative slack | met at slow, -0.001 ns typical (1 endpoint), -0.101 ns fast (14 endpoints) | `make signoff`, b181793 |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, b181793 |
+| port registers | within 500 ps of the mean clock arrival | 1.108 ns late at slow (22 of 172) | `make signoff`, b181793 |
+| max transition | 1.2 ns, and the Liberty pin limits | 181 pins over at slow, worst 3.93 ns at an SRAM data pin | `make signoff`, b181793 |
+| clock-pin slew at typical | 150 ps | 468 ps on 3 of 5153 pins | `make signoff`, b181793 |
+| fanout | 8, clocks too | no pin over | `make signoff`, b181793 |
+| antennas | the kit's rules | no net over | `make signoff`, b181793 |
+| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, b181793 |
+| hold buffers | under 8% of cell area | 0.78% (422 cells) | `scripts/hold_share.py`, b181793 |
+| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 111 ps slow, 49 ps fast | `scripts/clock_skew.tcl`, b181793 |
+| static IR drop | 2% a rail | 0.19% | `make signoff`, b181793 |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, b181793 |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, b181793 |
+| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties) | `make signoff`, b181793 |
+| cell area | | 875,925 um2 of standard cells after routing | `make signoff`, b181793 |
+| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, b181793 |
+| placement density | under 70% in every 37.8 um bin | 65.1% worst bin | `scripts/check_floorplan.py`, b181793 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, b181793 |
+| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, b181793 |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, b181793 |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, b181793 |
 
 The SDCs set no clock-path transition limit, so the clock-slew script that
 the plan asks for in that case has nothing to check, and the only clock-pin
 slew figure is sign-off's at typical.
 
 ## State of the work
+
+The floorplan and chain check failed on the routed database of b181793
+because it followed `scan_en` only through plain buffers, and the repair had
+put a delay cell on that net. The check now follows delay cells as well and
+passes on the same database.
 
 Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the integration notes, the Python
@@ -77,10 +82,14 @@ scan shift through every chain, latency, four-state after reset, hold-buffer
 share, clock skew between the domains), all of which pass on the second
 routed database.
 
+`make views` wrote every hand-off view (GDS, LEF, Liberty at slow, typical
+and fast, netlist, SPEF, SDC) from the routed database of b181793, with the
+views script reading the extraction into its one corner. The views have not
+been read back by a chip-level run.
+
 Open: timing, slew and port-skew closure (the sample and mode port logic is
-placed away from its pins, `runs/route2.rst`), the hand-off views built from
-the routed database (`make views` was not run end to end), and the hold and
-transition change for the outdoor part. `signoff/pending` lists every open
+placed away from its pins, `runs/route2.rst`), and the hold and transition
+change for the outdoor part. `signoff/pending` lists every open
 sign-off item with its figure.
 
 Known weaknesses:
