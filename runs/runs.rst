@@ -110,3 +110,13 @@ result.
      - 0 (router); 0 deck markers
      - 875,925
      - *Second routed run*, section *Second repair round*
+   * - port registers held beside the macros, trial
+     - ae29083 with the new global placement
+     - global routing
+     - -0.096 after repair (flow's estimate)
+     - -0.55 (flow's estimate)
+     - -0.363 (flow's estimate, before hold repair)
+     - 0
+     - not run
+     -
+     - *Port registers beside the macros*
