@@ -683,15 +683,12 @@ site of padding on each side of every cell. The placed design must stay under
 70% in every bin of 10 rows square (37.8 um) that is at least half placeable,
 so that the later change can add delay cells anywhere.
 
-Each macro's own cells (address multiplexer, tie cells, capture gate and
-capture registers) are set in the half of the channel that its pins face (for
-the mode map, a band of the same height under it), beside the pins that they
-connect to, and held there during global placement, while the bands are
-blocked for every other cell. Without this, half of one row buffer's capture
-registers were placed beyond the macro and window logic filled the channels,
-so that nets ran around the macros. The sample and mode registers that write
-the macros are held in the band nearest to the pins that they drive, because
-the blocked bands pushed them to the die's edges.
+Each row buffer's own cells (address multiplexer, tie cells, capture gate and
+capture registers) are set in the half of the channel that its pins face,
+beside the pins that they connect to, and held there during global placement,
+while the channels are blocked for every other cell. Without this, half of
+one row buffer's capture registers were placed beyond the macro and window
+logic filled the channels, so that nets ran around the macros.
 
 Clock trees and routing
 ~~~~~~~~~~~~~~~~~~~~~~~

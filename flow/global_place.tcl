@@ -5,25 +5,24 @@ open_stage 2_5_pdn
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Hold the macros' own cells in the bands that their pins face
+# Hold the row buffers' own cells in their channels
 # Capture registers placed on the far side of a row buffer wired around the
 # macro, and window logic in the channels made long detours, in the first
-# run. Fences for them diverged in the placer (GPL-0307), so each macro's
-# address multiplexer, tie cells, capture gate and capture registers are set
-# in the half channel (for the mode map, the band under it) that its pins
-# face, beside the pins they connect to, and held there while the rest is
-# spread. The bands are blocked for the other cells meanwhile.
+# run. Fences for them diverged in the placer (GPL-0307), so each row
+# buffer's address multiplexer, tie cells, capture gate and capture
+# registers are set in the half channel that its pins face, beside the pins
+# they connect to, and held there while the rest is spread. The channels
+# are blocked for the other cells meanwhile.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set half [expr {round(($::env(CHANNEL_WIDTH) - 2 * $::env(MACRO_HALO)) / 2.0 * $dbu)}]
 set channel_blockages {}
-set bands {}
 set held {}
 foreach macro [$block getInsts] {
   set name [$macro getName]
-  if {![[$macro getMaster] isBlock]} {
+  if {![[$macro getMaster] isBlock] || [string match u_mode_map* $name]} {
     continue
   }
   set box [$macro getBBox]
@@ -35,7 +34,6 @@ foreach macro [$block getInsts] {
     set top [expr {$bottom + $half}]
   }
   lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
-  lappend bands [list [$box xMin] $bottom [$box xMax] $top]
   set prefix [string range $name 0 [string last /u_sram $name]]
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
   set rows [expr {max(1, ($top - $bottom) / $row_height - 1)}]
@@ -68,55 +66,6 @@ foreach macro [$block getInsts] {
   }
   puts "global place: $count cells of $prefix held in the channel"
 }
-
-# Hold the port registers that write the macros in the nearest band
-# Pushed out of the blocked channels in the second run, the sample and mode
-# registers scattered to the die's edges, with long nets into the channels
-# and long clock leaves.
-set count 0
-foreach inst [$block getInsts] {
-  if {![string match u_row_writer/write_data* [$inst getName]] && ![string match u_map/sram_write_data* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm Q]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set pins 0
-  foreach other [[$output getNet] getITerms] {
-    if {[[[$other getInst] getMaster] isBlock]} {
-      lassign [$other getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr pins
-    }
-  }
-  if {!$pins} {
-    continue
-  }
-  set x [expr {$sum_x / $pins}]
-  set y [expr {$sum_y / $pins}]
-  set best {}
-  set best_distance 1e18
-  foreach band $bands {
-    lassign $band x1 y1 x2 y2
-    set cx [expr {min(max($x, $x1), $x2)}]
-    set cy [expr {($y1 + $y2) / 2}]
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [list $cx $cy]
-    }
-  }
-  lassign $best cx cy
-  $inst setLocation $cx [expr {$cy - $cy % $row_height}]
-  $inst setPlacementStatus FIRM
-  lappend held $inst
-  incr count
-}
-puts "global place: $count port registers held beside their macros"
 
 # Spread the cells
 # Padding is left to detailed placement, because here it raises the placer's

@@ -31,5 +31,11 @@ between x = 341 and 796 um, next to the spine, and none is at a die edge.
      - -0.363 ns
 
 The change is judged at global route only. Detailed routing, the repair on
-extracted wires and sign-off have not run on it, so its effect on the slew,
-capacitance and port-skew misses is not known yet.
+extracted wires and sign-off have not run on it. The floorplan check failed
+on its placement in CI (commit f6c8b8d)::
+
+    FAIL  worst bin density 71.9% at (1711.1, 502.7) um over 37.80 um bins, 2 bins over 70%
+
+The band under the mode map took placeable rows from a crowded region, so
+the change was reverted. A next attempt should hold the port registers
+without blocking a band under the mode map.

@@ -111,8 +111,8 @@ result.
      - 875,925
      - *Second routed run*, section *Second repair round*
    * - port registers held beside the macros, trial
-     - ae29083 with the new global placement
-     - global routing
+     - f6c8b8d (reverted)
+     - global routing; floorplan check failed (bin density 71.9%)
      - -0.096 after repair (flow's estimate)
      - -0.55 (flow's estimate)
      - -0.363 (flow's estimate, before hold repair)

@@ -87,11 +87,11 @@ and fast, netlist, SPEF, SDC) from the routed database of b181793, with the
 views script reading the extraction into its one corner. The views have not
 been read back by a chip-level run.
 
-After b181793 the flow also holds the sample and mode registers that write
-the macros, and the mode map's own cells, in the bands beside their pins
-during global placement. That change is judged at global route only (setup
-after repair -0.096 ns against -0.274 ns, `runs/ports_trial.rst`); the
-figures above come from b181793, without it.
+A trial that also held the sample and mode registers that write the macros,
+and the mode map's own cells, beside their pins during global placement
+improved setup at global route (-0.096 ns against -0.274 ns after repair),
+but broke the 70% bin density (71.9%, two bins), so it was taken out again
+(`runs/ports_trial.rst`).
 
 Open: timing, slew and port-skew closure (the sample and mode port logic is
 placed away from its pins in the signed-off run, `runs/route2.rst`), a
