@@ -93,10 +93,14 @@ improved setup at global route (-0.096 ns against -0.274 ns after repair),
 but broke the 70% bin density (71.9%, two bins), so it was taken out again
 (`runs/ports_trial.rst`).
 
+`make signoff` from a clean checkout of ae29083 rebuilt everything from
+synthesis to the GDS in 76 minutes on 15 cores and gave the same figures
+(SIGNOFF OPEN, setup -1.184 ns, hold -0.101 ns), with every own check
+passing. Its lock check had nothing to compare there.
+
 Open: timing, slew and port-skew closure (the sample and mode port logic is
-placed away from its pins in the signed-off run, `runs/route2.rst`), a
-clean-checkout `make signoff` run, and the hold and transition change for
-the outdoor part. `signoff/pending` lists every open
+placed away from its pins in the signed-off run, `runs/route2.rst`), and the
+hold and transition change for the outdoor part. `signoff/pending` lists every open
 sign-off item with its figure.
 
 Known weaknesses:
@@ -141,7 +145,7 @@ chain check, the clock skew between `clk` and `clk_ctrl` at both corners
 (`scripts/clock_skew.tcl`), the hold-buffer share (`scripts/hold_share.py`),
 the scan shift simulation through every chain (`scripts/scan_shift.sh`), the
 four-state check on the final netlist and the latency check. It takes about
-two and a half hours on 15 cores.
+80 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
