@@ -69,3 +69,8 @@ load_ff = 20
 figure = "luma_per_lane_kcycle"
 value = "bench_luma_per_kcycle / bench_luma_lanes"
 min = 975
+
+# outline from the 52% starting utilization, fixed at RTL freeze (2024.16 x 1349.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2731524
