@@ -19,7 +19,7 @@ ORFS_REPORTS = $(RESULTS)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RUN)
 # Stage settings
 # Each stage depends on a file that holds the settings it reads, rewritten
 # only when they change, so a new value reruns that stage and the ones after.
-COMMON_VARS = PLATFORM_DIR SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
+COMMON_VARS = PLATFORM_DIR SDC_FILE REPAIR_SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
 SYNTH_VARS = DESIGN_NAME VERILOG_FILES LUMA_LANES SYNTH_HDL_FRONTEND VERILOG_TOP_PARAMS \
 	SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_TYP_LIBS
 SCAN_VARS = REMOVE_ABC_BUFFERS
@@ -33,7 +33,7 @@ REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING SETUP_SLACK_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
-ECO_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ECO_SETUP_MARGIN CTS_BALANCE_BUF
+ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN CTS_BALANCE_BUF
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -42,9 +42,9 @@ $(RESULTS)/%.settings: FORCE
 
 FORCE:
 
-STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc
+STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc flow/repair.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route eco final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings $(RESULTS)/%.spef
 
@@ -57,7 +57,7 @@ pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
 repair: $(RESULTS)/4_2_repair.odb
-route: $(RESULTS)/5_5_eco.odb
+route: $(RESULTS)/5_5_route_repair.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
@@ -114,15 +114,15 @@ $(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract_stage.tcl $(STAGE_COMMON)
 # The first round's changed nets are timed on placement estimates, which run
 # straight through the macros, so its reroutes leave misses that a second
 # round on their extraction repairs (setup -2.36 to -1.18 ns in a trial).
-ECO_DEPENDS = flow/eco.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ECO.settings
+ROUTE_REPAIR_DEPENDS = flow/route_repair.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE_REPAIR.settings
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef $(ECO_DEPENDS)
-	ECO_INPUT=5_3_detail_route ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
+$(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef $(ROUTE_REPAIR_DEPENDS)
+	REPAIR_INPUT=5_3_detail_route REPAIR_OUTPUT=5_4_route_repair $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_4_route_repair.log
 
-$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef $(ECO_DEPENDS)
-	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_5_eco.log
+$(RESULTS)/5_5_route_repair.odb: $(RESULTS)/5_4_route_repair.odb $(RESULTS)/5_4_route_repair.spef $(ROUTE_REPAIR_DEPENDS)
+	REPAIR_INPUT=5_4_route_repair REPAIR_OUTPUT=5_5_route_repair $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_5_route_repair.log
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_5_eco.odb flow/final.tcl $(STAGE_COMMON)
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_5_route_repair.odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 # Stream the GDS
@@ -140,15 +140,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RESULTS)/6_final_gds.log
-
-# Hand-off views, each timing view in a session with one corner loaded
-VIEWS_DIR = $(CURDIR)/build/views
-views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 
 # Checks
 check-floorplan: $(RESULTS)/3_2_detail_place.odb
@@ -196,7 +187,7 @@ model-check:
 # fails, and the target fails if any did.
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	status=0; \
-	SCAN_FREE=0 signoff run signoff/riverain_ilu.toml --record -j $(THREADS) || status=1; \
+	signoff run signoff/riverain_ilu.toml --record -j $(THREADS) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS) || status=1; \
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
@@ -208,13 +199,17 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
 	echo "signoff: passed"
 
+# Outdoor hold and transition change, hand-off views
+include eco/eco.mk
+include flow/views.mk
+
 # Continuous integration
 # The sign-off groups that need only the sources, the model's checks, the flow
 # through placement with the early sign-off run, and the floorplan check.
 ci: model-check
-	SCAN_FREE=0 signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place
-	SCAN_FREE=0 signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
+	signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
 	sh scripts/latency.sh
 	sh scripts/four_state.sh $(RESULTS)/1_synth.v

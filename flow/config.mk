@@ -11,10 +11,7 @@ export PLATFORM = ihp-sg13g2
 export LUMA_LANES ?= 2
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(PROJECT_DIR)/flow/func.sdc
-
-# The flow times scan_en and test_mode as live inputs, so shift paths get hold
-# repair. Sign-off runs must see SCAN_FREE=0, or func loses its case analysis.
-export SCAN_FREE = 1
+export REPAIR_SDC_FILE = $(PROJECT_DIR)/flow/repair.sdc
 
 # Macros
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
@@ -89,4 +86,4 @@ export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 export HOLD_BUFFER_PERCENT = 10
 # Rerouted nets come out slower than their placement estimate.
-export ECO_SETUP_MARGIN = 0.1
+export ROUTE_REPAIR_SETUP_MARGIN = 0.1

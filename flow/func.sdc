@@ -23,12 +23,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan shift and test mode off in functional use. The flow sets
-# SCAN_FREE and leaves both free, so that shift paths get hold repair.
-if {![info exists ::env(SCAN_FREE)] || !$::env(SCAN_FREE)} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Hold scan shift and test mode off in functional use
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

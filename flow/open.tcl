@@ -19,10 +19,14 @@ proc read_views {} {
 }
 
 # Open the previous stage's database with its constraints and wire models
-proc open_stage {name} {
+proc open_stage {name {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(REPAIR_SDC_FILE)
+  }
+  set ::stage_sdc $sdc
   read_views
   read_db $::env(RESULTS)/$name.odb
-  read_sdc $::env(SDC_FILE)
+  read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -37,7 +41,7 @@ proc save_stage {name} {
 # exists only once the tree is built, so the constraints are read again.
 proc time_with_tree {} {
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
+  read_sdc $::stage_sdc
 }
 
 # Share of standard-cell area in the hold buffers that repair_timing added

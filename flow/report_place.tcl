@@ -3,12 +3,11 @@
 source [file dirname [info script]]/open.tcl
 
 # Time the functional mode, with scan_en and test_mode held low
-set ::env(SCAN_FREE) 0
 set stage 3_2_detail_place
 if {[info exists ::env(REPORT_STAGE)]} {
   set stage $::env(REPORT_STAGE)
 }
-open_stage $stage
+open_stage $stage $::env(SDC_FILE)
 
 # Extract routed wires, estimate placed ones
 if {[string match 6_* $stage] || [string match 5_[34]_* $stage]} {

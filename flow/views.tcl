@@ -23,8 +23,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/extract.tcl
 extract_routed $corner
 
-# Hold scan and test mode off for the functional views
-set ::env(SCAN_FREE) 0
+# Read the functional constraints
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

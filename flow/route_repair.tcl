@@ -3,8 +3,8 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan_setup.tcl
 source [file dirname [info script]]/transfer_skew.tcl
-set input $::env(ECO_INPUT)
-set output $::env(ECO_OUTPUT)
+set input $::env(REPAIR_INPUT)
+set output $::env(REPAIR_OUTPUT)
 open_stage $input
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 # Summarize timing and electrical misses
 proc report_state {title} {
-  puts "eco: $title"
+  puts "route repair: $title"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
@@ -29,7 +29,7 @@ proc report_state {title} {
     }
   }
   close $stream
-  puts "eco: $misses slew, capacitance and fanout misses"
+  puts "route repair: $misses slew, capacitance and fanout misses"
 }
 
 # Time on extracted wires
@@ -76,12 +76,12 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 lassign [skew_summary [transfer_skews slow]] offset worst
 set count [expr {max(0, int(round($offset / 0.093)))}]
-puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, adding %d balance buffers" $offset $count]
+puts [format "route repair: clk_ctrl %.3f ns ahead of clk at the transfer registers, adding %d balance buffers" $offset $count]
 estimate_parasitics -placement
 set root [[$block findBTerm clk_ctrl] getNet]
 for {set index 0} {$index < $count} {incr index} {
   insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -net [$root getName] \
-    -buffer_name clk_ctrl_balance_eco_$index -net_name clk_ctrl_balance_eco
+    -buffer_name clk_ctrl_balance_route_$index -net_name clk_ctrl_balance_route
   set root [[$block findBTerm clk_ctrl] getNet]
 }
 
@@ -91,7 +91,7 @@ for {set index 0} {$index < $count} {incr index} {
 read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 if {$count > 0} {
   lassign [skew_summary [transfer_skews slow]] offset worst
-  puts [format "eco: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \
+  puts [format "route repair: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \
     $offset {*}$worst]
 }
 time_with_tree
@@ -99,7 +99,7 @@ release_scan_setup
 
 # Repair slew, capacitance, fanout, setup and hold
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_state "after repair, changed nets estimated"
 
@@ -122,7 +122,7 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
-puts "eco: rerouting $rerouted nets"
+puts "route repair: rerouting $rerouted nets"
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/$::output.congestion.rpt
 detailed_route \
   -output_drc $::env(RESULTS)/$::output.drc.rpt \

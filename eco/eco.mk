@@ -1,0 +1,1 @@
+# Outdoor hold and transition change
