@@ -41,6 +41,7 @@ export ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08
 export KEEPOUT_FRACTION = 0.25
 export CHANNEL_WIDTH = 100
+export WEST_COLUMN_WIDTH = 50
 export SPINE_WIDTH = 60
 export MACRO_HALO = 10
 export TRACK_PITCH_X = 0.48
@@ -81,9 +82,12 @@ export CTS_GATE_CLUSTER_DIAMETER = 100
 export CTS_BALANCE_BUF = sg13g2_buf_8
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0.0
+# Setup repair after the tree keeps a margin for global routing, which lost
+# 0.23 ns against placement estimates in the first routed run.
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 export HOLD_BUFFER_PERCENT = 10
-# Rerouted nets come out slower than their placement estimate.
+# Rerouted nets come out slower than their estimate.
+export GLOBAL_ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_SETUP_MARGIN = 0.1

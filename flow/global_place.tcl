@@ -67,6 +67,73 @@ foreach macro [$block getInsts] {
   puts "global place: $count cells of $prefix held in the channel"
 }
 
+# Hold the port registers beside their pins
+# Each register that a data port reaches through at most one gate is set at
+# the core edge beside its pin and held there while the rest is spread, the
+# sample and mode registers in the west column. Left free, the placer pulled
+# the sample registers toward their loads, which the blocked channels hid
+# from it, and some ended 1,500 um or more from their pins. Output and
+# AXI4-Lite registers ended up to 690 um from theirs.
+proc port_registers {term} {
+  set found {}
+  set nets [list [$term getNet]]
+  for {set depth 0} {$depth < 2 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+        if {[[$inst getMaster] isBlock] || $output == ([$term getIoType] eq "INPUT")} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend found $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_output [expr {[$other getIoType] eq "OUTPUT"}]
+          if {$other_output != $output && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+set core [$block getCoreArea]
+set held_ports 0
+foreach term [$block getBTerms] {
+  if {![regexp {^(base|mode|out|s_axi)_} [$term getName]] || [$term getName] eq "s_axi_aresetn"} {
+    continue
+  }
+  set registers [port_registers $term]
+  if {[llength $registers] != 1} {
+    puts "global place: [$term getName] reaches [llength $registers] registers, left to the placer"
+    continue
+  }
+  set pin [[lindex [$term getBPins] 0] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set row [expr {round(double($pin_y - [$core yMin]) / $row_height)}]
+  set register [lindex $registers 0]
+  set width [[$register getMaster] getWidth]
+  set x [$core xMin]
+  set y [expr {[$core yMin] + $row * $row_height}]
+  if {[$pin xMin] > [$core xMax]} {
+    set x [expr {[$core xMax] - $width}]
+  } elseif {[$pin yMin] > [$core yMax]} {
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set y [expr {[$core yMax] - $row_height}]
+  }
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+  lappend held $register
+  incr held_ports
+}
+puts "global place: $held_ports port registers held beside their pins"
+
 # Spread the cells
 # Padding is left to detailed placement, because here it raises the placer's
 # own target density above PLACE_DENSITY and crowds the port registers.

@@ -51,7 +51,12 @@ set row_y [list \
   [expr {$core_top - 3 * $height - $channel - $seam}] \
   [expr {$core_top - 4 * $height - 2 * $channel - $seam}]]
 set row_orient {R0 MX R0 MX}
-set column_x [list $core_left [expr {$core_left + $width + $spine}]]
+# Leave a column of standard cells along the west edge
+# The sample and mode ports enter on the west edge. Their registers stand in
+# this column beside their pins, and it carries the write data to the west
+# mouths of both channels.
+set west_column $::env(WEST_COLUMN_WIDTH)
+set column_x [list [expr {$core_left + $west_column}] [expr {$core_left + $west_column + $width + $spine}]]
 set columns {
   {luma0 luma1 luma2 luma3}
   {luma4 chroma0 chroma1 chroma2}
@@ -68,7 +73,7 @@ foreach column $columns x $column_x {
 
 # Place the mode map under the block at the spine, pins south
 set map_width [expr {double([[$mode_map getMaster] getWidth]) / $dbu}]
-set spine_center [expr {$core_left + $width + $spine / 2.0}]
+set spine_center [expr {$core_left + $west_column + $width + $spine / 2.0}]
 set map_x [expr {round(($spine_center - $map_width / 2.0) * 100) / 100.0}]
 set map_y [expr {[lindex $row_y 3] - 2 * $halo - $height}]
 place_macro -macro_name [$mode_map getName] -location [list $map_x $map_y] -orientation R0 -exact

@@ -28,7 +28,36 @@ proc open_stage {name {sdc ""}} {
   read_db $::env(RESULTS)/$name.odb
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_wire_models
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Scale the wire models to each corner
+# Sign-off reads the slow corner's wires with 12% more capacitance than
+# nominal and the fast corner's with 12% less (the same scale as the routed
+# extraction), so placement and global-route estimates are scaled alike.
+proc scale_wire_models {} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set models 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      foreach corner {slow fast} {
+        set scale [dict get $::capacitance_scale $corner]
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+      incr models
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      foreach corner {slow fast} {
+        set scale [dict get $::capacitance_scale $corner]
+        set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+      incr models
+    }
+  }
+  close $stream
+  if {$models != 7} {
+    error "open: found $models wire models in setRC.tcl, expected 5 layers and 2 wire kinds"
+  }
 }
 
 proc save_stage {name} {

@@ -16,8 +16,13 @@ set west {}
 set east_edge 0
 set spine_left 1e9
 set spine_right 0
+set mode_map_name ""
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [string match *u_mode_map* [$inst getName]]} {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match *u_mode_map* [$inst getName]]} {
+    set mode_map_name [$inst getName]
     continue
   }
   set box [$inst getBBox]
@@ -51,18 +56,55 @@ proc ports {patterns} {
   return $names
 }
 
-# Base samples into channel N and modes into channel S on the west edge
-set_io_pin_constraint -group -order -region [format "left:%.2f-%.2f" {*}$channel_north] \
-  -pin_names [ports {base_valid base_ready base_data[*]}]
-set_io_pin_constraint -group -order -region [format "left:%.2f-%.2f" {*}$channel_south] \
-  -pin_names [ports {mode_valid mode_ready mode_data[*]}]
+# Spread the stream pins along the west and east edges
+# Each of these ports has its register beside its pin, so the pins stand
+# several tracks apart instead of packed at the minimum pitch, where their
+# port buffers and registers crowded one spot. West and east pins run down
+# the edge from the top of the span, north pins along it from the west.
+proc spread_pins {names edge center tracks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  if {$edge eq "north"} {
+    set layer $::env(PIN_LAYER_V)
+    set track $::env(TRACK_PITCH_X)
+  } else {
+    set layer $::env(PIN_LAYER_H)
+    set track $::env(TRACK_PITCH_Y)
+  }
+  set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
+  set pitch [expr {$tracks * $track}]
+  set position [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
+  if {$edge ne "north"} {
+    set position [expr {$center + ([llength $names] - 1) * $pitch / 2.0}]
+    set pitch [expr {-$pitch}]
+  }
+  foreach name $names {
+    set snapped [expr {round($position / $track) * $track}]
+    switch $edge {
+      west {set location [list 0.36 $snapped]; set size [list 0.72 $width]}
+      east {set location [list [expr {double([$die xMax]) / $dbu - 0.36}] $snapped]; set size [list 0.72 $width]}
+      north {set location [list $snapped [expr {double([$die yMax]) / $dbu - 0.36}]]; set size [list $width 0.72]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
 
-# Output on the east edge, spread over its middle 1000 um
-# The pins are left ungrouped, because a group packs them together and its
-# port buffers and output registers then crowd one spot.
-set middle [expr {$die_height / 2}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$middle - 500}] [expr {$middle + 500}]] \
-  -pin_names [ports {out_valid out_ready out_data[*]}]
+# Center the samples between the two channels' west mouths
+set channel_north_center [expr {([lindex $channel_north 0] + [lindex $channel_north 1]) / 2}]
+set channel_south_center [expr {([lindex $channel_south 0] + [lindex $channel_south 1]) / 2}]
+spread_pins [ports {base_valid base_ready base_data[*]}] west [expr {($channel_north_center + $channel_south_center) / 2}] 20
+
+# Center the modes on the mode map's pin edge, above the keep-out
+set map_bottom [expr {double([[[$block findInst $mode_map_name] getBBox] yMin]) / $dbu}]
+set keepout_top [expr {$::env(KEEPOUT_FRACTION) * $die_height}]
+set mode_pins [ports {mode_valid mode_ready mode_data[*]}]
+set mode_center [expr {max($map_bottom, $keepout_top + $halo + [llength $mode_pins] * 20 * $::env(TRACK_PITCH_Y) / 2.0)}]
+spread_pins $mode_pins west $mode_center 20
+
+# Center the output on the east edge
+spread_pins [ports {out_valid out_ready out_data[*]}] east [expr {$die_height / 2}] 20
 
 # Clocks and reset at the top of the spine
 set_io_pin_constraint -group -order -region [format "top:%.2f-%.2f" [expr {$spine_left + $halo}] [expr {$spine_right - $halo}]] \
@@ -72,8 +114,9 @@ set_io_pin_constraint -group -order -region [format "top:%.2f-%.2f" [expr {$spin
 set east_left [expr {$east_edge + $halo}]
 set east_right [expr {$die_width - $margin}]
 set split [expr {$east_left + 0.85 * ($east_right - $east_left)}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_left $split] \
-  -pin_names [ports {s_axi_*}]
+set axi_pins [ports {s_axi_*}]
+set axi_tracks [expr {int(($split - $east_left) / [llength $axi_pins] / $::env(TRACK_PITCH_X))}]
+spread_pins $axi_pins north [expr {($east_left + $split) / 2}] $axi_tracks
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $split $east_right] \
   -pin_names [ports {scan_en test_mode scan_in[*] scan_out[*]}]
 

@@ -17,6 +17,8 @@ CHAIN_BALANCE = 3
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 SCAN_OUT_GATE = re.compile(r"^sg13g2_and2_\d+$")
 SYNCHRONIZER_FIRST_STAGE = "u_reset_sync/reset_sampled_n$_DFF_P_"
+PORT_REGISTER_REACH_UM = 60.0
+NON_DATA_PORTS = re.compile(r"^(clk|clk_ctrl|rst_n|s_axi_aresetn|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 failures = []
 
@@ -381,6 +383,72 @@ def check_pins(block, side):
     report(not wrong, f"{len(edges)} pins, {len(wrong)} on the wrong edge {wrong[:3]}")
 
 
+def port_registers(term):
+    # Follow buffers and delay cells freely and one level of other logic
+    is_input = term.getIoType() == "INPUT"
+    found = set()
+    frontier = [(term.getNet(), 0)]
+    seen = set()
+    while frontier:
+        net, depth = frontier.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() == is_input:
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.isBlock():
+                continue
+            if master.isSequential():
+                if not is_input or iterm.getMTerm().getName() == "D":
+                    found.add(inst)
+                continue
+            passing = PASS_THROUGH.match(master.getName()) is not None
+            if not passing and depth >= 1:
+                continue
+            for other in inst.getITerms():
+                other_net = other.getNet()
+                if other.isOutputSignal() != is_input or other_net is None or other_net.getSigType() != "SIGNAL":
+                    continue
+                frontier.append((other_net, depth if passing else depth + 1))
+    return found
+
+
+def check_port_registers(block):
+    dbu = block.getDbUnitsPerMicron()
+    worst = (0.0, "")
+    count = 0
+    far = []
+    for term in block.getBTerms():
+        name = term.getName()
+        if term.getSigType() in ("POWER", "GROUND") or NON_DATA_PORTS.match(name):
+            continue
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            continue
+        pin_x = (boxes[0].xMin() + boxes[0].xMax()) / 2 / dbu
+        pin_y = (boxes[0].yMin() + boxes[0].yMax()) / 2 / dbu
+        registers = port_registers(term)
+        if not registers:
+            print(f"note  {name} reaches no register through buffers and one gate", flush=True)
+            continue
+        for inst in registers:
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) / 2 / dbu
+            y = (box.yMin() + box.yMax()) / 2 / dbu
+            distance = abs(x - pin_x) + abs(y - pin_y)
+            count += 1
+            if distance > worst[0]:
+                worst = (distance, f"{inst.getName()} from {name}")
+            if distance > PORT_REGISTER_REACH_UM:
+                far.append(f"{inst.getName()} {distance:.0f} um from {name}")
+    print(f"      farthest port register {worst[0]:.1f} um ({worst[1]})", flush=True)
+    report(not far and count > 0,
+           f"{count} port registers within {PORT_REGISTER_REACH_UM:.0f} um of their pins, {len(far)} beyond {far[:3]}")
+
+
 def check_macros(block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -409,8 +477,10 @@ def check_macros(block, settings):
     east_left = min(inst.getBBox().xMin() for inst in columns["east"])
     spine = (east_left - west_right) / dbu
     report(spine >= float(setting(settings, "SPINE_WIDTH")) - 0.01, f"spine {spine:.2f} um wide")
-    report(all(inst.getBBox().xMin() == core.xMin() for inst in columns["west"]),
-           "west column against the west core edge")
+    column = float(setting(settings, "WEST_COLUMN_WIDTH"))
+    offsets = {(inst.getBBox().xMin() - core.xMin()) / dbu for inst in columns["west"]}
+    report(len(offsets) == 1 and abs(offsets.pop() - column) < 0.01,
+           f"west macro column {column:.2f} um from the west core edge")
 
     for column, insts in columns.items():
         insts.sort(key=lambda inst: -inst.getBBox().yMin())
@@ -524,6 +594,7 @@ def main():
     check_chip_layers(block)
     check_layers(block, settings)
     check_pins(block, side)
+    check_port_registers(block)
     check_macros(block, settings)
     check_supplies(block)
     check_density(block, settings)
@@ -534,6 +605,7 @@ def main():
         _, block = open_database(final)
         check_scan(block)
         check_chains(block)
+        check_port_registers(block)
 
     print(f"check_floorplan: {len(failures)} failed", flush=True)
     return 1 if failures else 0
