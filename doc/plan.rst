@@ -330,12 +330,113 @@ Architecture
 ``LUMA_LANES`` is a parameter of the top, 4 or 2. With 2, the lanes compute
 samples 0 and 1 of a word in one cycle and samples 2 and 3 in the next, so a
 word takes two cycles. ``CAPABILITY.LUMA_LANES`` reports it. The first
-synthesis counted 72,900 cells with four lanes and 47,400 with two (see the
-run record *Synthesis at two and four luma lanes*), and the value nearer the
-planned 32,000 is kept, so the block is built with two lanes. It then delivers
-two luma samples and one chroma sample per cycle, which takes a 1080p picture
-in about 1,040,000 cycles, or 7.4 ms. Four channels at 30 pictures a second
-use 89% of the core clock.
+synthesis counted 72,871 logic cells with four lanes and 47,354 with two (see
+the run record *Synthesis at two and four luma lanes*). Two lanes come nearer
+the first estimate of about 32,000 cells, so the block is built with two
+lanes. It then delivers two luma samples and one chroma sample per cycle,
+which takes a 1080p picture in about 1,040,000 cycles, or 7.4 ms. Four
+channels at 30 pictures a second use 89% of the core clock.
+
+Size
+~~~~
+
+The block was first estimated at about 32,000 cells, and the first estimates
+of the units sum to 27,700 at two lanes. The synthesized netlist of the frozen
+RTL (commit 7714592, two luma lanes) has 45,394 logic cells, of which 5,153
+are flops. Each count below is the number of standard cells in the unit,
+without the nine macros and without the 4,817 buffers that ABC inserted,
+because the floorplan stage removes those. Sign-off reports 45,350 logic cells
+for the same RTL, which is this count less its 40 tie cells and 4 delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - first synthesis
+     - frozen RTL
+     - flops
+   * - AXI4-Lite endpoint
+     - 600
+     - 242
+     - 242
+     - 96
+   * - register file
+     - 1,900
+     - 661
+     - 659
+     - 123
+   * - row-buffer writer
+     - 900
+     - 631
+     - 645
+     - 120
+   * - mode map
+     - 600
+     - 329
+     - 329
+     - 62
+   * - position and phase generator (with divider and tap decisions)
+     - 4,000
+     - 11,334
+     - 9,379
+     - 1,639
+   * - window aligner
+     - 4,500
+     - 19,091
+     - 19,081
+     - 1,716
+   * - luma lanes (two)
+     - 10,400
+     - 11,357
+     - 11,363
+     - 722
+   * - chroma lanes (two)
+     - 3,400
+     - 2,806
+     - 2,814
+     - 238
+   * - output buffer
+     - 500
+     - 309
+     - 312
+     - 130
+   * - wrappers and top
+     - 900
+     - 594
+     - 570
+     - 307
+   * - total
+     - 27,700
+     - 47,354
+     - 45,394
+     - 5,153
+
+The first synthesis ran on the RTL of commit 8fc903b. Since then the
+generator has lost 1,955 cells, mainly because 21 clock gates replaced most of
+its enable multiplexers, and no other unit has moved by more than 24 cells.
+
+The window aligner is more than four times its estimate because it keeps the
+windows in flops (five luma rows of 12 samples and three chroma rows of six Cb
+and Cr pairs, 864 flops), carries the tap descriptors of each lane through
+three stages, and builds every 9-bit tap of a lane through a 5:1 row select, a
+12:1 column multiplexer and two 4:1 substitution multiplexers. The generator
+is more than twice its estimate because it holds 1,639 flops and the adders,
+comparators and selects that update them. They are the copy of the registers,
+eight 16-bit quotients and four 29-bit row-end rewinds from setup, a 29-bit
+serial multiply-accumulate, split horizontal accumulators for each luma lane
+and chroma component, the row engine, and the front stages that carry each
+lane's positions and tap columns. The divider and the tap decisions take only
+about 650 cells of it. The register file decodes eight words and stores only
+101 configuration bits, a 16-bit done counter and the toggles (123 flops). The
+AXI4-Lite endpoint passes one transfer at a time to the local bus, with one
+32-bit data register in each direction and an 8-bit address register for
+writes and one for reads. The mode map keeps no mode words in flops, only a
+16-bit holding register and its column and row counters, because the words are
+stored in its SRAM. The output buffer is two 54-bit entries and an 18-bit half
+word behind clock gates, with one 54-bit select. The wrappers and top are
+mostly the 304 capture flops of the nine macros, which sit behind clock gates
+and need no enable multiplexers.
 
 Memories
 ~~~~~~~~
