@@ -33,7 +33,7 @@ REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING GLOBAL_ROUTE_SETUP_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
-ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN CTS_BALANCE_BUF
+ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -44,7 +44,7 @@ FORCE:
 
 STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc flow/repair.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew report report-place run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew report report-place room run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings $(RESULTS)/%.spef
 
@@ -151,6 +151,17 @@ clock-skew:
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(SKEW_DATABASE) $(OPENROAD) scripts/clock_skew.tcl || exit 1; \
 	done
+
+# What the outdoor change will face on the routed base, one corner and mode a session
+room: $(RESULTS)/6_final.odb
+	for corner in slow typ fast; do \
+	  for mode in func shift; do \
+	    ROOM_CORNER=$$corner ROOM_MODE=$$mode ROOM_DATABASE=$(RESULTS)/6_final.odb \
+	      $(OPENROAD) scripts/eco_room.tcl 2>&1 | tee $(RESULTS)/room_$${corner}_$$mode.log || exit 1; \
+	  done; \
+	done
+	openroad -python -exit scripts/eco_room_density.py $(RESULTS)/6_final.odb | tee $(RESULTS)/room_density.log
+	grep -h "^eco_room: [a-z]*[: ]" $(RESULTS)/room_*.log
 
 clean-run:
 	rm -rf $(RESULTS)

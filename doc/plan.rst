@@ -664,6 +664,8 @@ which gave these sizes. Four lanes (1,070,287 um2 of cells) give a die of
      - 20 um
    * - spine
      - 60 um
+   * - west column (between the west core edge and the west macros)
+     - 50 um
    * - macro halo (rows cut around every macro)
      - 10 um
 
@@ -682,8 +684,9 @@ TopMetal1 straps may cross it.
 Macros
 ~~~~~~
 
-The eight row buffers form two columns of four against the north and west
-core edges, which leaves the keep-out 307 um below the block. From the north,
+The eight row buffers form two columns of four against the north core edge,
+50 um in from the west core edge, which leaves the keep-out 307 um below the
+block. From the north,
 row 1 is in R0 with its pins facing south, channel N follows, row 2 is in MX
 facing north, row 3 in R0 faces row 2 across a 20 um seam, channel S
 follows, and row 4 is in MX facing north. Every channel is therefore served
@@ -727,10 +730,25 @@ the two halos take 20 um more, so each channel is 100 um wide. The spine is
 60 um wide, so 40 um of rows remain between the halos for the clock roots and
 the nets that join the two channels.
 
-The write data and the read address reach every row buffer over the channels
-and the spine. The farthest address pin (the west end of row 1) lies about
-1000 um of wire from the generator where the spine meets channel S, which is
-more than the 700 um that the budget allows.
+The read address reaches every row buffer over the channels and the spine.
+The farthest address pin (the west end of row 1) lies about 1000 um of wire
+from the generator where the spine meets channel S, which is more than the
+700 um that the budget allows.
+
+The write data takes the other way in. Each sample bit is registered once
+(``u_row_writer``'s ``write_data``) and drives the same ``A_DIN`` pin of all
+eight row buffers, four in each channel. The sample pins face the 50 um
+column of standard cells along the west edge, between the mouths of the two
+channels, and the write registers stand in that column beside their pins. A
+write-data net therefore runs about 180 um up and down the column to the west
+mouth of each channel and then east along the channel, past the west
+column's pins and on to the east column's. No write-data net crosses the
+spine, and the repair buffers on it stand in the column and the channels,
+which are open to them once global placement is done. The column holds
+about 200 registers and buffers, under a quarter of its rows. The mode
+registers (``u_map``'s ``sram_write_data``) stand in the same column below
+row 4, level with the mode map's pins, and their nets run east under row 4
+to the map.
 
 Pins
 ~~~~
@@ -743,13 +761,13 @@ Pins
      - place
    * - ``base_valid``, ``base_ready``, ``base_data``
      - west
-     - mouth of channel N
+     - centred between the mouths of channels N and S, 8.4 um apart
    * - ``mode_valid``, ``mode_ready``, ``mode_data``
      - west
-     - mouth of channel S
+     - centred on the mode map's pin edge, 8.4 um apart
    * - ``out_valid``, ``out_ready``, ``out_data``
      - east
-     - 600 um around the middle
+     - centred, 8.4 um apart
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
      - top of the spine
@@ -760,8 +778,20 @@ Pins
      - north
      - east 15% of the east region
 
+The AXI4-Lite pins are spread evenly over the west 85% of the east region.
 Signal pins are on Metal3 (west and east) and Metal4 (north). Signals route
 on Metal2 to Metal5.
+
+Each register that a data port reaches through buffers and at most one gate
+(200 registers) is set at the core edge beside its pin and held there during
+global placement. Packed pins and free registers had crowded the port logic
+into one spot or left it far from the pins, up to 2,986 um for a sample
+register, with long clock leaves and late clocks at the ports. A held
+register is moved only a few rows by legalization, so
+``scripts/check_floorplan.py`` holds every port register to 60 um of its pin,
+the column's width and one halo. The pins stand 20 tracks (8.4 um) apart on
+the west and east edges, two rows a register, so that the registers and
+their port buffers do not crowd a bin.
 
 Power grid
 ~~~~~~~~~~
@@ -806,7 +836,11 @@ first run.
 
 Setup and hold are repaired after the tree, slew and setup again on
 global-route wires, and everything in two more rounds on the extracted wires
-of the detailed route. Each round legalizes the changed cells, reroutes only
+of the detailed route. Placement and global-route wire models carry the same
+capacitance scale per corner as the extraction below. Setup repair after the
+tree keeps 0.2 ns of margin, because the first routed run lost 0.23 ns
+between placement estimates and global routes, and repair on global routes
+and on extracted wires keeps 0.1 ns. Each round legalizes the changed cells, reroutes only
 the nets whose pins changed or moved, repairs antennas on the final wires and
 fills the rows again. A round times the nets that it changes on placement
 estimates, which run straight through the macros, so the second round

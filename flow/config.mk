@@ -91,3 +91,5 @@ export HOLD_BUFFER_PERCENT = 10
 # Rerouted nets come out slower than their estimate.
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_SETUP_MARGIN = 0.1
+export ROUTE_REPAIR_SLEW_MARGIN = 15
+export ROUTE_REPAIR_CAP_MARGIN = 10

@@ -33,14 +33,30 @@ proc report_state {title} {
 }
 
 # Time on extracted wires
-# The placement estimate comes first only to give repair a wire model for
-# the nets that it changes. Without one it timed them with no wire at all
-# (EST-0027), and its setup repairs came out 0.6 ns short once rerouted.
+# The placement estimate under the SPEF leaves no net without a wire model
+# (EST-0027).
 estimate_parasitics -placement
 read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 time_with_tree
 release_scan_setup
 report_state "routed database"
+
+# Find macro outputs over their capacitance limit
+# repair_design left an SRAM output at 68 fF against its 64 fF limit, so
+# each such pin gets a buffer beside it further down.
+set macro_outputs {}
+set stream [open $::env(RESULTS)/$output.electrical.rpt]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)/(A_DOUT\[\d+\])\s.*VIOLATED} $line -> name pin]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    lappend macro_outputs [$inst findITerm $pin]
+  }
+}
+close $stream
+puts "route repair: [llength $macro_outputs] macro outputs over their capacitance limit"
 
 # Record every net's pins and their cells
 proc net_signatures {} {
@@ -63,7 +79,19 @@ remove_fillers
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
 set before [net_signatures]
+
+# Load the global routes
+# The full global route skips every net that already has wires, so it routes
+# none here, and the estimate then takes each net's route from the guides
+# that the global-route stage saved. Repair reroutes the nets that it changes
+# around the macros and times them on those routes. Both must run before any
+# buffer goes in. Routed after the balance buffers, only their own nets had a
+# route, and repair stopped on the first other net (RSZ-0074). Estimated only
+# after them, the estimate stopped with EST-0005.
+global_route
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 
 # Move clk_ctrl onto clk on the extracted wires
 # Buffers only go into the chain here. Taking one out of the routed chain
@@ -85,9 +113,71 @@ for {set index 0} {$index < $count} {incr index} {
   set root [[$block findBTerm clk_ctrl] getNet]
 }
 
-# Read the SPEF again over the estimates
-# Repair stopped on the parasitics' state (EST-0104) when the SPEF was last
-# read before the incremental router started, so it is read again here.
+# Buffer the macro outputs over their capacitance limit
+set index 0
+foreach iterm $macro_outputs {
+  lassign [$iterm getAvgXY] found x y
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name macro_output_$index -net_name macro_output_$index
+  puts "route repair: buffered $name"
+  incr index
+}
+
+# Split clock leaves that reach far from their buffer
+# A leaf wire of 600 um adds about 140 ps of slew at the typical corner
+# (distributed RC of the kit's wire model), against the 150 ps limit at the
+# clock pins, and the tree builder left leaves of up to 990 um where a gated
+# clock's registers stand in the spine. Registers more than 400 um from
+# their leaf buffer get a buffer of their own at their centre.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || ![llength $loads]} {
+    continue
+  }
+  lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 400 * [$block getDbUnitsPerMicron]} {
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -load_pins [get_pins $far] \
+    -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
+    -buffer_name clock_split_$split -net_name clock_split_$split
+  incr split
+}
+puts "route repair: $split clock leaves split"
+
+# Time the changed nets on global routes
+# The global-route estimate replaces every net's parasitics, so the SPEF is
+# read over it again and only the nets that repair changes keep a
+# global-route model. The placement estimate above must come first, since
+# repair stopped on the parasitics' state (EST-0104) when the global-route
+# estimate followed detailed_placement alone.
+estimate_parasitics -global_routing
 read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 if {$count > 0} {
   lassign [skew_summary [transfer_skews slow]] offset worst
@@ -98,7 +188,9 @@ time_with_tree
 release_scan_setup
 
 # Repair slew, capacitance, fanout, setup and hold
-repair_design
+# A net that this repair rerouted came out 12% over its slew estimate
+# (1.347 ns at sign-off), so slew and capacitance keep a margin.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_state "after repair, changed nets estimated"

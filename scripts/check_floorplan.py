@@ -517,7 +517,7 @@ def check_supplies(block):
     report(not missing, f"{len(missing)} supply pins off their supply net {missing[:5]}")
 
 
-def check_density(block, settings):
+def check_density(block, settings, skip_fill=False):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     rows = block.getRows()
@@ -543,6 +543,8 @@ def check_density(block, settings):
     unplaced = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
+            continue
+        if skip_fill and inst.getMaster().getType() == "CORE_SPACER":
             continue
         if not inst.isPlaced():
             unplaced += 1
