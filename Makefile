@@ -117,10 +117,10 @@ $(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract_stage.tcl $(STAGE_COMMON)
 ROUTE_REPAIR_DEPENDS = flow/route_repair.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE_REPAIR.settings
 
 $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef $(ROUTE_REPAIR_DEPENDS)
-	REPAIR_INPUT=5_3_detail_route REPAIR_OUTPUT=5_4_route_repair $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_4_route_repair.log
+	REPAIR_INPUT=5_3_detail_route REPAIR_OUTPUT=5_4_route_repair REPAIR_ESTIMATE=global_route $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_4_route_repair.log
 
 $(RESULTS)/5_5_route_repair.odb: $(RESULTS)/5_4_route_repair.odb $(RESULTS)/5_4_route_repair.spef $(ROUTE_REPAIR_DEPENDS)
-	REPAIR_INPUT=5_4_route_repair REPAIR_OUTPUT=5_5_route_repair $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_5_route_repair.log
+	REPAIR_INPUT=5_4_route_repair REPAIR_OUTPUT=5_5_route_repair REPAIR_ESTIMATE=placement $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_5_route_repair.log
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_5_route_repair.odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
@@ -198,7 +198,7 @@ model-check:
 # fails, and the target fails if any did.
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/riverain_ilu.toml --record -j $(THREADS) || status=1; \
+	signoff run signoff/riverain_ilu.toml --record -j $(THREADS) -D run=$(RUN) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS) || status=1; \
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \

@@ -4,8 +4,9 @@ Riverain-ILU design review
 The plan was read by engineers who had no part in it and saw only the
 requirements and the plan. Each finding below was worked through a concrete
 case, the plan was changed, and the test or run named in the last column
-shows the fix. Rows 1 to 9 come from the first review of the plan and rows 10
-to 15 from a second one.
+shows the fix. Rows 1 to 9 come from the first review of the plan, rows 10
+to 15 from a second one, and rows 16 to 22 from a review of the routed layout
+of b181793 and its flow.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,74 @@ to 15 from a second one.
        directions.
      - ``flow/func.sdc`` (0.26 ns setup and 0.09 ns hold uncertainty between
        the clocks), sign-off timing
+   * - 16
+     - One buffer drove ``A_DIN[10]`` of four row buffers in both channels by
+       way of the spine (1.06 pF of wire, 3.93 ns of slew at the pin), since
+       the macros stood against the west core edge and the sample bus reached
+       channel S only through the spine.
+     - high
+     - A 50 um column of standard cells runs between the west core edge and
+       the west macros. The sample pins face it between the two channels'
+       mouths, the write registers stand in it beside their pins, and each
+       write-data net runs down the column into both channels' west ends.
+     - run record *Closure of the base*, ``scripts/check_floorplan.py`` (west
+       macro column, port registers)
+   * - 17
+     - 22 of 172 port registers were clocked 1.1 ns after the mean, the sample
+       and mode registers lay up to 2,986 um from their pins, and the same
+       placement gave the hold miss on ``base_data[20]`` and 468 ps of
+       clock-pin slew at ``u_row_writer/write_data[3]``.
+     - high
+     - Every register that a data port reaches through buffers and at most
+       one gate (200 registers) is held at the core edge beside its pin
+       during global placement, and the stream and AXI4-Lite pins are spread
+       along their edges. The plan derives the 60 um reach and the floorplan
+       check holds every port register to it.
+     - run record *Closure of the base*, ``scripts/check_floorplan.py``
+       (fails on the b181793 layout, 185 registers beyond 60 um), sign-off
+       clocks check (port skew)
+   * - 18
+     - Route repair timed the nets it changed on straight lines through the
+       macros, placement and global-route timing used nominal capacitance
+       against sign-off's 12% higher slow corner, and setup repair before
+       routing kept no margin.
+     - medium
+     - RSZ-0074 came from a global route run after the balance buffers went
+       in, which routed only their nets and never loaded the saved guides.
+       Route repair now loads the guides before any buffer and times changed
+       nets on global routes. Wire models carry sign-off's scale per corner,
+       and setup repair keeps 0.2 ns after the tree and 0.1 ns later.
+     - run record *Closure of the base* (trial on b181793: -2.362 ns to
+       -0.241 ns after one round)
+   * - 19
+     - ``flow/func.sdc`` dropped its case analysis when ``SCAN_FREE`` was set,
+       which already gave one sign-off run without it.
+     - medium
+     - ``flow/func.sdc`` always holds ``scan_en`` and ``test_mode`` low. The
+       flow's stages read ``flow/repair.sdc``, which reads it and lifts the
+       case analysis.
+     - sign-off crossings check (reset crossing in ``func``)
+   * - 20
+     - Hold missed by 0.101 ns at fast on scan data into
+       ``u_map/sram_write_data[14]``, a port register clocked 1.1 ns late.
+     - medium
+     - With the port registers at their pins and on normal clock leaves, the
+       flow's hold repair, which sees the scan-data pins through
+       ``flow/repair.sdc`` at both corners, meets it.
+     - sign-off slack check at the fast corner, ``make room`` (hold slack at
+       the fast corner)
+   * - 21
+     - The post-route repair stages were named ``eco``, like the outdoor hold
+       and transition change, which is a deliverable with its own database.
+     - low
+     - They are ``5_4_route_repair`` and ``5_5_route_repair`` of
+       ``flow/route_repair.tcl``. The outdoor change lives in ``eco/``.
+     - ``make final``
+   * - 22
+     - The plan sized the block at about 32,000 cells, with the window aligner
+       at 4,500 and the generator at 4,000.
+     - low
+     - The plan gives each unit's synthesized count (45,394 logic cells at the
+       frozen RTL, 47,354 at the first synthesis) and the reason where it is
+       far from its estimate.
+     - the plan, section *Size*

@@ -87,11 +87,36 @@ set before [net_signatures]
 # around the macros and times them on those routes. Both must run before any
 # buffer goes in. Routed after the balance buffers, only their own nets had a
 # route, and repair stopped on the first other net (RSZ-0074). Estimated only
-# after them, the estimate stopped with EST-0005.
-global_route
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
+# after them, the estimate stopped with EST-0005. The second round works on
+# placement estimates, because the first round's legalization leaves guides
+# that miss moved pins, which stopped it on RSZ-0074 again.
+set global_routes [expr {$::env(REPAIR_ESTIMATE) eq "global_route"}]
+if {$global_routes} {
+  global_route
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
+} else {
+  global_route -start_incremental
+}
+
+# Add a clock buffer for some loads of a clock net
+# insert_buffer found no pins by name for registers whose names hold
+# brackets, so the buffer is made in the database.
+proc clock_buffer {name net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BALANCE_BUF)] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 
 # Move clk_ctrl onto clk on the extracted wires
 # Buffers only go into the chain here. Taking one out of the routed chain
@@ -102,9 +127,41 @@ read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 # 0.093 ns at slow.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-lassign [skew_summary [transfer_skews slow]] offset worst
+set skews [transfer_skews slow]
+lassign [skew_summary $skews] offset worst
 set count [expr {max(0, int(round($offset / 0.093)))}]
 puts [format "route repair: clk_ctrl %.3f ns ahead of clk at the transfer registers, adding %d balance buffers" $offset $count]
+
+# Find transfer registers clocked far ahead of their partners
+# After the chain, a register whose every pair stays over 0.12 ns on the
+# side where it is early gets a clock buffer of its own (about 0.09 ns).
+# One capture register of clk stood 0.18 ns ahead of its clk_ctrl partners
+# while the rest were within 0.10 ns.
+set ctrl_registers {}
+foreach cell [all_registers -clock clk_ctrl] {
+  dict set ctrl_registers [get_full_name $cell] 1
+}
+set pairs {}
+foreach item $skews {
+  lassign $item pair_offset start finish
+  set pair_offset [expr {$pair_offset - $count * 0.093}]
+  if {[dict exists $ctrl_registers $start]} {
+    set early_clk $finish
+    set early_ctrl $start
+  } else {
+    set early_clk $start
+    set early_ctrl $finish
+  }
+  dict lappend pairs $early_clk $pair_offset
+  dict lappend pairs $early_ctrl [expr {-$pair_offset}]
+}
+set early_registers {}
+dict for {register offsets} $pairs {
+  if {[tcl::mathfunc::max {*}$offsets] < -0.12} {
+    lappend early_registers $register
+  }
+}
+puts "route repair: [llength $early_registers] transfer registers clocked early: $early_registers"
 estimate_parasitics -placement
 set root [[$block findBTerm clk_ctrl] getNet]
 for {set index 0} {$index < $count} {incr index} {
@@ -155,7 +212,7 @@ foreach net [$block getNets] {
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 400 * [$block getDbUnitsPerMicron]} {
-      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend far $iterm
       incr sum_x $x
       incr sum_y $y
     }
@@ -163,13 +220,20 @@ foreach net [$block getNets] {
   if {![llength $far]} {
     continue
   }
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUF) -load_pins [get_pins $far] \
-    -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
-    -buffer_name clock_split_$split -net_name clock_split_$split
+  clock_buffer clock_split_${::output}_$split $net $far \
+    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   incr split
 }
 puts "route repair: $split clock leaves split"
+
+# Delay the clocks of the early transfer registers
+set index 0
+foreach register $early_registers {
+  set pin [[$block findInst [string map {[ \\[ ] \\]} $register]] findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  clock_buffer clock_skew_${::output}_$index [$pin getNet] [list $pin] $x $y
+  incr index
+}
 
 # Time the changed nets on global routes
 # The global-route estimate replaces every net's parasitics, so the SPEF is
@@ -177,7 +241,13 @@ puts "route repair: $split clock leaves split"
 # global-route model. The placement estimate above must come first, since
 # repair stopped on the parasitics' state (EST-0104) when the global-route
 # estimate followed detailed_placement alone.
-estimate_parasitics -global_routing
+# The new clock buffers were made in the database, so the placement estimate
+# runs again too, or repair stops on the parasitics' state (EST-0104).
+if {$global_routes} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
 if {$count > 0} {
   lassign [skew_summary [transfer_skews slow]] offset worst
