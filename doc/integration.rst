@@ -1,35 +1,220 @@
 Riverain-ILU integration notes
 ==============================
 
-``riverain_ilu`` is a flat hardened block with its supply pins on TopMetal1.
-TopMetal2 is left free for the chip. The hand-off views (GDS, LEF, Liberty at
-the slow, typical and fast corners, netlist, SPEF and SDC) are built by
-``make views`` and named after the block.
+``riverain_ilu`` is the inter-layer upsampler of the encoder's spatial
+enhancement layer, delivered as one flat hardened block in IHP SG13G2. It is
+2024.16 um wide and 1349.46 um high, runs at 140 MHz on ``clk`` with its
+control registers on ``clk_ctrl``, and contains eight 256x48 row buffers and
+one 256x16 mode map. The released block has two luma lanes, so
+``CAPABILITY`` reads 0x22. ``LUMA_LANES`` = 4 was synthesized and placed,
+but it was never simulated and is not delivered.
+
+The block is not signed off yet. Figures marked b181793 come from the last
+whole sign-off run (``make signoff`` at commit b181793), which missed setup
+by 1.184 ns at the slow corner, and they will change with the closed base.
+
+View sets
+---------
+
+The indoor camera part uses the base revision. The outdoor part uses the
+hold and transition ECO of that database, which is repaired to 60 ps of
+hold uncertainty (110 ps between the two clocks) and a 0.8 ns transition
+limit. The ECO adds buffers and delay cells and resizes cells, so both sets
+have the same outline, pins, supply straps and register map. Take every
+view of a part from its own set, because the Liberty, SPEF and netlist of
+one revision do not match the GDS of the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - revision
+     - folder
+     - make target
+   * - indoor
+     - base
+     - ``build/views/base``
+     - ``make views-base``
+   * - outdoor
+     - ECO
+     - ``build/views/outdoor``
+     - ``make views-outdoor``
+
+``make views`` builds both. Each folder contains these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``riverain_ilu.gds``
+     - layout with the standard cells and SRAMs merged
+   * - ``riverain_ilu.lef``
+     - abstract with pins, supply straps and obstructions
+   * - ``riverain_ilu_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model in ``func`` at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C
+   * - ``riverain_ilu.v``
+     - routed netlist
+   * - ``riverain_ilu_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted wires, with the corner's capacitance scale (1.12, 1.0, 0.88)
+       in ``C_UNIT``
+   * - ``riverain_ilu_func.sdc``, ``riverain_ilu_shift.sdc``
+     - the block's constraints by mode, with the budgets resolved to
+       reference registers
+
+Each Liberty file was written in a session with only its own corner loaded,
+and without port drivers, so the arcs contain no driver delay and the fast
+file has the fast clock-to-output. After building a set, make reads it back
+in a fresh session with ``scripts/check_views.tcl``, which checks every port
+of the LEF, the three Liberty files and the netlist against the routed
+database.
+
+Pins and layers
+---------------
+
+Horizontal-edge pins are on Metal3 (0.72 um by 0.2 um) and vertical-edge
+pins on Metal4 (0.2 um by 0.72 um). The LEF of each set is the reference for
+pin positions. The positions below are those of the b181793 layout, and the
+closed base spreads the west-edge pins further apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position at b181793
+   * - ``base_valid``, ``base_ready``, ``base_data``
+     - west
+     - Metal3
+     - y = 1123.9 to 1155.0 um
+   * - ``mode_valid``, ``mode_ready``, ``mode_data``
+     - west
+     - Metal3
+     - y = 771.1 to 785.4 um
+   * - ``out_valid``, ``out_ready``, ``out_data``
+     - east
+     - Metal3
+     - y = 632.5 to 678.7 um
+   * - ``clk``, ``clk_ctrl``, ``rst_n``
+     - north
+     - Metal4
+     - x = 653.8 to 655.7 um
+   * - ``s_axi_*``
+     - north
+     - Metal4
+     - x = 1273.9 to 1368.0 um
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - Metal4
+     - x = 1903.7 to 2014.1 um
+
+The south edge has no pins. The block routes signals on Metal2 to Metal5 and
+uses TopMetal1 for its supply straps. TopMetal2 is left entirely to the chip,
+and the LEF has no obstruction on it.
+
+Keep-out
+~~~~~~~~
+
+The 336.42 um square at the southwest corner of the outline is reserved for
+the chip's process and temperature monitor. The block places no cells there
+(its placement blockage reaches one row higher, to 340.20 um) and has routing
+blockages over the square on Metal1 to Metal5. The block's TopMetal1 straps
+cross it.
+
+The LEF leaves the square open on Metal1 to Metal5, with an L-shaped
+obstruction on each of these layers, and gives the same L shape on the
+OVERLAP layer as the block's true outline. Set your placer to use the
+OVERLAP shape, so that the monitor can be placed inside the block's
+rectangle. Route to the monitor from the south or west on Metal1 to Metal5,
+and keep TopMetal1 over the square free of your own shapes, because the
+block's straps run there.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs'
+array supply is tied to ``VDD`` inside. Its supply pins are 53 vertical
+TopMetal1 straps per net, 2.2 um wide and running from y = 11.12 um to
+1338.75 um, with one ``VSS`` and one ``VDD`` strap every 37.8 um (``VSS``
+centred at x = 28.98 um plus multiples of 37.8 um, ``VDD`` 18.9 um east of
+each). Connect them from TopMetal2 straps that cross the block, with TopVia2
+at every crossing.
+
+The IR-drop limit of 2% a rail covers the chip's grid and the block's own
+grid together, because their drops add. The block's own static drop was
+0.19% on ``VDD`` (2.24 mV) and 0.18% on ``VSS`` at 124.8 mW, the typical
+corner with the workload's activity (b181793). That figure assumes every
+strap is held at the supply along its whole length, so your grid must feed
+every strap, and its drop up to the block's straps must stay within 1.81%
+(21.7 mV at 1.2 V).
 
 Clocks
 ------
 
-Deliver ``clk`` at 140 MHz and ``clk_ctrl`` at half that rate from the chip's
-clock unit, so that ``clk_ctrl`` rises with every other rising edge of
-``clk``. The two ports must not arrive more than 50 ps apart in either
-direction. The block's own sign-off adds those 50 ps to the uncertainty
-between the two clocks, and its Liberty view does not contain the transfers
-between them, so chip timing cannot see a larger skew. Check the skew at the
-two ports in the chip's clock tree report.
+Deliver ``clk`` at 140 MHz (7.142 ns) and ``clk_ctrl`` at half that rate from
+the chip's clock unit, so that ``clk_ctrl`` rises with every other rising
+edge of ``clk``. The rising edges of the two clocks must arrive at the
+block's clock pins within 50 ps of each other, either way, at every corner.
+The block's own timing adds those 50 ps to the uncertainty between the two
+clocks, and its Liberty view contains no path between them, so chip timing
+does not flag a larger skew.
 
-In scan shift both clocks run at 25 MHz from their ports.
+To check it, take from your timing run with propagated clocks the early and
+late arrival of the rising edge at the instance's ``clk`` and ``clk_ctrl``
+pins, at the slow and fast corners, and compare each pair. Deliver the two
+clocks equal at the pins. The block balances its own trees behind them.
+
+The Liberty clock pins carry the block's insertion delay (minimum and maximum
+clock tree path). The port budgets below count from the mean arrival at the
+block's registers, which was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``clk_ctrl``
+   * - slow
+     - 2.617 ns
+     - 2.772 ns
+   * - typical
+     - 1.672 ns
+     - 1.753 ns
+   * - fast
+     - 1.145 ns
+     - 1.209 ns
+
+These are b181793 figures. In scan shift both clocks run at 25 MHz (40 ns),
+in phase, from their ports.
 
 Resets
 ------
 
-``rst_n`` may be asserted asynchronously and must stay low for at least 8
-``clk`` cycles. ``s_axi_aresetn`` is synchronous to ``clk_ctrl`` and must
-stay low for at least 4 ``clk_ctrl`` cycles. *Riverain-ILU interface*,
-section *Resets*, gives what each reset clears.
+.. list-table::
+   :header-rows: 1
 
-The streams carry no picture marker. The block counts base words, mode words
-and output words from the sizes copied at start, so the base and mode read
-agent and the encoder's input must be reset together with ``rst_n``.
+   * - reset
+     - kind
+     - minimum length
+   * - ``rst_n``
+     - asserted asynchronously, released through the block's synchronizer
+     - 8 ``clk`` cycles
+   * - ``s_axi_aresetn``
+     - synchronous to ``clk_ctrl``, sampled on its rising edges
+     - 4 ``clk_ctrl`` cycles
+
+*Riverain-ILU interface*, section *Resets*, gives what each reset clears and
+keeps. While the core is in reset, ``base_ready``, ``mode_ready`` and
+``out_valid`` are low, and while the control domain is in reset no AXI4-Lite
+channel accepts a transfer.
+
+The streams carry no picture marker. The block counts base words, mode
+words and output words from the sizes that it copies at start. The base and
+mode read agent and the encoder's input must therefore be reset together
+with ``rst_n``, so that all three begin again at the first word of a
+picture. The ``rst_n`` wire from the port into the synchronizer is bounded to
+one ``clk`` period and has no hold check.
 
 Streams
 -------
@@ -43,36 +228,120 @@ An aborted picture still delivers every output word. Words from the abort on
 carry zero data, so the encoder can count words without knowing about the
 abort.
 
-Timing budgets
---------------
+Port budgets
+------------
+
+The budgets give the time outside the block, counted from the mean clock
+arrival at the block's registers (the table above), against the clock of the
+port. The minimum is 0 for every port. Every input reaches its first
+register through a few gates and every output leaves from a register, with a
+buffer at every port. The block was timed with ``sg13g2_buf_4`` drivers and
+20 fF loads. The Liberty arcs are exact and should be used for chip timing.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - outside the block
-   * - ``base_*``, ``mode_*``, ``out_*`` inputs
+     - input
+     - output
+   * - ``base_valid``, ``base_data``, ``mode_valid``, ``mode_data``, ``out_ready``
      - ``clk``
      - 3.2 ns
-   * - ``base_*``, ``mode_*``, ``out_*`` outputs
+     -
+   * - ``base_ready``, ``mode_ready``, ``out_valid``, ``out_data``
      - ``clk``
+     -
      - 2.9 ns
    * - ``s_axi_*``
      - ``clk_ctrl``
-     - 7.1 ns in and out
-   * - scan ports
+     - 7.1 ns
+     - 7.1 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (``shift``)
      - 40 ns shift clocks
-     - 10 ns in and out
+     - 10 ns
+     - 10 ns
 
-The budgets count from the mean clock arrival at the block's registers. Every
-input reaches its first register through a few gates and every output leaves
-from a register, with a buffer at every port. The block was timed with
-``sg13g2_buf_4`` drivers and 20 fF loads.
+In ``func`` the scan ports are held by case analysis, so the functional
+Liberty has no arcs on ``scan_en``, ``test_mode`` and ``scan_out``. Bit 0 of
+``s_axi_bresp`` and ``s_axi_rresp`` is a constant 0 and has no arc either.
+
+Register map
+------------
+
+Registers are 32 bits wide at 4-byte offsets in the 8-bit AXI4-Lite address
+space. *Riverain-ILU interface*, section *Register map*, gives the behaviour
+of each field, the answer to other addresses and the rules of a valid
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - write-only
+     - 0
+     - 0 ``START``, 1 ``ABORT``
+   * - 0x04
+     - ``STATUS``
+     - read-only
+     - 0
+     - 0 ``BUSY``, 1 ``ERROR``, 2 ``PENDING``, 31:16 ``DONE_COUNT``
+   * - 0x08
+     - ``CAPABILITY``
+     - read-only
+     - 0x00000022
+     - 3:0 ``LUMA_LANES`` (2), 7:4 ``CHROMA_LANES`` (2)
+   * - 0x0C
+     - ``CONFIG``
+     - read/write
+     - 0x00000220
+     - 0 ``CONSTRAINED_INTRA``, 1 ``FIELD``, 2 ``BOTTOM``,
+       4 ``CHROMA_PHASE_X_PLUS1``, 6:5 ``CHROMA_PHASE_Y_PLUS1``,
+       8 ``REF_CHROMA_PHASE_X_PLUS1``, 10:9 ``REF_CHROMA_PHASE_Y_PLUS1``
+   * - 0x10
+     - ``BASE_SIZE``
+     - read/write
+     - 0
+     - 9:0 ``BASE_WIDTH``, 25:16 ``BASE_HEIGHT``
+   * - 0x14
+     - ``SCALED_SIZE``
+     - read/write
+     - 0
+     - 11:0 ``SCALED_WIDTH``, 27:16 ``SCALED_HEIGHT``
+   * - 0x18
+     - ``OUT_SIZE``
+     - read/write
+     - 0
+     - 11:0 ``OUT_WIDTH``, 27:16 ``OUT_HEIGHT``
+   * - 0x1C
+     - ``OFFSET``
+     - read/write
+     - 0
+     - 11:0 ``LEFT_OFFSET``, 27:16 ``TOP_OFFSET``
 
 Test
 ----
 
-``test_mode`` high opens every clock gate, bypasses the reset synchronizer and
-disables the SRAMs. ``scan_en`` selects shift. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, each on one clock.
+``test_mode`` high opens every clock gate, bypasses the reset synchronizer
+and disables the SRAMs. ``scan_en`` selects shift. The eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, each on one clock. Hold both low in
+functional use.
+
+Open points
+-----------
+
+* The SRAMs' abstracts carry no antenna values. The kit's stricter antenna
+  deck found one net into two row buffers at a ratio of 201.1 against 200,
+  which stands within the allowed 220 (run record *Stricter antenna check*,
+  b181793).
+* The block's LEF carries no antenna values either, so the chip's own
+  antenna check cannot see the gates behind the block's input pins. Place an
+  ``sg13g2_antennanp`` beside each input pin before global routing, and run
+  the kit's stricter deck on the chip's GDS.
+* The DRC run treats the SRAMs as black boxes.

@@ -1,45 +1,149 @@
 # Hand-off views
 
-set views $::env(VIEWS_DIR)
-set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_OUT)
+set job $::env(VIEW_JOB)
 set name $::env(DESIGN_NAME)
+set database $::env(VIEW_DATABASE)
 file mkdir $views
+source [file dirname [info script]]/extract.tcl
 
-# Load the kit at one corner only
-# With several corners loaded, a timing view gets the slow corner's
-# clock-to-output at the fast corner too, which would hide hold misses at the
-# chip level.
+# Read the kit's cells and macros
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+
+# Write the abstract
+if {$job eq "abstract"} {
+  read_db $database
+  puts "views: LEF abstract of $database"
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+
+  # Find the keep-out square in the database
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  set keepout_layers {}
+  set keepout_boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend keepout_layers [[$box getTechLayer] getName]
+    lappend keepout_boxes [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+      [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+  }
+  set keepout_boxes [lsort -unique $keepout_boxes]
+  if {[llength $keepout_boxes] != 1 || [lrange [lindex $keepout_boxes 0] 0 1] ne {0 0}} {
+    error "views: expected one keep-out square at the southwest corner, found $keepout_boxes"
+  }
+  set side [expr {double([lindex $keepout_boxes 0 2]) / $dbu}]
+  set open_shape [list \
+    [format "%.3f 0 %.3f %.3f" $side $width $height] \
+    [format "0 %.3f %.3f %.3f" $side $side $height]]
+  puts [format "views: keep-out %.2f um square on %s" $side [join $keepout_layers " "]]
+
+  # Open the keep-out in the abstract's obstructions
+  # The bloated abstract covers the whole outline on every layer that the
+  # block uses, which would keep the chip's monitor out of its own square.
+  # The keep-out layers get an L-shaped obstruction instead, and the OVERLAP
+  # layer gives the same shape as the block's true outline.
+  set file [open $views/$name.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set in_obstructions 0
+  set layer ""
+  set carved 0
+  foreach line $lines {
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && $layer in $keepout_layers && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      if {abs($x1) > 1e-3 || abs($y1) > 1e-3 || abs($x2 - $width) > 1e-3 || abs($y2 - $height) > 1e-3} {
+        error "views: the abstract's $layer obstruction is not the whole outline: $line"
+      }
+      foreach rect $open_shape {
+        lappend output "${indent}RECT  $rect ;"
+      }
+      incr carved
+      continue
+    } elseif {$in_obstructions && [regexp {^(\s*)END\s*$} $line -> indent]} {
+      lappend output "    LAYER OVERLAP ;"
+      foreach rect $open_shape {
+        lappend output "     RECT  $rect ;"
+      }
+      set in_obstructions 0
+    }
+    lappend output $line
+  }
+  if {$carved != [llength $keepout_layers]} {
+    error "views: opened the keep-out on $carved layers of [llength $keepout_layers]"
+  }
+  set file [open $views/$name.lef w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  exit
+}
+
+# Write the constraints of one mode
+# The port budgets are resolved against the built tree at both sign-off
+# corners, so the SDC names the reference registers that the block was timed
+# with and needs no script of the flow.
+if {$job in {func shift}} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+  extract_routed {slow fast}
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  puts "views: $job constraints from $::env(VIEW_SDC)"
+  write_sdc -no_timestamp $views/${name}_$job.sdc
+  exit
+}
+
+# Load the kit at one corner only
+# With several corners loaded, a timing view gets the slow corner's
+# clock-to-output at the fast corner too, which would hide hold misses at the
+# chip level.
+set corner $job
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-read_db $::env(RESULTS)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file dirname [info script]]/extract.tcl
-extract_routed $corner
+read_db $database
 
-# Read the functional constraints
+# Extract the routed wires into this corner's SPEF
+# The corner's capacitance scale goes into the SPEF's C_UNIT, as sign-off
+# reads it, so the file is read as it is handed off.
+set nominal $views/${name}_nominal_[pid].spef
+set spef $views/${name}_$corner.spef
+extract_spef $nominal
+exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $::capacitance_scale $corner] PF/" $nominal > $spef
+file delete $nominal
+if {[catch {exec grep -q "^\\*C_UNIT [dict get $::capacitance_scale $corner] PF" $spef}]} {
+  error "views: the capacitance scale did not reach $spef"
+}
+read_spef -corner $corner $spef
+puts "views: SPEF at $corner"
+
+# Read the functional constraints without port drivers
+# write_timing_model counts an input's driving cell into every arc from it,
+# and the chip times its own drivers, so the model comes from a copy of the
+# SDC without set_driving_cell.
+set undriven $views/${name}_undriven_[pid].sdc
+exec grep -v {^set_driving_cell} $::env(VIEW_SDC) > $undriven
+if {![catch {exec grep -q set_driving_cell $undriven}]} {
+  error "views: $::env(VIEW_SDC) sets a driving cell that is not on a line of its own"
+}
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# Count no port driver into the arcs
-# The chip times its own drivers, and a driving cell on the clock ports
-# would be added to every arc of the view.
-set_drive 0 [all_inputs]
+read_sdc $undriven
+file delete $undriven
 
 puts "views: Liberty at $corner"
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
-
-# Write the corner-free views once, from the typical session
-if {$corner eq "typ"} {
-  puts "views: LEF abstract, netlist, SPEF and SDC"
-  write_abstract_lef -bloat_occupied_layers $views/$name.lef
-  write_verilog $views/$name.v
-  write_spef $views/$name.spef
-  write_sdc -no_timestamp $views/$name.sdc
-}
