@@ -102,10 +102,12 @@ if {$global_routes} {
 
 # Add a clock buffer for some loads of a clock net
 # insert_buffer found no pins by name for registers whose names hold
-# brackets, so the buffer is made in the database.
+# brackets, so the buffer is made in the database. The buffer and its net
+# must not share a name, or sign-off's SPEF reader takes the buffer's pins
+# for nodes of the net and leaves the net open.
 proc clock_buffer {name net loads x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BALANCE_BUF)] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BALANCE_BUF)] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -177,7 +179,7 @@ foreach iterm $macro_outputs {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
     -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name macro_output_$index -net_name macro_output_$index
+    -buffer_name macro_output_buffer_$index -net_name macro_output_$index
   puts "route repair: buffered $name"
   incr index
 }
