@@ -33,7 +33,7 @@ REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING GLOBAL_ROUTE_SETUP_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
-ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF CTS_BUF_LIST
+ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -196,10 +196,11 @@ model-check:
 	@echo "model: stream schedule"
 	python3 model/stream_check.py --quick --jobs 4
 
-# Sign-off
+# Sign-off of both revisions
 # Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
-# command and the project's own checks run. All of them run even when one
-# fails, and the target fails if any did.
+# command and the project's own checks run on the base, then the outdoor
+# change is built on it and judged the same way. All of them run even when
+# one fails, and the target fails if any did.
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/riverain_ilu.toml --record -j $(THREADS) -D run=$(RUN) || status=1; \
@@ -211,6 +212,8 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	sh scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	sh scripts/four_state.sh $(RESULTS)/6_final.v || status=1; \
 	sh scripts/latency.sh || status=1; \
+	sh scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(DESIGN_NAME) $(RESULTS)/antenna_strict.lyrdb || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
 	echo "signoff: passed"
 

@@ -105,9 +105,9 @@ if {$global_routes} {
 # brackets, so the buffer is made in the database. The buffer and its net
 # must not share a name, or sign-off's SPEF reader takes the buffer's pins
 # for nodes of the net and leaves the net open.
-proc clock_buffer {name master net loads x y} {
+proc clock_buffer {name net loads x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BALANCE_BUF)] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -189,9 +189,7 @@ foreach iterm $macro_outputs {
 # (distributed RC of the kit's wire model), against the 150 ps limit at the
 # clock pins, and the tree builder left leaves of up to 990 um where a gated
 # clock's registers stand in the spine. Registers more than 400 um from
-# their leaf buffer get a buffer of their own at their centre, the largest
-# of the tree's buffers, since with sg13g2_buf_8 one pin still read
-# 150.08 ps.
+# their leaf buffer get a buffer of their own at their centre.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -224,7 +222,7 @@ foreach net [$block getNets] {
   if {![llength $far]} {
     continue
   }
-  clock_buffer clock_split_${::output}_$split [lindex $::env(CTS_BUF_LIST) end] $net $far \
+  clock_buffer clock_split_${::output}_$split $net $far \
     [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   incr split
 }
@@ -235,7 +233,7 @@ set index 0
 foreach register $early_registers {
   set pin [[$block findInst [string map {[ \\[ ] \\]} $register]] findITerm CLK]
   lassign [$pin getAvgXY] found x y
-  clock_buffer clock_skew_${::output}_$index $::env(CTS_BALANCE_BUF) [$pin getNet] [list $pin] $x $y
+  clock_buffer clock_skew_${::output}_$index [$pin getNet] [list $pin] $x $y
   incr index
 }
 

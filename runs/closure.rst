@@ -1,0 +1,196 @@
+Closure of the base
+===================
+
+The last sign-off of the old floorplan (b181793) missed setup by 1.184 ns,
+hold by 0.101 ns, slew on 181 pins, capacitance on 9, port skew by 0.608 ns
+and clock-pin slew on 3 pins. Every miss came from one placement fault: the
+channel blockage of global placement had pushed the sample and mode
+registers away from their pins, up to 2,986 um (``write_data[15]``), so their
+nets ran into the channels through the spine and their clock leaves were
+long. Two runs closed it. Both started from a clean synthesis of the frozen
+RTL (the netlist is identical to b181793's) in ``build/flow/lanes2``, with
+eight threads.
+
+Third floorplan (ed8b520)
+-------------------------
+
+The macro block moved 50 um east, which opened a column of standard cells
+along the west edge. The stream and AXI4-Lite pins were spread along their
+edges by script, and every register that a data port reaches through at
+most one gate (200 registers) was held beside its pin during global
+placement. Wire models took sign-off's capacitance scale per corner, and
+setup repair after the tree kept 0.2 ns of margin.
+
+Four placements decided the pin and register rules, judged at detailed
+placement with ``make report-place`` and the floorplan check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup, slow (ns)
+     - farthest port register (um)
+     - worst bin
+   * - column, sample and mode registers held
+     - -0.377
+     - 692 (``out_data[33]``)
+     - 69.3%
+   * - and output registers held at packed pins
+     - -3.639
+     - 306
+     - 94.3% (4 bins over 70%)
+   * - output pins spread, AXI4-Lite pins spread, output registers free
+     - -1.330
+     - 453 (``bus_write_data[19]``)
+     - 69.9%
+   * - every data port register held (kept)
+     - -0.272
+     - 24.4
+     - 66.7%
+
+Held output registers at packed pins crowded one bin to 94%, and spreading
+the AXI4-Lite pins without holding their registers left those 450 um away,
+so every port register is now held and every stream pin spread.
+
+The rest of the flow ran unchanged to sign-off::
+
+    route repair: routed database
+    worst slack max -0.116
+    worst slack min -0.192
+    tns max -0.265
+    route repair: 49 slew, capacitance and fanout misses
+
+Global routing had no overflow, and detailed routing ended with zero
+violations. Sign-off (``make signoff`` at 8120243's predecessor, layout of
+ed8b520) met setup and hold at every corner and mode, and the port skew,
+for the first time::
+
+    PASS  drc          3 of 3 items passed, 1556 s
+    OPEN  electrical   15 of 19 items passed, 221 s
+        fail slew/func/slow_1p08V_125C: 12 pins over; worst u_window/place25252/A 1.347 ns (at most 1.2)
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_mode_map/u_sram/A_DOUT[4] 67.62 fF (at most 64)
+    FAIL  slack        30 of 31 items passed, 222 s
+        fail pending/*: nothing fails under the pending row riverain_ilu:slack: remove the row
+    OPEN  clocks       14 of 16 items passed, 279 s
+        fail slew/func/typ_1p20V_25C: 167.92 ps (at most 150), u_window/stage2_row[7]$_DFF_P_/CLK; 2 of 5153 pins over
+
+The project's clock-skew check failed at slow (``FAIL  clock_skew: -0.182 ns
+between clk and clk_ctrl at slow, over 0.150 ns``). One capture register,
+``u_position/picture[36]``, was clocked 0.18 ns ahead of its ``clk_ctrl``
+partners while the other 1,330 pairs stood within 0.10 ns.
+
+Diagnosis of the last misses
+----------------------------
+
+* The slew miss is one fanout net (``net30008``, a ``sg13g2_buf_1`` driving
+  eight buffers over 700 um, 0.209 pF). The second repair round estimated it
+  under the limit, and its route came out 12% over.
+* ``A_DOUT[4]`` of the mode map drives 67.6 fF. repair_design leaves nets
+  that a macro drives.
+* The clock leaf of ``u_window/stage2_row[7]`` runs 990 um from its buffer
+  into the spine (0.244 pF of wire). The tree builder left 15 leaves with
+  registers over 400 um from their buffer.
+* Route repair on global routes (see below) stopped in its second round on
+  RSZ-0074, on a net whose pin the first round's legalization had moved off
+  its guide::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_window/_30183_/Y' and net 'u_window/_00946_' at grid (32400, 471600): found route to 7 pins, expected 8
+
+Route repair on global routes
+-----------------------------
+
+RSZ-0074 had stopped an earlier trial of timing route repair on global
+routes. On a routed database ``global_route`` skips every net that already
+has wires. Run after the ``clk_ctrl`` balance buffers, it routed only their
+two nets, never loaded the guides saved in the database, and left every other
+net without a route::
+
+    [INFO GRT-0014] Routed nets: 2
+    [WARNING GRT-0241] Net u_position/window_start\[4\] does not have global route.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_position/_10629_/Y' and net 'u_position/window_start\[4\]' at grid (1702800, 961200): found route to 1 pins, expected 2
+
+Run before any buffer goes in, it routes nothing and loads the guides.
+Repair then times the nets it changes on global routes, while the SPEF read
+over the estimate keeps every other net's extraction. A trial of one round
+on the b181793 database came out at -0.241 ns after rerouting and
+extraction, against -2.362 ns with placement estimates, with 1,942 nets
+rerouted and zero router and antenna violations. The first repair round now
+works this way, and the second round on placement estimates.
+
+Fourth run (route repair only)
+------------------------------
+
+The route repair of the third floorplan's database ran again, in a copy of
+its folder (``build/flow/lanes2b``), with these changes (8120243 and
+1338653):
+
+* route repair times its first round on global routes and its second on
+  placement estimates;
+* macro outputs over their capacitance limit get a buffer at the pin;
+* registers more than 400 um from their clock leaf buffer get a buffer at
+  their centre (a 600 um leaf adds about 140 ps of slew at typical);
+* a transfer register whose every pair stays over 0.12 ns on its early side
+  after the chain gets a clock buffer of its own;
+* repair_design keeps 15% slew and 10% capacitance margin.
+
+The first round started from the same routed database as before, and after
+its reroutes the second round read::
+
+    route repair: routed database
+    worst slack max -0.056
+    worst slack min 0.006
+    tns max -0.192
+    route repair: 18 slew, capacitance and fanout misses
+
+Sign-off met setup, hold, port skew and clock-pin slew, but failed many
+checks at once. The clock buffers made in the database shared their names
+with their output nets, so the netlist declared each name twice (gate-level
+simulation, equivalence and RTL comparison failed to build) and the SPEF
+reader took the buffers' pins for nodes of the nets::
+
+    fail slow_1p08V_125C: 13 of 61801 loaded nets have no or partial parasitics (unrouted or open?): clock_split_5_5_route_repair_0, clock_skew_5_4_route_repair_0, ...
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst u_window/place26521/A 1.222 ns (at most 1.2)
+    SIGNOFF FAIL riverain_ilu (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, electrical, record
+
+The slew miss is again a net that the second round's reroutes (123 nets)
+left over its limit.
+
+Fifth run
+---------
+
+The buffers now take names apart from their nets, and a third round of the
+same repair on the second round's extraction mends what its reroutes leave
+(5b017fa, ``build/flow/lanes2b`` again from the first round). The rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at start (ns)
+     - hold at start (ns)
+     - misses at start
+     - nets rerouted
+   * - first, on global routes
+     - -0.116
+     - -0.192
+     - 49
+     - 935
+   * - second
+     - -0.056
+     - -0.034
+     - 18
+     - 141
+   * - third
+     - +0.088
+     - +0.015
+     - 9
+     - 93
+
+Sign-off passed every check but one, by 0.08 ps::
+
+    FAIL  clocks       14 of 16 items passed, 305 s
+        fail slew/func/typ_1p20V_25C: 150.08 ps (at most 150), u_window/stage1_row[22]$_DFF_P_/CLK; 1 of 5153 pins over
+
+That register hangs on a split leaf whose ``sg13g2_buf_8`` stands at the
+centre of registers that are still spread, so the split buffers are now the
+tree's largest buffer, ``sg13g2_buf_16`` (5e0f2a6).
