@@ -9,9 +9,10 @@ one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22. ``LUMA_LANES`` = 4 was synthesized and placed,
 but it was never simulated and is not delivered.
 
-The block is not signed off yet. Figures marked b181793 come from the last
-whole sign-off run (``make signoff`` at commit b181793), which missed setup
-by 1.184 ns at the slow corner, and they will change with the closed base.
+The base revision is not signed off by one clock pin (150.08 ps of slew at
+the typical corner against 150 ps). Figures marked 5b017fa come from
+``make signoff`` in a clean checkout of that commit, whose layout the
+released flow builds.
 
 View sets
 ---------
@@ -74,8 +75,9 @@ Pins and layers
 
 Horizontal-edge pins are on Metal3 (0.72 um by 0.2 um) and vertical-edge
 pins on Metal4 (0.2 um by 0.72 um). The LEF of each set is the reference for
-pin positions. The positions below are those of the b181793 layout, and the
-closed base spreads the west-edge pins further apart.
+pin positions. The positions below are those of the 5b017fa layout. The
+sample, mode and output pins stand 8.4 um apart, and the AXI4-Lite pins are
+spread evenly over their span.
 
 .. list-table::
    :header-rows: 1
@@ -83,31 +85,31 @@ closed base spreads the west-edge pins further apart.
    * - ports
      - edge
      - layer
-     - position at b181793
+     - position at 5b017fa
    * - ``base_valid``, ``base_ready``, ``base_data``
      - west
      - Metal3
-     - y = 1123.9 to 1155.0 um
+     - y = 835.0 to 1145.8 um
    * - ``mode_valid``, ``mode_ready``, ``mode_data``
      - west
      - Metal3
-     - y = 771.1 to 785.4 um
+     - y = 433.0 to 575.8 um
    * - ``out_valid``, ``out_ready``, ``out_data``
      - east
      - Metal3
-     - y = 632.5 to 678.7 um
+     - y = 443.9 to 905.9 um
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
      - Metal4
-     - x = 653.8 to 655.7 um
+     - x = 704.6 to 706.6 um
    * - ``s_axi_*``
      - north
      - Metal4
-     - x = 1273.9 to 1368.0 um
+     - x = 1334.4 to 1898.9 um
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - Metal4
-     - x = 1903.7 to 2014.1 um
+     - x = 1911.4 to 2014.1 um
 
 The south edge has no pins. The block routes signals on Metal2 to Metal5 and
 uses TopMetal1 for its supply straps. TopMetal2 is left entirely to the chip,
@@ -143,11 +145,11 @@ at every crossing.
 
 The IR-drop limit of 2% a rail covers the chip's grid and the block's own
 grid together, because their drops add. The block's own static drop was
-0.19% on ``VDD`` (2.24 mV) and 0.18% on ``VSS`` at 124.8 mW, the typical
-corner with the workload's activity (b181793). That figure assumes every
-strap is held at the supply along its whole length, so your grid must feed
-every strap, and its drop up to the block's straps must stay within 1.81%
-(21.7 mV at 1.2 V).
+0.11% (1.29 mV, the worse rail) at 125.6 mW, the typical corner with the
+workload's activity (5b017fa). That figure assumes every strap is held at
+the supply along its whole length, so your grid must feed every strap, and
+its drop up to the block's straps must stay within 1.89% (22.7 mV at
+1.2 V).
 
 Clocks
 ------
@@ -176,16 +178,16 @@ block's registers, which was:
      - ``clk``
      - ``clk_ctrl``
    * - slow
-     - 2.617 ns
-     - 2.772 ns
+     - 2.642 ns
+     - 2.810 ns
    * - typical
      - 1.672 ns
-     - 1.753 ns
+     - 1.783 ns
    * - fast
-     - 1.145 ns
-     - 1.209 ns
+     - 1.132 ns
+     - 1.234 ns
 
-These are b181793 figures. In scan shift both clocks run at 25 MHz (40 ns),
+These are 5b017fa figures. In scan shift both clocks run at 25 MHz (40 ns),
 in phase, from their ports.
 
 Resets

@@ -94,5 +94,6 @@ signoff-eco: eco $(ECO_RESULTS)/2_5_pdn.odb $(ECO_RESULTS)/3_2_detail_place.odb
 	sh scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	sh scripts/four_state.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	sh scripts/latency.sh || status=1; \
+	sh scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds $(DESIGN_NAME) $(ECO_RESULTS)/antenna_strict.lyrdb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco: failed"; exit 1; fi; \
 	echo "signoff-eco: passed"

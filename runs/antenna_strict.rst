@@ -84,3 +84,17 @@ ratio 210.0, was reported as standing.
 
 The check has not run on the outdoor ECO's GDS, which does not exist yet.
 The ECO reroutes nets, so it must be run there as well.
+
+Fifth run
+---------
+
+``sh scripts/antenna_strict.sh build/flow/lanes2b/6_final.gds riverain_ilu
+...`` on the GDS of the fifth routed run (5b017fa's flow, the same layout as
+the clean checkout's) took 683 s with two threads::
+
+    antenna: 30 markers, 30 within the allowance, 0 failing
+    antenna: 0 gate shapes failing, 6 only within the allowance
+    antenna: PASS
+
+The outdoor change's GDS is checked by ``make signoff-eco`` through the
+same script.

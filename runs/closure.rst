@@ -194,3 +194,111 @@ Sign-off passed every check but one, by 0.08 ps::
 That register hangs on a split leaf whose ``sg13g2_buf_8`` stands at the
 centre of registers that are still spread, so the split buffers are now the
 tree's largest buffer, ``sg13g2_buf_16`` (5e0f2a6).
+
+A clean checkout of 5b017fa built the same layout: its DEF is
+byte-identical to the working folder's, and ``make signoff`` there gave::
+
+    SIGNOFF FAIL riverain_ilu (not signed off): 27 passed; failed: clocks
+    fail slew/func/typ_1p20V_25C: 150.08 ps (at most 150), u_window/stage1_row[22]$_DFF_P_/CLK; 1 of 5153 pins over
+
+with every own check passing (floorplan and chains, farthest port register
+24.4 um, clock skew 107 ps at slow and 79 ps at fast, hold buffers 0.46%,
+scan shift 8 of 8, four-state, latency 9 cycles). The clean run was started
+at 1338653 and updated to 5b017fa before route repair, so its stages up to
+detailed routing come from 1338653, whose files for them are the same.
+
+Sixth run
+---------
+
+With ``sg13g2_buf_16`` as the split buffer (5e0f2a6, ``build/flow/lanes2c``),
+the rounds read setup +0.100 ns and no electrical miss at the start of the
+third round, and sign-off met the clock-pin slew, but the mode port
+registers in the west column now came 2 ps too late::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.50223 ns (at most 0.5), u_map/sram_write_data[8]$_DFFE_PN_/CLK at 3.12, mean 2.618; 9 of 172 port registers over
+
+The fifth run had 0.489 ns there. The larger buffer's input loads the leaf
+nets that it splits, which moves the late registers further out. The flow
+went back to ``sg13g2_buf_8`` (f5a2d29), and the clocks class stays open
+with the fifth run's 150.08 ps after three attempts: the port registers at
+their pins (468 ps to 168 ps), the ``sg13g2_buf_8`` split (168 ps to
+150.08 ps), and the ``sg13g2_buf_16`` split (met, but port skew 0.502 ns).
+A next attempt should give the west column's port registers a clock branch
+of their own, so that the split leaves and the port registers stop trading
+against each other.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b181793
+     - fifth run, clean checkout (5b017fa)
+   * - setup, slow, func
+     - -1.184 ns, 15 endpoints
+     - +0.102 ns
+   * - hold, slow, typical, fast
+     - met, -0.001 ns, -0.101 ns
+     - +0.149, +0.079, +0.015 ns
+   * - slew and capacitance misses, slow
+     - 181 and 9 pins
+     - 0 and 0
+   * - port skew, slow
+     - 1.108 ns
+     - 0.489 ns
+   * - clock-pin slew, typical
+     - 468 ps on 3 pins
+     - 150.08 ps on 1 pin
+   * - clock skew between the domains (own check)
+     - 111 ps slow, 49 ps fast
+     - 107 ps slow, 79 ps fast
+   * - farthest port register
+     - 2,986 um
+     - 24.4 um
+   * - read-address loop (``make report``)
+     - +4.084 ns
+     - +3.968 ns
+   * - latency
+     - 9 cycles
+     - 9 cycles
+   * - cell area
+     - 875,925 um2
+     - 882,437 um2
+   * - IR drop
+     - 0.19%
+     - 0.11%
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+Room for the outdoor change
+---------------------------
+
+``make room`` measured the fifth run's database (``build/flow/lanes2b``),
+one corner and mode a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - what the change faces
+   * - pins with slew between 0.8 and 1.2 ns at slow
+     - 319 (worst 1.013 ns, none on a clock pin)
+     - each a buffer or a larger driver
+   * - hold endpoints under 20 ps
+     - none at slow and typical, 1 at fast in func and in shift (+0.015 ns)
+     - 20 ps more uncertainty
+   * - worst bin density without fill
+     - 84.2%, 28 bins over 70%
+     - room for new cells
+   * - placed instances without fill
+     - 61,865, so 4% is 2,474
+     - the share that may be touched
+
+About 320 instances cover that, 0.5% of the block, well inside 4%, so the
+base's repair plan stays as it is. The crowded bins lie in the east region
+and at the west column, where the change's buffers would have to go, so the
+change legalizes its cells with the base's cells locked.

@@ -120,3 +120,53 @@ result.
      - not run
      -
      - *Port registers beside the macros*
+   * - third floorplan: west column, every data port register held
+     - ed8b520
+     - detailed placement (four placements judged, *Closure of the base*)
+     - -0.272 (flow, placement estimate)
+     -
+     - not run
+     - 66.7% worst bin (floorplan check)
+     - not run
+     - 797,403 (placed)
+     - *Closure of the base*
+   * - third floorplan, routed
+     - ed8b520 (sign-off call of 86576ba)
+     - whole sign-off; setup, hold and port skew met
+     - met (sign-off)
+     - 0
+     - +0.014 fast (sign-off)
+     - 0 (global route)
+     - 0 (router); 0 deck markers
+     - 881,174
+     - *Closure of the base*, section *Third floorplan*
+   * - fourth run, route repair on global routes
+     - 1338653
+     - route repair and whole sign-off; failed on buffer and net names
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - *Closure of the base*, section *Fourth run*
+   * - fifth run, three repair rounds
+     - 5b017fa (clean checkout, and ``build/flow/lanes2b``)
+     - whole sign-off and every own check; only clock-pin slew open
+     - +0.102 (sign-off)
+     - 0
+     - +0.015 fast (sign-off)
+     - 0 (global route)
+     - 0 (router); 0 deck markers
+     - 882,437
+     - *Closure of the base*, section *Fifth run*
+   * - sixth run, sg13g2_buf_16 split buffers
+     - 5e0f2a6 (reverted in f5a2d29)
+     - route repair and sign-off; port skew 0.502 ns
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - *Closure of the base*, section *Sixth run*

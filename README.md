@@ -13,95 +13,97 @@ block is built with two luma lanes, the count that the first synthesis chose.
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
 (light blue); the keep-out is hatched](runs/routed.png)
 
-The block is routed, with a GDS, and it is **not signed off**. The last whole
-sign-off run (`make signoff` at commit b181793) leaves setup, hold at the fast
-and typical corners, slew, capacitance, port skew and clock-pin slew open;
-everything else passes, DRC and LVS included (`signoff/pending`, run record
-*Second routed run*). The block has one level, so its own timing is
-the flat timing.
+The base revision (indoor part) is routed and **not signed off**, by one
+clock pin: a clean checkout's `make signoff` (commit 5b017fa) passes every
+sign-off check but `clocks`, where one clock pin reads 150.08 ps of slew at
+the typical corner against 150 ps, and every own check passes. The class
+stays open after three attempts (`signoff/pending`, run record *Closure of
+the base*). The outdoor revision is the base with the hold and transition
+change of `eco/` (60 ps hold uncertainty, 0.8 ns transition limit), judged
+by `signoff/riverain_ilu_eco.toml`; its state is in the Release section. The
+block has one level, so its own timing is the flat timing.
 
 ## RTL freeze
 
 The RTL is frozen at commit 7714592. After it, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The 52%
 rule gives a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
-2004.00 um by 1326.78 um.
+2004.00 um by 1326.78 um, which the locked limits now hold as a goal.
 
 ## Targets
 
-Figures come from the run and commit named in the last column. `make
-signoff` at b181793 built the layout and judged it; its figures are in
-`runs/signoff.csv`.
+Figures of the base come from `make signoff` in a clean checkout of
+5b017fa (the fifth routed run; its DEF is byte-identical to that of the same
+flow run in the working folder), unless the last column says otherwise.
+f5a2d29 has the same flow. The run record is *Closure of the base*, and
+`runs/signoff.csv` holds sign-off's figures.
 
-| target | limit | measured | run, commit |
+| target | limit | base (indoor) | run, commit |
 |---|---|---|---|
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | worst setup slack -1.184 ns, 15 endpoints, TNS -4.37 ns | `make signoff`, b181793 |
-| read-address loop (address register to A_ADDR) | kept in the records | +4.084 ns | `make report STAGE=6_final`, b181793 |
-| row-buffer read (A_DOUT to capture register) | kept in the records | +1.434 ns | `make report STAGE=6_final`, b181793 |
-| hold, 40 ps uncertainty | no negative slack | met at slow, -0.001 ns typical (1 endpoint), -0.101 ns fast (14 endpoints) | `make signoff`, b181793 |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, b181793 |
-| port registers | within 500 ps of the mean clock arrival | 1.108 ns late at slow (22 of 172) | `make signoff`, b181793 |
-| max transition | 1.2 ns, and the Liberty pin limits | 181 pins over at slow, worst 3.93 ns at an SRAM data pin | `make signoff`, b181793 |
-| clock-pin slew at typical | 150 ps | 468 ps on 3 of 5153 pins | `make signoff`, b181793 |
-| fanout | 8, clocks too | no pin over | `make signoff`, b181793 |
-| antennas | the kit's rules | no net over | `make signoff`, b181793 |
-| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, b181793 |
-| hold buffers | under 8% of cell area | 0.78% (422 cells) | `scripts/hold_share.py`, b181793 |
-| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 111 ps slow, 49 ps fast | `scripts/clock_skew.tcl`, b181793 |
-| static IR drop | 2% a rail | 0.19% | `make signoff`, b181793 |
-| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, b181793 |
-| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, b181793 |
-| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties) | `make signoff`, b181793 |
-| cell area | | 875,925 um2 of standard cells after routing | `make signoff`, b181793 |
-| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, b181793 |
-| placement density | under 70% in every 37.8 um bin | 65.1% worst bin | `scripts/check_floorplan.py`, b181793 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, b181793 |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, b181793 |
-| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, b181793 |
-| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, b181793 |
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | +0.102 ns worst setup slack (typical +1.863, fast +2.531) | `make signoff`, 5b017fa |
+| shift at 40 ns | no negative slack | +3.050 ns setup, +0.149 ns hold at slow | `make signoff`, 5b017fa |
+| read-address loop (address register to A_ADDR) | kept in the records | +3.968 ns | `make report STAGE=6_final`, 5b017fa |
+| row-buffer read (A_DOUT to capture register) | kept in the records | +1.444 ns | `make report STAGE=6_final`, 5b017fa |
+| hold, 40 ps uncertainty (90 ps between the clocks) | no negative slack | +0.149 ns slow, +0.079 ns typical, +0.015 ns fast | `make signoff`, 5b017fa |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, 5b017fa |
+| port registers | within 500 ps of the mean clock arrival | 0.489 ns at slow | `make signoff`, 5b017fa |
+| port registers beside their pins | 60 um (the plan's reach) | 24.4 um farthest, 200 registers | `scripts/check_floorplan.py`, 5b017fa |
+| max transition | 1.2 ns, and the Liberty pin limits | no pin over | `make signoff`, 5b017fa |
+| clock-pin slew at typical | 150 ps | **150.08 ps on 1 of 5153 pins (open)** | `make signoff`, 5b017fa |
+| fanout | 8, clocks too | no pin over | `make signoff`, 5b017fa |
+| antennas | the kit's rules | no net over | `make signoff`, 5b017fa |
+| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, 5b017fa |
+| hold buffers | under 8% of cell area | 0.46% (248 cells) | `scripts/hold_share.py`, 5b017fa |
+| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 107 ps slow, 79 ps fast | `scripts/clock_skew.tcl`, 5b017fa |
+| static IR drop | 2% a rail | 0.11% (1.29 mV) at 125.6 mW | `make signoff`, 5b017fa |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 5b017fa |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 5b017fa |
+| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties), 61,865 placed | `make signoff`, 5b017fa |
+| cell area | | 882,437 um2 of standard cells after routing | `make signoff`, 5b017fa |
+| die | at most 2,731,524 um2 | 2,731,523 um2 (2024.16 x 1349.46 um) | `make signoff`, 5b017fa |
+| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, 5b017fa |
+| placement density | under 70% in every 37.8 um bin | 66.7% worst bin | `scripts/check_floorplan.py`, 5b017fa |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, 5b017fa |
+| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, 5b017fa |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 5b017fa |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 5b017fa |
 
-The SDCs set no clock-path transition limit, so the clock-slew script that
-the plan asks for in that case has nothing to check, and the only clock-pin
-slew figure is sign-off's at typical.
+## Release
+
+Release 1.0 is the commit that carries this section. Neither level is signed
+off, so `signoff run ... --release` was not run.
+
+| level | revision | state | run, commit |
+|---|---|---|---|
+| `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical; every other check and every own check passes | clean checkout, `make signoff`, 5b017fa |
+| `riverain_ilu_eco` | outdoor part | @@ECO_STATE@@ | @@ECO_RUN@@ |
+
+The hand-off views of both revisions are built by `make views` (GDS, LEF,
+Liberty at slow, typical and fast, netlist, SPEF, SDC by mode) and read back
+by `scripts/check_views.tcl`; `doc/integration.rst` tells the chip team which
+set belongs to which part. `LUMA_LANES` = 4 was synthesized and placed but
+not simulated; the released block has 2 lanes.
 
 ## State of the work
 
-The floorplan and chain check failed on the routed database of b181793
-because it followed `scan_en` only through plain buffers, and the repair had
-put a delay cell on that net. The check now follows delay cells as well and
-passes on the same database.
-
 Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the integration notes, the Python
+review table (`doc/design_review.rst`, rows 16 to 22 from the review of the
+routed layout), the integration notes (`doc/integration.rst`), the Python
 reference model with its stream and window checks, the full RTL (frozen),
 the self-checking testbench (11 runs, every output word checked), the
 constraints for `func` and `shift`, the flow from synthesis through scan
-stitching, clock trees, routing, the repair on extracted wires and the GDS,
-two whole sign-off runs, and the project's own checks (floorplan and chains,
-scan shift through every chain, latency, four-state after reset, hold-buffer
-share, clock skew between the domains), all of which pass on the second
-routed database.
+stitching, clock trees, routing, three rounds of repair on extracted wires
+and the GDS, the outdoor change in `eco/`, the hand-off views of both
+revisions with their read-back check, and the project's own checks.
 
-`make views` wrote every hand-off view (GDS, LEF, Liberty at slow, typical
-and fast, netlist, SPEF, SDC) from the routed database of b181793, with the
-views script reading the extraction into its one corner. The views have not
-been read back by a chip-level run.
-
-A trial that also held the sample and mode registers that write the macros,
-and the mode map's own cells, beside their pins during global placement
-improved setup at global route (-0.096 ns against -0.274 ns after repair),
-but broke the 70% bin density (71.9%, two bins), so it was taken out again
-(`runs/ports_trial.rst`).
-
-`make signoff` from a clean checkout of ae29083 rebuilt everything from
-synthesis to the GDS in 76 minutes on 15 cores and gave the same figures
-(SIGNOFF OPEN, setup -1.184 ns, hold -0.101 ns), with every own check
-passing. Its lock check had nothing to compare there.
-
-Open: timing, slew and port-skew closure (the sample and mode port logic is
-placed away from its pins in the signed-off run, `runs/route2.rst`), and the
-hold and transition change for the outdoor part. `signoff/pending` lists every open
-sign-off item with its figure.
+The closure moved the macro block 50 um east to open a column of standard
+cells along the west edge, spread the stream and AXI4-Lite pins along their
+edges, and held every data port register beside its pin during global
+placement. That removed the cause of every miss of the b181793 layout
+(setup -1.184 ns, port skew 1.108 ns, 181 slew misses). Route repair now
+times its first round on global routes, after RSZ-0074 was traced to a
+global route run after the clock balance buffers. The run record *Closure of
+the base* gives each run, failed ones too.
 
 Known weaknesses:
 
@@ -111,21 +113,24 @@ Known weaknesses:
   that the reference row stays inside the picture within the scaled region,
   and samples outside it are forced to zero, so no test at the ports can see
   it. The mutant proof did not decide it in its time.
-- `LUMA_LANES` = 4 is synthesized and placed but not simulated by the bench,
-  which cannot override parameters.
+- `LUMA_LANES` = 4 was synthesized and placed but not simulated by the bench,
+  which cannot override parameters. The released block has 2 lanes.
 - The four-state check runs on netlists, because Icarus 13 cannot read the
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
-  cannot see nets into the macros' pins, and the kit's stricter antenna deck
-  has not been run on the GDS.
-- The DRC run treats the SRAMs as black boxes. The NW.b1 markers of the first
-  GDS came from that view at the abutted seam; with the rows apart there are
-  none, but the seam was not checked with the macros' full layout in place.
-- Timing before routing uses the platform's wire models at nominal
-  capacitance, while sign-off reads the slow corner 12% higher, so placement
-  and global-route slack are optimistic.
-- The repair on extracted wires times the nets it changes on placement
-  estimates, which do not see detours around the macros.
+  cannot see nets into the macros' pins. The kit's stricter antenna deck
+  (`scripts/antenna_strict.sh`) passed on the b181793 GDS (20 markers on one
+  net at ratio 201.1, within 220) and on the fifth run's GDS (30 markers, all
+  within 220, six gate shapes).
+- The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
+  2 and 3 was not checked with the macros' full layout in place.
+- Route repair's second and third rounds time the nets they change on
+  placement estimates. Each round's reroutes left fewer misses (49, 18, 9 at
+  the start of the three rounds of the fifth run), so the third round is
+  there to mend the second's.
+- The clock buffers that route repair adds after the tree (split leaves, one
+  early transfer register) are made in the database, because insert_buffer
+  found no pins by name for registers whose names hold brackets.
 
 ## Building and testing
 
@@ -151,9 +156,11 @@ four-state check on the final netlist and the latency check. It takes about
 |---|---|
 | `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
 | `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
-| `make repair`, `make route`, `make final` | clock trees and timing repair; global and detailed routing with the repair on extracted wires (`flow/eco.tcl`); the final database and GDS |
-| `make signoff` | the whole sign-off run with `--record` and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make repair`, `make route`, `make final` | clock trees and timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`); the final database and GDS |
+| `make eco` | the outdoor hold and transition change on the base's final database (`eco/`) |
+| `make room` | what the outdoor change will face on the base: slews between 0.8 and 1.2 ns, hold slack under 20 ps, bin density |
+| `make signoff` | both revisions: the whole sign-off run with `--record` and the project's own checks on each |
+| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC), read back by `scripts/check_views.tcl` |
 | `make report-place` | timing and congestion of the placed database |
 | `make model-check` | the model's case, window and stream checks |
 | `make ci` | all of the above that CI runs |
@@ -180,6 +187,7 @@ The project needs these installed tools, and no others:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model and the stream check |
+| `eco/` | the outdoor hold and transition change: its script, make rules and constraint patches |
 | `tests/cases/` | cases generated by `tests/cases/make_cases.py` |
 | `flow/` | constraints and the flow's Tcl stages |
 | `scripts/` | the project's own checks and the layout picture |
