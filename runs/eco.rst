@@ -83,6 +83,79 @@ The first copy has ``g_chroma[0]``'s row buffer moved 10 um east, the second
 one Metal5 strap of ``VDD`` removed. On the base against itself and on the
 trial below it passes.
 
+On the closed base
+-----------------
+
+The change ran on the closure's base in the clean checkout
+(``/var/cache`` clone of the repository; base from 5b017fa's flow, its DEF
+byte-identical to the working folder's fifth run), with ``make
+signoff-eco THREADS=8`` at f5a2d29. The clone had been updated from 5b017fa
+to f5a2d29 after the base was built, so make was told to hold the base's
+final files as built (``-o``); nothing of the base was rebuilt. With eight
+threads, both rounds and the GDS took about 20 minutes.
+
+The rounds' own log::
+
+    eco: input database
+    eco: slow setup 0.102 ns, hold 0.129 ns
+    eco: typ setup 1.86 ns, hold 0.059 ns
+    eco: fast setup 2.53 ns, hold -0.005 ns
+    eco: 319 slew, capacitance and fanout misses
+    eco: rerouting 1025 nets
+    eco: 321 added, 114 resized, 39 moved, 0 removed of 61865 input instances (0.77% touched)
+    eco: 6_final, extracted, func constraints
+    eco: slow setup 0.12 ns, hold 0.164 ns
+    eco: typ setup 1.889 ns, hold 0.081 ns
+    eco: fast setup 2.557 ns, hold 0.032 ns
+    eco: 0 slew, capacitance and fanout misses
+
+Sign-off gave ``SIGNOFF PASS riverain_ilu_eco: 29 passed; not applicable:
+lock, rebuilt, levels, faults, record``, and every own check passed
+(``signoff-eco: passed``): frozen macros and grid (9 macros, 42,027 ``VDD``
+and 42,576 ``VSS`` shapes unchanged), floorplan and chains, clock skew 106 ps
+at slow and 78 ps at fast, hold buffers 0.90%, scan shift 8 of 8, four-state,
+latency 9 cycles. ``lock`` is not applicable in a clone outside the project's
+workspace, and ``record`` because the run wrote the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (5b017fa, base's SDCs)
+     - outdoor change
+   * - instances added, resized, moved
+     -
+     - 316, 121, 40 of 61,865 placed (0.77%, sign-off's ``frozen`` count)
+   * - hold buffers
+     - 248, 0.46%
+     - 491, 0.90%
+   * - setup, slow, func
+     - +0.102 ns
+     - +0.120 ns
+   * - hold, slow, typical, fast (base at 40 ps, change at 60 ps)
+     - +0.149, +0.079, +0.015 ns
+     - sign-off worst +0.032 ns (fast)
+   * - pins over 0.8 ns at slow
+     - 319 (worst 1.013 ns)
+     - 0
+   * - clock-pin slew at typical
+     - 150.08 ps
+     - 148.75 ps
+   * - port skew, slow
+     - 0.489 ns
+     - 0.488 ns
+   * - nets rerouted
+     -
+     - 1,239
+   * - IR drop, power
+     - 0.11%, 125.6 mW
+     - 0.11%, 125.7 mW
+
+The clock tree is frozen (sign-off's ``frozen`` check passes), yet the
+clock-pin slew at typical fell from 150.08 to 148.75 ps. The change rerouted
+1,239 data nets, some of them beside that leaf; the cause was not traced
+further. The base keeps its miss.
+
 Trial on the earlier base
 -------------------------
 

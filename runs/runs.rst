@@ -170,3 +170,13 @@ result.
      - 0 (router)
      -
      - *Closure of the base*, section *Sixth run*
+   * - outdoor change on the closed base
+     - f5a2d29 (base from 5b017fa's flow)
+     - ECO, GDS, whole sign-off (SIGNOFF PASS) and every own check
+     - +0.120 (sign-off)
+     - 0
+     - +0.032 fast at 60 ps (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 887,993
+     - *Outdoor hold and transition ECO*, section *On the closed base*

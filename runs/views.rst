@@ -127,3 +127,25 @@ What was not checked
   clock ``clk_ctrl`` has no path from ``clk``, since both are ports). Its
   source latency is then zero, so ``clk_ctrl`` starts at its own port, which
   is how the chip delivers it.
+
+Closed base and outdoor change
+------------------------------
+
+``make views`` then built both sets in the clean checkout of the closure
+(base from 5b017fa's flow, outdoor change from f5a2d29), with the base's
+and the outdoor's final databases, GDS, netlists and patched SDCs held as
+built (``make -o``), two threads::
+
+    make views THREADS=2 -o .../lanes2/6_final.odb ... -o .../lanes2_eco/shift.sdc
+
+Each folder (``build/views/base``, ``build/views/outdoor``) got the GDS, LEF,
+Liberty and SPEF at slow, typical and fast, the netlist and the func and
+shift SDCs. The read-back gave 241 passes and no failure on each set::
+
+    views: 232 signal ports, 0 failures
+    views: PASS
+
+As before, the SPEFs and SDCs were not read back and the GDS was not opened
+by the check. The outdoor set's func SDC carries the 60 ps hold uncertainty
+of the outdoor constraints (``set_clock_uncertainty -hold 0.0600 clk``); the
+Liberty files of neither set carry a transition limit of their own.

@@ -20,7 +20,8 @@ the typical corner against 150 ps, and every own check passes. The class
 stays open after three attempts (`signoff/pending`, run record *Closure of
 the base*). The outdoor revision is the base with the hold and transition
 change of `eco/` (60 ps hold uncertainty, 0.8 ns transition limit), judged
-by `signoff/riverain_ilu_eco.toml`; its state is in the Release section. The
+by `signoff/riverain_ilu_eco.toml`, and it is signed off: SIGNOFF PASS with
+every own check passing. The
 block has one level, so its own timing is the flat timing.
 
 ## RTL freeze
@@ -68,15 +69,32 @@ f5a2d29 has the same flow. The run record is *Closure of the base*, and
 | scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 5b017fa |
 | unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 5b017fa |
 
+The outdoor revision, from `make signoff-eco` in the same clean checkout at
+f5a2d29 on that base (run record *Outdoor hold and transition ECO*):
+
+| target | limit | outdoor | run, commit |
+|---|---|---|---|
+| instances touched | at most 4% | 0.77% (316 added, 121 resized, 40 moved of 61,865) | `make signoff-eco`, f5a2d29 |
+| setup, every corner and mode | no negative slack | +0.120 ns worst (slow, func) | `make signoff-eco`, f5a2d29 |
+| hold, 60 ps uncertainty (110 ps between the clocks) | no negative slack | +0.032 ns worst (fast) | `make signoff-eco`, f5a2d29 |
+| max transition | 0.8 ns, and the Liberty pin limits | no pin over (319 over 0.8 ns on the base) | `make signoff-eco`, f5a2d29 |
+| clock-pin slew at typical | 150 ps | 148.75 ps | `make signoff-eco`, f5a2d29 |
+| port registers | within 500 ps of the mean clock arrival | 0.488 ns | `make signoff-eco`, f5a2d29 |
+| frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff-eco`, f5a2d29 |
+| hold buffers | under 8% of cell area | 0.90% (491 cells) | `scripts/hold_share.py`, f5a2d29 |
+| clock skew between the domains | 150 ps | 106 ps slow, 78 ps fast | `scripts/clock_skew.tcl`, f5a2d29 |
+| DRC, LVS, equivalence | clean | clean | `make signoff-eco`, f5a2d29 |
+
 ## Release
 
-Release 1.0 is the commit that carries this section. Neither level is signed
-off, so `signoff run ... --release` was not run.
+Release 1.0 is the commit that carries this section. The outdoor level is
+signed off and the base is not, by one clock pin, so the release goes on
+from the best routed base and `signoff run ... --release` was not run.
 
 | level | revision | state | run, commit |
 |---|---|---|---|
 | `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical; every other check and every own check passes | clean checkout, `make signoff`, 5b017fa |
-| `riverain_ilu_eco` | outdoor part | @@ECO_STATE@@ | @@ECO_RUN@@ |
+| `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS, every own check passes | clean checkout, `make signoff-eco`, f5a2d29 on the base of 5b017fa's flow |
 
 The hand-off views of both revisions are built by `make views` (GDS, LEF,
 Liberty at slow, typical and fast, netlist, SPEF, SDC by mode) and read back
@@ -149,8 +167,13 @@ runs the project's own checks on the routed database: the floorplan and
 chain check, the clock skew between `clk` and `clk_ctrl` at both corners
 (`scripts/clock_skew.tcl`), the hold-buffer share (`scripts/hold_share.py`),
 the scan shift simulation through every chain (`scripts/scan_shift.sh`), the
-four-state check on the final netlist and the latency check. It takes about
-80 minutes on 15 cores.
+four-state check on the final netlist, the latency check and the kit's
+stricter antenna deck (`scripts/antenna_strict.sh`). It then builds the
+outdoor change on the base (`make eco`) and runs `make signoff-eco`: the
+sign-off of `signoff/riverain_ilu_eco.toml` and the same own checks on the
+change's database, with the frozen macro and grid check
+(`scripts/check_frozen_layout.py`). The base took about 110 minutes on 15
+cores, shared with other runs, and the outdoor change about 50 more.
 
 | target | what it does |
 |---|---|
