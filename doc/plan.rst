@@ -835,18 +835,28 @@ again on global-route wires, where the trees came out 0.41 ns apart in the
 first run.
 
 Setup and hold are repaired after the tree, slew and setup again on
-global-route wires, and everything in two more rounds on the extracted wires
-of the detailed route. Placement and global-route wire models carry the same
-capacitance scale per corner as the extraction below. Setup repair after the
-tree keeps 0.2 ns of margin, because the first routed run lost 0.23 ns
-between placement estimates and global routes, and repair on global routes
-and on extracted wires keeps 0.1 ns. Each round legalizes the changed cells, reroutes only
-the nets whose pins changed or moved, repairs antennas on the final wires and
-fills the rows again. A round times the nets that it changes on placement
-estimates, which run straight through the macros, so the second round
-repairs what the first round's reroutes left. Extraction uses the kit's rules, with the slow corner's
-wire capacitance 12% over nominal and the fast corner's 12% under, as the
-sign-off reads them.
+global-route wires, and everything in three more rounds on the extracted
+wires of the detailed route. Placement and global-route wire models carry
+the same capacitance scale per corner as the extraction below. Setup repair
+after the tree keeps 0.2 ns of margin, because the first routed run lost
+0.23 ns between placement estimates and global routes, and repair on global
+routes and on extracted wires keeps 0.1 ns, with 15% slew and 10%
+capacitance margin on extracted wires.
+
+Each round on extracted wires legalizes the changed cells, reroutes only the
+nets whose pins changed or moved, repairs antennas on the final wires and
+fills the rows again. The first round times the nets that it changes on
+global routes, which go around the macros. The second and third time them on
+placement estimates, because the first round's legalization leaves some
+saved routes off their pins, and each repairs what the reroutes of the round
+before left (49, 18 and 9 misses at the start of the three rounds). The
+rounds also give an SRAM output over its capacitance limit a buffer at the
+pin, give registers more than 400 um from their clock leaf buffer a buffer
+of their own (a 600 um leaf adds about 140 ps of slew at typical), and give
+a transfer register that stays more than 0.12 ns ahead of all its partners
+in the other clock a clock buffer of its own. Extraction uses the kit's
+rules, with the slow corner's wire capacitance 12% over nominal and the fast
+corner's 12% under, as the sign-off reads them.
 
 Test
 ----

@@ -21,8 +21,8 @@ stays open after three attempts (`signoff/pending`, run record *Closure of
 the base*). The outdoor revision is the base with the hold and transition
 change of `eco/` (60 ps hold uncertainty, 0.8 ns transition limit), judged
 by `signoff/riverain_ilu_eco.toml`, and it is signed off: SIGNOFF PASS with
-every own check passing. The
-block has one level, so its own timing is the flat timing.
+every own check passing. The block has one level, so its own timing is the
+flat timing.
 
 ## RTL freeze
 
@@ -87,7 +87,7 @@ f5a2d29 on that base (run record *Outdoor hold and transition ECO*):
 
 ## Release
 
-Release 1.0 is the commit that carries this section. The outdoor level is
+Release 1.0 is tagged `v1.0` in the repository. The outdoor level is
 signed off and the base is not, by one clock pin, so the release goes on
 from the best routed base and `signoff run ... --release` was not run.
 
@@ -122,6 +122,17 @@ placement. That removed the cause of every miss of the b181793 layout
 times its first round on global routes, after RSZ-0074 was traced to a
 global route run after the clock balance buffers. The run record *Closure of
 the base* gives each run, failed ones too.
+
+Open: the base's clock-pin slew at typical (150.08 ps against 150 ps on
+`u_window/stage1_row[22]`), after three attempts. A next attempt should give
+the west column's port registers a clock branch of their own, so that the
+leaf splits and the port skew stop trading against each other.
+
+Not run as one command: the clean checkout built and judged the base with
+`make signoff` at 5b017fa (started at 1338653 and updated before route
+repair), and the outdoor change with `make signoff-eco` after an update to
+f5a2d29, holding the base's files as built. The whole `make signoff` of
+f5a2d29, which does both in one run, has not run from a fresh clone.
 
 Known weaknesses:
 
