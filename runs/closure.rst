@@ -61,7 +61,7 @@ The rest of the flow ran unchanged to sign-off::
     route repair: 49 slew, capacitance and fanout misses
 
 Global routing had no overflow, and detailed routing ended with zero
-violations. Sign-off (``make signoff`` at 8120243's predecessor, layout of
+violations. Sign-off (``make signoff`` at 43cbd37, on the layout of
 ed8b520) met setup and hold at every corner and mode, and the port skew,
 for the first time::
 

@@ -84,7 +84,7 @@ one Metal5 strap of ``VDD`` removed. On the base against itself and on the
 trial below it passes.
 
 On the closed base
------------------
+------------------
 
 The change ran on the closure's base in the clean checkout
 (``/var/cache`` clone of the repository; base from 5b017fa's flow, its DEF

@@ -131,7 +131,7 @@ result.
      - 797,403 (placed)
      - *Closure of the base*
    * - third floorplan, routed
-     - ed8b520 (sign-off call of 86576ba)
+     - ed8b520 (sign-off at 43cbd37)
      - whole sign-off; setup, hold and port skew met
      - met (sign-off)
      - 0
