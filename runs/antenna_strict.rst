@@ -96,5 +96,15 @@ the clean checkout's) took 683 s with two threads::
     antenna: 0 gate shapes failing, 6 only within the allowance
     antenna: PASS
 
-The outdoor change's GDS is checked by ``make signoff-eco`` through the
-same script.
+Outdoor change
+--------------
+
+The same script on the outdoor change's GDS (the clean checkout's
+``build/flow/lanes2_eco/6_final.gds``, f5a2d29), four threads::
+
+    STAND Ant.b_TopMetal2 at 310.295, 753.905: ratio 205.9, limit 200, 220 may stand
+    antenna: 30 markers, 30 within the allowance, 0 failing
+    antenna: 0 gate shapes failing, 6 only within the allowance
+    antenna: PASS
+
+``make signoff-eco`` runs it on every later build of the change.

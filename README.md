@@ -84,6 +84,7 @@ f5a2d29 on that base (run record *Outdoor hold and transition ECO*):
 | hold buffers | under 8% of cell area | 0.90% (491 cells) | `scripts/hold_share.py`, f5a2d29 |
 | clock skew between the domains | 150 ps | 106 ps slow, 78 ps fast | `scripts/clock_skew.tcl`, f5a2d29 |
 | DRC, LVS, equivalence | clean | clean | `make signoff-eco`, f5a2d29 |
+| stricter antenna deck | ratio 200, up to 220 may stand | 30 markers, worst 205.9, none failing | `scripts/antenna_strict.sh`, f5a2d29 |
 
 ## Release
 
@@ -149,8 +150,8 @@ Known weaknesses:
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
   (`scripts/antenna_strict.sh`) passed on the b181793 GDS (20 markers on one
-  net at ratio 201.1, within 220) and on the fifth run's GDS (30 markers, all
-  within 220, six gate shapes).
+  net at ratio 201.1, within 220), on the fifth run's GDS and on the outdoor
+  change's GDS (30 markers each, all within 220).
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
 - Route repair's second and third rounds time the nets they change on
