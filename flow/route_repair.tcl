@@ -190,7 +190,35 @@ foreach iterm $macro_outputs {
 # clock pins, and the tree builder left leaves of up to 990 um where a gated
 # clock's registers stand in the spine. Registers more than 400 um from
 # their leaf buffer get a buffer of their own at their centre.
+# Far registers can lie on opposite sides of the leaf buffer: one leaf had
+# two registers 470 um to its south-east and one 420 um to its
+# north-west, and a single buffer at their centre drove 900 um of wire
+# (150.08 ps at typical). The far registers are therefore grouped first,
+# each within 300 um of its group's running centre, and each group gets a
+# buffer of its own.
+proc clock_groups {iterms reach} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] sum_x sum_y members
+      set count [llength $members]
+      if {abs($x - $sum_x / $count) + abs($y - $sum_y / $count) <= $reach} {
+        lappend members $iterm
+        lset groups $index [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  return $groups
+}
 set split 0
+set split_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -209,24 +237,24 @@ foreach net [$block getNets] {
   }
   lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
   set far {}
-  set sum_x 0
-  set sum_y 0
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 400 * [$block getDbUnitsPerMicron]} {
       lappend far $iterm
-      incr sum_x $x
-      incr sum_y $y
     }
   }
   if {![llength $far]} {
     continue
   }
-  clock_buffer clock_split_${::output}_$split $net $far \
-    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  incr split
+  incr split_leaves
+  foreach group [clock_groups $far [expr {300 * [$block getDbUnitsPerMicron]}]] {
+    lassign $group sum_x sum_y members
+    clock_buffer clock_split_${::output}_$split $net $members \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    incr split
+  }
 }
-puts "route repair: $split clock leaves split"
+puts "route repair: $split_leaves clock leaves split with $split buffers"
 
 # Delay the clocks of the early transfer registers
 set index 0
