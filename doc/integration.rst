@@ -9,10 +9,8 @@ one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22. ``LUMA_LANES`` = 4 was synthesized and placed,
 but it was never simulated and is not delivered.
 
-The base revision is not signed off by one clock pin (150.08 ps of slew at
-the typical corner against 150 ps). Figures marked 5b017fa come from
-``make signoff`` in a clean checkout of that commit, whose layout the
-released flow builds.
+Both revisions are signed off. Figures marked a156357 come from ``make
+signoff`` in a clean checkout of that commit, the flow of release 1.1.
 
 View sets
 ---------
@@ -75,7 +73,7 @@ Pins and layers
 
 Horizontal-edge pins are on Metal3 (0.72 um by 0.2 um) and vertical-edge
 pins on Metal4 (0.2 um by 0.72 um). The LEF of each set is the reference for
-pin positions. The positions below are those of the 5b017fa layout. The
+pin positions. The positions below are those of the a156357 layout. The
 sample, mode and output pins stand 8.4 um apart, and the AXI4-Lite pins are
 spread evenly over their span.
 
@@ -85,7 +83,7 @@ spread evenly over their span.
    * - ports
      - edge
      - layer
-     - position at 5b017fa
+     - position at a156357
    * - ``base_valid``, ``base_ready``, ``base_data``
      - west
      - Metal3
@@ -146,7 +144,7 @@ at every crossing.
 The IR-drop limit of 2% a rail covers the chip's grid and the block's own
 grid together, because their drops add. The block's own static drop was
 0.11% (1.29 mV, the worse rail) at 125.6 mW, the typical corner with the
-workload's activity (5b017fa). That figure assumes every strap is held at
+workload's activity (a156357). That figure assumes every strap is held at
 the supply along its whole length, so your grid must feed every strap, and
 its drop up to the block's straps must stay within 1.89% (22.7 mV at
 1.2 V).
@@ -178,16 +176,16 @@ block's registers, which was:
      - ``clk``
      - ``clk_ctrl``
    * - slow
-     - 2.642 ns
+     - 2.641 ns
      - 2.810 ns
    * - typical
      - 1.672 ns
      - 1.783 ns
    * - fast
-     - 1.132 ns
+     - 1.131 ns
      - 1.234 ns
 
-These are 5b017fa figures. In scan shift both clocks run at 25 MHz (40 ns),
+These are a156357 figures. In scan shift both clocks run at 25 MHz (40 ns),
 in phase, from their ports.
 
 Resets

@@ -849,10 +849,12 @@ fills the rows again. The first round times the nets that it changes on
 global routes, which go around the macros. The second and third time them on
 placement estimates, because the first round's legalization leaves some
 saved routes off their pins, and each repairs what the reroutes of the round
-before left (49, 18 and 9 misses at the start of the three rounds). The
+before left (49, 18 and 0 misses at the start of the three rounds). The
 rounds also give an SRAM output over its capacitance limit a buffer at the
 pin, give registers more than 400 um from their clock leaf buffer a buffer
-of their own (a 600 um leaf adds about 140 ps of slew at typical), and give
+of their own (a 600 um leaf adds about 140 ps of slew at typical), one for
+each group of such registers within 300 um of the group's centre, so that
+registers on opposite sides of the leaf buffer do not share one, and give
 a transfer register that stays more than 0.12 ns ahead of all its partners
 in the other clock a clock buffer of its own. Extraction uses the kit's
 rules, with the slow corner's wire capacitance 12% over nominal and the fast

@@ -108,3 +108,24 @@ The same script on the outdoor change's GDS (the clean checkout's
     antenna: PASS
 
 ``make signoff-eco`` runs it on every later build of the change.
+
+Release 1.1
+-----------
+
+``make signoff`` in the clean checkout of a156357 ran the script on both
+GDS, two threads. The base's took 675 s::
+
+    STAND Ant.b_Metal3 at 220.375, 1113.49: ratio 207.4, limit 200, 220 may stand
+    antenna: 60 markers, 60 within the allowance, 0 failing
+    antenna: 0 gate shapes failing, 12 only within the allowance
+    antenna: PASS
+
+and the outdoor change's::
+
+    antenna: 50 markers, 50 within the allowance, 0 failing
+    antenna: 0 gate shapes failing, 10 only within the allowance
+    antenna: PASS
+
+with a worst ratio of 206.8. The markers went from the fifth run's 30 to 60
+on the base; the layout differs from the first round of route repair on,
+and the cause of the rise was not traced. None is over 220.

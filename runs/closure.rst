@@ -7,9 +7,10 @@ and clock-pin slew on 3 pins. Every miss came from one placement fault: the
 channel blockage of global placement had pushed the sample and mode
 registers away from their pins, up to 2,986 um (``write_data[15]``), so their
 nets ran into the channels through the spine and their clock leaves were
-long. Two runs closed it. Both started from a clean synthesis of the frozen
-RTL (the netlist is identical to b181793's) in ``build/flow/lanes2``, with
-eight threads.
+long. Two runs closed all of it but one clock pin, which the seventh run
+closed (section *Seventh run*). The two runs started from a clean synthesis
+of the frozen RTL (the netlist is identical to b181793's) in
+``build/flow/lanes2``, with eight threads.
 
 Third floorplan (ed8b520)
 -------------------------
@@ -223,9 +224,85 @@ went back to ``sg13g2_buf_8`` (f5a2d29), and the clocks class stays open
 with the fifth run's 150.08 ps after three attempts: the port registers at
 their pins (468 ps to 168 ps), the ``sg13g2_buf_8`` split (168 ps to
 150.08 ps), and the ``sg13g2_buf_16`` split (met, but port skew 0.502 ns).
-A next attempt should give the west column's port registers a clock branch
+The plan then was to give the west column's port registers a clock branch
 of their own, so that the split leaves and the port registers stop trading
-against each other.
+against each other. The seventh run found the cause elsewhere.
+
+Seventh run
+-----------
+
+The leaf of ``u_window/stage1_row[22]`` was read in the fifth run's
+database. Its buffer, ``clkbuf_5_10__f_u_window/stage1_clk`` at (887, 784),
+had far registers on opposite sides: ``stage1_row[21]`` and
+``stage1_row[22]`` 470 um to the south-east, ``stage1_chroma[17]`` 420 um to
+the north-west. The first round put one split buffer at their centre, (1029,
+777), so that buffer drove about 900 um of wire: 320 um to the two rows and
+570 um to the chroma register, which the second round split off again. The
+150.08 ps pin sat at the end of that net. Neither a larger split buffer nor a
+branch for the port registers shortens it.
+
+Route repair now groups the far registers of a leaf first, each within
+300 um of its group's running centre, and gives each group a buffer
+(a156357). On the same detailed route (``build/flow/lanes2d``, copied from
+the fifth run up to ``5_3_detail_route``), the first round split 13 leaves
+with 14 buffers: that leaf got two, one at (1198, 620) beside the two rows
+and one at (689, 1003) beside the chroma register, and every other leaf
+kept the one buffer that it had. The rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at start (ns)
+     - hold at start (ns)
+     - misses at start
+     - nets rerouted
+   * - first, on global routes
+     - -0.116
+     - -0.192
+     - 49
+     - 938
+   * - second
+     - -0.011
+     - -0.023
+     - 18
+     - 116
+   * - third
+     - +0.081
+     - +0.017
+     - 0
+     - 60
+
+``signoff run signoff/riverain_ilu.toml -D run=lanes2d`` on that database
+passed every check; the only failure was the pending row itself, since
+nothing failed under it any more::
+
+    slew/func/typ_1p20V_25C: 104.39 ps (at most 150), u_mode_map/read_done$_DFF_P_/CLK; 0 of 5153 pins over
+    port_skew/func/slow_1p08V_125C/clk: 0.48934 ns (at most 0.5), u_map/sram_write_data[8]$_DFFE_PN_/CLK at 3.13, mean 2.641
+    fail pending/*: nothing fails under the pending row riverain_ilu:clocks: remove the row
+
+The port skew stayed where the fifth run had it (0.489 ns), so the split
+leaves and the port registers no longer trade. Setup read +0.116 ns, hold
++0.0165 ns at fast, and the own checks passed on the same database: clock
+skew -0.109 ns at slow and -0.080 ns at fast (limit 0.150), hold buffers
+0.44% (238 cells), scan shift 8 of 8 chains, four-state, and the stricter
+antenna deck (60 markers, all within 220). The pending row went with the
+change.
+
+A clean checkout of a156357 then ran ``make signoff`` from synthesis, with
+an empty home folder and eight threads. Its DEF is byte-identical to that of
+``build/flow/lanes2d``, and sign-off read::
+
+    SIGNOFF PASS riverain_ilu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock had nothing to compare against in that folder, and ``record``
+wrote the figures instead of comparing them; both passed in the release runs
+(run record *Release 1.1*). Every own check passed there: floorplan and chains
+(farthest port register 24.4 um, worst bin 66.7%), clock skew 109 ps at slow
+and 80 ps at fast, hold buffers 0.44% (238 cells), scan shift 8 of 8,
+four-state, latency 9 cycles. The read-address loop (+3.969 ns) and the
+row-buffer read (+1.444 ns) come from ``make report STAGE=6_final`` on
+``build/flow/lanes2d``.
 
 Figures
 -------
@@ -236,40 +313,53 @@ Figures
    * - figure
      - b181793
      - fifth run, clean checkout (5b017fa)
+     - seventh run, clean checkout (a156357)
    * - setup, slow, func
      - -1.184 ns, 15 endpoints
      - +0.102 ns
+     - +0.116 ns
    * - hold, slow, typical, fast
      - met, -0.001 ns, -0.101 ns
      - +0.149, +0.079, +0.015 ns
+     - +0.148, +0.079, +0.017 ns
    * - slew and capacitance misses, slow
      - 181 and 9 pins
+     - 0 and 0
      - 0 and 0
    * - port skew, slow
      - 1.108 ns
      - 0.489 ns
+     - 0.489 ns
    * - clock-pin slew, typical
      - 468 ps on 3 pins
      - 150.08 ps on 1 pin
+     - 104.39 ps, no pin over
    * - clock skew between the domains (own check)
      - 111 ps slow, 49 ps fast
      - 107 ps slow, 79 ps fast
+     - 109 ps slow, 80 ps fast
    * - farthest port register
      - 2,986 um
+     - 24.4 um
      - 24.4 um
    * - read-address loop (``make report``)
      - +4.084 ns
      - +3.968 ns
+     - +3.969 ns
    * - latency
+     - 9 cycles
      - 9 cycles
      - 9 cycles
    * - cell area
      - 875,925 um2
      - 882,437 um2
+     - 882,308 um2
    * - IR drop
      - 0.19%
      - 0.11%
+     - 0.11%
    * - DRC markers, LVS
+     - 0, clean
      - 0, clean
      - 0, clean
 

@@ -83,8 +83,85 @@ The first copy has ``g_chroma[0]``'s row buffer moved 10 um east, the second
 one Metal5 strap of ``VDD`` removed. On the base against itself and on the
 trial below it passes.
 
-On the closed base
-------------------
+On the signed-off base
+----------------------
+
+The record of the change is this run. ``make signoff`` in a clean checkout
+of a156357 built the base from synthesis, signed it off (``SIGNOFF PASS
+riverain_ilu``), and then ran ``make signoff-eco``, eight threads
+throughout. Both rounds and the GDS took about 15 minutes. The same flow
+in the working folder (``build/flow/lanes2d_eco``) wrote a byte-identical
+DEF. The rounds' own log, in part::
+
+    eco: input database
+    eco: slow setup 0.116 ns, hold 0.128 ns
+    eco: typ setup 1.858 ns, hold 0.059 ns
+    eco: fast setup 2.529 ns, hold -0.003 ns
+    eco: 326 slew, capacitance and fanout misses
+    eco: rerouting 1040 nets
+    eco: 330 added, 115 resized, 39 moved, 0 removed of 61865 input instances (0.78% touched)
+    eco: 7_1_eco, extracted, func constraints
+    eco: slow setup 0.149 ns, hold 0.156 ns
+    eco: fast setup 2.555 ns, hold 0.02 ns
+    eco: 12 slew, capacitance and fanout misses
+    eco: rerouting 51 nets
+    eco: 16 added, 7 resized, 1 moved, 0 removed of 62195 input instances (0.04% touched)
+    eco: 6_final, extracted, func constraints
+    eco: slow setup 0.15 ns, hold 0.172 ns
+    eco: typ setup 1.895 ns, hold 0.086 ns
+    eco: fast setup 2.561 ns, hold 0.033 ns
+    eco: 0 slew, capacitance and fanout misses
+
+Sign-off gave ``SIGNOFF PASS riverain_ilu_eco: 29 passed; not applicable:
+lock, rebuilt, levels, faults, record``, and every own check passed
+(``signoff-eco: passed``): frozen macros and grid (9 macros, 42,027 ``VDD``
+and 42,576 ``VSS`` shapes unchanged), floorplan and chains, clock skew 105 ps
+at slow and 78 ps at fast, hold buffers 0.90%, scan shift 8 of 8, four-state,
+latency 9 cycles, and the stricter antenna deck. ``lock`` and ``record``
+ran in the release run (run record *Release 1.1*).
+
+The "before" column is sign-off's timing group on the base database with
+the change's constraints (``signoff run signoff/riverain_ilu_eco.toml --only
+slack,electrical`` on a folder that links the base's final files and the
+patched SDCs), except the hold buffers, which ``scripts/hold_share.py``
+counted on the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (a156357) with the change's constraints
+     - outdoor change
+   * - instances added, resized, moved
+     -
+     - 326, 119, 40 of 61,865 placed (0.78%, sign-off's ``frozen`` count)
+   * - hold buffers
+     - 238, 0.44%
+     - 488, 0.90%
+   * - setup, slow, func
+     - +0.116 ns
+     - +0.150 ns
+   * - hold at 60 ps, slow, typical, fast
+     - fast -0.003 ns (1 endpoint)
+     - +0.172, +0.086, +0.033 ns
+   * - pins over 0.8 ns at slow
+     - 326 (worst 0.993 ns, ``u_position/next_row[52]`` D)
+     - 0 (worst 0.771 ns, ``u_window/luma_window[3][105]`` D)
+   * - clock-pin slew at typical
+     - 104.39 ps
+     - 104.41 ps
+   * - port skew, slow
+     - 0.489 ns
+     - 0.492 ns
+   * - nets rerouted
+     -
+     - 1,271
+   * - IR drop, power
+     - 0.11%, 125.6 mW
+     - 0.11%, 125.7 mW
+
+On the fifth run's base
+-----------------------
 
 The change ran on the closure's base in the clean checkout
 (``/var/cache`` clone of the repository; base from 5b017fa's flow, its DEF

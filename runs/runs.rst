@@ -170,7 +170,7 @@ result.
      - 0 (router)
      -
      - *Closure of the base*, section *Sixth run*
-   * - outdoor change on the closed base
+   * - outdoor change on the fifth run's base
      - f5a2d29 (base from 5b017fa's flow)
      - ECO, GDS, whole sign-off (SIGNOFF PASS) and every own check
      - +0.120 (sign-off)
@@ -179,4 +179,34 @@ result.
      - 0
      - 0 (router); 0 deck markers
      - 887,993
-     - *Outdoor hold and transition ECO*, section *On the closed base*
+     - *Outdoor hold and transition ECO*, section *On the fifth run's base*
+   * - seventh run, far clock registers grouped
+     - a156357 (clean checkout, and ``build/flow/lanes2d``)
+     - whole sign-off (SIGNOFF PASS) and every own check
+     - +0.116 (sign-off)
+     - 0
+     - +0.017 fast (sign-off)
+     - 0 (global route)
+     - 0 (router); 0 deck markers
+     - 882,308
+     - *Closure of the base*, section *Seventh run*
+   * - outdoor change on the signed-off base
+     - a156357
+     - ECO, GDS, whole sign-off (SIGNOFF PASS) and every own check
+     - +0.150 (sign-off)
+     - 0
+     - +0.033 fast at 60 ps (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 888,044
+     - *Outdoor hold and transition ECO*, section *On the signed-off base*
+   * - release runs of both levels
+     - a156357's flow
+     - ``signoff run ... --release`` on each level: SIGNOFF PASS
+     - +0.116 base, +0.150 outdoor
+     - 0
+     - met
+     - 0
+     - 0 deck markers
+     -
+     - *Release 1.1*

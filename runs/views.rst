@@ -149,3 +149,27 @@ As before, the SPEFs and SDCs were not read back and the GDS was not opened
 by the check. The outdoor set's func SDC carries the 60 ps hold uncertainty
 of the outdoor constraints (``set_clock_uncertainty -hold 0.0600 clk``); the
 Liberty files of neither set carry a transition limit of their own.
+
+Release 1.1
+-----------
+
+In the clean checkout of a156357, after its ``make signoff``, both sets were
+built from that checkout's final files, held as built::
+
+    make views-base THREADS=2 -o .../lanes2/6_final.odb -o .../lanes2/6_final.gds -o .../lanes2/6_final.v -o .../lanes2/6_final.def
+    make views-outdoor THREADS=2 (the same, and the outdoor change's final files and patched SDCs)
+
+Each folder got the GDS, LEF, Liberty and SPEF at slow, typical and fast,
+the netlist and the func and shift SDCs, and the read-back gave 241 passes
+and no failure on each set::
+
+    views: 232 signal ports, 0 failures
+    views: PASS
+
+Each Liberty file is written in a session with only its corner loaded. The
+first value of the clock-to-output table of ``out_valid`` reads 2.910,
+1.883 and 1.313 ns at slow, typical and fast in the base set (2.916, 1.888
+and 1.316 ns in the outdoor set), so the fast view carries the fast
+corner's delay. That comparison was made by hand on one pin, not by the
+check. As before, the SPEFs and SDCs were not read back and the GDS was not
+opened by the check, and no chip-level timing run has read the views.
