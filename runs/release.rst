@@ -50,7 +50,9 @@ Release runs
 ``signoff run ... --release`` then ran on each level in the working folder,
 on the databases of the same flow (``build/flow/lanes2d`` and
 ``build/flow/lanes2d_eco``, whose DEFs are byte-identical to the clean
-clone's), with the committed ``runs/signoff.csv``::
+clone's), against the clone's ``runs/signoff.csv`` (the committed one;
+the base's run started before the clone had written the outdoor rows, which
+it does not compare: its record check compared its own 18 figures)::
 
     signoff run signoff/riverain_ilu.toml --release -j 8 -D run=lanes2d --out build/release/riverain_ilu
     SIGNOFF PASS riverain_ilu: 30 passed; not applicable: frozen, rebuilt, levels, faults
