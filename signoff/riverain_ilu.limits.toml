@@ -74,3 +74,8 @@ min = 975
 [[goal]]
 figure = "die_area_um2"
 max = 2731524
+
+# power in the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 110
