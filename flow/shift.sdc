@@ -57,8 +57,7 @@ set_output_delay {*}$outside -max 10.0 $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
 
 # Core reset
-# rst_n is asynchronous and, with test_mode set, passes the synchronizer's
-# bypass to the core. Bound its wire to one core period in place of a clocked
-# check, and drop the hold check, which means nothing for an asynchronous input.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n inactive through shift. With test_mode set, rst_n
+# bypasses the synchronizer to the reset pins of the core registers, so it
+# is held constant here and those pins see no edge to time.
+set_case_analysis 1 [get_ports rst_n]
