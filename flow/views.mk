@@ -14,9 +14,14 @@ OUTDOOR_RESULTS ?= $(ECO_RESULTS)
 OUTDOOR_FUNC_SDC ?= $(ECO_RESULTS)/func.sdc
 OUTDOOR_SHIFT_SDC ?= $(ECO_RESULTS)/shift.sdc
 
+# Sign-off report that each set's timing is held to
+BASE_TIMING_REFERENCE ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)/report.json
+OUTDOOR_TIMING_REFERENCE ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco/report.json
+
 VIEW_SCRIPTS = flow/views.tcl flow/extract.tcl
 
-# Rules of one view set: revision, database folder, func SDC, shift SDC
+# Rules of one view set: revision, database folder, func SDC, shift SDC,
+# sign-off report
 define view_set
 $(1)_VIEWS = $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v \
 	$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).lef \
@@ -56,11 +61,35 @@ views-$(1)-check: $$($(1)_VIEWS) scripts/check_views.tcl
 	VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEW_DATABASE=$(2)/6_final.odb \
 	  $$(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/check_views.log
 
-views-$(1): views-$(1)-check
+# Time the netlist, SPEF and SDC flat against the layout's sign-off, and the
+# Liberty model against the same boundary paths, one corner and job a session
+views-$(1)-timing: $$($(1)_VIEWS) scripts/time_views.tcl
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for job in $(VIEW_MODES) ports; do \
+	    VIEWS_OUT=$(VIEWS_DIR)/$(1) TIME_CORNER=$$$$corner TIME_JOB=$$$$job TIME_REFERENCE=$(5) \
+	      $$(OPENROAD) scripts/time_views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/time_$$$${corner}_$$$$job.log || status=1; \
+	  done; \
+	done; \
+	grep -h "^FAIL" $(VIEWS_DIR)/$(1)/time_*.log || true; \
+	exit $$$$status
+
+views-$(1): views-$(1)-check views-$(1)-timing
 endef
 
-$(eval $(call view_set,base,$(BASE_RESULTS),$(BASE_FUNC_SDC),$(BASE_SHIFT_SDC)))
-$(eval $(call view_set,outdoor,$(OUTDOOR_RESULTS),$(OUTDOOR_FUNC_SDC),$(OUTDOOR_SHIFT_SDC)))
+$(eval $(call view_set,base,$(BASE_RESULTS),$(BASE_FUNC_SDC),$(BASE_SHIFT_SDC),$(BASE_TIMING_REFERENCE)))
+$(eval $(call view_set,outdoor,$(OUTDOOR_RESULTS),$(OUTDOOR_FUNC_SDC),$(OUTDOOR_SHIFT_SDC),$(OUTDOOR_TIMING_REFERENCE)))
 
-.PHONY: views views-base views-outdoor views-base-check views-outdoor-check
+# Read the fast SPEF at slow, which the timing read-back must refuse
+views-timing-wrong-spef: $(base_VIEWS) scripts/time_views.tcl
+	VIEWS_OUT=$(VIEWS_DIR)/base TIME_CORNER=slow TIME_JOB=func TIME_REFERENCE=$(BASE_TIMING_REFERENCE) \
+	  TIME_SPEF=$(VIEWS_DIR)/base/$(DESIGN_NAME)_fast.spef \
+	  $(OPENROAD) scripts/time_views.tcl 2>&1 | tee $(VIEWS_DIR)/base/time_wrong_spef.log; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL setup func slow" $(VIEWS_DIR)/base/time_wrong_spef.log; then \
+	  echo "views: the fast SPEF passed at slow"; exit 1; \
+	fi; \
+	echo "views: the fast SPEF was refused at slow"
+
+.PHONY: views views-base views-outdoor views-base-check views-outdoor-check views-base-timing views-outdoor-timing views-timing-wrong-spef
 views: views-base views-outdoor

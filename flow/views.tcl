@@ -132,14 +132,16 @@ if {[catch {exec grep -q "^\\*C_UNIT [dict get $::capacitance_scale $corner] PF"
 read_spef -corner $corner $spef
 puts "views: SPEF at $corner"
 
-# Read the functional constraints without port drivers
+# Read the functional constraints without port drivers and loads
 # write_timing_model counts an input's driving cell into every arc from it,
-# and the chip times its own drivers, so the model comes from a copy of the
-# SDC without set_driving_cell.
+# and builds each clock-to-output table on top of the output's SDC load, so
+# the chip's own load would be added to it a second time. The chip times its
+# own drivers and loads, so the model comes from a copy of the SDC without
+# set_driving_cell and set_load.
 set undriven $views/${name}_undriven_[pid].sdc
-exec grep -v {^set_driving_cell} $::env(VIEW_SDC) > $undriven
-if {![catch {exec grep -q set_driving_cell $undriven}]} {
-  error "views: $::env(VIEW_SDC) sets a driving cell that is not on a line of its own"
+exec grep -v -e {^set_driving_cell} -e {^set_load} $::env(VIEW_SDC) > $undriven
+if {![catch {exec grep -q -e set_driving_cell -e set_load $undriven}]} {
+  error "views: $::env(VIEW_SDC) sets a driving cell or load that is not on a line of its own"
 }
 set ::clock_tree_built 1
 read_sdc $undriven
