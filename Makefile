@@ -28,7 +28,7 @@ MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO WEST_COLUMN_WIDTH
 PINS_VARS = PIN_LAYER_H PIN_LAYER_V TRACK_PITCH_X TRACK_PITCH_Y
 PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
 PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHANNEL_WIDTH MACRO_HALO
-CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_BALANCE_BUF
+CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_LEAF_BUF CTS_SLEW_TARGET CTS_TRUNK_SLEW_TARGET CTS_MAX_WIRE CTS_LEAF_SPAN CTS_PIN_FANOUT CTS_DELAY_BUF CTS_DELAY_STEP CTS_BALANCE_BUF
 REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUFFER_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING GLOBAL_ROUTE_SETUP_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
@@ -44,7 +44,7 @@ FORCE:
 
 STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc flow/repair.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew report report-place room run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew tree-report report report-place room run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings $(RESULTS)/%.spef
 
@@ -155,6 +155,16 @@ clock-skew:
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(SKEW_DATABASE) $(OPENROAD) scripts/clock_skew.tcl || exit 1; \
 	done
+
+# Clock tree figures of a stage, one corner a session (make tree-report)
+TREE_DATABASE ?= $(RESULTS)/4_1_clock_tree.odb
+TREE_ACTIVITY ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)/activity/activity.tcl
+tree-report:
+	for corner in slow typ fast; do \
+	  TREE_CORNER=$$corner TREE_DATABASE=$(TREE_DATABASE) TREE_ACTIVITY=$(TREE_ACTIVITY) \
+	    $(OPENROAD) scripts/tree_report.tcl 2>&1 | tee $(RESULTS)/tree_report_$$corner.log || exit 1; \
+	done
+	grep -h "^tree report:" $(RESULTS)/tree_report_*.log
 
 # What the outdoor change will face on the routed base, one corner and mode a session
 room: $(RESULTS)/6_final.odb

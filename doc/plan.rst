@@ -770,15 +770,16 @@ Pins
      - centred, 8.4 um apart
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
-     - top of the spine
+     - first 20 um of the east region
    * - ``s_axi_*``
      - north
-     - west 85% of the east region
+     - from one halo past the clocks to 85% of the east region
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - east 15% of the east region
 
-The AXI4-Lite pins are spread evenly over the west 85% of the east region.
+The AXI4-Lite pins are spread evenly between the clock pins and the scan
+pins.
 Signal pins are on Metal3 (west and east) and Metal4 (north). Signals route
 on Metal2 to Metal5.
 
@@ -821,18 +822,92 @@ while the channels are blocked for every other cell. Without this, half of
 one row buffer's capture registers were placed beyond the macro and window
 logic filled the channels, so that nets ran around the macros.
 
-Clock trees and routing
-~~~~~~~~~~~~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
-Each SRAM's clock pin is taken off the tree before it is built and joined to
-the input net of its capture gate afterwards, through a buffer of its own at
-the pin, so that the macro is clocked ahead of its capture registers by the
-gate's delay. A clock net that the tree builder leaves with more than eight
-loads is split under new buffers. The ``clk_ctrl`` tree gets a chain of
-buffers at its root until its mean arrival at the registers that transfer
-between the domains is within half a buffer of ``clk``. The chain is set
-again on global-route wires, where the trees came out 0.41 ns apart in the
-first run.
+Both trees are built by the project's own stage (``flow/clock_tree.tcl``)
+from the placed registers, under one rule at every level: a clock net drives
+at most eight loads, the kit's fanout limit. A domain is the set of
+registers behind one clock gate, or a group of ungated registers. ``clk`` has
+54 gated domains (4,196 registers) and 738 ungated registers, ``clk_ctrl``
+219 ungated registers.
+
+The tree of each domain is built from its registers up. The registers are
+cut into groups of at most eight by halving the set along the longer side of
+its bounding box, and a group whose registers spread over more than 250 um
+of half-perimeter is halved again, so that no register hangs on a long leaf
+wire. A leaf buffer is placed at the centre of each group's bounding box.
+The leaf buffers are grouped again in the same way, without the spread
+limit, until eight or fewer remain, and these are driven by the domain's
+root. The gate is a cell of unit drive, so it drives one buffer beside it,
+which drives the domain's top level, and the gate is placed at that buffer.
+The ungated registers of ``clk`` are cut into ten groups, each with a buffer
+as its root, so that the 64 domain roots of ``clk`` fit under one trunk level
+of eight buffers. A capture gate's input gets a buffer of its own, which also
+drives the SRAM's clock buffer, so that the macro is clocked ahead of its
+capture registers by the gate's delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domains
+     - registers each
+     - levels under the root
+   * - ``u_window/window_clk``
+     - 864
+     - 3, and the gate's buffer
+   * - 16 gated domains
+     - 74 to 387
+     - 2, and the gate's buffer
+   * - 37 gated domains
+     - 8 to 54
+     - 0 or 1, and the gate's buffer
+   * - 10 groups of ungated ``clk`` registers
+     - 73 or 74
+     - 2
+   * - ``clk_ctrl``
+     - 219
+     - 2
+
+The trunk of ``clk`` groups the 64 domain roots under eight buffers, and
+three buffers beside the ``clk`` pin drive those, at most three each, so
+that no buffer carries the wire to every corner of the die. ``clk_ctrl`` has
+one pin buffer over its two levels. Every load that lies more than 600 um
+from its driver gets a repeater halfway, since wire alone gives about 0.15 ns
+of slew at 600 um. A nearer load of the same net gets none.
+
+Each buffer is then sized to its load. It becomes the smallest of
+``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slew at its loads on
+placement estimates at the slow corner stays under 0.14 ns for a leaf and
+0.08 ns for a buffer that drives buffers. The leaves are the most numerous
+cells of the tree, so their target holds power down, while the few upper
+buffers are sized for delay.
+
+The tree is then balanced from the registers up on legal positions. At
+every node (a buffer or a gate), each child whose registers arrive earlier
+on average than those of the latest child gets a chain of ``sg13g2_buf_2``
+at its input, one for each 0.1 ns, the delay of one such buffer at slow.
+The pin buffers of a clock are padded the same way at the end. The
+``clk_ctrl`` tree then gets a chain of buffers at its root until its mean
+arrival at the registers that transfer between the domains is within half a
+buffer of ``clk``. The first repair on routed wires sets that chain again.
+
+The clock pins stand on the north edge at the west end of the east region,
+above the registers' centre of mass (x = 1,363 um), rather than above the
+spine. From there, the deepest path of ``clk`` is a pin buffer, a trunk
+buffer, the window gate and its buffer, two repeaters and three levels,
+about 2.1 ns at slow on placement estimates, and every other register is
+padded up to it. The window domain sets it, because its registers run from
+the west column (x = 15 um) to x = 1,608 um behind one gate at the centre of
+that span.
+
+Each idea was judged on the tree database by ``make tree-report``, which
+gives the arrival and slew at every register and tree input per corner, the
+buffers by size, and the power at typical with the workload's activity (run
+record *Clock trees of release 1.2*).
+
+Timing repair and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup and hold are repaired after the tree, slew and setup again on
 global-route wires, and everything in three more rounds on the extracted

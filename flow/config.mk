@@ -71,14 +71,20 @@ export MAX_BIN_DENSITY = 0.70
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets, so no leaf cluster may be larger.
+# The kit's fanout limit of 8 holds on clock nets, so every tree net drives
+# at most eight loads. Buffers are sized to a slew target at slow that leaves
+# routed leaves under 0.15 ns at typical, and domains are padded with small
+# buffers whose delay at slow is about CTS_DELAY_STEP.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_ROOT_BUF = sg13g2_buf_16
-export CTS_GATE_CLUSTER_SIZE = 4
-export CTS_GATE_CLUSTER_DIAMETER = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUF = sg13g2_buf_4
+export CTS_SLEW_TARGET = 0.14
+export CTS_TRUNK_SLEW_TARGET = 0.08
+export CTS_MAX_WIRE = 600
+export CTS_LEAF_SPAN = 250
+export CTS_PIN_FANOUT = 3
+export CTS_DELAY_BUF = sg13g2_buf_2
+export CTS_DELAY_STEP = 0.10
 export CTS_BALANCE_BUF = sg13g2_buf_8
 
 # Timing repair

@@ -14,8 +14,6 @@ set halo $::env(MACRO_HALO)
 # Find the macro columns and the channels between their rows
 set west {}
 set east_edge 0
-set spine_left 1e9
-set spine_right 0
 set mode_map_name ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -30,9 +28,7 @@ foreach inst [$block getInsts] {
   set right [expr {double([$box xMax]) / $dbu}]
   if {$left < $die_width / 4} {
     lappend west [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    set spine_left [expr {min($spine_left, $right)}]
   } else {
-    set spine_right [expr {max($spine_right, $left)}]
     set east_edge [expr {max($east_edge, $right)}]
   }
 }
@@ -106,17 +102,21 @@ spread_pins $mode_pins west $mode_center 20
 # Center the output on the east edge
 spread_pins [ports {out_valid out_ready out_data[*]}] east [expr {$die_height / 2}] 20
 
-# Clocks and reset at the top of the spine
-set_io_pin_constraint -group -order -region [format "top:%.2f-%.2f" [expr {$spine_left + $halo}] [expr {$spine_right - $halo}]] \
+# Clocks and reset at the west end of the east region
+# Most registers stand east of the macros, so the clock trunks start there
+# rather than above the spine.
+set east_left [expr {$east_edge + $halo}]
+set east_right [expr {$die_width - $margin}]
+set clock_right [expr {$east_left + 20}]
+set_io_pin_constraint -group -order -region [format "top:%.2f-%.2f" $east_left $clock_right] \
   -pin_names [ports {clk clk_ctrl rst_n}]
 
 # AXI4-Lite and scan on the north edge of the east region
-set east_left [expr {$east_edge + $halo}]
-set east_right [expr {$die_width - $margin}]
+set axi_left [expr {$clock_right + $halo}]
 set split [expr {$east_left + 0.85 * ($east_right - $east_left)}]
 set axi_pins [ports {s_axi_*}]
-set axi_tracks [expr {int(($split - $east_left) / [llength $axi_pins] / $::env(TRACK_PITCH_X))}]
-spread_pins $axi_pins north [expr {($east_left + $split) / 2}] $axi_tracks
+set axi_tracks [expr {int(($split - $axi_left) / [llength $axi_pins] / $::env(TRACK_PITCH_X))}]
+spread_pins $axi_pins north [expr {($axi_left + $split) / 2}] $axi_tracks
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $split $east_right] \
   -pin_names [ports {scan_en test_mode scan_in[*] scan_out[*]}]
 

@@ -61,8 +61,9 @@ proc skew_summary {skews} {
 }
 
 # Move clk_ctrl onto clk at the transfer registers
-# Buffers go into the chain at the clk_ctrl root, or come out of it, until
-# the mean offset is within half a buffer. The offset is measured without
+# Buffers go into the chain at the clk_ctrl root, as many at a time as the
+# last buffer's delay says, or come out of it one at a time, until the mean
+# offset is within half a buffer. The offset is measured without
 # the OCV derates, which would add to one side. The caller's estimate
 # command runs again after each change.
 proc balance_clk_ctrl {buffer_cell estimate} {
@@ -70,12 +71,13 @@ proc balance_clk_ctrl {buffer_cell estimate} {
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set step_delay 0.0
+  set count 1
   for {set step 0} {$step < 32} {incr step} {
     lassign [skew_summary [transfer_skews slow]] offset worst
     puts [format "balance: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \
       $offset {*}$worst]
     if {$step > 0} {
-      set step_delay [expr {abs($last_offset - $offset)}]
+      set step_delay [expr {abs($last_offset - $offset) / $count}]
     }
     if {abs($offset) < max(0.06, $step_delay / 2)} {
       break
@@ -91,13 +93,17 @@ proc balance_clk_ctrl {buffer_cell estimate} {
         puts "balance: no buffer is left in the chain"
         break
       }
-      set name [lindex [lsort $chain] end]
+      set name [lindex [lsort -dictionary $chain] end]
       puts "balance: removing $name"
       remove_buffers [list $name]
+      set count 1
     } else {
-      set root [[$block findBTerm clk_ctrl] getNet]
-      insert_buffer -buffer_cell $buffer_cell -net [$root getName] \
-        -buffer_name clk_ctrl_balance_$step -net_name clk_ctrl_balance
+      set count [expr {$step_delay > 0 ? max(1, int($offset / $step_delay)) : 1}]
+      for {set index 0} {$index < $count} {incr index} {
+        set root [[$block findBTerm clk_ctrl] getNet]
+        insert_buffer -buffer_cell $buffer_cell -net [$root getName] \
+          -buffer_name clk_ctrl_balance_${step}_$index -net_name clk_ctrl_balance
+      }
     }
     {*}$estimate
     set last_offset $offset
