@@ -85,6 +85,7 @@ export CTS_LEAF_SPAN = 250
 export CTS_PIN_FANOUT = 3
 export CTS_DELAY_BUF = sg13g2_buf_2
 export CTS_DELAY_STEP = 0.10
+export CTS_CTRL_LEAD = 0.2
 export CTS_BALANCE_BUF = sg13g2_buf_8
 
 # Timing repair

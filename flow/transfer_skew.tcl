@@ -63,10 +63,10 @@ proc skew_summary {skews} {
 # Move clk_ctrl onto clk at the transfer registers
 # Buffers go into the chain at the clk_ctrl root, as many at a time as the
 # last buffer's delay says, or come out of it one at a time, until the mean
-# offset is within half a buffer. The offset is measured without
+# offset is within half a buffer of the lead that the caller gives. The offset is measured without
 # the OCV derates, which would add to one side. The caller's estimate
 # command runs again after each change.
-proc balance_clk_ctrl {buffer_cell estimate} {
+proc balance_clk_ctrl {buffer_cell lead estimate} {
   set block [ord::get_db_block]
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
@@ -79,10 +79,11 @@ proc balance_clk_ctrl {buffer_cell estimate} {
     if {$step > 0} {
       set step_delay [expr {abs($last_offset - $offset) / $count}]
     }
-    if {abs($offset) < max(0.06, $step_delay / 2)} {
+    set error [expr {$offset - $lead}]
+    if {abs($error) < max(0.06, $step_delay / 2)} {
       break
     }
-    if {$offset < 0} {
+    if {$error < 0} {
       set chain {}
       foreach inst [$block getInsts] {
         if {[string match clk_ctrl_balance_* [$inst getName]]} {
@@ -98,7 +99,7 @@ proc balance_clk_ctrl {buffer_cell estimate} {
       remove_buffers [list $name]
       set count 1
     } else {
-      set count [expr {$step_delay > 0 ? max(1, int($offset / $step_delay)) : 1}]
+      set count [expr {$step_delay > 0 ? max(1, int($error / $step_delay)) : 1}]
       for {set index 0} {$index < $count} {incr index} {
         set root [[$block findBTerm clk_ctrl] getNet]
         insert_buffer -buffer_cell $buffer_cell -net [$root getName] \
