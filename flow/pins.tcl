@@ -104,15 +104,17 @@ spread_pins [ports {out_valid out_ready out_data[*]}] east [expr {$die_height / 
 
 # Clocks and reset at the west end of the east region
 # Most registers stand east of the macros, so the clock trunks start there
-# rather than above the spine.
+# rather than above the spine. The three pins take 4 um, which leaves the
+# AXI4-Lite pins the 12-track pitch that keeps their registers' bins under
+# the density limit (11 tracks gave a bin of 74.1%).
 set east_left [expr {$east_edge + $halo}]
 set east_right [expr {$die_width - $margin}]
-set clock_right [expr {$east_left + 20}]
+set clock_right [expr {$east_left + 4}]
 set_io_pin_constraint -group -order -region [format "top:%.2f-%.2f" $east_left $clock_right] \
   -pin_names [ports {clk clk_ctrl rst_n}]
 
 # AXI4-Lite and scan on the north edge of the east region
-set axi_left [expr {$clock_right + $halo}]
+set axi_left [expr {$clock_right + 2}]
 set split [expr {$east_left + 0.85 * ($east_right - $east_left)}]
 set axi_pins [ports {s_axi_*}]
 set axi_tracks [expr {int(($split - $axi_left) / [llength $axi_pins] / $::env(TRACK_PITCH_X))}]
