@@ -34,6 +34,7 @@ ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE
 FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
 ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF
+SETUP_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SETUP_REPAIR_MARGIN
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -57,7 +58,7 @@ pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
 repair: $(RESULTS)/4_2_repair.odb
-route: $(RESULTS)/5_6_route_repair.odb
+route: $(RESULTS)/5_7_setup_repair.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
@@ -126,7 +127,11 @@ $(RESULTS)/5_5_route_repair.odb: $(RESULTS)/5_4_route_repair.odb $(RESULTS)/5_4_
 $(RESULTS)/5_6_route_repair.odb: $(RESULTS)/5_5_route_repair.odb $(RESULTS)/5_5_route_repair.spef $(ROUTE_REPAIR_DEPENDS)
 	REPAIR_INPUT=5_5_route_repair REPAIR_OUTPUT=5_6_route_repair REPAIR_ESTIMATE=placement $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_6_route_repair.log
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_6_route_repair.odb flow/final.tcl $(STAGE_COMMON)
+# Setup repair by resizing on the last round's extracted wires
+$(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_route_repair.spef flow/setup_repair.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/SETUP_REPAIR.settings
+	$(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_7_setup_repair.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_7_setup_repair.odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 # Stream the GDS
@@ -209,8 +214,10 @@ model-check:
 # Sign-off of both revisions
 # Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
 # command and the project's own checks run on the base, then the outdoor
-# change is built on it and judged the same way. All of them run even when
-# one fails, and the target fails if any did.
+# change is built on it and judged the same way. The stricter antenna deck
+# on the base's GDS runs beside the outdoor change, since neither reads the
+# other's results. All of them run even when one fails, and the target
+# fails if any did.
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/riverain_ilu.toml --record -j $(THREADS) -D run=$(RUN) || status=1; \
@@ -222,8 +229,11 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	sh scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	sh scripts/four_state.sh $(RESULTS)/6_final.v || status=1; \
 	sh scripts/latency.sh || status=1; \
-	sh scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(DESIGN_NAME) $(RESULTS)/antenna_strict.lyrdb || status=1; \
+	sh scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(DESIGN_NAME) $(RESULTS)/antenna_strict.lyrdb \
+	  > $(RESULTS)/antenna_strict.out 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$antenna || status=1; \
+	cat $(RESULTS)/antenna_strict.out; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
 	echo "signoff: passed"
 

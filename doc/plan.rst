@@ -935,6 +935,12 @@ in the other clock a clock buffer of its own. Extraction uses the kit's
 rules, with the slow corner's wire capacitance 12% over nominal and the fast
 corner's 12% under, as the sign-off reads them.
 
+A last stage repairs setup on the third round's extracted wires by resizing
+and pin swaps alone, with 0.3 ns of margin, and reroutes the few nets that
+this moves. With the release 1.2 tree, each round lost about 0.2 ns on the
+nets that it rerouted, and the third round left the block 0.106 ns short at
+sign-off (estimated +0.092 ns).
+
 Test
 ----
 

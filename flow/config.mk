@@ -100,3 +100,6 @@ export GLOBAL_ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_SLEW_MARGIN = 15
 export ROUTE_REPAIR_CAP_MARGIN = 10
+# The last repair only resizes, on extracted wires, and keeps a wider margin
+# because each earlier round lost about 0.2 ns on the nets that it rerouted.
+export SETUP_REPAIR_MARGIN = 0.3

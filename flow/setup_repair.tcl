@@ -1,0 +1,95 @@
+# Setup repair on the routed database
+
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/scan_setup.tcl
+open_stage 5_6_route_repair
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Record every net's pins and their cells
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+remove_fillers
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+detailed_placement
+set before [net_signatures]
+global_route -start_incremental
+
+# Time on the extracted wires of the last repair round
+# The placement estimate under the SPEF times the nets that a resized cell
+# drops from it. It must follow the legalization, or repair stops on the
+# parasitics' state (EST-0104).
+estimate_parasitics -placement
+read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast}
+time_with_tree
+release_scan_setup
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Size the cells of the failing paths
+# Each round on extracted wires lost about 0.2 ns against the estimate of the
+# nets that it rerouted (0.092 ns estimated, -0.106 ns at sign-off in the
+# first clean run of the release 1.2 tree), so this stage only resizes and
+# swaps pins, which moves few wires, and keeps a wider margin.
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Legalize the resized cells
+detailed_placement
+check_placement -verbose
+
+# Reroute the nets whose pins changed or moved
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "setup repair: rerouting $rerouted nets"
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_7_setup_repair.congestion.rpt
+detailed_route \
+  -output_drc $::env(RESULTS)/5_7_setup_repair.drc.rpt \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -verbose 1
+
+# Repair antennas on the final wires
+for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+  repair_antennas $::env(ANTENNA_DIODE)
+  detailed_route \
+    -output_drc $::env(RESULTS)/5_7_setup_repair.drc.rpt \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
+}
+check_antennas -report_file $::env(RESULTS)/5_7_setup_repair.antenna.rpt
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+save_stage 5_7_setup_repair
