@@ -161,12 +161,14 @@ clock-skew:
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(SKEW_DATABASE) $(OPENROAD) scripts/clock_skew.tcl || exit 1; \
 	done
 
-# Clock tree figures of a stage, one corner a session (make tree-report)
+# Clock tree figures of a stage, one corner a session (make tree-report),
+# on the extracted wires of a sign-off run with TREE_SPEF_DIR
 TREE_DATABASE ?= $(RESULTS)/4_1_clock_tree.odb
 TREE_ACTIVITY ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)/activity/activity.tcl
+TREE_SPEF_DIR ?=
 tree-report:
 	for corner in slow typ fast; do \
-	  TREE_CORNER=$$corner TREE_DATABASE=$(TREE_DATABASE) TREE_ACTIVITY=$(TREE_ACTIVITY) \
+	  TREE_CORNER=$$corner TREE_DATABASE=$(TREE_DATABASE) TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_SPEF_DIR=$(TREE_SPEF_DIR) \
 	    $(OPENROAD) scripts/tree_report.tcl 2>&1 | tee $(RESULTS)/tree_report_$$corner.log || exit 1; \
 	done
 	grep -h "^tree report:" $(RESULTS)/tree_report_*.log

@@ -1,8 +1,10 @@
 # Clock tree report
 
 # Insertion, skew, slew, buffers and power of a built tree at one corner, on
-# placement estimates. At the typical corner it also gives the power with the
-# activity that a sign-off run recorded for the workload (TREE_ACTIVITY).
+# placement estimates, or on the extracted wires of a sign-off run where
+# TREE_SPEF_DIR names its parasitics folder. At the typical corner it also
+# gives the power with the activity that a sign-off run recorded for the
+# workload (TREE_ACTIVITY).
 # Tree buffers that the recorded netlist did not have take the activity of
 # their clock gate's output, or of their clock above the gates.
 
@@ -47,12 +49,27 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-estimate_parasitics -placement
+set spef_dir [expr {[info exists ::env(TREE_SPEF_DIR)] ? $::env(TREE_SPEF_DIR) : ""}]
+if {$spef_dir eq ""} {
+  estimate_parasitics -placement
+} else {
+  set spef $spef_dir/[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+  if {![file readable $spef]} {
+    puts "tree report: FAIL missing $spef"
+    exit 1
+  }
+  read_spef $spef
+}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
 
 proc is_tree_buffer {name} {
-  return [expr {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match clk_ctrl_balance* $name]}]
+  foreach pattern {clkbuf_* delaybuf_* clk_ctrl_balance* clock_split_* clock_skew_*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Count the tree buffers by size
