@@ -238,7 +238,39 @@ foreach {sram_pin gate} $sram_clocks {
 # the trunk, each at most CTS_PIN_FANOUT of its long branches, so that one
 # buffer does not carry the wire to every corner of the die.
 puts "clock tree: [llength [net_loads $clk_net]] domain roots on clk"
+
+# Levels of buffers and gates from a node down to its registers
+proc levels_below {inst} {
+  set result 0
+  set output [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match clkbuf_* [$load getName]] || [[$load getMaster] getName] eq "sg13g2_slgcp_1")} {
+      set result [expr {max($result, [levels_below $load] + 1)}]
+    }
+  }
+  return $result
+}
+
+# Keep the deepest domains off the trunk
+# The window gate's domain is the deepest, and the trunk buffer that its
+# position gave it stood 600 um west of it in one placement, which put
+# 0.6 ns on the deepest path. The roots of the deepest domains hang on the
+# pin buffers directly.
+set levels {}
+foreach load [net_loads $clk_net] {
+  dict set levels [lindex $load 2] [levels_below [[lindex $load 2] getInst]]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $levels]]
+set direct [dict keys [dict filter $levels value $deepest]]
+foreach iterm $direct {
+  $iterm disconnect
+}
 set depth [build_levels $clk_net clkbuf_trunk 0]
+foreach iterm $direct {
+  $iterm connect $clk_net
+  puts "clock tree: [[$iterm getInst] getName] hangs on the pin buffers, $deepest levels deep"
+}
 puts "clock tree: trunk has $depth levels under the pin buffers"
 set core [$block getCoreArea]
 set pin_buffers {}
