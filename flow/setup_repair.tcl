@@ -42,6 +42,38 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Step up clock leaves that route repair loaded
+# Route repair gives a transfer register that its clock reaches early a
+# sg13g2_buf_8 of its own on the same leaf, and six of them took a
+# sg13g2_buf_2 leaf to 0.231 ns at its last register at slow (over 150 ps at
+# typical). Such a leaf buffer steps up one size at a time until its
+# registers read under 0.2 ns at slow, about 130 ps at typical.
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_slew 0.2
+for {set round 0} {$round < 3} {incr round} {
+  sta::find_delays
+  set leaves {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "name == CLK"] {
+    if {[get_property $pin slew_max] <= $leaf_slew} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set index [lsearch -exact $sizes [get_property $cell ref_name]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        dict set leaves [get_full_name $cell] [lindex $sizes $index+1]
+      }
+    }
+  }
+  if {![dict size $leaves]} {
+    break
+  }
+  dict for {name cell} $leaves {
+    puts "setup repair: $name to $cell"
+    replace_cell [get_cells $name] $cell
+  }
+}
+
 # Size the cells of the failing paths
 # Each round on extracted wires lost about 0.2 ns against the estimate of the
 # nets that it rerouted (0.092 ns estimated, -0.106 ns at sign-off in the
