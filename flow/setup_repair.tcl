@@ -74,6 +74,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Read the wires again
+# A new cell drops the estimate of the net at its input, and repair stops on
+# that state (EST-0104).
+estimate_parasitics -placement
+read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast}
+
 # Size the cells of the failing paths
 # Each round on extracted wires lost about 0.2 ns against the estimate of the
 # nets that it rerouted (0.092 ns estimated, -0.106 ns at sign-off in the
