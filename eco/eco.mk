@@ -5,8 +5,10 @@ export ECO_RESULTS ?= $(CURDIR)/build/flow/$(ECO_RUN)
 
 # Repair settings
 # New nets are timed on placement estimates, which run straight through the
-# macros, so slew and capacitance are repaired with a margin.
-export ECO_SLEW_MARGIN ?= 10
+# macros, so slew and capacitance are repaired with a margin. With 10% on
+# slew, two pins of the release 1.2 change came out at 0.808 and 0.805 ns
+# against 0.8 ns after the second round's reroutes.
+export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 10
 # Hold is repaired with 50 ps to spare, because rerouted nets came out up to
 # 56 ps short of their estimate at fast in a trial.
