@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was worked through a concrete
 case, the plan was changed, and the test or run named in the last column
 shows the fix. Rows 1 to 9 come from the first review of the plan, rows 10
 to 15 from a second one, and rows 16 to 22 from a review of the routed layout
-of b181793 and its flow.
+of b181793 and its flow. Rows 23 to 30 come from a review of the clock-tree
+plan of release 1.2, and rows 31 to 36 from the review of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,121 @@ of b181793 and its flow.
        frozen RTL, 47,354 at the first synthesis) and the reason where it is
        far from its estimate.
      - the plan, section *Size*
+   * - 23
+     - Each gated domain was driven by its clock gate, a cell of unit drive. On
+       ``u_window/window_clk`` the gate drove two buffers 630 to 820 um away
+       (118 to 164 fF), 0.7 to 0.9 ns at slow with 0.75 to 1.04 ns of slew,
+       and on ``u_window/output_clk`` over its 0.3 pF limit.
+     - high
+     - Every gate drives one buffer beside it, sized to the gate's loads, and
+       the gate is placed at that buffer.
+     - tree report of the clock-tree stage (slew at every tree input)
+   * - 24
+     - The sizing rule looked only at the driver, and nothing bounded a tree
+       net's length. The ``clk_ctrl`` pin net ran about 1,090 um to a root
+       at its registers' centre, 0.53 ns of slew at typical.
+     - high
+     - Every load of a tree net that reaches further than 600 um from its
+       driver gets a repeater halfway, and the registers of one leaf must fit
+       a box of 250 um half-perimeter. Sizing reads the slew at the loads.
+     - tree report (worst clock-pin slew and tree-input slew at each corner)
+   * - 25
+     - The slew target of 0.16 ns at slow was set at the driver, so register
+       pins would read 0.16 ns or more at slow before routing.
+     - high
+     - Leaves are sized for 0.14 ns at their registers at slow on placement
+       estimates, and buffers that drive buffers for 0.08 ns.
+     - tree report, sign-off clock-pin slew at typical
+   * - 26
+     - The insertion of about 1.6 ns did not hold once the gate's load and the
+       pin wire were counted (2.3 ns at least, 3.4 ns modelled).
+     - high
+     - The insertion is measured on the tree database, not estimated, and the
+       clock pins were moved east of the macros, where most registers stand.
+     - tree report (mean arrival per clock and corner)
+   * - 27
+     - Chains of 0.1 ns buffers set once per domain, measured below the root,
+       left padded domains up to 0.1 ns apart and ignored the trunk.
+     - medium
+     - The tree is balanced at every node from the registers up on legal
+       positions, each child padded to the latest child's mean arrival.
+     - tree report (arrival spread per clock)
+   * - 28
+     - The leaf cell named in the plan (``sg13g2_buf_4``) was not what the
+       sizing rule picks for eight registers and 50 to 100 um of wire.
+     - low
+     - The plan gives the sizes that the stage chose.
+     - tree report (buffers by size)
+   * - 29
+     - Buffer counts did not follow from the halving rule.
+     - low
+     - The plan gives the counts of the built tree.
+     - tree report (buffers by size)
+   * - 30
+     - The wire term of the power estimate (20 pF) was low for two domains
+       that span the die.
+     - low
+     - Power is read from the tree database with the workload's activity.
+     - tree report (power by class at typical)
+   * - 31
+     - The README named releases by tags that a checkout of the repository
+       does not hold.
+     - low
+     - The release table names each release by its commit.
+     - README, section *Release*
+   * - 32
+     - The clock tree was the tree builder's default: 1,478
+       ``sg13g2_buf_16`` in binary levels under every gate, 35.2 mW of the
+       block's 125.6 mW and 2.64 ns of mean insertion at slow, with the port
+       registers 0.489 ns from the mean against sign-off's 0.5 ns.
+     - high
+     - The project's own tree (rows 23 to 30), from the floorplan, with the
+       clock pins above the registers' centre of mass.
+     - sign-off ``power`` and port-skew items, ``make tree-report``, run
+       record *Clock trees of release 1.2*
+   * - 33
+     - ``flow/shift.sdc`` kept the functional treatment of ``rst_n``, a
+       max-delay bound and a hold false path. With ``test_mode`` set,
+       ``rst_n`` bypasses the synchronizer to the reset pins of about 1,000
+       registers, so removal there was never checked in shift.
+     - medium
+     - The tester holds ``rst_n`` inactive through shift, so the shift
+       constraints hold it at 1 by case analysis and carry no exception on
+       it. The outdoor patch does not touch those lines.
+     - sign-off timing in ``shift`` (no excepted endpoints from ``rst_n``)
+   * - 34
+     - ``make views`` wrote each set's SDC and SPEF without reading them back,
+       and no run had timed the hand-off views.
+     - medium
+     - ``make views-base`` and ``views-outdoor`` time each set's netlist,
+       SPEF and SDC per corner and mode against sign-off within 5 ps, and the
+       Liberty port arcs against flat timing. That comparison found every
+       clock-to-output arc 79 to 92 ps pessimistic at slow, because the
+       model was built on the SDC's 20 fF output load. The models are now
+       written without it.
+     - ``make views-base``, ``make views-outdoor``,
+       ``make views-timing-wrong-spef`` (refuses the fast SPEF at slow)
+   * - 35
+     - The first repair round on routed wires read ``5_3_detail_route``'s
+       SPEF after it had split clock leaves, so 136 split nets were timed on
+       parasitics that still held the moved registers (``STA-1651``).
+     - low
+     - Not fixed. Leaves now keep their registers within 250 um of
+       half-perimeter, so no register leaf is split, but in the release run
+       the round still moved 32 early transfer registers, one clock gate
+       (498 um from its repeater) and two SRAM outputs under buffers of
+       their own before it read the SPEF, which gave 140 ``STA-1651``
+       warnings. Timing those nets on their estimate is open.
+     - ``make route`` (log of ``5_4_route_repair``)
+   * - 36
+     - The worst setup path of a156357 spent 1.40 ns in three levels of
+       fanout buffers (``sg13g2_buf_4``, ``_2``, ``_1``), the last at
+       0.50 ns of slew.
+     - low
+     - The new tree cost that margin: the first clean run of it missed by
+       0.106 ns on the same family of paths (``u_window/stage3_row[15]`` to
+       ``luma_taps[7]``), where a ``sg13g2_nand3_1`` drove 57 fF after the
+       last reroute. A last stage resizes on the extracted wires of the
+       third repair round (``flow/setup_repair.tcl``), which gave +0.233 ns
+       on that database.
+     - sign-off slack check at slow

@@ -9,8 +9,11 @@ one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22. ``LUMA_LANES`` = 4 was synthesized and placed,
 but it was never simulated and is not delivered.
 
-Both revisions are signed off. Figures marked a156357 come from ``make
-signoff`` in a clean checkout of that commit, the flow of release 1.1.
+The base revision of release 1.2 is signed off. Its outdoor revision is being
+built again after failing sign-off on two pins of transition. Until it is
+signed off, the latest signed-off outdoor set is release 1.1's, built on
+release 1.1's own base with the clock pins above the spine. Figures marked f37a2ec come from ``make signoff`` in a clean
+checkout of that commit, the flow of release 1.2.
 
 View sets
 ---------
@@ -62,18 +65,23 @@ one revision do not match the GDS of the other.
        reference registers
 
 Each Liberty file was written in a session with only its own corner loaded,
-and without port drivers, so the arcs contain no driver delay and the fast
-file has the fast clock-to-output. After building a set, make reads it back
-in a fresh session with ``scripts/check_views.tcl``, which checks every port
-of the LEF, the three Liberty files and the netlist against the routed
-database.
+and without port drivers and loads, so the arcs contain no driver delay, the
+clock-to-output tables start from zero load, and the fast file has the fast
+clock-to-output. After building a set, make reads it back in a fresh session
+with ``scripts/check_views.tcl``, which checks every port of the LEF, the
+three Liberty files and the netlist against the routed database. It then
+times the set with ``scripts/time_views.tcl``, one session for each corner
+and mode: the netlist, SPEF and SDC must give sign-off's worst setup and hold
+within 5 ps, and the Liberty port arcs must match flat timing of the same
+boundary paths within 5 ps.
 
 Pins and layers
 ---------------
 
 Horizontal-edge pins are on Metal3 (0.72 um by 0.2 um) and vertical-edge
 pins on Metal4 (0.2 um by 0.72 um). The LEF of each set is the reference for
-pin positions. The positions below are those of the a156357 layout. The
+pin positions. The positions below are those of the f37a2ec layout, at pin
+centres. The
 sample, mode and output pins stand 8.4 um apart, and the AXI4-Lite pins are
 spread evenly over their span.
 
@@ -83,7 +91,7 @@ spread evenly over their span.
    * - ports
      - edge
      - layer
-     - position at a156357
+     - position at f37a2ec
    * - ``base_valid``, ``base_ready``, ``base_data``
      - west
      - Metal3
@@ -99,11 +107,11 @@ spread evenly over their span.
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
      - Metal4
-     - x = 704.6 to 706.6 um
+     - x = 1324.8 to 1326.7 um
    * - ``s_axi_*``
      - north
      - Metal4
-     - x = 1334.4 to 1898.9 um
+     - x = 1337.3 to 1901.8 um
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - Metal4
@@ -143,8 +151,8 @@ at every crossing.
 
 The IR-drop limit of 2% a rail covers the chip's grid and the block's own
 grid together, because their drops add. The block's own static drop was
-0.11% (1.29 mV, the worse rail) at 125.6 mW, the typical corner with the
-workload's activity (a156357). That figure assumes every strap is held at
+0.09% (1.09 mV, the worse rail) at 105.43 mW, the typical corner with the
+workload's activity (f37a2ec). That figure assumes every strap is held at
 the supply along its whole length, so your grid must feed every strap, and
 its drop up to the block's straps must stay within 1.89% (22.7 mV at
 1.2 V).
@@ -176,16 +184,16 @@ block's registers, which was:
      - ``clk``
      - ``clk_ctrl``
    * - slow
-     - 2.641 ns
-     - 2.810 ns
+     - 2.082 ns
+     - 2.249 ns
    * - typical
-     - 1.672 ns
-     - 1.783 ns
+     - 1.319 ns
+     - 1.388 ns
    * - fast
-     - 1.131 ns
-     - 1.234 ns
+     - 0.887 ns
+     - 0.923 ns
 
-These are a156357 figures. In scan shift both clocks run at 25 MHz (40 ns),
+These are f37a2ec figures. In scan shift both clocks run at 25 MHz (40 ns),
 in phase, from their ports.
 
 Resets

@@ -869,9 +869,13 @@ capture registers by the gate's delay.
      - 219
      - 2
 
-The trunk of ``clk`` groups the 64 domain roots under eight buffers, and
+The trunk of ``clk`` groups the domain roots under eight buffers, and
 three buffers beside the ``clk`` pin drive those, at most three each, so
-that no buffer carries the wire to every corner of the die. ``clk_ctrl`` has
+that no buffer carries the wire to every corner of the die. The roots of
+the deepest domains (only the window gate's, four levels) skip the trunk
+and hang on the pin buffers directly, because a trunk buffer set by
+position alone stood 600 um west of the window gate in one placement, which
+put 0.5 ns on the deepest path. ``clk_ctrl`` has
 one pin buffer over its two levels. Every load that lies more than 600 um
 from its driver gets a repeater halfway, since wire alone gives about 0.15 ns
 of slew at 600 um. A nearer load of the same net gets none.
@@ -893,11 +897,12 @@ arrival at the registers that transfer between the domains is within half a
 buffer of ``clk``. The first repair on routed wires sets that chain again.
 
 The clock pins stand on the north edge at the west end of the east region,
-above the registers' centre of mass (x = 1,363 um), rather than above the
-spine. From there, the deepest path of ``clk`` is a pin buffer, a trunk
-buffer, the window gate and its buffer, two repeaters and three levels,
-about 2.1 ns at slow on placement estimates, and every other register is
-padded up to it. The window domain sets it, because its registers run from
+near the registers' centre of mass (x = 1,363 um), rather than above the
+spine. They take 4 um there, which leaves the AXI4-Lite pins a pitch of 12
+tracks. From there, the deepest path of ``clk`` is a pin buffer, a
+repeater, the window gate and its buffer, repeaters and three levels, about
+2.15 ns at slow on placement estimates, and every other register is padded
+up to it. The window domain sets it, because its registers run from
 the west column (x = 15 um) to x = 1,608 um behind one gate at the centre of
 that span.
 

@@ -1,11 +1,133 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power in the clock trees. Its flow is that of f37a2ec;
+later commits change records and documents only.
+
+One command from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of ee56057, with an empty home folder and the default eight
+threads, ran::
+
+    make signoff
+
+While it ran its third repair round, the checkout was brought to f37a2ec by
+``git pull``. That commit changes only ``flow/setup_repair.tcl``, the last
+setup repair, which had not started yet, so every stage ran from f37a2ec's
+files. The clone had the lock folder beside it, so ``lock`` was checked.
+It took 50 minutes from synthesis to the base's GDS and 77 minutes to the
+end of the base's sign-off. The base then passed every own check, and the
+stricter antenna deck on its GDS passed beside the outdoor change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - own checks
+   * - ``riverain_ilu`` (base, indoor part)
+     - ``SIGNOFF PASS riverain_ilu: 29 passed; not applicable: frozen,
+       rebuilt, levels, faults, record``
+     - floorplan and chains, clock skew (-127 ps slow, 45 ps fast), hold
+       buffers 0.36%, scan shift 8 of 8, four-state, latency 9 cycles,
+       stricter antenna deck (26 markers, worst ratio 201.7, all within 220): all pass
+   * - ``riverain_ilu_eco`` (outdoor part)
+     - ``SIGNOFF FAIL riverain_ilu_eco (not signed off): 29 passed; failed:
+       electrical``: two pins over 0.8 ns at slow (0.8079 ns at
+       ``u_window/luma_window[3][74]`` D, 0.8051 ns at ``hold30266/X``)
+     - frozen macros and grid pass; the rest of the pass was stopped once
+       sign-off had failed
+
+``record`` wrote ``runs/signoff.csv`` instead of comparing with it. The file
+it wrote is the one committed.
+
+.. list-table:: Base figures against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (a156357)
+     - release 1.2 (f37a2ec)
+   * - power, typical, workload
+     - 125.56 mW
+     - 105.43 mW
+   * - clock tree buffers (sign-off's instance table)
+     - 35.15 mW, 1,487 buffers
+     - 15.92 mW (6.90 internal, 9.02 switching), 1,487 buffers
+   * - registers, macros, other logic
+     - 27.97, 41.74, 20.70 mW
+     - 27.80, 41.74, 19.97 mW
+   * - ``clk`` mean arrival, slow, typical, fast
+     - 2.641, 1.672, 1.131 ns
+     - 2.082, 1.319, 0.887 ns
+   * - ``clk_ctrl`` mean arrival, slow
+     - 2.810 ns
+     - 2.249 ns
+   * - port registers from the mean, slow, typical, fast
+     - 0.489, 0.339, 0.277 ns
+     - 0.212, 0.127, 0.105 ns
+   * - clock-pin slew, typical (slow)
+     - 104.39 ps
+     - 131.34 ps (198 ps)
+   * - setup, slow
+     - +0.116 ns
+     - +0.204 ns
+   * - hold, slow, typical, fast
+     - +0.148, +0.079, +0.017 ns
+     - +0.120, +0.074, +0.033 ns
+   * - cell area
+     - 882,308 um2
+     - 833,911 um2
+   * - IR drop
+     - 0.11% (1.29 mV)
+     - 0.09% (1.09 mV)
+   * - excepted endpoints
+     - 1,012
+     - 4
+
+The slow clock-pin slew and the arrival spread come from ``make
+tree-report`` on sign-off's extracted wires of the same run: ``clk`` arrives
+from 1.727 to 2.375 ns at slow (2.082 ns mean, the same as sign-off's), and
+the worst register clock pin reads 198 ps at slow and 131 ps at typical.
+
+The release target of 2.0 ns for the mean ``clk`` arrival at slow was
+missed by 82 ps. It stands in ``signoff/pending`` with its cause (run record
+*Clock trees of release 1.2*).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run ... --release`` ran on the base in the clean clone, on its
+databases and its ``runs/signoff.csv``, with the lock beside it::
+
+    signoff run signoff/riverain_ilu.toml --release -j 6 -D run=lanes2 --out build/release/riverain_ilu
+    SIGNOFF PASS riverain_ilu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` and ``record`` (20 figures) passed. The outdoor change's first pass
+failed sign-off on two pins of transition, so its release run was stopped.
+The change is built again with 20% slew margin on slew repair (e337de1),
+and its sign-off and release run follow.
+
+Views
+~~~~~
+
+``make views-base`` built the base set in the clean clone, four threads. The
+read-back passed, and the timing read-back passed at every corner and mode
+but ``func`` at typical, by 0.9 ps over its tolerance (run record *Hand-off
+views and their read-back*, section *Release 1.2: timing read-back*). The
+outdoor set waits for the outdoor change.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 delivers both revisions signed off. Its flow is that of
 a156357; later commits add only records and documents.
 
 One command from a clean checkout
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fresh clone of a156357, with an empty home folder and the default eight
 threads, ran::
@@ -45,7 +167,7 @@ In the clone, ``lock`` had nothing to compare against, and ``record`` wrote
 one committed.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run ... --release`` then ran on each level in the working folder,
 on the databases of the same flow (``build/flow/lanes2d`` and
@@ -67,7 +189,7 @@ nothing to judge: no view is listed for comparison, the block has one
 level, and no fault is listed.
 
 Views
------
+~~~~~
 
 ``make views-base`` and ``make views-outdoor`` built both view sets in the
 clean clone from its final files, held as built (``make -o``), two threads.

@@ -210,3 +210,64 @@ result.
      - 0 deck markers
      -
      - *Release 1.1*
+   * - clock-tree trials 1 to 13
+     - 9a8e989, ee56057
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Clock trees of release 1.2*
+   * - first routed run of the new tree, six threads
+     - 9a8e989 (``build/flow/ct2``)
+     - whole sign-off (FAIL: clock-pin slew 159 ps on one pin, record)
+     - +0.113 (sign-off)
+     - 0
+     - +0.039 fast (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 837,857
+     - *Clock trees of release 1.2*, section *Routed runs*
+   * - clean checkout with ``clk_ctrl`` 0.2 ns ahead
+     - 9bc3001
+     - sign-off of the base (FAIL: setup)
+     - -0.106 (sign-off)
+     - -0.39
+     -
+     -
+     -
+     -
+     - *Clock trees of release 1.2*, section *Routed runs*
+   * - last setup repair on a copy of that run
+     - ffee848's stage on 9bc3001's third round (``build/flow/rel12``)
+     - ``--only slack,clocks,electrical``
+     - +0.233 (sign-off)
+     - 0
+     - +0.036 fast (sign-off)
+     -
+     -
+     -
+     - *Clock trees of release 1.2*, section *Routed runs*
+   * - release 1.2, clean checkout, base
+     - f37a2ec (clean clone of ee56057 brought to f37a2ec before its last setup repair)
+     - whole sign-off (SIGNOFF PASS), every own check, ``--release`` (SIGNOFF PASS)
+     - +0.204 (sign-off)
+     - 0
+     - +0.033 fast (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 833,911
+     - *Releases*, section *Release 1.2*
+   * - release 1.2, outdoor change, first pass
+     - f37a2ec
+     - whole sign-off (FAIL: two pins of transition)
+     - +0.193 (sign-off)
+     - 0
+     - +0.034 fast at 60 ps (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 838,474
+     - *Releases*, section *Release 1.2*
+

@@ -112,17 +112,72 @@ one view changed:
      - ``FAIL mode_valid: typ Liberty arcs {{hold clk_ctrl} {setup clk_ctrl}} where register clk is expected``
      - 1
 
+Release 1.2: timing read-back
+-----------------------------
+
+The views of both revisions were built in the clean clone of release 1.2
+from its final files, held as built (``make -o``), four threads. After the
+read-back, ``scripts/time_views.tcl`` timed each set in a fresh session for
+each corner and job: the netlist, that corner's SPEF and the mode's SDC
+against the worst setup and hold of sign-off's run of the same revision,
+within 5 ps, and the Liberty port arcs against flat timing of the same
+boundary paths, within 5 ps (``func``, ``shift`` and ``ports`` at slow,
+typical and fast). The tolerance is 5 ps because the view SPEF and
+sign-off's extraction use the same rules and scale, and the view SDC ties
+each port budget to one register's clock pin where sign-off uses the mean
+arrival, which at a156357 left up to 3.4 ps at typical and fast.
+
+Before the Liberty views were written without the SDC's output load, every
+clock-to-output arc of the a156357 views was 79 to 92 ps pessimistic at slow
+(``out_valid`` rise: Liberty 3.0125 ns, flat 2.9204 ns), because
+``write_timing_model`` built each table on top of the SDC's 20 fF. On the
+release 1.2 views the arcs agree within 0.2 ps.
+
+.. list-table:: Base set (f37a2ec)
+   :header-rows: 1
+
+   * - corner
+     - ``func`` setup, view and sign-off
+     - ``func`` hold, view and sign-off
+     - ``shift`` setup and hold
+     - port arcs
+   * - slow
+     - 0.2044 and 0.2044 ns
+     - 0.1203 and 0.1203 ns
+     - within 0.7 ps
+     - 18 within 0.2 ps
+   * - typical
+     - 1.8514 and 1.8573 ns, **FAIL** (5.9 ps)
+     - 0.0735 and 0.0735 ns
+     - within 0.1 ps
+     - 18 within 0.2 ps
+   * - fast
+     - 2.4748 and 2.4750 ns
+     - 0.0327 and 0.0327 ns
+     - within 0.7 ps
+     - 18 within 0.2 ps
+
+The one miss is the input path from ``base_valid`` to
+``u_row_writer/base_ready`` at typical. Its budget counts from one reference
+register in the view SDC and from the mean arrival in sign-off, and with the
+new tree those two stand 5.9 ps apart at typical. The check is kept as it
+is, and the miss stands in the README's list of weaknesses.
+
+The outdoor set of release 1.2 was not built yet, because its change is
+being built again.
+
 What was not checked
 --------------------
 
-* The SPEF files and the SDCs are written and not read back. ``views.tcl``
-  stops if the corner's capacitance scale (1.12, 1.0, 0.88) did not reach a
-  SPEF's ``C_UNIT``, and the SDCs were only looked at by hand.
+* Until release 1.2 the SPEF files and the SDCs were written and not read
+  back. Since then ``scripts/time_views.tcl`` reads them at every corner and
+  mode.
 * The GDS is a copy of the flow's stream, and the check does not open it.
 * The Liberty files are written in ``func``. The test ports have no arcs
   there, except the ``scan_in`` setup and hold that the scan flops keep, so
   shift timing is left to the ``shift`` SDC.
-* No chip-level timing run has read the views.
+* No chip-level timing run has read the views. The timing read-back times
+  the block alone in its own netlist.
 * Every session with the built tree prints ``STA-1062`` (the generated
   clock ``clk_ctrl`` has no path from ``clk``, since both are ports). Its
   source latency is then zero, so ``clk_ctrl`` starts at its own port, which

@@ -13,14 +13,17 @@ block is built with two luma lanes, the count that the first synthesis chose.
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
 (light blue); the keep-out is hatched](runs/routed.png)
 
-Both revisions are signed off. The base revision (indoor part) and the
-outdoor revision, which is the base with the hold and transition change of
-`eco/` (60 ps hold uncertainty, 0.8 ns transition limit) and is judged by
-`signoff/riverain_ilu_eco.toml`, were built from synthesis and judged by one
-`make signoff` in a clean checkout of a156357: SIGNOFF PASS on both levels,
-with every own check passing. `signoff run ... --release` then passed on
-each level (run record *Release 1.1*). The block has one level, so its own
-timing is the flat timing.
+Release 1.2 recovers power in the clock trees. Both trees are now built by
+the project's own stage (`flow/clock_tree.tcl`) with fanout 8 at every
+level, small buffers sized to their load and chains of small buffers that
+balance every node, and the clock pins stand above the registers' centre of
+mass. The block draws 105.43 mW in the workload at the typical corner,
+against 125.56 mW in release 1.1. Both revisions, the base (indoor part) and
+the outdoor revision with the hold and transition change of `eco/` (judged
+by `signoff/riverain_ilu_eco.toml`), were built from synthesis and judged by
+one `make signoff` in a clean checkout, every stage from f37a2ec's files
+(run record *Releases*, section *Release 1.2*): SIGNOFF PASS on the base, with every own check passing and 105.43 mW, and SIGNOFF FAIL on the outdoor revision by two pins of transition (0.8079 and 0.8051 ns against 0.8 ns), which is being built again. The block has
+one level, so its own timing is the flat timing.
 
 ## RTL freeze
 
@@ -31,110 +34,125 @@ rule gives a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
 
 ## Targets
 
-Figures of the base come from `make signoff` in a clean checkout of
-a156357 (the seventh routed run; its DEF is byte-identical to that of the
-same flow run in the working folder), unless the last column says otherwise.
-The run record is *Closure of the base*, and `runs/signoff.csv` holds
-sign-off's figures.
+Figures of the base come from `make signoff` in a clean checkout of f37a2ec,
+unless the last column says otherwise. The run records are *Clock trees of
+release 1.2* and *Releases*, and `runs/signoff.csv` holds sign-off's
+figures. Release 1.1's figures are in the run record *Releases*, section *Release 1.1*.
 
 | target | limit | base (indoor) | run, commit |
 |---|---|---|---|
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | +0.116 ns worst setup slack (typical +1.861, fast +2.530) | `make signoff`, a156357 |
-| shift at 40 ns | no negative slack | +3.050 ns setup, +0.148 ns hold at slow | `make signoff`, a156357 |
-| read-address loop (address register to A_ADDR) | kept in the records | +3.969 ns | `make report STAGE=6_final`, a156357 |
-| row-buffer read (A_DOUT to capture register) | kept in the records | +1.444 ns | `make report STAGE=6_final`, a156357 |
-| hold, 40 ps uncertainty (90 ps between the clocks) | no negative slack | +0.148 ns slow, +0.079 ns typical, +0.017 ns fast | `make signoff`, a156357 |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, a156357 |
-| port registers | within 500 ps of the mean clock arrival | 0.489 ns at slow | `make signoff`, a156357 |
-| port registers beside their pins | 60 um (the plan's reach) | 24.4 um farthest, 200 registers | `scripts/check_floorplan.py`, a156357 |
-| max transition | 1.2 ns, and the Liberty pin limits | no pin over | `make signoff`, a156357 |
-| clock-pin slew at typical | 150 ps | 104.39 ps worst, no pin over | `make signoff`, a156357 |
-| fanout | 8, clocks too | no pin over | `make signoff`, a156357 |
-| antennas | the kit's rules | no net over | `make signoff`, a156357 |
-| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, a156357 |
-| hold buffers | under 8% of cell area | 0.44% (238 cells) | `scripts/hold_share.py`, a156357 |
-| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 109 ps slow, 80 ps fast | `scripts/clock_skew.tcl`, a156357 |
-| static IR drop | 2% a rail | 0.11% (1.29 mV) at 125.6 mW | `make signoff`, a156357 |
-| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, a156357 |
-| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, a156357 |
-| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties), 61,865 placed | `make signoff`, a156357 |
-| cell area | | 882,308 um2 of standard cells after routing | `make signoff`, a156357 |
-| die | at most 2,731,524 um2 | 2,731,523 um2 (2024.16 x 1349.46 um) | `make signoff`, a156357 |
-| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, a156357 |
-| placement density | under 70% in every 37.8 um bin | 66.7% worst bin | `scripts/check_floorplan.py`, a156357 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, a156357 |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, a156357 |
-| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, a156357 |
-| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, a156357 |
+| power in the workload, typical corner | at most 110 mW | 105.43 mW (clock tree buffers 15.92 mW) | `make signoff`, f37a2ec |
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | +0.204 ns worst setup slack (typical +1.857, fast +2.475) | `make signoff`, f37a2ec |
+| shift at 40 ns | no negative slack | +26.496 ns setup, +0.144 ns hold at slow | `make signoff`, f37a2ec |
+| read-address loop (address register to A_ADDR) | kept in the records | +3.956 ns | `make report STAGE=6_final`, f37a2ec |
+| row-buffer read (A_DOUT to capture register) | kept in the records | +1.464 ns | `make report STAGE=6_final`, f37a2ec |
+| hold, 40 ps uncertainty (90 ps between the clocks) | no negative slack | +0.120 ns slow, +0.074 ns typical, +0.033 ns fast | `make signoff`, f37a2ec |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, f37a2ec |
+| mean register arrival of `clk` at slow | release target 2.0 ns | 2.082 ns (typical 1.319, fast 0.887) | `make signoff`, f37a2ec |
+| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.212 ns slow, 0.127 ns typical, 0.105 ns fast | `make signoff`, f37a2ec |
+| port registers beside their pins | 60 um (the plan's reach) | 24.4 um farthest, 200 registers | `scripts/check_floorplan.py`, f37a2ec |
+| max transition | 1.2 ns, and the Liberty pin limits | no pin over | `make signoff`, f37a2ec |
+| clock-pin slew at typical | 150 ps | 131.34 ps worst, no pin over (198 ps at slow) | `make signoff`, f37a2ec; slow from `make tree-report` on sign-off's wires |
+| fanout | 8, clocks too | no pin over | `make signoff`, f37a2ec |
+| antennas | the kit's rules | no net over | `make signoff`, f37a2ec |
+| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, f37a2ec |
+| hold buffers | under 8% of cell area | 0.36% (183 cells) | `scripts/hold_share.py`, f37a2ec |
+| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 127 ps slow, 45 ps fast | `scripts/clock_skew.tcl`, f37a2ec |
+| static IR drop | 2% a rail | 0.09% (1.09 mV) at 105.43 mW | `make signoff`, f37a2ec |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, f37a2ec |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, f37a2ec |
+| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties), 61,324 placed | `make signoff`, f37a2ec |
+| cell area | | 833,911 um2 of standard cells after routing | `make signoff`, f37a2ec |
+| die | at most 2,731,524 um2 | 2,731,523 um2 (2024.16 x 1349.46 um) | `make signoff`, f37a2ec |
+| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, f37a2ec |
+| placement density | under 70% in every 37.8 um bin | 67.0% worst bin | `scripts/check_floorplan.py`, f37a2ec |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, f37a2ec |
+| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, f37a2ec |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, f37a2ec |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, f37a2ec |
 
 The outdoor revision, from the same `make signoff` in the same clean
-checkout of a156357, which runs `make signoff-eco` on the base it built (run
-record *Outdoor hold and transition ECO*, section *On the signed-off base*):
+checkout of f37a2ec, which runs `make signoff-eco` on the base it built (run
+record *Release 1.2*). This first pass failed sign-off on two pins of
+transition. The change is being built again with 20% slew margin (e337de1),
+and its figures replace these when that run ends.
 
 | target | limit | outdoor | run, commit |
 |---|---|---|---|
-| instances touched | at most 4% | 0.78% (326 added, 119 resized, 40 moved of 61,865) | `make signoff`, a156357 |
-| setup, every corner and mode | no negative slack | +0.150 ns worst (slow, func) | `make signoff`, a156357 |
-| hold, 60 ps uncertainty (110 ps between the clocks) | no negative slack | +0.172 ns slow, +0.086 ns typical, +0.033 ns fast | `make signoff`, a156357 |
-| max transition | 0.8 ns, and the Liberty pin limits | no pin over, worst 0.771 ns (326 over 0.8 ns on the base, worst 0.993 ns) | `make signoff`, a156357 |
-| clock-pin slew at typical | 150 ps | 104.41 ps | `make signoff`, a156357 |
-| port registers | within 500 ps of the mean clock arrival | 0.492 ns | `make signoff`, a156357 |
-| frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff`, a156357 |
-| hold buffers | under 8% of cell area | 0.90% (488 cells) | `scripts/hold_share.py`, a156357 |
-| clock skew between the domains | 150 ps | 105 ps slow, 78 ps fast | `scripts/clock_skew.tcl`, a156357 |
-| DRC, LVS, equivalence | clean | clean | `make signoff`, a156357 |
-| stricter antenna deck | ratio 200, up to 220 may stand | 50 markers, worst 206.8, none failing | `scripts/antenna_strict.sh`, a156357 |
+| power in the workload, typical corner | at most 110 mW | 105.50 mW | `make signoff`, f37a2ec |
+| instances touched | at most 4% | 0.71% (288 added, 139 resized, 40 moved, in two rounds, of 61,324) | `make signoff`, f37a2ec |
+| setup, every corner and mode | no negative slack | +0.193 ns worst (slow, func) | `make signoff`, f37a2ec |
+| hold, 60 ps uncertainty (110 ps between the clocks) | no negative slack | +0.182 ns slow, +0.101 ns typical, +0.034 ns fast | `make signoff`, f37a2ec |
+| max transition | 0.8 ns, and the Liberty pin limits | **2 pins over**: 0.8079 ns at `u_window/luma_window[3][74]` D and 0.8051 ns at a hold buffer, at slow | `make signoff`, f37a2ec |
+| clock-pin slew at typical | 150 ps | 131.34 ps | `make signoff`, f37a2ec |
+| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.219 ns slow, 0.123 ns typical, 0.103 ns fast | `make signoff`, f37a2ec |
+| frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff`, f37a2ec |
+| hold buffers | under 8% of cell area | not run (the pass was stopped once sign-off had failed) | `scripts/hold_share.py`, f37a2ec |
+| clock skew between the domains | 150 ps | not run (the pass was stopped once sign-off had failed) | `scripts/clock_skew.tcl`, f37a2ec |
+| DRC, LVS, equivalence | clean | clean | `make signoff`, f37a2ec |
+| stricter antenna deck | ratio 200, up to 220 may stand | not run (the pass was stopped once sign-off had failed) | `scripts/antenna_strict.sh`, f37a2ec |
 
 ## Release
 
-Release 1.1 is tagged `v1.1`. Both levels are signed off: one `make
-signoff` in a clean checkout of a156357 built and judged both, and
-`signoff run ... --release` passed on each (run record *Release 1.1*).
-Commits after a156357 add only records and documents. Release 1.0 (tag
-`v1.0`, acd7665) went out with the base not signed off, by one clock pin,
-and is replaced by 1.1, whose base layout differs in the clock buffers of
-one leaf and the repairs that followed.
+Release 1.2 is built from commit f37a2ec, and the commits after it change
+records and documents only. The base is signed off. The outdoor revision is not yet: its first pass failed on two pins of transition, and it is being built again with 20% slew margin (e337de1). `signoff run ... --release` passed on the base.
+Release 1.1 stays buildable from a156357 (its records are at acdf994), and
+release 1.0 from acd7665. A checkout of this repository holds no release tags, so the
+table names commits.
 
-| release | level | revision | state | run, commit |
-|---|---|---|---|---|
-| 1.1 | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS, `--release` passes, every own check passes | clean checkout, `make signoff`, a156357; `--release` on the same flow |
-| 1.1 | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS, `--release` passes, every own check passes | clean checkout, `make signoff`, a156357; `--release` on the same flow |
-| 1.0 | `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical | clean checkout, `make signoff`, 5b017fa |
-| 1.0 | `riverain_ilu_eco` | outdoor part | signed off on that base | clean checkout, `make signoff-eco`, f5a2d29 |
+| release | commit | level | revision | state | run |
+|---|---|---|---|---|---|
+| 1.2 | f37a2ec | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, 105.43 mW | clean checkout, `make signoff`; `--release` on its databases |
+| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | not signed off: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow; rebuilt with 20% slew margin, run open | clean checkout, `make signoff`; `--release` on its databases |
+| 1.1 | a156357 (records acdf994) | `riverain_ilu` | base, indoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes, 125.56 mW | clean checkout, `make signoff` |
+| 1.1 | a156357 (records acdf994) | `riverain_ilu_eco` | outdoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes | clean checkout, `make signoff` |
+| 1.0 | acd7665 | `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical | clean checkout, `make signoff`, 5b017fa |
+| 1.0 | acd7665 | `riverain_ilu_eco` | outdoor part | signed off on that base | clean checkout, `make signoff-eco`, f5a2d29 |
+
+Release 1.1 does not meet release 1.2's power goal (110 mW), which the
+locked limits now hold, so a checkout of a156357 judged by the current
+limits would not pass `power_mw`.
 
 The hand-off views of both revisions are built by `make views` (GDS, LEF,
-Liberty at slow, typical and fast, netlist, SPEF, SDC by mode) and read back
-by `scripts/check_views.tcl`; `doc/integration.rst` tells the chip team which
-set belongs to which part. For 1.1 both sets were built in the clean
-checkout of a156357 and read back with 241 passes and no failure each.
+Liberty at slow, typical and fast, netlist, SPEF, SDC by mode), read back by
+`scripts/check_views.tcl` and timed by `scripts/time_views.tcl` against the
+sign-off run of the same revision; `doc/integration.rst` tells the chip team
+which set belongs to which part. For release 1.2 the base set was built in the clean checkout and read back without a failure, and its timing read-back passed at every corner and mode but `func` at typical (below). The outdoor set waits for the outdoor change.
 `LUMA_LANES` = 4 was synthesized and placed but not simulated; the released
 block has 2 lanes.
 
 ## State of the work
 
 Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`, rows 16 to 22 from the review of the
-routed layout), the integration notes (`doc/integration.rst`), the Python
-reference model with its stream and window checks, the full RTL (frozen),
-the self-checking testbench (11 runs, every output word checked), the
-constraints for `func` and `shift`, the flow from synthesis through scan
-stitching, clock trees, routing, three rounds of repair on extracted wires
-and the GDS, the outdoor change in `eco/`, the hand-off views of both
-revisions with their read-back check, and the project's own checks.
+review table (`doc/design_review.rst`, rows 23 to 36 from the review of the
+clock-tree plan and of release 1.1), the integration notes
+(`doc/integration.rst`), the Python reference model with its stream and
+window checks, the full RTL (frozen), the self-checking testbench (11 runs,
+every output word checked), the constraints for `func` and `shift`, the flow
+from synthesis through scan stitching, the project's own clock trees,
+routing, three rounds of repair on extracted wires, a last setup repair by
+resizing, and the GDS, the outdoor change in `eco/`, the hand-off views of
+both revisions with their read-back and timing checks, and the project's own
+checks.
 
-The closure moved the macro block 50 um east to open a column of standard
-cells along the west edge, spread the stream and AXI4-Lite pins along their
-edges, and held every data port register beside its pin during global
-placement. That removed the cause of every miss of the b181793 layout
-(setup -1.184 ns, port skew 1.108 ns, 181 slew misses). Route repair times
-its first round on global routes, after RSZ-0074 was traced to a global
-route run after the clock balance buffers, and it splits far clock leaves
-with one buffer for each group of far registers, which took the last
-clock-pin slew miss (150.08 ps) to 104.39 ps. The run record *Closure of
-the base* gives each run, failed ones too.
+Release 1.2 replaced the tree builder's clock tree (1,478 `sg13g2_buf_16`,
+35.15 mW) with the project's own (run record *Clock trees of release 1.2*),
+moved the clock pins to the west end of the east region, held `rst_n` at 1
+in the shift constraints in place of excepting it, and fixed the Liberty
+views, whose clock-to-output arcs counted the SDC's 20 fF output load twice
+(79 to 92 ps at slow).
 
-Open: nothing. `signoff/pending` was removed with its last row, since
-nothing failed under it.
+Open:
+
+- The release target of 2.0 ns for the mean `clk` register arrival at slow
+  is missed: 2.082 ns. It stands in `signoff/pending` with its cause (the
+  window gate's domain spans the die behind one gate).
+- Route repair's first round times the nets it changes on stale parasitics
+  (below).
+- The timing read-back of the base views fails its 5 ps tolerance at typical
+  on one input path (`base_valid` to `u_row_writer/base_ready`, 5.9 ps): the
+  view SDC counts that budget from one reference register and sign-off from
+  the mean arrival (run record *Hand-off views and their read-back*).
 
 Known weaknesses:
 
@@ -150,20 +168,30 @@ Known weaknesses:
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
-  (`scripts/antenna_strict.sh`) passed on the b181793 GDS (20 markers on one
-  net at ratio 201.1, within 220), on the fifth run's GDS and its outdoor
-  change's GDS (30 markers each), and on the GDS of both revisions at
-  a156357 (60 markers on the base, worst ratio 207.4; 50 on the outdoor
-  change, worst 206.8), all within 220.
+  (`scripts/antenna_strict.sh`) is run on both GDS by `make signoff` (26 markers on the base at f37a2ec, worst ratio 201.7, within 220; not yet run on the outdoor change of release 1.2).
+  The rise from 30 to 60 markers at release 1.1 was not traced.
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
-- Route repair's second and third rounds time the nets they change on
-  placement estimates. Each round's reroutes left fewer misses (49, 18 and 0
-  at the start of the three rounds of the seventh run), so the third round is
-  there to mend the second's.
-- The clock buffers that route repair adds after the tree (split leaves, one
-  early transfer register) are made in the database, because insert_buffer
-  found no pins by name for registers whose names hold brackets.
+- The release run printed under drc that the kit's extra rules were not run
+  on a release of over 10,000 cells. drc passed.
+- The tree is balanced on placement estimates. On the routed wires of the
+  first routed run its `clk` arrivals at slow spread 0.70 ns against 0.28 ns
+  estimated, and `clk_ctrl` came out 0.21 ns later than estimated, which the
+  0.2 ns lead of `CTS_CTRL_LEAD` was meant to absorb. In the release run
+  `clk_ctrl` still came out 0.116 ns late on routed wires, and route repair
+  gave 32 early `clk` transfer registers a `sg13g2_buf_8` of their own.
+  The last setup repair steps up a leaf that those buffers overload (one in
+  the release run).
+- Route repair's rounds time the nets they change on estimates and lost
+  about 0.2 ns each on the nets they rerouted. The last setup repair keeps
+  0.3 ns of margin for that.
+- The first repair round still reads the SPEF over the nets that it changes
+  (in the release run 32 early transfer registers, one clock gate and two
+  SRAM outputs put under buffers of their own), which gives 140 `STA-1651`
+  warnings, so those nets are timed in that round on parasitics that still
+  hold the moved pins. Later rounds and sign-off extract them afresh.
+- `flow/setup_repair.tcl` repeats route repair's net signatures and its
+  reroute, antenna and fill steps rather than sharing them.
 
 ## Building and testing
 
@@ -176,29 +204,30 @@ It regenerates the shared cases and runs the model's checks, runs
 runs the flow through detailed placement (`make place`), the early sign-off
 run on the placed database, the floorplan and chain check
 (`scripts/check_floorplan.py`), the latency check and the four-state check.
-It took 9 minutes on 15 cores at a156357. `make signoff` rebuilds everything
+It took 8.5 minutes on 15 cores at ee56057. `make signoff` rebuilds everything
 from synthesis to the GDS, runs the whole sign-off with `--record`, and then
 runs the project's own checks on the routed database: the floorplan and
 chain check, the clock skew between `clk` and `clk_ctrl` at both corners
 (`scripts/clock_skew.tcl`), the hold-buffer share (`scripts/hold_share.py`),
 the scan shift simulation through every chain (`scripts/scan_shift.sh`), the
 four-state check on the final netlist, the latency check and the kit's
-stricter antenna deck (`scripts/antenna_strict.sh`). It then builds the
-outdoor change on the base (`make eco`) and runs `make signoff-eco`: the
-sign-off of `signoff/riverain_ilu_eco.toml` and the same own checks on the
-change's database, with the frozen macro and grid check
-(`scripts/check_frozen_layout.py`). In a clean checkout of a156357 the
-whole command took 138 minutes on 15 cores, shared with other runs.
+stricter antenna deck (`scripts/antenna_strict.sh`), the last beside the
+outdoor change. It builds that change on the base (`make eco`) and runs
+`make signoff-eco`: the sign-off of `signoff/riverain_ilu_eco.toml` and the
+same own checks on the change's database, with the frozen macro and grid
+check (`scripts/check_frozen_layout.py`). In a clean checkout of f37a2ec the
+command took 50 minutes from synthesis to the base's GDS and 77 minutes to the end of the base's sign-off, on 15 cores shared with other runs.
 
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
 | `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
-| `make repair`, `make route`, `make final` | clock trees and timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`); the final database and GDS |
+| `make cts`, `make repair`, `make route`, `make final` | the clock trees (`flow/clock_tree.tcl`); timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`) and a last setup repair by resizing (`flow/setup_repair.tcl`); the final database and GDS |
+| `make tree-report` | arrival, slew, buffers by size and power of a clock tree per corner, on placement estimates or on a sign-off run's wires (`TREE_SPEF_DIR`) |
 | `make eco` | the outdoor hold and transition change on the base's final database (`eco/`) |
 | `make room` | what the outdoor change will face on the base: slews between 0.8 and 1.2 ns, hold slack under 20 ps, bin density |
 | `make signoff` | both revisions: the whole sign-off run with `--record` and the project's own checks on each |
-| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC), read back by `scripts/check_views.tcl` |
+| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC), read back by `scripts/check_views.tcl` and timed against sign-off by `scripts/time_views.tcl`; `make views-timing-wrong-spef` shows the timing check refusing a wrong SPEF |
 | `make report-place` | timing and congestion of the placed database |
 | `make model-check` | the model's case, window and stream checks |
 | `make ci` | all of the above that CI runs |
