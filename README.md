@@ -16,7 +16,7 @@ block is built with two luma lanes, the count that the first synthesis chose.
 Release 1.2 recovers power in the clock trees. Both trees are now built by
 the project's own stage (`flow/clock_tree.tcl`) with fanout 8 at every
 level, small buffers sized to their load and chains of small buffers that
-balance every node, and the clock pins stand above the registers' centre of
+balance every node, and the clock pins stand near the registers' centre of
 mass. The block draws 105.43 mW in the workload at the typical corner,
 against 125.56 mW in release 1.1. Both revisions, the base (indoor part) and
 the outdoor revision with the hold and transition change of `eco/` (judged
@@ -204,7 +204,7 @@ It regenerates the shared cases and runs the model's checks, runs
 runs the flow through detailed placement (`make place`), the early sign-off
 run on the placed database, the floorplan and chain check
 (`scripts/check_floorplan.py`), the latency check and the four-state check.
-It took 8.5 minutes on 15 cores at ee56057. `make signoff` rebuilds everything
+It took 9.5 minutes on 15 cores at f074a50. `make signoff` rebuilds everything
 from synthesis to the GDS, runs the whole sign-off with `--record`, and then
 runs the project's own checks on the routed database: the floorplan and
 chain check, the clock skew between `clk` and `clk_ctrl` at both corners
