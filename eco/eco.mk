@@ -46,17 +46,26 @@ $(ECO_RESULTS)/base.spef: $(RESULTS)/6_final.odb eco/extract.tcl $(STAGE_COMMON)
 $(ECO_RESULTS)/7_1_eco.spef: $(ECO_RESULTS)/7_1_eco.odb eco/extract.tcl $(STAGE_COMMON)
 	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/7_1_eco_extract.log
 
-# Repair, reroute and fill in two rounds
+$(ECO_RESULTS)/7_2_eco.spef: $(ECO_RESULTS)/7_2_eco.odb eco/extract.tcl $(STAGE_COMMON)
+	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/7_2_eco_extract.log
+
+# Repair, reroute and fill in three rounds
 # The first round times the nets that it changes on placement estimates, so a
-# second round on its extraction mends what the new routes missed.
+# second round on its extraction mends what the new routes missed. On the
+# release 1.2 base the second round's own reroutes still left two or three
+# pins just over 0.8 ns, so a third round mends those.
 ECO_DEPENDS = eco/eco.tcl flow/scan_setup.tcl $(ECO_SDCS) $(STAGE_COMMON) $(ECO_RESULTS)/ECO.settings
 
 $(ECO_RESULTS)/7_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_RESULTS)/base.spef $(ECO_DEPENDS)
 	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/base.spef ECO_OUTPUT=7_1_eco \
 	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/7_1_eco.log
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef $(ECO_DEPENDS)
-	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef ECO_OUTPUT=6_final \
+$(ECO_RESULTS)/7_2_eco.odb: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef $(ECO_DEPENDS)
+	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef ECO_OUTPUT=7_2_eco \
+	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/7_2_eco.log
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/7_2_eco.spef $(ECO_DEPENDS)
+	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_2_eco.spef ECO_OUTPUT=6_final \
 	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/6_final.log
 
 # Stream the GDS
