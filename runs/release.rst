@@ -108,8 +108,12 @@ databases and its ``runs/signoff.csv``, with the lock beside it::
 
 ``lock`` and ``record`` (20 figures) passed. The outdoor change's first pass
 failed sign-off on two pins of transition, so its release run was stopped.
-The change is built again with 20% slew margin on slew repair (e337de1),
-and its sign-off and release run follow.
+A second pass with 20% slew margin on slew repair (e337de1) failed on three
+pins (0.8234 ns worst at ``u_window/chroma_window[1][79]`` D), after 1.16%
+and 0.08% touched in its two rounds: the last round's reroutes come out
+slower than their estimate whatever the margin. The change is built again
+with a third round on the second round's extraction (3d7ac94), and its
+sign-off and release run follow.
 
 Views
 ~~~~~

@@ -22,7 +22,7 @@ against 125.56 mW in release 1.1. Both revisions, the base (indoor part) and
 the outdoor revision with the hold and transition change of `eco/` (judged
 by `signoff/riverain_ilu_eco.toml`), were built from synthesis and judged by
 one `make signoff` in a clean checkout, every stage from f37a2ec's files
-(run record *Releases*, section *Release 1.2*): SIGNOFF PASS on the base, with every own check passing and 105.43 mW, and SIGNOFF FAIL on the outdoor revision by two pins of transition (0.8079 and 0.8051 ns against 0.8 ns), which is being built again. The block has
+(run record *Releases*, section *Release 1.2*): SIGNOFF PASS on the base, with every own check passing and 105.43 mW, and SIGNOFF FAIL on the outdoor revision by two pins of transition (0.8079 and 0.8051 ns against 0.8 ns), which is being built again with a third repair round. The block has
 one level, so its own timing is the flat timing.
 
 ## RTL freeze
@@ -73,9 +73,10 @@ figures. Release 1.1's figures are in the run record *Releases*, section *Releas
 
 The outdoor revision, from the same `make signoff` in the same clean
 checkout of f37a2ec, which runs `make signoff-eco` on the base it built (run
-record *Release 1.2*). This first pass failed sign-off on two pins of
-transition. The change is being built again with 20% slew margin (e337de1),
-and its figures replace these when that run ends.
+record *Releases*, section *Release 1.2*). This first pass failed sign-off
+on two pins of transition. A second pass with 20% slew margin (e337de1)
+failed on three (0.8234 ns worst). The change is being built again with a
+third round (3d7ac94), and its figures replace these when that run ends.
 
 | target | limit | outdoor | run, commit |
 |---|---|---|---|
@@ -95,7 +96,7 @@ and its figures replace these when that run ends.
 ## Release
 
 Release 1.2 is built from commit f37a2ec, and the commits after it change
-records and documents only. The base is signed off. The outdoor revision is not yet: its first pass failed on two pins of transition, and it is being built again with 20% slew margin (e337de1). `signoff run ... --release` passed on the base.
+records and documents only. The base is signed off. The outdoor revision is not yet: its first pass failed on two pins of transition and a second, with 20% slew margin (e337de1), on three, and it is being built again with a third repair round (3d7ac94). `signoff run ... --release` passed on the base.
 Release 1.1 stays buildable from a156357 (its records are at acdf994), and
 release 1.0 from acd7665. A checkout of this repository holds no release tags, so the
 table names commits.
@@ -103,7 +104,7 @@ table names commits.
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
 | 1.2 | f37a2ec | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, 105.43 mW | clean checkout, `make signoff`; `--release` on its databases |
-| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | not signed off: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow; rebuilt with 20% slew margin, run open | clean checkout, `make signoff`; `--release` on its databases |
+| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | not signed off: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow, then three at up to 0.8234 ns with 20% slew margin; a third repair round is running | clean checkout, `make signoff`; `--release` on its databases |
 | 1.1 | a156357 (records acdf994) | `riverain_ilu` | base, indoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes, 125.56 mW | clean checkout, `make signoff` |
 | 1.1 | a156357 (records acdf994) | `riverain_ilu_eco` | outdoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes | clean checkout, `make signoff` |
 | 1.0 | acd7665 | `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical | clean checkout, `make signoff`, 5b017fa |
