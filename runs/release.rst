@@ -4,8 +4,9 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 recovers power in the clock trees. Its flow is that of f37a2ec;
-later commits change records and documents only.
+Release 1.2 recovers power in the clock trees. Its base is built from
+f37a2ec. Later commits change records and documents, and the outdoor
+change's make rules (e337de1, 3d7ac94), which no stage of the base reads.
 
 One command from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,8 +95,9 @@ third round (3d7ac94), and its figures replace these when that run ends.
 
 ## Release
 
-Release 1.2 is built from commit f37a2ec, and the commits after it change
-records and documents only. The base is signed off. The outdoor revision is not yet: its first pass failed on two pins of transition and a second, with 20% slew margin (e337de1), on three, and it is being built again with a third repair round (3d7ac94). `signoff run ... --release` passed on the base.
+Release 1.2's base is built from commit f37a2ec. Later commits change
+records and documents, and the outdoor change's make rules (e337de1,
+3d7ac94), which no stage of the base reads. The base is signed off. The outdoor revision is not yet: its first pass failed on two pins of transition and a second, with 20% slew margin (e337de1), on three, and it is being built again with a third repair round (3d7ac94). `signoff run ... --release` passed on the base.
 Release 1.1 stays buildable from a156357 (its records are at acdf994), and
 release 1.0 from acd7665. A checkout of this repository holds no release tags, so the
 table names commits.
