@@ -5,10 +5,8 @@ export ECO_RESULTS ?= $(CURDIR)/build/flow/$(ECO_RUN)
 
 # Repair settings
 # New nets are timed on placement estimates, which run straight through the
-# macros, so slew and capacitance are repaired with a margin. With 10% on
-# slew, two pins of the release 1.2 change came out at 0.808 and 0.805 ns
-# against 0.8 ns after the second round's reroutes.
-export ECO_SLEW_MARGIN ?= 20
+# macros, so slew and capacitance are repaired with a margin.
+export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
 # Hold is repaired with 50 ps to spare, because rerouted nets came out up to
 # 56 ps short of their estimate at fast in a trial.
@@ -46,26 +44,17 @@ $(ECO_RESULTS)/base.spef: $(RESULTS)/6_final.odb eco/extract.tcl $(STAGE_COMMON)
 $(ECO_RESULTS)/7_1_eco.spef: $(ECO_RESULTS)/7_1_eco.odb eco/extract.tcl $(STAGE_COMMON)
 	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/7_1_eco_extract.log
 
-$(ECO_RESULTS)/7_2_eco.spef: $(ECO_RESULTS)/7_2_eco.odb eco/extract.tcl $(STAGE_COMMON)
-	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/7_2_eco_extract.log
-
-# Repair, reroute and fill in three rounds
+# Repair, reroute and fill in two rounds
 # The first round times the nets that it changes on placement estimates, so a
-# second round on its extraction mends what the new routes missed. On the
-# release 1.2 base the second round's own reroutes still left two or three
-# pins just over 0.8 ns, so a third round mends those.
+# second round on its extraction mends what the new routes missed.
 ECO_DEPENDS = eco/eco.tcl flow/scan_setup.tcl $(ECO_SDCS) $(STAGE_COMMON) $(ECO_RESULTS)/ECO.settings
 
 $(ECO_RESULTS)/7_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_RESULTS)/base.spef $(ECO_DEPENDS)
 	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/base.spef ECO_OUTPUT=7_1_eco \
 	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/7_1_eco.log
 
-$(ECO_RESULTS)/7_2_eco.odb: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef $(ECO_DEPENDS)
-	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef ECO_OUTPUT=7_2_eco \
-	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/7_2_eco.log
-
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/7_2_eco.spef $(ECO_DEPENDS)
-	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_2_eco.spef ECO_OUTPUT=6_final \
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef $(ECO_DEPENDS)
+	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef ECO_OUTPUT=6_final \
 	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/6_final.log
 
 # Stream the GDS
