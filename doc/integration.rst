@@ -9,10 +9,10 @@ one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22. ``LUMA_LANES`` = 4 was synthesized and placed,
 but it was never simulated and is not delivered.
 
-The base revision of release 1.2 is signed off. Its outdoor revision is being
-built again after failing sign-off on two pins of transition. Until it is
-signed off, the latest signed-off outdoor set is release 1.1's, built on
-release 1.1's own base with the clock pins above the spine. Figures marked f37a2ec come from ``make signoff`` in a clean
+The base revision of release 1.2 is signed off. Its outdoor revision is not:
+it misses the 0.8 ns transition limit on two pins (0.8079 and 0.8051 ns at
+slow). The latest signed-off outdoor set is release 1.1's, built on release
+1.1's own base with the clock pins above the spine. Figures marked f37a2ec come from ``make signoff`` in a clean
 checkout of that commit, the flow of release 1.2.
 
 View sets

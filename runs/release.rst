@@ -4,9 +4,9 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 recovers power in the clock trees. Its base is built from
-f37a2ec. Later commits change records and documents, and the outdoor
-change's make rules (e337de1, 3d7ac94), which no stage of the base reads.
+Release 1.2 recovers power in the clock trees. It is built from f37a2ec.
+Later commits change records and documents, and the outdoor change's make
+rules, which two of its passes changed and 32193cc restored.
 
 One command from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -36,7 +36,7 @@ stricter antenna deck on its GDS passed beside the outdoor change.
      - floorplan and chains, clock skew (-127 ps slow, 45 ps fast), hold
        buffers 0.36%, scan shift 8 of 8, four-state, latency 9 cycles,
        stricter antenna deck (26 markers, worst ratio 201.7, all within 220): all pass
-   * - ``riverain_ilu_eco`` (outdoor part)
+   * - ``riverain_ilu_eco`` (outdoor part), best of three passes
      - ``SIGNOFF FAIL riverain_ilu_eco (not signed off): 29 passed; failed:
        electrical``: two pins over 0.8 ns at slow (0.8079 ns at
        ``u_window/luma_window[3][74]`` D, 0.8051 ns at ``hold30266/X``)
@@ -107,14 +107,44 @@ databases and its ``runs/signoff.csv``, with the lock beside it::
     signoff run signoff/riverain_ilu.toml --release -j 6 -D run=lanes2 --out build/release/riverain_ilu
     SIGNOFF PASS riverain_ilu: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``lock`` and ``record`` (20 figures) passed. The outdoor change's first pass
-failed sign-off on two pins of transition, so its release run was stopped.
-A second pass with 20% slew margin on slew repair (e337de1) failed on three
-pins (0.8234 ns worst at ``u_window/chroma_window[1][79]`` D), after 1.16%
-and 0.08% touched in its two rounds: the last round's reroutes come out
-slower than their estimate whatever the margin. The change is built again
-with a third round on the second round's extraction (3d7ac94), and its
-sign-off and release run follow.
+``lock`` and ``record`` (20 figures) passed. The outdoor change failed
+sign-off, so it had no release run.
+
+Outdoor change
+~~~~~~~~~~~~~~
+
+Three passes of the outdoor change on the base each left pins just over the
+0.8 ns transition limit at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - rules
+     - touched
+     - pins over 0.8 ns at slow
+   * - 1
+     - two rounds, 10% slew margin (f37a2ec)
+     - 0.71%
+     - 2 (0.8079 ns at ``u_window/luma_window[3][74]`` D, 0.8051 ns at
+       ``hold30266/X``)
+   * - 2
+     - two rounds, 20% slew margin (e337de1)
+     - 1.16% and 0.08%
+     - 3 (0.8234 ns at ``u_window/chroma_window[1][79]`` D)
+   * - 3
+     - three rounds, 20% slew margin (3d7ac94)
+     - 1.16%, 0.08% and 0.02%
+     - 7 (0.8346 ns at ``place27370/A``)
+
+Every pass estimated no miss, or three at most, on its last round, and the
+nets that round rerouted came out slower than their placement estimate. In
+pass 3, ``repair_design`` left three misses on its own estimate (0.823 ns at
+``u_window/chroma_window[1][79]`` D) and its ten new buffers' reroutes added
+more. The make rules of pass 1, the best, are restored (32193cc). Every
+other check of pass 1 passed, with 105.50 mW, setup +0.193 ns and hold
++0.034 ns at fast with 60 ps uncertainty. Its own checks were not run, since
+the pass was stopped once sign-off had failed.
 
 Views
 ~~~~~
@@ -123,7 +153,7 @@ Views
 read-back passed, and the timing read-back passed at every corner and mode
 but ``func`` at typical, by 0.9 ps over its tolerance (run record *Hand-off
 views and their read-back*, section *Release 1.2: timing read-back*). The
-outdoor set waits for the outdoor change.
+outdoor set was not built, because its change is not signed off.
 
 Release 1.1
 -----------

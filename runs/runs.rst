@@ -270,4 +270,14 @@ result.
      - 0 (router); 0 deck markers
      - 838,474
      - *Releases*, section *Release 1.2*
+   * - release 1.2, outdoor change, passes 2 and 3
+     - e337de1 (20% slew margin), 3d7ac94 (third round)
+     - whole sign-off (FAIL: 3, then 7 pins of transition)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Releases*, section *Release 1.2*
 

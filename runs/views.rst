@@ -163,8 +163,8 @@ register in the view SDC and from the mean arrival in sign-off, and with the
 new tree those two stand 5.9 ps apart at typical. The check is kept as it
 is, and the miss stands in the README's list of weaknesses.
 
-The outdoor set of release 1.2 was not built yet, because its change is
-being built again.
+The outdoor set of release 1.2 was not built, because its change is not
+signed off.
 
 What was not checked
 --------------------

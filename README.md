@@ -22,7 +22,7 @@ against 125.56 mW in release 1.1. Both revisions, the base (indoor part) and
 the outdoor revision with the hold and transition change of `eco/` (judged
 by `signoff/riverain_ilu_eco.toml`), were built from synthesis and judged by
 one `make signoff` in a clean checkout, every stage from f37a2ec's files
-(run record *Releases*, section *Release 1.2*): SIGNOFF PASS on the base, with every own check passing and 105.43 mW, and SIGNOFF FAIL on the outdoor revision by two pins of transition (0.8079 and 0.8051 ns against 0.8 ns), which is being built again with a third repair round. The block has
+(run record *Releases*, section *Release 1.2*): SIGNOFF PASS on the base, with every own check passing and 105.43 mW, and SIGNOFF FAIL on the outdoor revision by two pins of transition (0.8079 and 0.8051 ns against 0.8 ns), the best of three passes. The block has
 one level, so its own timing is the flat timing.
 
 ## RTL freeze
@@ -73,10 +73,11 @@ figures. Release 1.1's figures are in the run record *Releases*, section *Releas
 
 The outdoor revision, from the same `make signoff` in the same clean
 checkout of f37a2ec, which runs `make signoff-eco` on the base it built (run
-record *Releases*, section *Release 1.2*). This first pass failed sign-off
-on two pins of transition. A second pass with 20% slew margin (e337de1)
-failed on three (0.8234 ns worst). The change is being built again with a
-third round (3d7ac94), and its figures replace these when that run ends.
+record *Releases*, section *Release 1.2*). This pass is the best of three and
+is not signed off: it failed on two pins of transition. A second pass with
+20% slew margin (e337de1) left three pins over (0.8234 ns worst), and a third
+round on top of that (3d7ac94) left seven (0.8346 ns). The make rules of
+this first pass are those of the current commit again.
 
 | target | limit | outdoor | run, commit |
 |---|---|---|---|
@@ -95,9 +96,9 @@ third round (3d7ac94), and its figures replace these when that run ends.
 
 ## Release
 
-Release 1.2's base is built from commit f37a2ec. Later commits change
-records and documents, and the outdoor change's make rules (e337de1,
-3d7ac94), which no stage of the base reads. The base is signed off. The outdoor revision is not yet: its first pass failed on two pins of transition and a second, with 20% slew margin (e337de1), on three, and it is being built again with a third repair round (3d7ac94). `signoff run ... --release` passed on the base.
+Release 1.2 is built from commit f37a2ec. Later commits change records and
+documents, and the outdoor change's make rules, which two of its passes
+changed (e337de1, 3d7ac94) and 32193cc restored to f37a2ec's. The base is signed off. The outdoor revision is not: the best of three passes left two pins at 0.8079 and 0.8051 ns against the 0.8 ns transition limit, and it stands in `signoff/pending`. `signoff run ... --release` passed on the base.
 Release 1.1 stays buildable from a156357 (its records are at acdf994), and
 release 1.0 from acd7665. A checkout of this repository holds no release tags, so the
 table names commits.
@@ -105,7 +106,7 @@ table names commits.
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
 | 1.2 | f37a2ec | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, 105.43 mW | clean checkout, `make signoff`; `--release` on its databases |
-| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | not signed off: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow, then three at up to 0.8234 ns with 20% slew margin; a third repair round is running | clean checkout, `make signoff`; `--release` on its databases |
+| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | **not signed off**: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow, the best of three passes; no `--release` run | clean checkout, `make signoff`; `--release` on its databases |
 | 1.1 | a156357 (records acdf994) | `riverain_ilu` | base, indoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes, 125.56 mW | clean checkout, `make signoff` |
 | 1.1 | a156357 (records acdf994) | `riverain_ilu_eco` | outdoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes | clean checkout, `make signoff` |
 | 1.0 | acd7665 | `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical | clean checkout, `make signoff`, 5b017fa |
@@ -119,7 +120,7 @@ The hand-off views of both revisions are built by `make views` (GDS, LEF,
 Liberty at slow, typical and fast, netlist, SPEF, SDC by mode), read back by
 `scripts/check_views.tcl` and timed by `scripts/time_views.tcl` against the
 sign-off run of the same revision; `doc/integration.rst` tells the chip team
-which set belongs to which part. For release 1.2 the base set was built in the clean checkout and read back without a failure, and its timing read-back passed at every corner and mode but `func` at typical (below). The outdoor set waits for the outdoor change.
+which set belongs to which part. For release 1.2 the base set was built in the clean checkout and read back without a failure, and its timing read-back passed at every corner and mode but `func` at typical (below). The outdoor set of release 1.2 was not built, because its change is not signed off.
 `LUMA_LANES` = 4 was synthesized and placed but not simulated; the released
 block has 2 lanes.
 
@@ -146,6 +147,10 @@ views, whose clock-to-output arcs counted the SDC's 20 fF output load twice
 
 Open:
 
+- The outdoor revision of release 1.2 is not signed off: the best of three
+  passes left two pins just over the 0.8 ns transition limit at slow (0.8079
+  and 0.8051 ns). Each pass's last round rerouted nets that came out slower
+  than their estimate. It stands in `signoff/pending`.
 - The release target of 2.0 ns for the mean `clk` register arrival at slow
   is missed: 2.082 ns. It stands in `signoff/pending` with its cause (the
   window gate's domain spans the die behind one gate).
