@@ -40,8 +40,10 @@ stricter antenna deck on its GDS passed beside the outdoor change.
      - ``SIGNOFF FAIL riverain_ilu_eco (not signed off): 29 passed; failed:
        electrical``: two pins over 0.8 ns at slow (0.8079 ns at
        ``u_window/luma_window[3][74]`` D, 0.8051 ns at ``hold30266/X``)
-     - frozen macros and grid pass; the rest of the pass was stopped once
-       sign-off had failed
+     - frozen macros and grid, floorplan and chains, clock skew (127 ps
+       slow, 46 ps fast) and hold buffers (0.65%) pass; the pass was stopped
+       during the scan shift check, so scan shift, four-state, latency and
+       the stricter antenna deck did not run on it
 
 ``record`` wrote ``runs/signoff.csv`` instead of comparing with it. The file
 it wrote is the one committed.
@@ -143,8 +145,10 @@ pass 3, ``repair_design`` left three misses on its own estimate (0.823 ns at
 ``u_window/chroma_window[1][79]`` D) and its ten new buffers' reroutes added
 more. The make rules of pass 1, the best, are restored (32193cc). Every
 other check of pass 1 passed, with 105.50 mW, setup +0.193 ns and hold
-+0.034 ns at fast with 60 ps uncertainty. Its own checks were not run, since
-the pass was stopped once sign-off had failed.
++0.034 ns at fast with 60 ps uncertainty. Its frozen layout, floorplan, clock skew
+and hold-buffer checks passed. It was stopped during its scan shift check,
+so that check, four-state, latency and the stricter antenna deck did not
+run on it.
 
 Views
 ~~~~~

@@ -89,10 +89,10 @@ this first pass are those of the current commit again.
 | clock-pin slew at typical | 150 ps | 131.34 ps | `make signoff`, f37a2ec |
 | port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.219 ns slow, 0.123 ns typical, 0.103 ns fast | `make signoff`, f37a2ec |
 | frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff`, f37a2ec |
-| hold buffers | under 8% of cell area | not run (the pass was stopped once sign-off had failed) | `scripts/hold_share.py`, f37a2ec |
-| clock skew between the domains | 150 ps | not run (the pass was stopped once sign-off had failed) | `scripts/clock_skew.tcl`, f37a2ec |
+| hold buffers | under 8% of cell area | 0.65% (338 cells) | `scripts/hold_share.py`, f37a2ec |
+| clock skew between the domains | 150 ps | 127 ps slow, 46 ps fast | `scripts/clock_skew.tcl`, f37a2ec |
 | DRC, LVS, equivalence | clean | clean | `make signoff`, f37a2ec |
-| stricter antenna deck | ratio 200, up to 220 may stand | not run (the pass was stopped once sign-off had failed) | `scripts/antenna_strict.sh`, f37a2ec |
+| stricter antenna deck | ratio 200, up to 220 may stand | not run: the pass was stopped during the scan shift check, after sign-off had failed | `scripts/antenna_strict.sh`, f37a2ec |
 
 ## Release
 
