@@ -116,7 +116,7 @@ $(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract_stage.tcl $(STAGE_COMMON)
 # still leave a few misses, so two more rounds on their extraction repair
 # them on placement estimates, each with fewer changes (886 nets, then 123,
 # in the fourth run).
-ROUTE_REPAIR_DEPENDS = flow/route_repair.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE_REPAIR.settings
+ROUTE_REPAIR_DEPENDS = flow/route_repair.tcl flow/reroute.tcl flow/scan_setup.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/ROUTE_REPAIR.settings
 
 $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_detail_route.odb $(RESULTS)/5_3_detail_route.spef $(ROUTE_REPAIR_DEPENDS)
 	REPAIR_INPUT=5_3_detail_route REPAIR_OUTPUT=5_4_route_repair REPAIR_ESTIMATE=global_route $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_4_route_repair.log
@@ -128,7 +128,7 @@ $(RESULTS)/5_6_route_repair.odb: $(RESULTS)/5_5_route_repair.odb $(RESULTS)/5_5_
 	REPAIR_INPUT=5_5_route_repair REPAIR_OUTPUT=5_6_route_repair REPAIR_ESTIMATE=placement $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_6_route_repair.log
 
 # Setup repair by resizing on the last round's extracted wires
-$(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_route_repair.spef flow/setup_repair.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/SETUP_REPAIR.settings
+$(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_route_repair.spef flow/setup_repair.tcl flow/reroute.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/SETUP_REPAIR.settings
 	$(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_7_setup_repair.log
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_7_setup_repair.odb flow/final.tcl $(STAGE_COMMON)

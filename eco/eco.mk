@@ -12,9 +12,18 @@ export ECO_CAP_MARGIN ?= 10
 # 56 ps short of their estimate at fast in a trial.
 export ECO_HOLD_MARGIN ?= 0.05
 export ECO_HOLD_BUFFER_PERCENT ?= 3
-ECO_VARS = $(ROUTE_REPAIR_VARS) ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT
 
-.PHONY: eco signoff-eco
+# Transition repair on extracted wires
+# Pins over the limit less the margin get a larger driver or a buffer, and
+# the change is extracted again, for at most the given number of passes.
+export ECO_SLEW_LIMIT ?= 0.8
+export ECO_SLEW_REPAIR_MARGIN ?= 5
+export ECO_SLEW_BUFFER ?= sg13g2_buf_8
+ECO_SLEW_REPAIR_PASSES ?= 3
+ECO_VARS = $(ROUTE_REPAIR_VARS) ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT \
+	ECO_SLEW_LIMIT ECO_SLEW_REPAIR_MARGIN ECO_SLEW_BUFFER ECO_SLEW_REPAIR_PASSES
+
+.PHONY: eco signoff-eco eco-diagnosis
 
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 
@@ -41,21 +50,53 @@ $(ECO_RESULTS)/base.spef: $(RESULTS)/6_final.odb eco/extract.tcl $(STAGE_COMMON)
 	@mkdir -p $(ECO_RESULTS)
 	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/base_extract.log
 
-$(ECO_RESULTS)/7_1_eco.spef: $(ECO_RESULTS)/7_1_eco.odb eco/extract.tcl $(STAGE_COMMON)
-	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/7_1_eco_extract.log
+$(ECO_RESULTS)/7_1_eco.spef $(ECO_RESULTS)/7_2_eco.spef: $(ECO_RESULTS)/%.spef: $(ECO_RESULTS)/%.odb eco/extract.tcl $(STAGE_COMMON)
+	ECO_INPUT=$< ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/$*_extract.log
 
 # Repair, reroute and fill in two rounds
-# The first round times the nets that it changes on placement estimates, so a
-# second round on its extraction mends what the new routes missed.
-ECO_DEPENDS = eco/eco.tcl flow/scan_setup.tcl $(ECO_SDCS) $(STAGE_COMMON) $(ECO_RESULTS)/ECO.settings
+# The first round times the nets that it changes on placement estimates, so
+# a second round on its extraction mends what the new routes missed.
+ECO_DEPENDS = eco/session.tcl flow/reroute.tcl flow/scan_setup.tcl $(ECO_SDCS) $(STAGE_COMMON) $(ECO_RESULTS)/ECO.settings
 
-$(ECO_RESULTS)/7_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_RESULTS)/base.spef $(ECO_DEPENDS)
+$(ECO_RESULTS)/7_1_eco.odb: $(RESULTS)/6_final.odb $(ECO_RESULTS)/base.spef eco/eco.tcl $(ECO_DEPENDS)
 	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/base.spef ECO_OUTPUT=7_1_eco \
 	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/7_1_eco.log
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef $(ECO_DEPENDS)
-	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef ECO_OUTPUT=6_final \
-	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/6_final.log
+$(ECO_RESULTS)/7_2_eco.odb: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef eco/eco.tcl $(ECO_DEPENDS)
+	ECO_INPUT=$< ECO_SPEF=$(ECO_RESULTS)/7_1_eco.spef ECO_OUTPUT=7_2_eco \
+	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/7_2_eco.log
+
+# Mend transitions on the extracted wires of the last round
+# Each pass stops early when no pin is over the target. The target then
+# fails if a pin is still over the limit on the last extraction.
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/7_2_eco.spef eco/slew_repair.tcl $(ECO_DEPENDS)
+	rm -f $(ECO_RESULTS)/7_3_slew_*
+	input=7_2_eco; \
+	for pass in $$(seq $(ECO_SLEW_REPAIR_PASSES)); do \
+	  ECO_INPUT=$(ECO_RESULTS)/$$input.odb ECO_SPEF=$(ECO_RESULTS)/$$input.spef ECO_OUTPUT=7_3_slew_$$pass \
+	    $(OPENROAD) eco/slew_repair.tcl 2>&1 | tee $(ECO_RESULTS)/7_3_slew_$$pass.log || exit 1; \
+	  [ -f $(ECO_RESULTS)/7_3_slew_$$pass.odb ] || break; \
+	  ECO_INPUT=$(ECO_RESULTS)/7_3_slew_$$pass.odb ECO_SPEF=$(ECO_RESULTS)/7_3_slew_$$pass.spef \
+	    $(OPENROAD) eco/extract.tcl 2>&1 | tee $(ECO_RESULTS)/7_3_slew_$${pass}_extract.log || exit 1; \
+	  input=7_3_slew_$$pass; \
+	done; \
+	ECO_INPUT=$(ECO_RESULTS)/$$input.odb ECO_SPEF=$(ECO_RESULTS)/$$input.spef ECO_OUTPUT=6_final ECO_SLEW_CHECK=1 \
+	  $(OPENROAD) eco/slew_repair.tcl 2>&1 | tee $(ECO_RESULTS)/6_final_slew_check.log || exit 1; \
+	for kind in odb def v; do cp $(ECO_RESULTS)/$$input.$$kind $(ECO_RESULTS)/6_final.$$kind; done
+
+# Diagnose the pins near the transition limit on each extraction
+# Each table names the step that made each pin's net (eco.tcl records them).
+ECO_DIAGNOSIS_THRESHOLD ?= 0.76
+eco-diagnosis: $(ECO_RESULTS)/6_final.odb scripts/slew_diagnosis.tcl
+	made=""; \
+	for stage in 7_1_eco 7_2_eco $$(cd $(ECO_RESULTS) && ls 7_3_slew_*.made 2>/dev/null | sed 's/\.made$$//' | sort); do \
+	  [ -f $(ECO_RESULTS)/$$stage.spef ] || continue; \
+	  made="$$made $$stage=$(ECO_RESULTS)/$$stage.made"; \
+	  DIAG_DATABASE=$(ECO_RESULTS)/$$stage.odb DIAG_SPEF=$(ECO_RESULTS)/$$stage.spef DIAG_SDC=$(ECO_RESULTS)/func.sdc \
+	    DIAG_THRESHOLD=$(ECO_DIAGNOSIS_THRESHOLD) \
+	    DIAG_MADE="$$made" DIAG_REPORT=$(ECO_RESULTS)/$$stage.slew.txt \
+	    $(OPENROAD) scripts/slew_diagnosis.tcl 2>&1 | tee $(ECO_RESULTS)/$${stage}_diagnosis.log || exit 1; \
+	done
 
 # Stream the GDS
 # KLayout reads the LEF paths in the .lyt relative to the DEF's folder, so

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan_setup.tcl
 source [file dirname [info script]]/transfer_skew.tcl
+source [file dirname [info script]]/reroute.tcl
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
 open_stage $input
@@ -57,20 +58,6 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "route repair: [llength $macro_outputs] macro outputs over their capacitance limit"
-
-# Record every net's pins and their cells
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 
 # Set up the legalizer before any buffer goes in
 # insert_buffer legalizes its new cell and crashed (SIGFPE in the
@@ -301,39 +288,6 @@ detailed_placement
 check_placement -verbose
 
 # Reroute the nets whose pins changed or moved
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "route repair: rerouting $rerouted nets"
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/$::output.congestion.rpt
-detailed_route \
-  -output_drc $::env(RESULTS)/$::output.drc.rpt \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-  -verbose 1
-
-# Repair antennas on the final wires
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  repair_antennas $::env(ANTENNA_DIODE)
-  detailed_route \
-    -output_drc $::env(RESULTS)/$::output.drc.rpt \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -verbose 1
-}
-check_antennas -report_file $::env(RESULTS)/$::output.antenna.rpt
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+reroute_changed $before "route repair" $::env(RESULTS)/$output
 
 save_stage $output

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan_setup.tcl
+source [file dirname [info script]]/reroute.tcl
 open_stage 5_6_route_repair
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -9,21 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set block [ord::get_db_block]
 
-# Record every net's pins and their cells
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 remove_fillers
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
@@ -97,37 +84,6 @@ detailed_placement
 check_placement -verbose
 
 # Reroute the nets whose pins changed or moved
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "setup repair: rerouting $rerouted nets"
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_7_setup_repair.congestion.rpt
-detailed_route \
-  -output_drc $::env(RESULTS)/5_7_setup_repair.drc.rpt \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-  -verbose 1
-
-# Repair antennas on the final wires
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  repair_antennas $::env(ANTENNA_DIODE)
-  detailed_route \
-    -output_drc $::env(RESULTS)/5_7_setup_repair.drc.rpt \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -verbose 1
-}
-check_antennas -report_file $::env(RESULTS)/5_7_setup_repair.antenna.rpt
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+reroute_changed $before "setup repair" $::env(RESULTS)/5_7_setup_repair
 
 save_stage 5_7_setup_repair

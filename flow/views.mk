@@ -26,7 +26,7 @@ define view_set
 $(1)_VIEWS = $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v \
 	$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
 $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).gds: $(2)/6_final.gds
 	@mkdir -p $$(@D)
@@ -46,15 +46,18 @@ $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef: 
 	VIEW_JOB=$$* VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(3) VIEWS_OUT=$$(@D) \
 	  $$(OPENROAD) flow/views.tcl 2>&1 | tee $$(@D)/timing_$$*.log
 
-$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func.sdc: $(2)/6_final.odb $(3) $(VIEW_SCRIPTS)
+# One SDC for each mode and corner, since the mean clock arrival that the
+# port budgets count from differs by corner. It is read from that corner's
+# SPEF, as handed off.
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func_%.sdc: $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef $(2)/6_final.odb $(3) $(VIEW_SCRIPTS)
 	@mkdir -p $$(@D)
-	VIEW_JOB=func VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(3) VIEWS_OUT=$$(@D) \
-	  $$(OPENROAD) flow/views.tcl 2>&1 | tee $$(@D)/constraints_func.log
+	VIEW_JOB=func VIEW_CORNER=$$* VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(3) VIEWS_OUT=$$(@D) \
+	  $$(OPENROAD) flow/views.tcl 2>&1 | tee $$(@D)/constraints_func_$$*.log
 
-$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_shift.sdc: $(2)/6_final.odb $(4) $(VIEW_SCRIPTS)
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_shift_%.sdc: $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_%.spef $(2)/6_final.odb $(4) $(VIEW_SCRIPTS)
 	@mkdir -p $$(@D)
-	VIEW_JOB=shift VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(4) VIEWS_OUT=$$(@D) \
-	  $$(OPENROAD) flow/views.tcl 2>&1 | tee $$(@D)/constraints_shift.log
+	VIEW_JOB=shift VIEW_CORNER=$$* VIEW_DATABASE=$(2)/6_final.odb VIEW_SDC=$(4) VIEWS_OUT=$$(@D) \
+	  $$(OPENROAD) flow/views.tcl 2>&1 | tee $$(@D)/constraints_shift_$$*.log
 
 # Read the set back as the chip would, against its own database
 views-$(1)-check: $$($(1)_VIEWS) scripts/check_views.tcl
@@ -71,7 +74,7 @@ views-$(1)-timing: $$($(1)_VIEWS) scripts/time_views.tcl
 	      $$(OPENROAD) scripts/time_views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/time_$$$${corner}_$$$$job.log || status=1; \
 	  done; \
 	done; \
-	grep -h "^FAIL" $(VIEWS_DIR)/$(1)/time_*.log || true; \
+	grep -h "^FAIL" $(foreach corner,$(VIEW_CORNERS),$(foreach job,$(VIEW_MODES) ports,$(VIEWS_DIR)/$(1)/time_$(corner)_$(job).log)) || true; \
 	exit $$$$status
 
 views-$(1): views-$(1)-check views-$(1)-timing

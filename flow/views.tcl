@@ -87,23 +87,106 @@ if {$job eq "abstract"} {
   exit
 }
 
-# Write the constraints of one mode
-# The port budgets are resolved against the built tree at both sign-off
-# corners, so the SDC names the reference registers that the block was timed
-# with and needs no script of the flow.
-if {$job in {func shift}} {
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty -corner $corner $lib
+# Mean early and late clock arrival at the registers of one clock
+# The registers are those that sign-off's helper averages over, and only the
+# rise of the clock's own rising edge counts, as for a reference pin.
+proc mean_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] - registers
+  set early {}
+  set late {}
+  dict for {pin -} $registers {
+    set vertex [lindex [$pin vertices] 0]
+    set key [list $clock $corner rise]
+    set early_paths [::clock_arrival::edges $vertex rise min]
+    set late_paths [::clock_arrival::edges $vertex rise max]
+    if {[dict exists $early_paths $key] && [dict exists $late_paths $key]} {
+      lappend early [dict get $early_paths $key]
+      lappend late [dict get $late_paths $key]
     }
   }
+  if {![llength $early]} {
+    error "views: no clock arrival of $clock at $corner on [dict size $registers] registers"
+  }
+  return [list [llength $early] \
+    [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]] \
+    [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]]
+}
+
+# Write the constraints of one mode at one corner
+# The flow's SDC counts each port budget from a register near the mean clock
+# arrival. The view counts it from the clock port with this corner's mean
+# arrival added, so that the chip needs no register of the block. OpenSTA
+# takes a reference pin's late arrival for -max and its early arrival for
+# -min. On outputs this comes from its pessimism removal, which gives back the
+# reference pin's whole early-to-late spread, so outputs get the same means.
+if {$job in {func shift}} {
+  set corner $::env(VIEW_CORNER)
+  define_corners $corner
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
   read_db $database
-  extract_routed {slow fast}
+  read_spef -corner $corner $views/${name}_$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
-  puts "views: $job constraints from $::env(VIEW_SDC)"
-  write_sdc -no_timestamp $views/${name}_$job.sdc
+  puts "views: $job constraints at $corner from $::env(VIEW_SDC)"
+
+  # Write the constraints as the timer holds them
+  set written $views/${name}_${job}_${corner}_[pid].sdc
+  write_sdc -no_timestamp $written
+  set file [open $written]
+  set lines [split [read $file] "\n"]
+  close $file
+  file delete $written
+
+  # Fold the mean arrival into every budget with a reference pin
+  set pattern {^(set_(?:input|output)_delay) (\S+) (-clock \[get_clocks \{([^\}]+)\}\] .*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
+  set arrivals {}
+  set output {}
+  set folded 0
+  foreach line $lines {
+    if {![regexp $pattern $line -> command value options clock ports]} {
+      lappend output $line
+      continue
+    }
+    if {![dict exists $arrivals $clock]} {
+      dict set arrivals $clock [mean_arrival $clock $corner]
+    }
+    lassign [dict get $arrivals $clock] - early late
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    if {[string match "*-max *" $options]} {
+      set sides [list "" $late]
+    } elseif {[string match "*-min *" $options]} {
+      set sides [list "" $early]
+    } else {
+      set sides [list "-min " $early "-max " $late]
+    }
+    foreach {side arrival} $sides {
+      lappend output [format "%s %.4f %s%s%s" $command [expr {$value + $sign * $arrival}] $options $side $ports]
+      incr folded
+    }
+  }
+  if {!$folded} {
+    error "views: no port budget of $::env(VIEW_SDC) counts from a register's clock arrival"
+  }
+  if {[lsearch -regexp $output {^set_(input|output)_delay .*-reference_pin}] >= 0} {
+    error "views: a port budget still names a reference pin"
+  }
+
+  # State the corner and its arrivals above the constraints
+  set notes [list "# Port budgets at the $corner corner, counted from the clock ports. Each holds the" \
+    "# mean clock arrival at the registers, early in -min and late in -max."]
+  dict for {clock arrival} $arrivals {
+    lassign $arrival registers early late
+    lappend notes [format "# %s: early %.4f ns, late %.4f ns over %d registers" $clock $early $late $registers]
+    puts [format "views: %s mean arrival at %s, early %.4f ns, late %.4f ns over %d registers" $clock $corner $early $late $registers]
+  }
+  set top [lsearch -exact $output "current_design $name"]
+  set output [linsert $output $top {*}$notes]
+  set file [open $views/${name}_${job}_$corner.sdc w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  puts "views: $folded port budgets at $corner in ${name}_${job}_$corner.sdc"
   exit
 }
 

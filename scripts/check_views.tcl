@@ -21,12 +21,33 @@ foreach corner $corners {
   lappend files $views/${name}_$corner.lib $views/${name}_$corner.spef
 }
 foreach mode {func shift} {
-  lappend files $views/${name}_$mode.sdc
+  foreach corner $corners {
+    lappend files $views/${name}_${mode}_$corner.sdc
+  }
 }
 foreach file $files {
   if {![file exists $file]} {
     puts "FAIL missing $file"
     exit 1
+  }
+}
+
+# Port budgets of each constraint file
+# Every budget counts from a clock port and the file names its corner, so a
+# file that still ties a budget to one of the block's registers, or that
+# states no corner, is refused.
+foreach mode {func shift} {
+  foreach corner $corners {
+    set sdc $views/${name}_${mode}_$corner.sdc
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set budgets [regexp -all -line {^set_(?:input|output)_delay } $text]
+    set referenced [regexp -all -line {^set_(?:input|output)_delay .*-reference_pin} $text]
+    set stated [regexp -line "^# Port budgets at the $corner corner" $text]
+    set arrivals [regexp -all -line {^# \S+: early \S+ ns, late \S+ ns over \d+ registers$} $text]
+    report [expr {$budgets > 0 && !$referenced && $stated && $arrivals > 0}] [file tail $sdc] \
+      "$budgets port budgets, $referenced with a reference pin, corner [expr {$stated ? "stated" : "not stated"}], mean arrival of $arrivals clocks"
   }
 }
 

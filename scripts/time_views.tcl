@@ -40,7 +40,7 @@ set spef $views/${name}_$corner.spef
 if {[info exists ::env(TIME_SPEF)] && $::env(TIME_SPEF) ne ""} {
   set spef $::env(TIME_SPEF)
 }
-set sdc $views/${name}_$mode.sdc
+set sdc $views/${name}_${mode}_$corner.sdc
 if {[info exists ::env(TIME_SDC)] && $::env(TIME_SDC) ne ""} {
   set sdc $::env(TIME_SDC)
 }
@@ -148,10 +148,26 @@ if {$job ne "ports"} {
     puts [format "time_views: worst %s %.4f ns, %s to %s" $check $slack($check) $startpoint($check) $endpoint($check)]
   }
 
+  # Find the worst setup and hold path to an output
+  # Output paths rarely set the worst slack, so a budget error on the outputs
+  # alone would pass the comparison above unseen.
+  foreach check {output_setup output_hold} delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      puts "FAIL $check: no timed path to an output"
+      exit 1
+    }
+    set path [lindex $paths 0]
+    set slack($check) [get_property $path slack]
+    set endpoint($check) [get_full_name [get_property $path endpoint]]
+    puts [format "time_views: worst %s %.4f ns, %s to %s" $check $slack($check) \
+      [get_full_name [get_property $path startpoint]] $endpoint($check)]
+  }
+
   # Read the layout's figures from its sign-off report
   # The report keeps the worst register path and the worst output path
-  # apart, and this session times both at once, so the reference is the
-  # lower of the two.
+  # apart, and the worst path of this session covers both, so its reference
+  # is the lower of the two.
   set signoff_corner [dict get $signoff_corners $corner]
   set reader {
 import json, re, sys
@@ -165,6 +181,7 @@ for check in ("setup", "hold"):
     if value < worst[0]:
         worst = (value, text)
     print(check, worst[0], re.search(r" to (\S+)$", worst[1]).group(1))
+    print(f"output_{check}", value, re.search(r" to (\S+)$", text).group(1))
 }
   if {[catch {exec python3 -c $reader $reference $mode $signoff_corner} figures]} {
     puts "FAIL reference: no $mode $signoff_corner slack in $reference: $figures"
@@ -177,13 +194,13 @@ for check in ("setup", "hold"):
 
   # Compare with the layout's sign-off
   # The view SPEF and sign-off's own extraction come from the same rules and
-  # capacitance scale, and the view SDC ties each port budget to one
-  # register's clock pin where sign-off takes the mean clock arrival. The two
-  # agree exactly at slow and by up to 3.4 ps at typ and fast, on the input
-  # paths. The fast SPEF read at slow moves hold by 7 ps, so the tolerance
+  # capacitance scale, and the view SDC adds the corner's mean clock arrival
+  # to each port budget where sign-off takes the arrival at a register next to
+  # the mean. The two agree within 0.2 ps. The fast SPEF read at slow moves
+  # hold by 67 ps and the slow SDC read at typ by 611 ps, so the tolerance
   # stays at 5 ps.
   set tolerance 0.005
-  foreach check {setup hold} {
+  foreach check {setup hold output_setup output_hold} {
     set difference [expr {$slack($check) - $reference_slack($check)}]
     report [expr {abs($difference) <= $tolerance}] "$check $mode $corner" \
       [format "view %.4f ns at %s, sign-off %.4f ns at %s, difference %+.4f ns (at most %.3f)" \

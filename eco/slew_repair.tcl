@@ -1,0 +1,263 @@
+# Outdoor transition repair on extracted wires
+
+source [file dirname [info script]]/session.tcl
+
+set scale [expr {1.0 - $::env(ECO_SLEW_REPAIR_MARGIN) / 100.0}]
+set limit $::env(ECO_SLEW_LIMIT)
+set target [expr {$limit * $scale}]
+
+# SRAM inputs allow 0.5952 ns at slow in their Liberty, below the
+# constraint's limit, so they are held to that with the same margin.
+set macro_limit 0.5952
+set macro_target [expr {$macro_limit * $scale}]
+
+# Time the input on its extracted wires
+estimate_parasitics -placement
+read_corner_spefs $input_spef $corners
+time_with_tree
+release_scan_setup
+report_state "input database"
+
+# Name the SRAM instances as timing names them
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ ""} [$inst getName]] 1
+  }
+}
+
+proc is_macro {cell} {
+  return [dict exists $::macros [get_full_name $cell]]
+}
+
+# List the pins over the target at any corner, worst first
+proc pins_over_target {} {
+  sta::find_delays
+  set found {}
+  foreach pin [get_pins */*] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::macro_target} {
+      continue
+    }
+    if {$slew > $::target || [is_macro [get_cells -of_objects $pin]]} {
+      lappend found [list $pin $slew]
+    }
+  }
+  foreach port [get_ports *] {
+    set slew [get_property $port slew_max]
+    if {$slew ne "" && $slew > $::target} {
+      lappend found [list $port $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+
+proc print_pins {title pins} {
+  puts "eco: [llength $pins] pins $title"
+  foreach item $pins {
+    puts [format "eco:   %s %.4f ns" [get_full_name [lindex $item 0]] [lindex $item 1]]
+  }
+}
+
+# Check only
+# report_state counts the pins over their own limits at every corner.
+if {[info exists ::env(ECO_SLEW_CHECK)] && $::env(ECO_SLEW_CHECK)} {
+  set ::stage_sdc $folder/func.sdc
+  time_with_tree
+  report_state "[file rootname [file tail $input]], extracted, func constraints"
+  print_pins "over the repair target" [pins_over_target]
+  set stream [open $folder/$output.electrical.rpt]
+  set misses [regexp -all -line {VIOLATED} [read $stream]]
+  seek $stream 0
+  puts [read $stream]
+  close $stream
+  if {$misses} {
+    puts "eco: FAIL, $misses pins over their transition, capacitance or fanout limits"
+    exit 1
+  }
+  puts "eco: no pin over its transition, capacitance or fanout limit"
+  exit 0
+}
+
+# Stop when no pin is over the target
+set over [pins_over_target]
+print_pins [format "over the repair target (%.3f ns, %.3f ns at SRAM inputs)" $target $macro_target] $over
+if {![llength $over]} {
+  exit 0
+}
+
+# Set up the legalizer and the incremental router
+remove_fillers
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set input_places [instance_places]
+legalize $input_places
+set input_nets [net_signatures]
+global_route -start_incremental
+start_record
+estimate_parasitics -placement
+read_corner_spefs $input_spef $corners
+time_with_tree
+release_scan_setup
+
+# Worst transition on the nets at a cell's pins
+proc worst_slew {cell} {
+  sta::find_delays
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach other [get_pins -of_objects $net] {
+      set slew [get_property $other slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Find an instance by its timing name
+# The database escapes the brackets in instance names and timing does not.
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the database"
+  }
+  return $inst
+}
+
+# Whether a cell shares a net with an SRAM pin
+proc macro_load {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach other [get_pins -of_objects $net] {
+      if {[is_macro [get_cells -of_objects $other]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Larger cells of the same function
+# IHP names a cell's drive after its last underscore (sg13g2_buf_4).
+proc larger_cells {cell} {
+  if {![regexp {^(.*)_(\d+)$} $cell -> family size]} {
+    return {}
+  }
+  set found {}
+  foreach candidate [get_lib_cells */${family}_*] {
+    set name [get_name $candidate]
+    if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" $name -> other] && $other > $size
+        && $name ni $::env(DONT_USE_CELLS)} {
+      dict set found $other $name
+    }
+  }
+  set sizes {}
+  foreach other [lsort -integer [dict keys $found]] {
+    lappend sizes [dict get $found $other]
+  }
+  return $sizes
+}
+
+# Resize each driver on the extracted wires, or buffer its net
+# The SPEF stays on a net whose driver only changes size, so each size is
+# judged on the routed wire. Macros and the clock tree keep their cells.
+set drivers {}
+set unmended {}
+foreach item $over {
+  set pin [lindex $item 0]
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+  if {[llength $driver] != 1} {
+    lappend unmended [get_full_name $pin]
+    continue
+  }
+  dict set drivers [get_full_name $driver] $driver
+}
+set resized {}
+set buffered {}
+dict for {driver_name driver} $drivers {
+  set cell [get_cells -of_objects $driver]
+  set cell_name [get_full_name $cell]
+  set original [get_property $cell ref_name]
+  set db_inst [find_inst $cell_name]
+  set iterm [$db_inst findITerm [get_property $driver lib_pin_name]]
+  set clock_net [expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"}]
+  set mended 0
+  if {![[$db_inst getMaster] isBlock] && !$clock_net} {
+    foreach candidate [larger_cells $original] {
+      replace_cell $cell $candidate
+      set worst [worst_slew $cell]
+      puts [format "eco: %s as %s: worst transition %.4f ns" $cell_name $candidate $worst]
+      if {$worst <= $macro_target || ($worst <= $target && ![macro_load $cell])} {
+        dict set resized $cell_name [list $original $candidate $worst]
+        set mended 1
+        break
+      }
+    }
+    if {!$mended} {
+      replace_cell $cell $original
+    }
+  }
+  if {$mended} {
+    continue
+  }
+
+  # Buffer the net at its driver
+  # The worst nets are weak drivers on wires that detour around the macros,
+  # so a buffer beside the driver takes the whole wire.
+  lassign [$iterm getAvgXY] found x y
+  set units [$block getDbUnitsPerMicron]
+  dict set buffered [[$iterm getNet] getName] [list $cell_name $original \
+    [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+}
+
+# Insert the buffers on placement estimates
+# insert_buffer stops on SPEF parasitics (EST-0104).
+if {[dict size $buffered]} {
+  estimate_parasitics -placement
+}
+set index 0
+dict for {net_name item} $buffered {
+  lassign $item cell_name original location
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net_name -location $location \
+    -buffer_name slew_${output}_$index -net_name slew_${output}_net_$index
+  puts "eco: buffered $net_name beside its driver $cell_name ($original)"
+  incr index
+}
+
+# Time the unchanged nets on their extracted wires again
+set changed {}
+dict for {name pins} [net_signatures] {
+  if {![dict exists $input_nets $name] || [dict get $input_nets $name] ne $pins} {
+    lappend changed $name
+  }
+}
+estimate_parasitics -placement
+read_corner_spefs_except $input_spef $corners $changed
+time_with_tree
+release_scan_setup
+record_step slew_repair
+puts "eco: [dict size $resized] drivers resized, [dict size $buffered] nets buffered, [llength $unmended] pins left: $unmended"
+
+# Repair hold that the larger drivers took
+# The margin is zero because the rounds left their own; a delay cell that
+# a 50 ps margin put in front of an SRAM input broke its 0.5952 ns limit.
+repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+record_step hold_repair
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+record_step repair_design
+report_state "after transition repair, changed nets estimated"
+
+finish_change $input_places $input_nets
+print_pins "over the repair target" [pins_over_target]
