@@ -7,7 +7,8 @@ case, the plan was changed, and the test or run named in the last column
 shows the fix. Rows 1 to 9 come from the first review of the plan, rows 10
 to 15 from a second one, and rows 16 to 22 from a review of the routed layout
 of b181793 and its flow. Rows 23 to 30 come from a review of the clock-tree
-plan of release 1.2, and rows 31 to 36 from the review of release 1.1.
+plan of release 1.2, rows 31 to 36 from the review of release 1.1, and rows
+37 to 41 from the review of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +348,57 @@ plan of release 1.2, and rows 31 to 36 from the review of release 1.1.
        third repair round (``flow/setup_repair.tcl``), which gave +0.233 ns
        on that database.
      - sign-off slack check at slow
+   * - 37
+     - The outdoor change of release 1.2 failed ``electrical`` by two pins
+       (0.8079 ns at ``u_window/luma_window[3][74]`` D, 0.8051 ns at
+       ``hold30266/X``). Its three passes changed only the slew margin and
+       the round count, and no step ran on the last round's extracted
+       wires.
+     - high
+     - Each pin was traced to its net (run record *Releases*, section
+       *Release 1.3*): hold repair's delay cells and base registers on wires
+       routed two to five times their pin span around the SRAMs, which the
+       placement estimate misses. A last stage resizes or buffers the driver
+       of every pin over 0.76 ns on the extracted wires, extracts again up
+       to three times, and fails ``make eco`` with the pins if any is over
+       its limit at the end.
+     - ``make eco`` (``6_final_slew_check.log``), sign-off ``electrical``
+       of ``riverain_ilu_eco``, ``make eco-diagnosis``
+   * - 38
+     - The clean run of release 1.2 was a clone of ee56057 brought to
+       f37a2ec by ``git pull`` while it ran.
+     - low
+     - A release is one ``make signoff`` in a fresh clone of the release
+       commit, left untouched while it runs, and the run record names the
+       commit that was cloned.
+     - run record *Releases*, section *Release 1.3*
+   * - 39
+     - The base views' timing read-back missed its 5 ps tolerance by 0.9 ps
+       at typical (``base_valid`` to ``u_row_writer/base_ready``), because
+       the view SDC counted input budgets from one reference register
+       chosen with both corners loaded, where sign-off counts them from the
+       mean arrival at each corner.
+     - medium
+     - One SDC for each mode and corner, written with that corner alone,
+       states every port budget from the clock port with the corner's mean
+       arrival added. The read-back also compares the worst output paths
+       with sign-off's.
+     - ``make views-base``, ``make views-outdoor`` (all corners and modes),
+       run record *Hand-off views and their read-back*
+   * - 40
+     - Finding 5 of release 1.2 (row 35) was open: round ``5_4`` of route
+       repair times the nets that it changes on a SPEF that still holds the
+       moved pins (``STA-1651``).
+     - low
+     - A report traces every warned net to its timing on fresh parasitics
+       in the next round and at sign-off (run record *Stale parasitics in
+       the first routed repair*). The outdoor change's last stage reads its
+       SPEF without the nets that it changed, so they keep their estimate.
+     - ``scripts/stale_spef_report.tcl``
+   * - 41
+     - ``flow/setup_repair.tcl`` repeated route repair's net signatures and
+       reroute steps, and ``eco/eco.tcl`` a third copy.
+     - low
+     - Both and the outdoor change source ``flow/reroute.tcl``, and the
+       outdoor stages share ``eco/session.tcl``.
+     - ``make route``, ``make eco``

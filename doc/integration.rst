@@ -60,20 +60,25 @@ one revision do not match the GDS of the other.
    * - ``riverain_ilu_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - extracted wires, with the corner's capacitance scale (1.12, 1.0, 0.88)
        in ``C_UNIT``
-   * - ``riverain_ilu_func.sdc``, ``riverain_ilu_shift.sdc``
-     - the block's constraints by mode, with the budgets resolved to
-       reference registers
+   * - ``riverain_ilu_func_slow.sdc`` to ``riverain_ilu_shift_fast.sdc``
+     - the block's constraints by mode and corner, each port budget counted
+       from the clock port with that corner's mean register clock arrival
+       added (late arrival in ``-max``, early in ``-min``)
 
 Each Liberty file was written in a session with only its own corner loaded,
 and without port drivers and loads, so the arcs contain no driver delay, the
 clock-to-output tables start from zero load, and the fast file has the fast
 clock-to-output. After building a set, make reads it back in a fresh session
 with ``scripts/check_views.tcl``, which checks every port of the LEF, the
-three Liberty files and the netlist against the routed database. It then
-times the set with ``scripts/time_views.tcl``, one session for each corner
-and mode: the netlist, SPEF and SDC must give sign-off's worst setup and hold
+three Liberty files and the netlist against the routed database, and
+refuses an SDC that states no corner or still ties a budget to a register.
+It then times the set with ``scripts/time_views.tcl``, one session for each
+corner and mode: the netlist, SPEF and that corner's SDC must give
+sign-off's worst setup and hold, and its worst setup and hold to an output,
 within 5 ps, and the Liberty port arcs must match flat timing of the same
-boundary paths within 5 ps.
+boundary paths within 5 ps. Read the SDC of the corner that you time, since
+the mean arrival differs by corner (2.08 ns at slow and 0.89 ns at fast for
+``clk`` in release 1.2).
 
 Pins and layers
 ---------------

@@ -946,6 +946,49 @@ this moves. With the release 1.2 tree, each round lost about 0.2 ns on the
 nets that it rerouted, and the third round left the block 0.106 ns short at
 sign-off (estimated +0.092 ns).
 
+Outdoor change
+~~~~~~~~~~~~~~
+
+The outdoor revision tightens the transition limit from 1.2 to 0.8 ns and
+the hold uncertainty from 40 to 60 ps (``eco/func.sdc.patch``). It may only
+add buffers and delay cells and change sizes, on at most 4% of the
+instances. Two rounds repair it on the base's routed database and then on
+their own extraction (``eco/eco.tcl``). Each round runs ``repair_design``
+with 10% slew and capacitance margin, setup repair, hold repair with 50 ps
+to spare, delay cells in front of the endpoints that hold repair leaves,
+and ``repair_design`` again on the nets that hold repair changed. It then
+reroutes only the nets whose pins changed. Each round writes the step that
+made or resized every instance to ``<stage>.made``.
+
+The rounds time the nets that they change on placement estimates, which run
+straight across the SRAMs. The worst nets after them were routed 2.2 to
+4.6 times their pin span around the macros, mostly from
+``sg13g2_dlygate4sd3_1`` cells that hold repair had just put in, and read
+0.24 to 0.39 ns estimated against 0.77 to 0.91 ns extracted (run record
+*Releases*, section *Release 1.3*). A timing of the changed nets on global
+routes, which follow the detours, stopped on saved routes that miss moved
+pins (``RSZ-0074``).
+
+A last stage therefore works on extracted wires only
+(``eco/slew_repair.tcl``). Every pin over the limit less a margin of 5%
+(0.76 ns, and 0.565 ns at the SRAM inputs, whose own limit is 0.5952 ns at
+slow) has its driver stepped up one size at a time, each size judged on the
+routed wire, since a resize keeps the net's extraction. Where no size
+reaches the target, as for a delay cell, a register at its largest size or
+an SRAM, a ``sg13g2_buf_8`` goes in beside the driver and takes the whole
+wire, because the wire, not the far end, is what a weak driver cannot
+carry. The stage then repairs any hold that this broke with no margin,
+reroutes the changed nets, and extracts again. It repeats until no pin is
+over the target, at most three times, and ``make eco`` fails with the list
+of pins if any pin is over its limit on the last extraction.
+
+The margin is 5% because the project's extraction gave the same figure as
+sign-off's to 0.1 ps on the two pins that failed release 1.2, so it only
+has to cover the nets that the last pass reroutes, which keep their pins and
+their route. Three passes are enough for a change of a few nets each
+(8 pins on 3 nets before the first pass in the trial), and each pass takes
+about 10 minutes.
+
 Test
 ----
 

@@ -171,8 +171,10 @@ proc save_output {} {
 }
 
 # Read a SPEF into each corner, leaving out some nets
-# A net whose pins changed keeps its estimate, since the old extraction
-# still holds the moved pins (STA-1651) and would time it on the old wire.
+# A net whose pins changed is left out, since the old extraction still
+# holds the moved pins (STA-1651) and would time it on the old wire. Note
+# that reading a SPEF drops the corner's estimates, so such a net is timed
+# with no wire until the change is extracted again.
 proc read_corner_spefs_except {spef corners nets} {
   set skip {}
   foreach name $nets {

@@ -228,3 +228,149 @@ and 1.316 ns in the outdoor set), so the fast view carries the fast
 corner's delay. That comparison was made by hand on one pin, not by the
 check. As before, the SPEFs and SDCs were not read back and the GDS was not
 opened by the check, and no chip-level timing run has read the views.
+
+Release 1.3: view SDC budgets
+-----------------------------
+
+The port budgets of the specification count from the mean clock arrival at
+the registers. The flow's SDCs state this with ``at_mean_arrival`` from
+sign-off's SDC helper, which names one register near the mean as
+``-reference_pin``. Sign-off reads the SDC in one session for each corner,
+so it picks a register near the mean of that corner (for ``clk``,
+``u_window/stage1_chroma[15]`` at slow, ``u_position/chroma_column[4]`` at
+typical and ``u_position/head_row[5]`` at fast). The view SDC of release 1.2
+was written in one session with slow and fast loaded. It named
+``u_window/stage1_luma[68]`` for every corner, and at typical that register
+stood far enough from the mean to move the ``base_valid`` input path by
+5.9 ps::
+
+    FAIL setup func typ: view 1.8514 ns at u_row_writer/base_ready$_SDFF_PN0_/D, sign-off 1.8573 ns at u_row_writer/base_ready$_SDFF_PN0_/D, difference -0.0059 ns (at most 0.005)
+
+The set now holds one SDC for each mode and corner
+(``riverain_ilu_func_slow.sdc`` to ``riverain_ilu_shift_fast.sdc``). Each is
+written in a session with only its corner and its corner's view SPEF. The
+flow's SDC is read there, and every budget with a reference pin is
+rewritten against the clock port with the mean arrival of that corner
+added, so the chip can read the budgets without any register of the
+block. OpenSTA takes a reference pin's late arrival for ``-max`` and its
+early arrival for ``-min``. On outputs this comes from its pessimism
+removal, which gives back the reference pin's whole early-to-late spread.
+Inputs and outputs therefore both get the mean late arrival in ``-max`` and
+the mean early arrival in ``-min``. A trial at typical that put the early
+arrival into the output ``-max`` and the late one into ``-min`` left every
+output 132 ps (``clk``) or 139 ps (``clk_ctrl``) from the timing with
+reference pins. With the rule above, the slack of every port path (435 in
+``func``, 450 in ``shift``) agreed within 0.13 ps, at all three corners,
+with the flow's SDC read in a session of that corner alone, which picks the
+same reference registers as sign-off. Each file states its corner and the
+arrivals in its header:
+
+.. list-table:: Mean clock arrival at the registers (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``clk_ctrl`` early
+     - ``clk_ctrl`` late
+   * - slow
+     - 1.9778
+     - 2.1860
+     - 2.1361
+     - 2.3609
+   * - typical
+     - 1.2526
+     - 1.3845
+     - 1.3191
+     - 1.4579
+   * - fast
+     - 0.8426
+     - 0.9313
+     - 0.8769
+     - 0.9693
+
+At typical, for example, ``base_data[0]`` reads ``-max 4.5845`` and
+``-min 1.2526``, and ``base_ready`` reads ``-max 1.5155`` and
+``-min -1.2526``. ``scripts/check_views.tcl`` now also reads the six SDCs and
+refuses one that has no port budget, names a reference pin, or does not
+state its corner and arrivals. The Liberty files are still written from the
+flow's SDC in their own corner's session, as before.
+
+.. list-table:: ``func`` worst setup, view against sign-off (ns)
+   :header-rows: 1
+
+   * - corner
+     - release 1.2 view
+     - release 1.3 view
+     - sign-off
+   * - slow
+     - 0.2044
+     - 0.2044
+     - 0.2044
+   * - typical
+     - 1.8514 (**FAIL**, -5.9 ps)
+     - 1.8573
+     - 1.8573
+   * - fast
+     - 2.4748
+     - 2.4750
+     - 2.4750
+
+Every other comparison of the base set stayed within 0.2 ps. These are
+``func`` hold and ``shift`` setup and hold at each corner, and the 18 port
+arcs of each Liberty file. The output paths compared below agreed within
+0.5 ps, which is the rounding of sign-off's report. The flow's SDCs and the
+views scripts other than those of this change were those of release 1.2.
+The commands ran with release 1.2's base database, GDS and netlist held as
+built, four threads::
+
+    make views-base RUN=<release 1.2 base build> VIEWS_DIR=<scratch folder> BASE_TIMING_REFERENCE=<sign-off report.json of release 1.2> THREADS=4 -o .../6_final.odb -o .../6_final.gds -o .../6_final.v
+    make views-timing-wrong-spef (the same variables)
+
+The timing read-back now also compares the worst setup and hold path to an
+output with sign-off's ``output_setup`` and ``output_hold`` items, within
+the same 5 ps. Output paths do not set the worst slack of this block, so
+before this an error in the output budgets alone would have passed. The
+trial SDC with the early arrival in the output ``-max`` passed the worst
+setup and hold comparisons at typical and failed only the new ones
+(``FAIL output_setup func typ: view 3.4942 ns at out_valid, sign-off
+3.6261 ns at out_valid, difference -0.1319 ns``).
+
+The first command built the set in 6 minutes 10 seconds. The read-back
+gave 247 passes (241 as before and the six SDCs, ``views: PASS``), and the
+final run of the read-back and timing with the scripts of this change ended
+with ``time_views: PASS`` in all nine sessions (``func``, ``shift`` and
+``ports`` at slow, typical and fast, 6, 6 and 19 passes each). The same
+command with the release 1.2 scripts had ended with the one failure above.
+The closing summary of ``views-base-timing`` now lists the failures of those
+nine sessions only, because it had also printed the refused lines of the
+wrong-SPEF session, whose log is in the same folder. The wrong inputs are
+still refused:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - output
+     - exit
+   * - fast SPEF at slow (``make views-timing-wrong-spef``)
+     - ``FAIL setup func slow: ... difference +0.3655 ns``,
+       ``FAIL hold func slow: ... difference -0.0670 ns``, and
+       ``output_setup`` and ``output_hold`` by +108 and -90 ps
+     - 1, and the target reports the refusal
+   * - slow ``func`` SDC at typical (``TIME_SDC``)
+     - ``FAIL setup func typ: ... difference -0.8015 ns``,
+       ``FAIL hold func typ: ... difference -0.6107 ns``
+     - 1
+   * - release 1.2 ``func`` SDC in place of ``riverain_ilu_func_typ.sdc``
+     - ``FAIL riverain_ilu_func_typ.sdc: 458 port budgets, 458 with a reference pin, corner not stated, mean arrival of 0 clocks``
+     - 1
+
+The 5 ps tolerance is unchanged. The fast SPEF at slow moves hold by 67 ps
+on this layout, not the 7 ps of the earlier layout. The mean arrivals are
+taken with the procedures of sign-off's SDC helper that ``at_mean_arrival``
+itself uses. If a later helper renames them, or they find no arrival for a
+clock, the constraints job stops with an error. A change in what they
+return would not be caught by the job, only by the timing read-back. The
+outdoor set is built later by the release run, and no chip-level timing run
+has read the new SDCs.
