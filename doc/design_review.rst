@@ -390,11 +390,16 @@ plan of release 1.2, rows 31 to 36 from the review of release 1.1, and rows
        repair times the nets that it changes on a SPEF that still holds the
        moved pins (``STA-1651``).
      - low
-     - A report traces every warned net to its timing on fresh parasitics
-       in the next round and at sign-off (run record *Stale parasitics in
-       the first routed repair*). The outdoor change's last stage reads its
-       SPEF without the nets that it changed, so they keep their estimate.
-     - ``scripts/stale_spef_report.tcl``
+     - The round is left as it is. A report times every warned net on the
+       stale parasitics, on the fresh ones of the next round and at
+       sign-off. The stale values made the round under-repair one hold path
+       by 29 ps, which the next round mended, and at sign-off every warned
+       net keeps its margin (run record *Stale parasitics in the first
+       repair round*). The outdoor change's last stage reads its SPEF
+       without the nets that it changed, so no net there is timed on stale
+       parasitics.
+     - ``scripts/stale_spef_report.tcl`` on the builds of releases 1.2 and
+       1.3 (the same table, PASS)
    * - 41
      - ``flow/setup_repair.tcl`` repeated route repair's net signatures and
        reroute steps, and ``eco/eco.tcl`` a third copy.

@@ -1,6 +1,344 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 brings the outdoor revision back to sign-off on release 1.2's
+base. It is built from 2caef5e. Its base flow is that of release 1.2
+(f37a2ec) with the route repair stages sharing their reroute steps
+(``flow/reroute.tcl``). The logs of those stages and the base's sign-off
+figures in ``runs/signoff.csv`` came out the same as release 1.2's, so the
+base is release 1.2's.
+
+One command from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of 2caef5e, with an empty home folder, the lock folder beside
+it and the default eight threads, ran::
+
+    make signoff
+
+and was left untouched while it ran. It started at 12:17 and ended at 14:49
+(2 hours 32 minutes), with the base's sign-off, the outdoor change, its
+sign-off and both stricter antenna decks. ``make views`` then built and
+timed both view sets in the same clone, and ``signoff run ... --release``
+ran on each level beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - own checks
+   * - ``riverain_ilu`` (base, indoor part)
+     - ``SIGNOFF PASS riverain_ilu: 29 passed; not applicable: frozen,
+       rebuilt, levels, faults, record``
+     - floorplan and chains, clock skew (-127 ps slow, 45 ps fast), hold
+       buffers 0.36%, scan shift 8 of 8, four-state, latency 9 cycles,
+       stricter antenna deck (26 markers, worst ratio 201.7, all within
+       220): all pass
+   * - ``riverain_ilu_eco`` (outdoor part)
+     - ``SIGNOFF PASS riverain_ilu_eco: 30 passed; not applicable: rebuilt,
+       levels, faults, record``
+     - frozen macros and grid, floorplan and chains, clock skew (-127 ps
+       slow, 46 ps fast), hold buffers 0.65%, scan shift 8 of 8, four-state,
+       latency 9 cycles, stricter antenna deck (36 markers, worst ratio
+       201.7, all within 220): all pass
+
+``record`` wrote ``runs/signoff.csv``. Its base rows did not change, and the
+outdoor rows are those of this run.
+
+.. list-table:: Outdoor figures against release 1.2's best pass
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, pass 1 (f37a2ec)
+     - release 1.3 (2caef5e)
+   * - worst transition at slow (limit 0.8 ns)
+     - 0.8079 ns, 2 pins over
+     - 0.7309 ns (``g_chroma[2].u_chroma_buf/_36_/B``), none over
+   * - worst SRAM input transition, typical and fast
+     - not recorded
+     - 0.3036 ns (limit 0.476), 0.1838 ns (limit 0.38)
+   * - setup, slow
+     - +0.193 ns
+     - +0.208 ns
+   * - hold with 60 ps uncertainty, slow, typical, fast
+     - +0.182, +0.101, +0.034 ns
+     - +0.178, +0.100, +0.034 ns
+   * - instances touched
+     - 0.71%
+     - 0.71% (260 added, 137 resized, 40 moved, of 61,324)
+   * - power, workload, typical
+     - 105.50 mW
+     - 105.50 mW
+   * - port registers from the mean, slow, typical, fast
+     - 0.219, 0.123, 0.103 ns
+     - 0.218, 0.123, 0.102 ns
+   * - clock-pin slew, typical
+     - 131.34 ps
+     - 131.34 ps
+
+The change ran in two rounds and one pass of the last stage. Round 1 added
+274 instances, resized 125 and moved 40 (0.72% of its input), round 2 added
+and resized 14 each (0.05%), and the last stage added three
+``sg13g2_buf_8`` beside the drivers of the three nets over the target and
+resized one register (0.01%). Its second pass found no pin over the target,
+and the closing check found no pin over a limit::
+
+    eco: 7_3_slew_1, extracted, func constraints
+    eco: slow setup 0.208 ns, hold 0.175 ns
+    eco: typ setup 1.859 ns, hold 0.101 ns
+    eco: fast setup 2.49 ns, hold 0.034 ns
+    eco: 0 pins over the repair target
+    eco: no pin over its transition, capacitance or fanout limit
+
+Release runs and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make signoff`` had ended, three jobs ran side by side in the same
+clone: ``make views`` (eight threads) and the release run of each level
+(four threads each)::
+
+    signoff run signoff/riverain_ilu.toml --release -j 4 -D run=lanes2 --out build/release13/riverain_ilu
+    SIGNOFF PASS riverain_ilu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/riverain_ilu_eco.toml --release -j 4 -D base=build/flow/lanes2 -D eco=build/flow/lanes2_eco --out build/release13/riverain_ilu_eco
+    SIGNOFF PASS riverain_ilu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` and ``record`` passed in both (20 and 21 figures). The base's run
+printed under ``drc`` that the kit's extra rules are not run on a release of
+over 10,000 cells.
+
+Both view sets were built, and their read-back passed (``views: PASS``, 247
+passes each, 232 signal ports and no failure). The timing read-back passed
+in all nine sessions of each set, within 5 ps of the sign-off run of the
+same revision. At typical, the ``func`` setup of the base is 1.8573 ns in
+the views and at sign-off (release 1.2: 1.8514 ns in the views), and that of
+the outdoor set 1.8629 ns against 1.8627 ns.
+
+Outdoor change: diagnosis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The diagnosis ran pass 1 of release 1.2 again (f37a2ec's rules, two rounds
+at 10% slew margin, eight threads) on release 1.2's base, with each round
+recording which step made or resized each instance. The rerun gave the same
+two pins as release 1.2's sign-off, at the same figures: 0.8079 ns at
+``u_window/luma_window[3][74]`` D and 0.8051 ns at ``hold30266/X``. Then
+``scripts/slew_diagnosis.tcl`` listed every pin at or over 0.76 ns (5% under
+the limit) at slow on each round's extraction: 38 pins on 13 nets after
+round 1 and 8 pins on 3 nets after round 2. The table gives each net by its
+worst pin. "Estimated" is the placement estimate that repair timed a changed
+net on. The wire is the routed length against the half-perimeter of the
+net's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 10 20 18 25
+
+   * - round
+     - worst pin
+     - extracted / estimated (ns)
+     - driver, fanout, load
+     - wire (routed / pin span)
+     - made by, and why no repair mended it
+   * - 1
+     - ``u_window/luma_window[2][88]`` D
+     - 0.907 / 0.251
+     - ``hold30110``, ``sg13g2_dlygate4sd3_1``, 1, 143 fF
+     - 616 / 175 um, Metal3 to Metal5
+     - round 1 hold repair, after ``repair_design``; estimate far under
+       the target
+   * - 1
+     - ``hold30120/A``
+     - 0.888 / 0.315
+     - ``g_luma[2]`` ``read_data[15]`` Q, ``sg13g2_sdfrbpq_1``, 2, 140 fF
+     - 649 / 227 um
+     - base net, a delay cell added as a load by round 1 hold repair and the
+       net rerouted around an SRAM
+   * - 1
+     - ``u_window/luma_window[3][94]`` D
+     - 0.881 / 0.253
+     - ``hold30126``, ``sg13g2_dlygate4sd3_1``, 1, 138 fF
+     - 816 / 176 um
+     - round 1 hold repair, as above
+   * - 1
+     - ``u_window/luma_window[3][86]`` D
+     - 0.880 / 0.240
+     - ``hold30118``, ``sg13g2_dlygate4sd3_1``, 1, 138 fF
+     - 623 / 165 um
+     - round 1 hold repair, as above
+   * - 1
+     - ``ANTENNA_110/A``
+     - 0.831 / 0.342
+     - ``g_luma[3]`` ``read_data[28]`` Q, ``sg13g2_sdfrbpq_1``, 4, 131 fF
+     - 681 / 239 um
+     - base net, a delay cell and two diodes added by round 1, rerouted
+   * - 1
+     - ``u_window/chroma_window[1][79]`` D
+     - 0.800 / 0.277
+     - ``g_chroma[1]`` ``read_data[7]`` Q, ``sg13g2_sdfrbpq_2``, 2, 242 fF
+     - 1,060 / 380 um
+     - base net, unchanged; 0.805 ns on the base extraction, left by
+       ``repair_design`` (largest flop, estimate under the target)
+   * - 1
+     - ``u_window/chroma_window[0][94]`` D
+     - 0.795 / 0.697
+     - ``g_chroma[0]`` ``read_data[22]`` Q, ``sg13g2_sdfrbpq_1``, 3, 125 fF
+     - 550 / 528 um
+     - base net, unchanged; under 0.76 ns on the base extraction
+   * - 1
+     - ``place26978/A``
+     - 0.794 / 0.654
+     - ``place26979``, ``sg13g2_buf_2``, 1, 244 fF
+     - 936 / 935 um
+     - base net, unchanged; under 0.76 ns on the base extraction
+   * - 1
+     - ``u_window/_21259_/B``
+     - 0.783 / 0.640
+     - ``u_window/_21238_``, ``sg13g2_nand3_1``, 1, 55 fF
+     - 218 / 215 um, Metal5
+     - base net, unchanged; under 0.76 ns on the base extraction
+   * - 1
+     - ``u_position/place27141/A``
+     - 0.782 / 0.392
+     - ``u_mode_map`` ``read_data[2]`` Q, ``sg13g2_sdfrbpq_2``, 2, 236 fF
+     - 912 / 555 um
+     - base net, unchanged, left by ``repair_design`` (0.782 ns on the base
+       extraction)
+   * - 1
+     - ``place26944/A``
+     - 0.780 / 0.634
+     - ``u_window/luma_window[1][88]`` Q, ``sg13g2_sdfrbpq_1``, 2, 123 fF
+     - 482 / 482 um
+     - base net, unchanged, left by ``repair_design`` (0.783 ns on the base
+       extraction)
+   * - 1
+     - ``ANTENNA_113/A``
+     - 0.767 / 0.269
+     - ``g_luma[3]`` ``read_data[33]`` Q, ``sg13g2_sdfrbpq_1``, 3, 121 fF
+     - 524 / 180 um
+     - base net, a delay cell and a diode added by round 1, rerouted
+   * - 1
+     - ``place27196/A``
+     - 0.766 / 0.668
+     - ``g_luma[4]`` ``read_data[23]`` Q, ``sg13g2_sdfrbpq_1``, 2, 121 fF
+     - 516 / 506 um
+     - base net; its load ``place27196`` grew to ``sg13g2_buf_4`` in round
+       1 ``repair_design`` on an estimate under the target
+   * - 2
+     - ``u_window/luma_window[3][74]`` D
+     - **0.808** / 0.312
+     - ``hold30266``, ``sg13g2_dlygate4sd3_1``, 1, 127 fF
+     - 510 / 227 um
+     - round 2 hold repair, after ``repair_design``; nothing ran on the
+       last round's extraction
+   * - 2
+     - ``u_window/chroma_window[1][79]`` D
+     - 0.800 / 0.277
+     - ``g_chroma[1]`` ``read_data[7]`` Q, as in round 1
+     - 1,060 / 380 um
+     - left by ``repair_design`` in both rounds
+   * - 2
+     - ``u_position/place27141/A``
+     - 0.782 / 0.392
+     - ``u_mode_map`` ``read_data[2]`` Q, as in round 1
+     - 912 / 555 um
+     - left by ``repair_design`` in both rounds
+
+Two causes stand out. First, the nets that came out worst run two to five
+times their pin span, around the SRAMs of the row buffers, while the
+placement estimate runs straight across them, so the estimate reads a
+quarter to two fifths of the extracted slew. Most of them were driven by a
+``sg13g2_dlygate4sd3_1`` that hold repair had just put in, which has one
+size and a weak output. Second, ``repair_design`` mended 191 of the 200
+base pins between 0.76 and 0.80 ns on extracted wires, and every pin over
+0.8 ns but one, yet it left four nets whose placement estimate was under its
+target, the worst a ``sg13g2_sdfrbpq_2``, the largest scan flop, on a
+1,060 um detour. Round 2 mended every net of round 1 but those two. Its
+own hold repair then made the net that failed, and no step ran on round 2's
+extraction. The second ``repair_design`` that now follows hold repair in
+each round changed nothing in a rerun of round 1 (the same instances, 0.72%
+touched), because the estimates of those nets were under its target.
+
+``make eco-diagnosis`` in the release clone of 2caef5e gave the same
+tables from the release's own rounds: 38 pins at or over 0.76 ns after
+round 1 (the same pins and figures), 8 after round 2 and none after the
+last stage.
+
+A trial timed round 1's changed nets on global routes, which follow the
+detours: it stopped with ``RSZ-0074`` on a net whose saved routes miss its
+moved pins (123 ``EST-0026`` warnings for such nets), so it was dropped.
+
+Outdoor change: the last stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix works where the estimate cannot: on the extracted wires of the last
+round (``eco/slew_repair.tcl``, the plan's section *Outdoor change*). It
+lists every pin over 0.76 ns at any corner (0.565 ns at an SRAM input),
+steps each driver up one size at a time and judges each size on the routed
+wire, and where no size reaches the target it puts a ``sg13g2_buf_8``
+beside the driver. It then reroutes the changed nets, extracts again and
+repeats, at most three times, and ``make eco`` fails with the pins if any
+pin is over its own limit on the last extraction.
+
+On a rerun of release 1.2's pass 1 (rounds on six threads, the last stage
+on four), the first pass found 8 pins on 3 nets over the target. No size
+could reach them (a delay cell and two ``sg13g2_sdfrbpq_2``), so each net got
+a buffer beside its driver. The pass rerouted 14 nets, touched 4 instances
+(0.01%), and on its own extraction left no pin over the target::
+
+    eco: buffered net30258 beside its driver hold30266 (sg13g2_dlygate4sd3_1)
+    eco: buffered chroma_word\[43\] beside its driver g_chroma[1].u_chroma_buf/read_data[7]$_DFF_P_ (sg13g2_sdfrbpq_2)
+    eco: buffered map_word\[2\] beside its driver u_mode_map/read_data[2]$_DFF_P_ (sg13g2_sdfrbpq_2)
+    eco: 7_3_slew_1, extracted, func constraints
+    eco: slow setup 0.208 ns, hold 0.175 ns
+    eco: fast setup 2.49 ns, hold 0.034 ns
+    eco: 0 pins over the repair target
+
+The second pass found nothing to do, and the closing check passed. A
+sign-off run of that database against release 1.2's base passed every
+electrical item and failed only on the pending row of release 1.2, which had
+nothing left under it, so the row was dropped before the release run. The
+same check on ``7_2_eco``, which has the two pins of release 1.2, exits 1
+with both pins listed::
+
+    u_window/luma_window[3][74]$_DFF_P_/D    0.800    0.808   -0.008 (VIOLATED)
+    hold30266/X                             0.800    0.805   -0.005 (VIOLATED)
+    eco: FAIL, 2 pins over their transition, capacitance or fanout limits
+
+An earlier form of the stage repaired hold with the rounds' 50 ps margin.
+That put a ``sg13g2_dlygate4sd3_1`` in front of an SRAM data input
+(``g_luma[1].u_luma_buf/u_sram/A_DIN[16]``), whose own limit is 0.5952 ns
+at slow, and left it at 0.633 ns. The stage now repairs hold with no margin
+and holds SRAM inputs to their own limit less the margin.
+
+Other findings of the review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view SDCs now come one per mode and corner, with every budget counted
+from the clock port plus that corner's mean arrival (run record *Hand-off
+views and their read-back*, section *Release 1.3: view SDC budgets*). The
+stale parasitics of the first routed repair round are traced net by net in
+the run record *Stale parasitics in the first repair round*. The route
+repair stages, the last setup repair and the outdoor change share their
+net signatures and reroute steps (``flow/reroute.tcl``): the logs of
+``5_4`` and ``5_5`` in this release gave the same repair lines and slacks as
+release 1.2's, and the base's figures did not change.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* Inside the last stage, the nets that it changed are timed with no wire
+  until the next extraction, because reading a SPEF drops the estimates. Its
+  hold repair and ``repair_design`` therefore judge those nets on pin loads
+  only. The extraction that follows and the closing check decide.
+* The ``repair_design`` after the last stage's hold repair resized one
+  register (``u_window/luma_window[1][81]``, to ``sg13g2_sdfrbpq_2``) in the
+  trial and in the release. Why was not traced.
+* The margin of 5% was not tested against a pass whose reroutes come out
+  slower than the first pass's. The release needed one pass.
+
 Release 1.2
 -----------
 

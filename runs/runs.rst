@@ -281,3 +281,33 @@ result.
      -
      - *Releases*, section *Release 1.2*
 
+   * - release 1.2 outdoor pass 1 rerun with step records (diagnosis)
+     - 62411ff rules with step records
+     - two rounds, extracted (2 pins over, as release 1.2)
+     - +0.192 (own extraction)
+     - 0
+     - +0.034 fast at 60 ps (own extraction)
+     - 0
+     - 0 (router)
+     -
+     - *Releases*, section *Release 1.3*
+   * - outdoor change with the last stage, on release 1.2's base
+     - 9b6b2f7 rules
+     - whole outdoor sign-off (electrical passes; FAIL only on the stale pending row)
+     - +0.208 (sign-off)
+     - 0
+     - +0.034 fast at 60 ps (own extraction)
+     - 0
+     - 0 (router)
+     -
+     - *Releases*, section *Release 1.3*
+   * - release 1.3, both levels
+     - 2caef5e (fresh clone)
+     - whole sign-off of both levels (SIGNOFF PASS), every own check
+     - +0.204 base, +0.208 outdoor (sign-off)
+     - 0
+     - +0.033 base at 40 ps, +0.034 outdoor at 60 ps, fast (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 833,911 base, 838,547 outdoor
+     - *Releases*, section *Release 1.3*

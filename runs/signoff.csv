@@ -21,18 +21,18 @@ riverain_ilu_eco,bench_cycles,62313
 riverain_ilu_eco,bench_luma_lanes,2
 riverain_ilu_eco,bench_luma_per_kcycle,1995
 riverain_ilu_eco,bench_luma_per_lane_kcycle,997
-riverain_ilu_eco,cell_area_um2,838474
+riverain_ilu_eco,cell_area_um2,838547
 riverain_ilu_eco,core_area_um2,2.65887e+06
 riverain_ilu_eco,die_area_um2,2.73152e+06
-riverain_ilu_eco,eco_touched_pct,0.705729
+riverain_ilu_eco,eco_touched_pct,0.712248
 riverain_ilu_eco,excepted_endpoints,4
 riverain_ilu_eco,exceptions,7
 riverain_ilu_eco,hold_slack_ns,0.033537
 riverain_ilu_eco,luma_per_lane_kcycle,997.5
 riverain_ilu_eco,max_delays_ns,7.142
 riverain_ilu_eco,period_ns,7.142
-riverain_ilu_eco,power_mw,105.502
-riverain_ilu_eco,setup_slack_ns,0.192752
+riverain_ilu_eco,power_mw,105.503
+riverain_ilu_eco,setup_slack_ns,0.208344
 riverain_ilu_eco,synth_cells,50211
 riverain_ilu_eco,timed_endpoints,21309
-riverain_ilu_eco,wire_length_um,3.65789e+06
+riverain_ilu_eco,wire_length_um,3.65754e+06

@@ -187,6 +187,9 @@ worst setup slack is 0.299 ns and the worst hold slack 0.035 ns at fast
 (``u_window/luma_window[1][37]`` below ``clknet_repeat_9``), 15 ps over the
 margin. No warned net hides a miss, and the round itself was left unchanged.
 
+The report ran again on the build of release 1.3 (2caef5e, whose base is
+that of release 1.2) and wrote the same table, ending ``stale spef: PASS``.
+
 Checks seen to fail
 -------------------
 

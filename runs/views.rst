@@ -372,5 +372,7 @@ taken with the procedures of sign-off's SDC helper that ``at_mean_arrival``
 itself uses. If a later helper renames them, or they find no arrival for a
 clock, the constraints job stops with an error. A change in what they
 return would not be caught by the job, only by the timing read-back. The
-outdoor set is built later by the release run, and no chip-level timing run
-has read the new SDCs.
+release run of 1.3 (2caef5e, run record *Releases*, section *Release 1.3*)
+built both sets in a fresh clone, and the read-back and the timing
+read-back passed on both, in all nine sessions of each. No chip-level
+timing run has read the new SDCs.
