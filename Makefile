@@ -28,7 +28,7 @@ MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO WEST_COLUMN_WIDTH
 PINS_VARS = PIN_LAYER_H PIN_LAYER_V TRACK_PITCH_X TRACK_PITCH_Y
 PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
 PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHANNEL_WIDTH MACRO_HALO
-CTS_VARS = PLACE_PADDING CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_LEAF_BUF CTS_SLEW_TARGET CTS_TRUNK_SLEW_TARGET CTS_MAX_WIRE CTS_LEAF_SPAN CTS_PIN_FANOUT CTS_DELAY_BUF CTS_DELAY_STEP CTS_CTRL_LEAD CTS_BALANCE_BUF
+CTS_VARS = PLACE_PADDING MACRO_HALO CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_LEAF_BUF CTS_SLEW_TARGET CTS_TRUNK_SLEW_TARGET CTS_MAX_WIRE CTS_LEAF_SPAN CTS_PIN_FANOUT CTS_DELAY_BUF CTS_DELAY_STEP CTS_CTRL_LEAD CTS_BALANCE_BUF CTS_DOMAIN_SPAN
 REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUFFER_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING GLOBAL_ROUTE_SETUP_MARGIN TNS_END_PERCENT
 FILL_VARS = FILL_CELLS
@@ -45,7 +45,7 @@ FORCE:
 
 STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc flow/repair.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew tree-report report report-place room run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew tree-report report report-place room gate-enable run-tcl clean-run model-check ci
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings $(RESULTS)/%.spef
 
@@ -92,7 +92,7 @@ $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_5_pdn.odb flow/global_place.tcl fl
 $(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_COMMON) $(RESULTS)/PLACE.settings
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(RESULTS)/3_2_detail_place.log
 
-$(RESULTS)/4_1_clock_tree.odb: $(RESULTS)/3_2_detail_place.odb flow/clock_tree.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/CTS.settings
+$(RESULTS)/4_1_clock_tree.odb: $(RESULTS)/3_2_detail_place.odb flow/clock_tree.tcl flow/gate_clones.tcl flow/transfer_skew.tcl $(STAGE_COMMON) $(RESULTS)/CTS.settings
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(RESULTS)/4_1_clock_tree.log
 
 $(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_clock_tree.odb flow/repair_timing.tcl $(STAGE_COMMON) $(RESULTS)/REPAIR.settings
@@ -161,6 +161,22 @@ clock-skew:
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(SKEW_DATABASE) $(OPENROAD) scripts/clock_skew.tcl || exit 1; \
 	done
 
+# Clock-gating checks at every clock gate and its copies, one corner and mode
+# a session, on sign-off's extraction and constraints (make gate-enable)
+GATE_DATABASE ?= $(RESULTS)/6_final.odb
+GATE_SIGNOFF ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)
+GATE_LOGS ?= $(RESULTS)
+gate-enable:
+	status=0; \
+	for corner in slow typ fast; do \
+	  for mode in func shift; do \
+	    GATE_CORNER=$$corner GATE_MODE=$$mode GATE_DATABASE=$(GATE_DATABASE) GATE_SIGNOFF=$(GATE_SIGNOFF) \
+	      $(OPENROAD) scripts/gate_enable.tcl 2>&1 | tee $(GATE_LOGS)/gate_enable_$${corner}_$$mode.log || status=1; \
+	  done; \
+	done; \
+	grep -h "^gate enable: .* worst \|PASS\|FAIL" $(GATE_LOGS)/gate_enable_*.log; \
+	exit $$status
+
 # Clock tree figures of a stage, one corner a session (make tree-report),
 # on the extracted wires of a sign-off run with TREE_SPEF_DIR
 TREE_DATABASE ?= $(RESULTS)/4_1_clock_tree.odb
@@ -228,6 +244,7 @@ signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; \
 	openroad -python -exit scripts/hold_share.py $(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory gate-enable || status=1; \
 	sh scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	sh scripts/four_state.sh $(RESULTS)/6_final.v || status=1; \
 	sh scripts/latency.sh || status=1; \

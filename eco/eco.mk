@@ -132,6 +132,8 @@ signoff-eco: eco $(ECO_RESULTS)/2_5_pdn.odb $(ECO_RESULTS)/3_2_detail_place.odb
 	    $(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; \
 	openroad -python -exit scripts/hold_share.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory gate-enable GATE_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  GATE_SIGNOFF=$(CURDIR)/build/signoff/$(DESIGN_NAME)_eco GATE_LOGS=$(ECO_RESULTS) || status=1; \
 	sh scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	sh scripts/four_state.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	sh scripts/latency.sh || status=1; \

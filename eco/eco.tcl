@@ -6,7 +6,7 @@ source [file dirname [info script]]/session.tcl
 # The placement estimate only gives repair a wire model for the nets that it
 # changes (without one they were timed with no wire at all, EST-0027).
 estimate_parasitics -placement
-read_corner_spefs $input_spef $corners
+read_corner_spefs $input_spef $corners $opened
 time_with_tree
 release_scan_setup
 report_state "input database"
@@ -26,7 +26,7 @@ start_record
 # the SPEF were last read before the incremental router started.
 global_route -start_incremental
 estimate_parasitics -placement
-read_corner_spefs $input_spef $corners
+read_corner_spefs $input_spef $corners $opened
 time_with_tree
 release_scan_setup
 

@@ -30,6 +30,7 @@ set input_spef $::env(ECO_SPEF)
 set output $::env(ECO_OUTPUT)
 set ::env(RESULTS) [file dirname $input]
 open_stage [file rootname [file tail $input]] $folder/repair.sdc
+set opened [net_signatures]
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
@@ -172,10 +173,10 @@ proc save_output {} {
 
 # Read a SPEF into each corner, leaving out some nets
 # A net whose pins changed is left out, since the old extraction still
-# holds the moved pins (STA-1651) and would time it on the old wire. Note
-# that reading a SPEF drops the corner's estimates, so such a net is timed
-# with no wire until the change is extracted again.
-proc read_corner_spefs_except {spef corners nets} {
+# holds the moved pins (STA-1651) and would time it on the old wire. It is
+# then estimated on placement with every other net whose pins changed since
+# the input was opened (read_corner_spefs, flow/extract.tcl).
+proc read_corner_spefs_except {spef corners nets opened} {
   set skip {}
   foreach name $nets {
     dict set skip [string map {\\ ""} $name] 1
@@ -210,7 +211,7 @@ proc read_corner_spefs_except {spef corners nets} {
   close $in
   close $out
   puts "eco: read $spef without $left_out of [llength $nets] changed nets"
-  read_corner_spefs $filtered $corners
+  read_corner_spefs $filtered $corners $opened
   file delete $filtered
 }
 

@@ -13,7 +13,7 @@ set macro_target [expr {$macro_limit * $scale}]
 
 # Time the input on its extracted wires
 estimate_parasitics -placement
-read_corner_spefs $input_spef $corners
+read_corner_spefs $input_spef $corners $opened
 time_with_tree
 release_scan_setup
 report_state "input database"
@@ -95,7 +95,7 @@ set input_nets [net_signatures]
 global_route -start_incremental
 start_record
 estimate_parasitics -placement
-read_corner_spefs $input_spef $corners
+read_corner_spefs $input_spef $corners $opened
 time_with_tree
 release_scan_setup
 
@@ -243,7 +243,7 @@ dict for {name pins} [net_signatures] {
   }
 }
 estimate_parasitics -placement
-read_corner_spefs_except $input_spef $corners $changed
+read_corner_spefs_except $input_spef $corners $changed $opened
 time_with_tree
 release_scan_setup
 record_step slew_repair

@@ -65,8 +65,12 @@ proc driver_location {net} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Centre of some loads' bounding box, or the load nearest to it where it
-# falls on a macro
+# Centre of some loads' bounding box
+# Where the centre falls on a macro, it moves to the nearest point beyond
+# the macro's edge and halo, or where that falls on another macro, to the
+# load nearest the centre. (Taking the nearest load alone put a domain's
+# root at the west edge of the die, 660 um from the middle of its loads,
+# with the SRAMs of the west column between them.)
 proc load_centre {loads} {
   set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
@@ -74,6 +78,21 @@ proc load_centre {loads} {
   set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
   if {![inside_macro $x $y]} {
     return [list $x $y]
+  }
+  set margin [expr {int(($::env(MACRO_HALO) + 2) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach box $::macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] distance edge_x edge_y
+      set core [[ord::get_db_block] getCoreArea]
+      if {$edge_x > [$core xMin] && $edge_x < [$core xMax] && $edge_y > [$core yMin] && $edge_y < [$core yMax] && ![inside_macro $edge_x $edge_y]} {
+        return [list $edge_x $edge_y]
+      }
+      break
+    }
   }
   set best {}
   foreach load $loads {
@@ -173,6 +192,13 @@ proc clean_name {name} {
   return [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
 }
 
+# Copy the gates of domains that spread over the die
+# Each copy stands among its own group of registers and becomes a domain of
+# its own below (flow/gate_clones.tcl).
+source [file dirname [info script]]/gate_clones.tcl
+set domain_span [expr {int($::env(CTS_DOMAIN_SPAN) * $dbu)}]
+clone_gates [[$block findBTerm clk] getNet] $domain_span
+
 # Collect the domains of clk and clk_ctrl
 # A domain is the registers behind one clock gate, or a group of ungated
 # registers of one clock. Its root is the gate, or a buffer for ungated
@@ -205,10 +231,10 @@ foreach gate $gates {
 
 # Build the ungated domains
 # The ungated registers of clk stand all over the die, so they are cut into
-# groups, each with a root of its own on the trunk. There are as many groups
-# as leave the trunk one level of buffers under the pin buffers.
+# groups by region under the same span as the gate copies, each with a root
+# of its own on the trunk.
 set index 0
-foreach group [split_loads $registers [expr {max(1, $fanout * $fanout - [llength $gates])}]] {
+foreach group [span_groups $registers $domain_span] {
   set root [add_clock_buffer clkbuf_clk_group_$index $group $::env(CTS_LEAF_BUF)]
   build_levels [[$root findITerm X] getNet] clkbuf_clk_group_$index
   incr index
@@ -239,39 +265,17 @@ foreach {sram_pin gate} $sram_clocks {
 # buffer does not carry the wire to every corner of the die.
 puts "clock tree: [llength [net_loads $clk_net]] domain roots on clk"
 
-# Levels of buffers and gates from a node down to its registers
-proc levels_below {inst} {
-  set result 0
-  set output [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
-  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && ([string match clkbuf_* [$load getName]] || [[$load getMaster] getName] eq "sg13g2_slgcp_1")} {
-      set result [expr {max($result, [levels_below $load] + 1)}]
-    }
-  }
-  return $result
+# The trunk groups the roots by region, as the domains are grouped: a group
+# of more than eight roots, or one that spans more than CTS_DOMAIN_SPAN, is
+# cut at the middle of the longer side of its box. A trunk buffer at the
+# centre of each group then stands within 600 um of each of its roots, and
+# no root's path runs past its root and back.
+set index 0
+foreach group [span_groups [net_loads $clk_net] $domain_span $fanout] {
+  add_clock_buffer clkbuf_trunk_0_$index $group $::env(CTS_LEAF_BUF)
+  incr index
 }
-
-# Keep the deepest domains off the trunk
-# The window gate's domain is the deepest, and the trunk buffer that its
-# position gave it stood 600 um west of it in one placement, which put
-# 0.6 ns on the deepest path. The roots of the deepest domains hang on the
-# pin buffers directly.
-set levels {}
-foreach load [net_loads $clk_net] {
-  dict set levels [lindex $load 2] [levels_below [[lindex $load 2] getInst]]
-}
-set deepest [tcl::mathfunc::max {*}[dict values $levels]]
-set direct [dict keys [dict filter $levels value $deepest]]
-foreach iterm $direct {
-  $iterm disconnect
-}
-set depth [build_levels $clk_net clkbuf_trunk 0]
-foreach iterm $direct {
-  $iterm connect $clk_net
-  puts "clock tree: [[$iterm getInst] getName] hangs on the pin buffers, $deepest levels deep"
-}
-puts "clock tree: trunk has $depth levels under the pin buffers"
+puts "clock tree: trunk of $index buffers under the pin buffers"
 set core [$block getCoreArea]
 set pin_buffers {}
 foreach net [list $clk_net $ctrl_net] {
@@ -289,29 +293,29 @@ foreach net [list $clk_net $ctrl_net] {
 
 # Add repeaters on long tree nets
 # Wire alone gives a sink about 0.15 ns of slew at 600 um, so every load
-# further than CTS_MAX_WIRE from its driver gets a buffer halfway to it. The
-# balancing below pads the nearer loads.
+# further than CTS_MAX_WIRE from its driver gets a chain of repeaters, evenly
+# spaced, with as few as keep each step within CTS_MAX_WIRE. (Halving the
+# wire until each half fits put up to seven repeaters on a 2,600 um path
+# where four serve.) The balancing below pads the nearer loads.
 set repeaters 0
 proc repeat_long_nets {} {
-  set added 1
-  while {$added} {
-    set added 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set driver [driver_location $net]
-      if {$driver eq ""} {
-        continue
-      }
-      lassign $driver driver_x driver_y
-      foreach load [net_loads $net] {
-        lassign $load x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $::max_wire} {
-          set location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
-          add_clock_buffer clkbuf_repeat_[incr ::repeaters] [list $load] $::env(CTS_LEAF_BUF) $location
-          incr added
-        }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_location $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver driver_x driver_y
+    foreach load [net_loads $net] {
+      lassign $load x y
+      set steps [expr {(abs($x - $driver_x) + abs($y - $driver_y) + $::max_wire - 1) / $::max_wire}]
+      # From the load back to the driver, each repeater driving the one after it
+      for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+        set location [list [expr {$driver_x + ($x - $driver_x) * $step / $steps}] [expr {$driver_y + ($y - $driver_y) * $step / $steps}]]
+        set repeater [add_clock_buffer clkbuf_repeat_[incr ::repeaters] [list $load] $::env(CTS_LEAF_BUF) $location]
+        set load [list {*}$location [$repeater findITerm A]]
       }
     }
   }

@@ -87,6 +87,10 @@ export CTS_DELAY_BUF = sg13g2_buf_2
 export CTS_DELAY_STEP = 0.10
 export CTS_CTRL_LEAD = 0.2
 export CTS_BALANCE_BUF = sg13g2_buf_8
+# No domain spans more than one repeater step: a gate whose registers spread
+# further gets a copy for each region, and the ungated registers and the
+# trunk's roots are grouped by region alike (plan, section Clock trees).
+export CTS_DOMAIN_SPAN = 600
 
 # Timing repair
 # Setup repair after the tree keeps a margin for global routing, which lost

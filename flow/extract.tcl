@@ -17,12 +17,21 @@ proc extract_spef {spef} {
 }
 
 # Read a nominal SPEF into each corner at its capacitance scale
-proc read_corner_spefs {spef corners} {
+# OpenSTA drops every parasitic that a corner holds when it reads a SPEF
+# into it. Given the net signatures of the database that the SPEF was
+# extracted from (net_signatures, flow/reroute.tcl), every net whose pins
+# changed since then is estimated again on placement beside the extracted
+# wires of the rest, and the estimate then goes back to source (placement
+# or global_routing), which the nets that repair changes next are timed on.
+proc read_corner_spefs {spef corners {opened {}} {source placement}} {
   foreach corner $corners {
     set scaled [file rootname $spef]_$corner.spef
     exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $::capacitance_scale $corner] PF/" $spef > $scaled
     read_spef -corner $corner $scaled
     file delete $scaled
+  }
+  if {$opened ne {}} {
+    estimate_changed_nets $opened $source
   }
 }
 

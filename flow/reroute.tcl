@@ -14,6 +14,36 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Estimate the nets whose pins changed since some signatures were taken
+# A net that the extraction holds keeps its old wire, with the moved pins
+# left off it (STA-1651), and a new net has none, so each is estimated on
+# placement. The count goes to the log, so that a round shows how many nets
+# it timed on an estimate.
+proc estimate_changed_nets {opened source} {
+  set block [ord::get_db_block]
+  est::set_parasitics_src placement
+  set count 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $opened $name] && [dict get $opened $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "" || $sta_net eq "NULL"} {
+      error "parasitics: no timing net for $name"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  est::set_parasitics_src $source
+  sta::delays_invalid
+  puts "parasitics: $count nets changed since the extraction, estimated on placement"
+  return $count
+}
+
 # Reroute the nets whose pins changed or moved, then mend antennas and fill
 # The reports go to files that begin with prefix.
 proc reroute_changed {before label prefix} {

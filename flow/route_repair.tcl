@@ -7,6 +7,7 @@ source [file dirname [info script]]/reroute.tcl
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
 open_stage $input
+set opened [net_signatures]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -37,7 +38,7 @@ proc report_state {title} {
 # The placement estimate under the SPEF leaves no net without a wire model
 # (EST-0027).
 estimate_parasitics -placement
-read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
+read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast} $opened
 time_with_tree
 release_scan_setup
 report_state "routed database"
@@ -82,7 +83,7 @@ if {$global_routes} {
   global_route
   global_route -start_incremental
   estimate_parasitics -global_routing
-  read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
+  read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast} $opened global_routing
 } else {
   global_route -start_incremental
 }
@@ -265,7 +266,7 @@ if {$global_routes} {
 } else {
   estimate_parasitics -placement
 }
-read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast}
+read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast} $opened [expr {$global_routes ? "global_routing" : "placement"}]
 if {$count > 0} {
   lassign [skew_summary [transfer_skews slow]] offset worst
   puts [format "route repair: clk_ctrl %.3f ns ahead of clk at the transfer registers, worst pair %.3f ns (%s to %s)" \

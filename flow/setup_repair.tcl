@@ -4,6 +4,7 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan_setup.tcl
 source [file dirname [info script]]/reroute.tcl
 open_stage 5_6_route_repair
+set opened [net_signatures]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -22,7 +23,7 @@ global_route -start_incremental
 # drops from it. It must follow the legalization, or repair stops on the
 # parasitics' state (EST-0104).
 estimate_parasitics -placement
-read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast}
+read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast} $opened
 time_with_tree
 release_scan_setup
 report_worst_slack -max -digits 3
@@ -65,7 +66,7 @@ for {set round 0} {$round < 3} {incr round} {
 # A new cell drops the estimate of the net at its input, and repair stops on
 # that state (EST-0104).
 estimate_parasitics -placement
-read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast}
+read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast} $opened
 
 # Size the cells of the failing paths
 # Each round on extracted wires lost about 0.2 ns against the estimate of the

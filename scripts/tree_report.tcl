@@ -89,6 +89,9 @@ foreach {cell count} $sizes {
   incr total $count
 }
 puts "tree report: $total tree buffers: [lsort -stride 2 $sizes]"
+set delay_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]]
+set gate_count [llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_slgcp_1]]
+puts "tree report: $delay_buffers delay buffers, $gate_count clock gates"
 
 # Arrival at the register clock pins
 foreach clock {clk clk_ctrl} {
@@ -109,6 +112,63 @@ foreach clock {clk clk_ctrl} {
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   puts [format "tree report: %s %s worst clock-pin slew %.3f ns (%s)" $corner $clock $slew $worst]
 }
+
+# Deepest path at this corner
+# Every register is padded up to the latest domain, so the path that sets
+# the insertion is the one with the fewest delay buffers: of the clk
+# registers whose path has the fewest, the one whose clock arrives last. It
+# is printed from the clock port down, each tree cell with its position and
+# the arrival at its output.
+proc arrival_at {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+proc driver_of {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+# Delay buffers from a net's driver up to the clock port
+proc padding_above {net} {
+  if {[dict exists $::padding $net]} {
+    return [dict get $::padding $net]
+  }
+  set count 0
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set inst [$candidate getInst]
+      set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+      set count [expr {[padding_above [$input getNet]] + [string match delaybuf_* [$inst getName]]}]
+    }
+  }
+  dict set ::padding $net $count
+  return $count
+}
+set padding {}
+set deepest ""
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "name == CLK"] {
+  lassign [sta::sta_to_db_pin $pin] iterm
+  set key [list [padding_above [$iterm getNet]] [expr {-[arrival_at $pin]}]]
+  if {$deepest eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+    set best $key
+    set deepest $pin
+  }
+}
+set steps {}
+lassign [sta::sta_to_db_pin $deepest] iterm
+while {[set driver [driver_of $iterm]] ne ""} {
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  set steps [linsert $steps 0 [format "tree report: %s deepest %-48s %-15s %6.0f %6.0f %.3f" $corner [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [arrival_at [get_pins [$inst getName]/[[$driver getMTerm] getName]]]]]
+  set iterm [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+}
+puts [join $steps \n]
+puts [format "tree report: %s deepest %-48s %-15s %6s %6s %.3f (%d delay buffers above)" $corner [get_full_name $deepest] register "" "" \
+  [arrival_at $deepest] [lindex $best 0]]
 
 # Slew at the tree's own inputs
 set slew 0.0
@@ -144,7 +204,8 @@ foreach clock {clk clk_ctrl} {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set name [string map {\\ {} / .} [$inst getName]].GCLK
+    # A copy of a gate takes the activity of the gate it copies
+    set name [string map {\\ {} / .} [regsub {_copy_[0-9]+$} [$inst getName] {}]].GCLK
     if {![info exists ::so::activity($name)]} {
       puts "tree report: FAIL no activity for $name"
       exit 1
@@ -153,8 +214,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Power by class
+# Power by class, and of the tree by buffer size
 set classes {}
+set tree_cells {}
+set tree_sizes {}
 foreach inst [sta::network_leaf_instances] {
   set name [get_full_name $inst]
   set cell [get_property $inst ref_name]
@@ -162,6 +225,11 @@ foreach inst [sta::network_leaf_instances] {
     set class macros
   } elseif {[is_tree_buffer $name]} {
     set class tree
+    dict incr tree_cells $cell
+    set power [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+    dict set tree_sizes $cell [expr {[dict exists $tree_sizes $cell] ? [dict get $tree_sizes $cell] + $power : $power}]
+  } elseif {$cell eq "sg13g2_slgcp_1"} {
+    set class gates
   } elseif {[string match sg13g2_sdf* $cell]} {
     set class registers
   } else {
@@ -176,3 +244,6 @@ dict for {class power} $classes {
   set sum [expr {$sum + $power}]
 }
 puts [format "tree report: typ power total     %.2f mW" [expr {$sum * 1e3}]]
+foreach cell [lsort [dict keys $tree_sizes]] {
+  puts [format "tree report: typ tree power %-13s %4d cells %.2f mW" $cell [dict get $tree_cells $cell] [expr {[dict get $tree_sizes $cell] * 1e3}]]
+}
