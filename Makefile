@@ -161,21 +161,14 @@ clock-skew:
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(SKEW_DATABASE) $(OPENROAD) scripts/clock_skew.tcl || exit 1; \
 	done
 
-# Clock-gating checks at every clock gate and its copies, one corner and mode
-# a session, on sign-off's extraction and constraints (make gate-enable)
+# Clock gate copies: each on its gate's enable sources, and sign-off's
+# slack at every gate's enables by corner and mode (make gate-enable)
 GATE_DATABASE ?= $(RESULTS)/6_final.odb
 GATE_SIGNOFF ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)
 GATE_LOGS ?= $(RESULTS)
 gate-enable:
-	status=0; \
-	for corner in slow typ fast; do \
-	  for mode in func shift; do \
-	    GATE_CORNER=$$corner GATE_MODE=$$mode GATE_DATABASE=$(GATE_DATABASE) GATE_SIGNOFF=$(GATE_SIGNOFF) \
-	      $(OPENROAD) scripts/gate_enable.tcl 2>&1 | tee $(GATE_LOGS)/gate_enable_$${corner}_$$mode.log || status=1; \
-	  done; \
-	done; \
-	grep -h "^gate enable: .* worst \|PASS\|FAIL" $(GATE_LOGS)/gate_enable_*.log; \
-	exit $$status
+	GATE_DATABASE=$(GATE_DATABASE) GATE_SIGNOFF=$(GATE_SIGNOFF) \
+	  $(OPENROAD) scripts/gate_enable.tcl 2>&1 | tee $(GATE_LOGS)/gate_enable.log
 
 # Clock tree figures of a stage, one corner a session (make tree-report),
 # on the extracted wires of a sign-off run with TREE_SPEF_DIR

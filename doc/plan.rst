@@ -829,8 +829,125 @@ Both trees are built by the project's own stage (``flow/clock_tree.tcl``)
 from the placed registers, under one rule at every level: a clock net drives
 at most eight loads, the kit's fanout limit. A domain is the set of
 registers behind one clock gate, or a group of ungated registers. ``clk`` has
-54 gated domains (4,196 registers) and 738 ungated registers, ``clk_ctrl``
-219 ungated registers.
+54 gated domains in the RTL (4,196 registers) and 738 ungated registers,
+``clk_ctrl`` 219 ungated registers.
+
+Domains by region
+^^^^^^^^^^^^^^^^^
+
+No domain spans more than 600 um of half-perimeter, the distance at which a
+clock wire needs a repeater (``CTS_DOMAIN_SPAN``, the same as
+``CTS_MAX_WIRE``). A gated domain whose registers spread further gets a copy
+of its gate for each region of its registers (``flow/gate_clones.tcl``, on
+the placed database, before the domains are built). The registers are cut
+at the middle of the longer side of their bounding box, and each half again,
+until every group fits in 600 um. The cut is by position, not by count, so
+that registers that stand apart from the rest get a copy of their own
+rather than widening a group. With a span of 1,200 um, halving by count
+gave the position generator's record gate (93 registers over 1,747 um) 15
+copies and the block 116 domain roots, where cutting by position gave 2 and
+78. Each copy is an ``sg13g2_slgcp_1`` on the same
+clock, enable and test-enable nets as the gate that it copies, and the
+original cell stays as the copy of the group nearest to it. Copies are
+named after the gate (``u_window/u_window_gate/u_cell_copy_3``). The
+ungated registers of ``clk`` are cut into regions in the same way.
+
+The span is the repeater step. Within 600 um a domain needs no repeater:
+each buffer stands at the centre of its group, within 300 um of every load,
+so every register is at most the gate, the gate's buffer and two or three
+levels below the trunk. A register far from the clock pin is then reached
+by repeaters on the trunk along the straight line, not through a gate at the
+centre of its domain's span and back, which is what set the deepest path of
+release 1.3 (the window domain: 864 registers from x = 15 um to 1,638 um
+behind one gate at the centre, nine stages from the pin).
+
+The span also meets the arrival that the release needs, a mean ``clk``
+arrival of at most 2.0 ns at sign-off. Sign-off read 0.07 ns below the tree
+stage's estimate in releases 1.2 and 1.3 (2.082 against 2.153 ns). On
+release 1.3's placement the estimate at slow was 2.005 ns with a span of
+1,200 um, 1.974 ns with 900 um, 1.923 ns with 750 um and 1.865 ns with
+600 um (run record *Clock trees of release 1.4*). With 900 um about 0.1 ns
+would be left at sign-off, and with 600 um about 0.2 ns, which also covers
+a routed tree that comes out slower than the last one.
+
+.. list-table:: Gate copies on release 1.3's placement
+   :header-rows: 1
+
+   * - gates
+     - registers
+     - span of the registers
+     - copies
+   * - ``u_window/u_window_gate``
+     - 864
+     - 2,569 um
+     - 16
+   * - 4 other window gates (stages 1 to 3, output)
+     - 153 to 387
+     - 1,979 to 2,105 um
+     - 8 or 9 each
+   * - 7 position generator gates
+     - 36 to 153
+     - 606 to 2,033 um
+     - 2 to 9 each
+   * - 8 lane gates (stages 4 to 6 of both luma lanes, stages 4 and 5 of
+       the blue chroma lane)
+     - 32 to 199
+     - 602 to 1,769 um
+     - 2 to 4 each
+   * - 34 gates whose registers fit in 600 um
+     - 8 to 128
+     - up to 548 um
+     - none
+
+The 20 copied gates became 101 cells, so ``clk`` has 135 clock gates.
+
+A copy is equivalent to the gate that it copies. Each computes the same
+function of the same three nets: its latch is transparent while ``CLK`` is
+low and holds ``GATE or SCE`` while it is high, and ``GCLK`` is ``CLK`` and
+that latched value. Every copy therefore passes or blocks the same edges of
+``clk`` as the one gate did, provided the enable meets the gate's setup and
+hold at each copy's own clock arrival, which sign-off's timing checks at
+every copy and ``make gate-enable`` reports. Sign-off's equivalence check
+compares each register's clock, and passed on a tree database with the
+copies (``signoff run ... --only equiv``, 6 of 6 items). The connection that
+the argument rests on is checked by ``make gate-enable`` below. LVS and the
+hand-off netlist take the copies as cells like any other.
+
+Scan needs the same test enable at every copy, so that shift passes every
+clock edge to all registers of the domain. The copies share the gate's
+``SCE`` net, and ``scan_en`` reaches them through the buffers that repair
+adds for the fanout limit. The chains are stitched by placement before the
+tree and do not change; a chain that runs from a register under one copy to
+one under another crosses two clock paths of the same clock, as any chain
+between domains does, and its hold in shift is timed in sign-off's ``shift``
+mode and simulated on the final netlist (``scripts/scan_shift.sh``).
+
+Registers under different copies of one gate exchange data as registers
+under different gates always did: the balancing below pads each copy to the
+latest, and hold between them is timed at the fast corner and repaired with
+the rest.
+
+Enable timing at the copies
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each copy's clock arrives at the trunk's level, earlier than the registers
+that launch its enable by the copy, its buffer and the domain's levels
+(about 0.5 ns at slow on the tree estimate), as the one gate's did. The enable and test-enable
+nets now reach several copies across the die, so they exceed the fanout
+limit and are buffered by the repair after the tree, which also repairs the
+clock-gating setup at each copy as at any endpoint.
+Sign-off times the clock-gating setup and hold at every copy's ``GATE``
+in both modes and at every corner, and holds ``SCE`` constant in both
+(``scan_en`` is 0 in ``func`` and 1 in ``shift``). ``scripts/gate_enable.tcl``
+(``make gate-enable``, part of ``make signoff`` on both levels) traces every
+copy's ``GATE`` and ``SCE`` back through buffers and delay cells and fails
+unless all copies of a gate reach the same sources as the gate. It also
+gives sign-off's slack at every gate's enables by gate, mode and corner, and
+fails if sign-off's report has no setup or hold row for some gate's
+``GATE``.
+
+Levels, trunk and repeaters
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The tree of each domain is built from its registers up. The registers are
 cut into groups of at most eight by halving the set along the longer side of
@@ -841,44 +958,30 @@ The leaf buffers are grouped again in the same way, without the spread
 limit, until eight or fewer remain, and these are driven by the domain's
 root. The gate is a cell of unit drive, so it drives one buffer beside it,
 which drives the domain's top level, and the gate is placed at that buffer.
-The ungated registers of ``clk`` are cut into ten groups, each with a buffer
-as its root, so that the 64 domain roots of ``clk`` fit under one trunk level
-of eight buffers. A capture gate's input gets a buffer of its own, which also
-drives the SRAM's clock buffer, so that the macro is clocked ahead of its
-capture registers by the gate's delay.
+A capture gate's input gets a buffer of its own, which also drives the
+SRAM's clock buffer, so that the macro is clocked ahead of its capture
+registers by the gate's delay. Where the centre of a group falls on a
+macro or on the southwest keep-out, its buffer goes to the nearest point
+beyond the edge and the halo that lies in the core; taking the load nearest
+the centre put one domain's root at the west
+edge of the die, 660 um from the middle of its loads.
 
-.. list-table::
-   :header-rows: 1
+The trunk of ``clk`` groups the domain roots by region in the same way: a
+group of more than eight roots or wider than 600 um is cut at the middle of
+its longer side. A trunk buffer at the centre of each group then stands
+within 300 um of its roots, and no root's path runs past it and back. (The
+trunk of release 1.3 grouped the roots by count, and its deepest unpadded
+path ran from the pin about 1,500 um to a trunk buffer at x = 294 um and
+650 um back east to a capture gate.) Buffers beside the ``clk`` pin drive
+the trunk, three trunk buffers each, but at most eight pin buffers, since
+the port has the fanout limit too. On release 1.3's placement the trunk has
+31 buffers, so eight pin buffers drive three or four each. ``clk_ctrl`` has one pin buffer over its two levels.
 
-   * - domains
-     - registers each
-     - levels under the root
-   * - ``u_window/window_clk``
-     - 864
-     - 3, and the gate's buffer
-   * - 16 gated domains
-     - 74 to 387
-     - 2, and the gate's buffer
-   * - 37 gated domains
-     - 8 to 54
-     - 0 or 1, and the gate's buffer
-   * - 10 groups of ungated ``clk`` registers
-     - 73 or 74
-     - 2
-   * - ``clk_ctrl``
-     - 219
-     - 2
-
-The trunk of ``clk`` groups the domain roots under eight buffers, and
-three buffers beside the ``clk`` pin drive those, at most three each, so
-that no buffer carries the wire to every corner of the die. The roots of
-the deepest domains (only the window gate's, four levels) skip the trunk
-and hang on the pin buffers directly, because a trunk buffer set by
-position alone stood 600 um west of the window gate in one placement, which
-put 0.5 ns on the deepest path. ``clk_ctrl`` has
-one pin buffer over its two levels. Every load that lies more than 600 um
-from its driver gets a repeater halfway, since wire alone gives about 0.15 ns
-of slew at 600 um. A nearer load of the same net gets none.
+A load that lies more than 600 um from its driver gets a chain of
+repeaters, evenly spaced, with as few as keep each step within 600 um,
+since wire alone gives about 0.15 ns of slew at 600 um. A nearer load of the
+same net gets none. (Halving the wire until each half fitted, as release 1.3
+did, put up to seven repeaters on a 2,600 um path where four serve.)
 
 Each buffer is then sized to its load. It becomes the smallest of
 ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slew at its loads on
@@ -899,17 +1002,14 @@ buffer of ``clk``. The first repair on routed wires sets that chain again.
 The clock pins stand on the north edge at the west end of the east region,
 near the registers' centre of mass (x = 1,363 um), rather than above the
 spine. They take 4 um there, which leaves the AXI4-Lite pins a pitch of 12
-tracks. From there, the deepest path of ``clk`` is a pin buffer, a
-repeater, the window gate and its buffer, repeaters and three levels, about
-2.15 ns at slow on placement estimates, and every other register is padded
-up to it. The window domain sets it, because its registers run from
-the west column (x = 15 um) to x = 1,608 um behind one gate at the centre of
-that span.
+tracks.
 
 Each idea was judged on the tree database by ``make tree-report``, which
 gives the arrival and slew at every register and tree input per corner, the
-buffers by size, and the power at typical with the workload's activity (run
-record *Clock trees of release 1.2*).
+deepest unpadded path, the buffers by size, the delay buffers and clock
+gates, and the power at typical with the workload's activity, also by
+buffer size (run records *Clock trees of release 1.2* and *Clock trees of
+release 1.4*).
 
 Timing repair and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
   [$inst findITerm A_CLK] disconnect
 }
 
+# Keep tree cells off the keep-out too
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend macro_boxes [$blockage getBBox]
+  }
+}
+
 proc inside_macro {x y} {
   foreach box $::macro_boxes {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
@@ -66,9 +73,9 @@ proc driver_location {net} {
 }
 
 # Centre of some loads' bounding box
-# Where the centre falls on a macro, it moves to the nearest point beyond
-# the macro's edge and halo, or where that falls on another macro, to the
-# load nearest the centre. (Taking the nearest load alone put a domain's
+# Where the centre falls on a macro or the keep-out, it moves to the nearest
+# point beyond its edge and the halo that stays in the core, or where every
+# such point falls on another macro, to the load nearest the centre. (Taking the nearest load alone put a domain's
 # root at the west edge of the die, 660 um from the middle of its loads,
 # with the SRAMs of the west column between them.)
 proc load_centre {loads} {
@@ -86,10 +93,12 @@ proc load_centre {loads} {
         [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
         [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
         [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] distance edge_x edge_y
       set core [[ord::get_db_block] getCoreArea]
-      if {$edge_x > [$core xMin] && $edge_x < [$core xMax] && $edge_y > [$core yMin] && $edge_y < [$core yMax] && ![inside_macro $edge_x $edge_y]} {
-        return [list $edge_x $edge_y]
+      foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge distance edge_x edge_y
+        if {$edge_x > [$core xMin] && $edge_x < [$core xMax] && $edge_y > [$core yMin] && $edge_y < [$core yMax] && ![inside_macro $edge_x $edge_y]} {
+          return [list $edge_x $edge_y]
+        }
       }
       break
     }
@@ -282,8 +291,13 @@ foreach net [list $clk_net $ctrl_net] {
   lassign [driver_location $net] x y
   set location [list $x [expr {min($y, [$core yMax] - 10 * $dbu)}]]
   set loads [net_loads $net]
+  if {[llength $loads] > $fanout * $fanout} {
+    error "clock tree: [llength $loads] trunk buffers on [$net getName], more than eight pin buffers can drive"
+  }
   set index 0
-  foreach group [split_loads $loads [expr {([llength $loads] + $::env(CTS_PIN_FANOUT) - 1) / $::env(CTS_PIN_FANOUT)}]] {
+  # At most eight pin buffers, since the port's net has the fanout limit too
+  set count [expr {min($fanout, ([llength $loads] + $::env(CTS_PIN_FANOUT) - 1) / $::env(CTS_PIN_FANOUT))}]
+  foreach group [split_loads $loads $count] {
     set name clkbuf_[[lindex [$net getBTerms] 0] getName]_pin_$index
     add_clock_buffer $name $group $::env(CTS_LEAF_BUF) $location
     lappend pin_buffers $name

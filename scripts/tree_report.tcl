@@ -147,9 +147,37 @@ proc padding_above {net} {
   dict set ::padding $net $count
   return $count
 }
+# With TREE_DOMAIN naming a gate, only the registers below it and its copies
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    } elseif {[is_tree_buffer [$inst getName]]} {
+      lappend found {*}[registers_below [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set candidates [get_pins -of_objects [all_registers -clock clk] -filter "name == CLK"]
+if {[info exists ::env(TREE_DOMAIN)] && $::env(TREE_DOMAIN) ne ""} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] eq $::env(TREE_DOMAIN) || [string match $::env(TREE_DOMAIN)_copy_* [$inst getName]]} {
+      foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
+        lappend candidates [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+  }
+  puts "tree report: $corner deepest path below $::env(TREE_DOMAIN), [llength $candidates] registers"
+}
 set padding {}
 set deepest ""
-foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "name == CLK"] {
+foreach pin $candidates {
   lassign [sta::sta_to_db_pin $pin] iterm
   set key [list [padding_above [$iterm getNet]] [expr {-[arrival_at $pin]}]]
   if {$deepest eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
