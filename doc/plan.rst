@@ -1040,6 +1040,23 @@ in the other clock a clock buffer of its own. Extraction uses the kit's
 rules, with the slow corner's wire capacitance 12% over nominal and the fast
 corner's 12% under, as the sign-off reads them.
 
+Every round reads the extraction of the round before, and a net whose pins
+changed since that extraction (a new clock buffer's net, a buffered SRAM
+output) is estimated on placement beside the extracted wires of the rest,
+since reading a SPEF drops every parasitic that a corner held. The rounds
+keep every buffer that is in (``-skip_buffer_removal``): removing one
+merges the saved routes of two nets, and with the gate copies a round
+stopped where a route did not reach the removed buffer's pin (``GRT-0703``).
+
+The flow's constraints (``flow/repair.sdc``) free ``scan_en`` and
+``test_mode``, so that the shift paths get hold repair with the functional
+ones. Once the tree is built, they time no setup from those two ports. Both
+are constant in every sign-off mode, so no sign-off check times a path from
+them, and against the gate copies, which the tree clocks early, ``test_mode``
+to a copy's ``SCE`` read -1.54 ns in route repair and drew chains of
+buffers. Placement still times them, which leaves its result as in release
+1.3.
+
 A last stage repairs setup on the third round's extracted wires by resizing
 and pin swaps alone, with 0.3 ns of margin, and reroutes the few nets that
 this moves. With the release 1.2 tree, each round lost about 0.2 ns on the

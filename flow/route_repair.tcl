@@ -279,7 +279,11 @@ release_scan_setup
 # A net that this repair rerouted came out 12% over its slew estimate
 # (1.347 ns at sign-off), so slew and capacitance keep a margin.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# Keep every buffer
+# Removing one merges the saved routes of two nets, and stopped a round
+# where a route did not reach the removed buffer's pin (GRT-0703).
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_state "after repair, changed nets estimated"
 
