@@ -1016,7 +1016,11 @@ Timing repair and routing
 
 Setup and hold are repaired after the tree, slew and setup again on
 global-route wires, and everything in three more rounds on the extracted
-wires of the detailed route. Placement and global-route wire models carry
+wires of the detailed route. After the setup repair of the first two, every
+run of four or more buffers that each drive one buffer within 50 um is
+removed, because such a chain buffers nothing: setup repair on global routes
+once strung 25 in a row on a position generator path (2.9 ns), which the
+rounds, which keep every buffer, could no longer take out. Placement and global-route wire models carry
 the same capacitance scale per corner as the extraction below. Setup repair
 after the tree keeps 0.2 ns of margin, because the first routed run lost
 0.23 ns between placement estimates and global routes, and repair on global

@@ -34,6 +34,7 @@ report_tns -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+remove_buffer_chains
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt

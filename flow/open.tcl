@@ -93,3 +93,105 @@ proc hold_buffer_share {} {
   }
   puts [format "hold buffers: %d cells, %.2f%% of standard-cell area" $count [expr {100.0 * $hold / $cells}]]
 }
+
+# Remove chains of buffers that each drive one buffer
+# Setup repair can string dozens of small buffers on one path, each with a
+# single load beside it (25 in a row on a position generator path in one
+# run, 2.9 ns of pure delay). Such a chain buffers nothing, so every buffer
+# of a run of at least four, each within 50 um of the next, is removed.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set ::chain_link [expr {50 * [$block getDbUnitsPerMicron]}]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![is_chain_buffer $inst] || [dict exists $chained $inst]} {
+      continue
+    }
+    # Walk to the start of the run, then along it
+    set start $inst
+    while {[set previous [single_buffer_driver $start]] ne ""} {
+      set start $previous
+      if {$start eq $inst} {
+        break
+      }
+    }
+    # Cut the run where a link is long, since buffers along a long wire
+    # are repeaters
+    set runs {}
+    set run [list $start]
+    set current $start
+    while {[set next [single_buffer_load $current]] ne "" && [lsearch -exact [concat {*}$runs $run] $next] < 0} {
+      if {[link_length $current $next] > $::chain_link} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $next
+      set current $next
+    }
+    lappend runs $run
+    foreach run $runs {
+      foreach member $run {
+        dict set chained $member [llength $run]
+      }
+    }
+  }
+  set buffers {}
+  dict for {inst length} $chained {
+    if {$length >= 4} {
+      set buffer [sta::find_instance [$inst getName]]
+      if {$buffer eq "NULL" || $buffer eq ""} {
+        error "buffer chains: no timing instance for [$inst getName]"
+      }
+      lappend buffers $buffer
+    }
+  }
+  # An empty list would strip every buffer, the clock tree too
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  puts "buffer chains: removed [llength $buffers] buffers in runs of four or more"
+  return [llength $buffers]
+}
+
+proc link_length {from to} {
+  lassign [$from getLocation] from_x from_y
+  lassign [$to getLocation] to_x to_y
+  return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+}
+
+proc is_chain_buffer {inst} {
+  return [expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+# The one buffer that a chain buffer drives, or ""
+proc single_buffer_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [is_chain_buffer [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+# The chain buffer that drives a chain buffer alone, or ""
+proc single_buffer_driver {inst} {
+  set net [[$inst findITerm A] getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads == 1 && [is_chain_buffer $driver]} {
+    return $driver
+  }
+  return ""
+}
+
