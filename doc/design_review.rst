@@ -7,8 +7,11 @@ case, the plan was changed, and the test or run named in the last column
 shows the fix. Rows 1 to 9 come from the first review of the plan, rows 10
 to 15 from a second one, and rows 16 to 22 from a review of the routed layout
 of b181793 and its flow. Rows 23 to 30 come from a review of the clock-tree
-plan of release 1.2, rows 31 to 36 from the review of release 1.1, and rows
-37 to 41 from the review of release 1.2.
+plan of release 1.2, rows 31 to 36 from the review of release 1.1, rows 37
+to 41 from the review of release 1.2, rows 42 and 43 from the review of
+release 1.3, rows 44 and 45 from the trials of release 1.4's tree, rows 46
+to 58 from the review of its clock-tree plan (gate copies by region), and
+rows 59 to 61 from its routed trials.
 
 .. list-table::
    :header-rows: 1
@@ -407,3 +410,209 @@ plan of release 1.2, rows 31 to 36 from the review of release 1.1, and rows
      - Both and the outdoor change source ``flow/reroute.tcl``, and the
        outdoor stages share ``eco/session.tcl``.
      - ``make route``, ``make eco``
+   * - 42
+     - Reading a SPEF drops every parasitic that a corner holds, so in the
+       repair rounds and in the outdoor change's last stage the nets changed
+       before the read (new clock buffers, buffered SRAM outputs, nets left
+       out of the SPEF) were timed with no wire until the next extraction.
+     - medium
+     - ``read_corner_spefs`` takes the net signatures of the database that
+       the SPEF was extracted from, and estimates every net whose pins
+       changed since then on placement (``est::estimate_parasitic_net``)
+       beside the extracted wires of the rest. Each read logs the count. On
+       release 1.3's ``5_6_route_repair``, a new 200 um net read 0.052 ns of
+       slew at slow after the SPEF and 0.150 ns after the estimate, and the
+       net that it was cut from went from its stale 0.518 ns to 0.239 ns.
+     - the ``parasitics:`` lines of every repair round and outdoor stage in
+       the release run (run record *Releases*, section *Release 1.4*)
+   * - 43
+     - The outdoor change's last stage resized
+       ``u_window/luma_window[1][81]`` in ``repair_design`` for a reason
+       that was not traced.
+     - low
+     - Traced on release 1.3's ``7_2_eco`` database and SPEF: the register
+       drives ``net19966``, whose pins read 0.7514 to 0.7531 ns at slow on
+       their own extraction. That is under the stage's target of 0.76 ns
+       but over ``repair_design``'s target of 0.72 ns (0.8 ns less its 10%
+       margin), so ``repair_design`` upsized the driver on the routed wire.
+       The step is kept, because it mends a pin on its extracted wire and
+       changes no net.
+     - the trace (run record *Releases*, section *Release 1.4*)
+   * - 44
+     - The deepest unpadded path of release 1.3's tree ran 1,500 um from the
+       pin to a trunk buffer at x = 294 um and 650 um back east, because the
+       trunk grouped its roots by count; halving long wires put three
+       repeaters where two serve; and a group centre on an SRAM put one
+       domain's root at the die's west edge, 660 um from its loads.
+     - high
+     - The trunk groups its roots by region, a long wire gets one chain of
+       evenly spaced repeaters, and a centre on a macro or the keep-out
+       moves to its edge.
+     - ``make tree-report`` (deepest path), run record *Clock trees of
+       release 1.4*
+   * - 45
+     - With 31 trunk buffers the ``clk`` port drove 11 pin buffers, over the
+       fanout limit of 8 that the SDC sets on the whole design.
+     - high
+     - At most eight pin buffers, and the tree stage stops if the trunk
+       needs more than 64.
+     - sign-off ``electrical`` (fanout) of the release run
+   * - 46
+     - Enable at a far copy: the copy is clocked about 0.5 ns before its
+       registers and the enable now crosses up to 2,000 um, with little
+       common clock path, and the plan gave no budget.
+     - medium
+     - Sign-off times the gating setup and hold at every copy's ``GATE``.
+       ``make gate-enable`` lists, for each copied gate, the worst over its
+       copies by mode and corner. In the release run the worst was +0.477 ns
+       at slow, at the window gate's copy 3 by the west column, against
+       +2.495 ns at release 1.3's one window gate.
+     - ``make gate-enable`` and sign-off ``slack`` in the release run
+   * - 47
+     - ``SCE`` is held constant in both modes and never timed, so a copy
+       whose test enable came from another net (or a tie) would block shift
+       edges while every timing check passed.
+     - high
+     - ``scripts/gate_enable.tcl`` traces every copy's ``GATE`` and ``SCE``
+       back through buffers and fails unless all copies of a gate reach the
+       gate's own sources. It was seen failing on a database in which one
+       window copy's ``GATE`` was moved to another gate's enable.
+     - ``make gate-enable`` (both levels), ``scripts/scan_shift.sh`` (8 of 8
+       chains)
+   * - 48
+     - Hold at fast between neighbouring registers under different copies of
+       one gate, which share only the pin buffer and whose branches were
+       balanced on placement estimates at slow.
+     - medium
+     - Hold between copies is timed and repaired like hold between gates.
+       In the release run hold at fast was +0.037 ns with 7 hold buffers
+       (0.01%), against +0.033 ns with 183 in release 1.3.
+     - sign-off ``slack`` at fast, ``scripts/hold_share.py``
+   * - 49
+     - The outdoor change freezes the tree, so every path between copies that
+       the base repaired to just above 40 ps of uncertainty must be mended
+       at 60 ps by data-path cells within 4% of the instances.
+     - medium
+     - The outdoor change was rebuilt on the new base. In the release run
+       it touched 0.66% of the instances and left hold at fast at +0.026 ns
+       with 60 ps of uncertainty, with 72 hold buffers (0.14%).
+     - ``make signoff-eco`` in the release run
+   * - 50
+     - The first ``scripts/gate_enable.tcl`` timed sign-off's own setup and
+       hold again at the gates' enables, a copy of a sign-off check.
+     - medium
+     - It times nothing now. It checks the copies' enable sources and reads
+       sign-off's ``sta.tsv`` of each mode and corner, and fails only when
+       a gate's ``GATE`` has no setup or hold row there.
+     - ``make gate-enable``
+   * - 51
+     - The plan derived the 600 um span from a margin that its own figures
+       did not give: with sign-off 0.07 ns below the estimate, 900 um leaves
+       about 0.1 ns and 600 um about 0.2 ns.
+     - low
+     - The span is the repeater step, so that no domain holds a repeater,
+       and the plan states the margin that each span leaves.
+     - plan, section *Clock trees*; the release run's mean arrival,
+       1.720 ns against 1.837 ns estimated
+   * - 52
+     - Repeater steps of up to 600 um cannot all meet the 0.08 ns slew
+       target of buffers that drive buffers, which the sizing then leaves
+       unmet.
+     - low
+     - The sizing keeps the largest buffer where no size meets the target,
+       and the tree report gives the worst slew at a tree input: 281 ps at
+       slow on trial K's estimate (a repeater), against 351 ps in release
+       1.3. The registers' clock pins are what sign-off judges.
+     - ``make tree-report``, sign-off ``clocks``
+   * - 53
+     - Copies, trunk buffers and repeaters could be placed on the southwest
+       keep-out, which holds no rows.
+     - low
+     - The keep-out is treated as a macro when a centre is placed. No
+       centre fell there on release 1.3's placement, and the tree came out
+       the same.
+     - tree stage ``check_placement``, run record *Clock trees of release
+       1.4* (trial K)
+   * - 54
+     - ``scan_en`` is held constant in both sign-off modes, so its edges
+       between shift and capture are timed nowhere, and the scan-shift
+       simulation has no delays.
+     - low
+     - Not changed. The copies add loads to ``scan_en`` as every scan flop
+       does, and shift hold between copies is timed in sign-off's
+       ``shift`` mode at every corner. The simulation checks the chains'
+       connection only. Listed in the README.
+     - sign-off ``slack`` (``shift``), ``scripts/scan_shift.sh``
+   * - 55
+     - The frozen tree that the outdoor change is compared against was not
+       defined for the copies, and the copies depend on the placement being
+       the same in every rebuild.
+     - low
+     - The copies and their clock nets are part of the base's tree, which
+       sign-off's ``frozen`` compares; their enable buffers are data. The
+       release clone's placement was byte for byte release 1.3's, and its
+       tree stage made the same copies as trial K.
+     - sign-off ``frozen`` of ``riverain_ilu_eco``, the release run's
+       ``4_1_clock_tree.log``
+   * - 56
+     - Which copy clocks each SRAM was not stated.
+     - low
+     - No capture gate is copied (36 registers over about 470 um each), so
+       each SRAM stays on its own capture gate's input buffer.
+     - the tree stage's copy list, ``scripts/clock_skew.tcl`` (SRAM against
+       its capture registers)
+   * - 57
+     - The plan's table named seven lane gates for eight, and the pin
+       buffers' share did not follow from the trunk's size.
+     - low
+     - The table and the text give 8 lane gates, 7 position generator gates,
+       31 trunk buffers and 8 pin buffers of three or four.
+     - plan, section *Clock trees*; the tree stage's log
+   * - 58
+     - Near copies, the loop's setup, the enable nets' slew under the
+       outdoor limit, and equivalence with a wrongly connected copy were
+       asked about but not shown.
+     - low
+     - Covered by the checks above: sign-off's gating hold at every copy,
+       its setup at slow on the read-address loop, its ``electrical`` on
+       the outdoor level, and the enable-source check of ``make
+       gate-enable``. Sign-off's clock-pin slew at typical (100.14 ps)
+       covers every register's clock pin, and the clock definitions at both
+       ports are those of release 1.3.
+     - sign-off of both levels, ``make gate-enable``, ``make report
+       STAGE=6_final``
+   * - 59
+     - The flow's constraints free ``scan_en`` and ``test_mode`` for hold
+       repair in shift, so route repair also timed their setup. Against the
+       gate copies, clocked about 0.5 ns early, ``test_mode`` to a copy's
+       ``SCE`` read -1.54 ns and drew chains of buffers, on paths that no
+       sign-off mode times.
+     - medium
+     - Once the tree is built, ``flow/repair.sdc`` times no setup from the
+       two ports. Both are constant in every sign-off mode, and the sign-off
+       constraints carry no such exception.
+     - route repair logs and sign-off ``slack`` and ``sdc`` in the release
+       run
+   * - 60
+     - A placement-estimate round stopped on ``GRT-0703`` at its first move,
+       the removal of a buffer that ``repair_design`` had just put in, and
+       another trial's first round stopped on an edge usage that wrapped
+       below zero (``GRT-0228``) at its reroute, with the flow of release
+       1.3 too.
+     - high
+     - The rounds keep every buffer (``-skip_buffer_removal``). With that,
+       the round that had stopped ended at +0.100 ns on estimates and
+       rerouted cleanly.
+     - the three route repair rounds of the release run
+   * - 61
+     - Setup repair on global routes strung 25 buffers in a row on a
+       position generator path, each with one load beside it (2.9 ns), and
+       the rounds, which keep every buffer, could not take it out: the last
+       setup repair ended at -1.97 ns on estimates.
+     - high
+     - After the setup repair after the tree and on global routes, every run
+       of four or more such buffers within 50 um of each other is removed
+       (49 and 117 buffers in a trial).
+     - ``buffer chains:`` lines of ``4_2_repair.log`` and
+       ``5_1_global_route.log``, sign-off ``slack`` of the release run
+

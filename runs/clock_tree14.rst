@@ -243,3 +243,9 @@ on release 1.3's placement:
 The shorter deepest path needs half the delay buffers, and the trunk's
 upper levels need fewer ``sg13g2_buf_16``. The 81 new gates cost 0.46 mW,
 so the tree and gates together save 0.17 mW on this estimate.
+
+At sign-off of the release run (0d7444c, run record *Releases*, section
+*Release 1.4*) the mean ``clk`` arrival at slow was 1.720 ns, 0.117 ns under
+trial K's estimate, against 2.082 ns for release 1.3. The tree buffers drew
+14.90 mW and the gates 0.78 mW in sign-off's instance table, against 15.92
+and 0.34 mW.

@@ -1,6 +1,347 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 brings the mean ``clk`` register arrival at slow under its
+target of 2.0 ns, by copying every clock gate whose registers spread over
+more than 600 um, one copy for each region of its registers, and building
+the trunk by region too (run record *Clock trees of release 1.4*). It is
+built from 0d7444c, with the RTL of release 1.3. Release 1.3 stays
+buildable from 2caef5e.
+
+Routed trials
+~~~~~~~~~~~~~
+
+Three routed runs of the new tree on release 1.3's placement stopped or
+missed before the release run, and each led to a change of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it showed
+     - change
+   * - trial F (``build/flow/i19f``), eleven pin buffers
+     - The first route repair round stopped at its reroute on an edge usage
+       that wrapped below zero (``GRT-0228``). The round of release 1.3's
+       flow (6bc1edb) stopped the same way on the same database, and a
+       round on placement estimates passed. The same run had given the
+       ``clk`` port eleven loads, against the fanout limit of eight.
+     - at most eight pin buffers (826d1a1)
+   * - trial J (``build/flow/i19j``), six threads
+     - The second round stopped on ``GRT-0703`` ("no segment ... connects
+       to the pin position") at its first move, the removal of a
+       ``sg13g2_buf_1`` that ``repair_design`` had put in on the path a
+       moment before. Its worst path, ``test_mode`` to a window copy's
+       ``SCE``, read -1.54 ns on the first round's extraction, a path that
+       no sign-off mode times.
+     - the rounds keep every buffer, and no setup is timed from the test
+       ports after the tree (3e95874); the same round then ended at
+       +0.100 ns with its margin and rerouted cleanly
+   * - trial J from the tree with those changes (``build/flow/i19m``)
+     - Every round completed, but the last setup repair ended at -1.969 ns
+       on estimates. The worst path, ``u_position/head_word[3]`` to
+       ``luma_low[3]``, ran through 25 ``rebuffer`` cells in a row, each
+       with one load beside it (2.9 ns), which setup repair on global
+       routes had put in and which the rounds could no longer remove.
+     - chains of four or more such buffers are removed after the setup
+       repair after the tree and on global routes (0d7444c)
+
+The release's flow is trial J's with all three changes. A run of it from
+trial J's tree (``build/flow/i19n``, eight threads) was signed off before
+the release run and gave the same figures to the last digit.
+
+.. code-block:: text
+
+   buffer chains: removed 49 buffers in runs of four or more      (4_2_repair)
+   buffer chains: removed 117 buffers in runs of four or more     (5_1_global_route)
+   route repair: rerouting 524 nets    end of round on estimates -0.006 ns (margin 0.1)
+   route repair: rerouting 201 nets                              +0.102 ns
+   route repair: rerouting 61 nets                               +0.101 ns
+   setup repair:                                                 +0.237 ns
+
+Findings of the release 1.3 review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading a SPEF drops every parasitic that a corner held, so nets changed
+before the read were timed with no wire. ``read_corner_spefs`` now takes
+the net signatures of the database that the SPEF came from and estimates
+every net whose pins changed since then on placement
+(``est::estimate_parasitic_net``, which always uses the placement model),
+beside the extracted wires of the rest. A session on release 1.3's
+``5_6_route_repair`` showed the effect on one net cut by a new buffer
+200 um away: the load's slew read 0.052 ns at slow after the SPEF (no
+wire) and 0.150 ns after the estimate, and the driver's own net went from
+its stale 0.518 ns to 0.239 ns. Every read in the release run logs its
+count. Of the nine reads in the three rounds and the last setup repair, one
+found changed nets, the first round's read after it buffered an SRAM output
+(``parasitics: 2 nets changed since the extraction``), which left four
+``STA-1651`` warnings against 140 in release 1.3. The outdoor stages log the
+same count (section *Outdoor revision* below).
+
+The outdoor change's last stage in release 1.3 resized
+``u_window/luma_window[1][81]`` in ``repair_design``. A session on release
+1.3's ``7_2_eco`` database and SPEF (the input of that pass) gave its
+output net ``net19966`` 0.7514 to 0.7531 ns at slow on its own extraction,
+under the stage's target of 0.76 ns, so the stage left it, but over
+``repair_design``'s target of 0.72 ns (0.8 ns less its 10% margin), so
+``repair_design`` upsized the register on the routed wire. Thirteen other
+pins stood over 0.72 ns, all on the three nets that the stage buffered. The
+step stays: it mends a pin on its extracted wire and changes no net.
+
+Release run
+~~~~~~~~~~~
+
+A fresh clone of 0d7444c, with an empty home folder, the lock folder beside
+it and the default eight threads, ran ``make signoff`` and was left
+untouched while it ran. It started at 17:39 and ended at 20:09 (2 hours 30 minutes), with the
+base's sign-off, the outdoor change, its sign-off and both stricter antenna
+decks. ``make views`` then built and timed both view sets in the same
+clone, and ``signoff run ... --release`` ran on each level beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - own checks
+   * - ``riverain_ilu`` (base, indoor part)
+     - ``SIGNOFF PASS riverain_ilu: 29 passed; not applicable: frozen,
+       rebuilt, levels, faults, record``
+     - floorplan and chains, clock skew (88 ps slow, 46 ps fast), hold
+       buffers 0.01%, gate copies and their enables, scan shift 8 of 8,
+       four-state, latency 9 cycles, stricter antenna deck (8 markers, worst ratio 204.2, all within 220): all
+       pass
+   * - ``riverain_ilu_eco`` (outdoor part)
+     - ``SIGNOFF PASS riverain_ilu_eco: 30 passed; not applicable: rebuilt,
+       levels, faults, record``
+     - frozen macros and grid, floorplan and chains, clock skew (87 ps
+       slow, 47 ps fast), hold buffers 0.14%, gate copies and their
+       enables, scan shift 8 of 8, four-state, latency 9 cycles, stricter
+       antenna deck (8 markers, worst ratio 204.2, all within 220): all
+       pass
+
+.. list-table:: Base figures against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (2caef5e)
+     - release 1.4 (0d7444c)
+   * - ``clk`` mean arrival, slow, typical, fast
+     - 2.082, 1.319, 0.887 ns
+     - 1.720, 1.091, 0.734 ns
+   * - ``clk`` arrival range at slow (sign-off's wires)
+     - 1.727 to 2.375 ns
+     - 1.519 to 1.894 ns
+   * - ``clk_ctrl`` mean arrival, slow
+     - 2.249 ns
+     - 1.790 ns
+   * - port registers from the mean, slow, typical, fast
+     - 0.212, 0.127, 0.105 ns
+     - 0.143, 0.071, 0.042 ns
+   * - clock-pin slew, typical (slow)
+     - 131.34 ps (198 ps)
+     - 100.14 ps (157 ps)
+   * - skew between ``clk`` and ``clk_ctrl`` at transfer registers, slow
+       and fast
+     - 127, 45 ps
+     - 88, 46 ps
+   * - power, typical, workload
+     - 105.43 mW
+     - 104.81 mW
+   * - clock tree buffers (sign-off's instance table)
+     - 15.92 mW, 1,487 buffers
+     - 14.90 mW, 1,251 buffers
+   * - clock gates
+     - 0.34 mW, 54 gates
+     - 0.78 mW, 135 gates
+   * - setup, slow
+     - +0.204 ns
+     - +0.102 ns
+   * - hold, slow, typical, fast
+     - +0.120, +0.074, +0.033 ns
+     - +0.131, +0.083, +0.037 ns
+   * - shift, setup and hold at slow
+     - +26.496, +0.144 ns
+     - +26.549, +0.131 ns
+   * - hold buffers
+     - 0.36% (183 cells)
+     - 0.01% (7 cells)
+   * - cell area, placed cells
+     - 833,911 um2, 61,324
+     - 829,941 um2, 60,995
+   * - IR drop
+     - 0.09% (1.09 mV)
+     - 0.11% (1.28 mV)
+   * - excepted endpoints
+     - 4
+     - 4
+
+The power falls by 0.62 mW. The tree buffers draw 1.02 mW less: 236 fewer
+buffers, half the delay buffers (213 against 400) and fewer
+``sg13g2_buf_16``. The 81 new clock gates draw 0.44 mW more, and the rest of
+the block 0.04 mW less. The tree's share of the block is 14.2% (15.1% in
+release 1.3), 15.0% with the gates.
+
+.. list-table:: Tree power at typical by buffer size (sign-off's instance table, ``scripts/tree_power.py``)
+   :header-rows: 1
+
+   * - cell
+     - release 1.3
+     - release 1.4
+   * - ``sg13g2_buf_16``
+     - 140 cells, 5.36 mW
+     - 111 cells, 4.14 mW
+   * - ``sg13g2_buf_8``
+     - 115 cells, 1.79 mW
+     - 149 cells, 2.67 mW
+   * - ``sg13g2_buf_4``
+     - 494 cells, 5.32 mW
+     - 512 cells, 5.65 mW
+   * - ``sg13g2_buf_2``
+     - 738 cells, 3.44 mW
+     - 479 cells, 2.45 mW
+   * - delay buffers among them
+     - 400
+     - 213
+
+The slow clock-pin slew, the arrival range and the power by class come
+from ``make tree-report`` on sign-off's extracted wires of the same run
+(``TREE_SPEF_DIR``), whose mean at slow equals sign-off's.
+
+Setup at slow lost 0.102 ns against release 1.3. The worst path runs from
+``u_window/stage3_row[15]``, under a copy of the stage 3 gate whose clock
+arrives at 1.848 ns, to ``u_window/luma_taps[47]``, under a copy of the
+output gate. Hold at
+fast kept its margin, with 7 hold buffers where release 1.3 had 183,
+because the rounds no longer give early transfer registers buffers of their
+own (``clk_ctrl`` came out 0.042 ns ahead of ``clk`` at slow in the first
+round, and none was clocked early).
+
+Clock-gating checks at the copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-enable`` found every copy on its gate's enable sources and a
+setup and hold row for every gate's ``GATE`` in sign-off's report of every
+mode and corner. Sign-off holds ``SCE`` constant in both modes. The worst
+of sign-off's slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - ``func``, slow
+     - +0.477 ns (``u_window/u_window_gate/u_cell_copy_3``)
+     - +0.984 ns (``u_output/u_head_gate``)
+   * - ``func``, typical
+     - +2.737 ns
+     - +0.577 ns (``u_mode_map/u_capture_gate``)
+   * - ``func``, fast
+     - +3.101 ns
+     - +0.338 ns (``u_mode_map/u_capture_gate``)
+   * - ``shift``, slow, typical, fast
+     - +28.157, +28.795, +29.159 ns
+     - +0.984, +0.577, +0.338 ns
+
+The far copy costs the window gate's enable 2.0 ns at slow: release 1.3's
+one gate had +2.495 ns at ``GATE``, and copy 3, at the west column, has
++0.477 ns. The worst gate enable of release 1.3 was +0.881 ns at slow.
+
+``record`` wrote ``runs/signoff.csv``, whose base and outdoor rows are those
+of this run.
+
+Outdoor revision
+~~~~~~~~~~~~~~~~
+
+The outdoor change ran on the new base with its rules of release 1.3: two
+rounds and the last stage on extracted wires. Round 1 added 183 instances,
+resized 155 and moved 53, round 2 added 14, resized 12 and moved 3, and the
+last stage found three pins over its target of 0.76 ns on round 2's
+extraction, all on ``chroma_word[43]`` (0.8099 ns at
+``u_window/chroma_window[1][79]`` D), put one ``sg13g2_buf_8`` beside its
+driver and found none on its second pass. Its read of round 2's SPEF left out one of the two nets that it had
+changed and estimated both on placement
+(``parasitics: 2 nets changed since the extraction``).
+
+.. list-table:: Outdoor figures against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (2caef5e)
+     - release 1.4 (0d7444c)
+   * - worst transition (limit 0.8 ns)
+     - 0.7309 ns at slow, none over
+     - none over; every pin under 0.76 ns on the last extraction
+   * - SRAM input transition, slow, typical, fast
+     - 0.3036 ns at typical (limit 0.476), 0.1838 ns at fast (0.38)
+     - 0.5634 ns (limit 0.5952), 0.3286 ns (0.476), 0.2008 ns (0.38)
+   * - setup, slow
+     - +0.208 ns
+     - +0.136 ns
+   * - hold with 60 ps uncertainty, slow, typical, fast
+     - +0.178, +0.100, +0.034 ns
+     - +0.162, +0.073, +0.026 ns
+   * - instances touched (sign-off's ``frozen``)
+     - 0.71%
+     - 0.66%
+   * - power, workload, typical
+     - 105.50 mW
+     - 104.89 mW
+   * - port registers from the mean, slow, typical, fast
+     - 0.218, 0.123, 0.102 ns
+     - 0.140, 0.069, 0.042 ns
+   * - clock-pin slew, typical
+     - 131.34 ps
+     - 100.09 ps
+   * - hold buffers
+     - 0.65% (338 cells)
+     - 0.14% (72 cells)
+   * - clock-gating checks, worst setup and hold
+     -
+     - +0.425 ns (slow, window gate copy 3), +0.331 ns (fast)
+
+Sign-off's ``frozen`` found no change of logic, clock tree, ports, pins, pin
+order or outline, so the copies and their tree stood as the base built them.
+
+Release runs and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make signoff`` had ended, three jobs ran side by side in the same
+clone: ``make views`` (eight threads) and the release run of each level
+(four threads each)::
+
+    signoff run signoff/riverain_ilu.toml --release -j 4 -D run=lanes2 --out build/release14/riverain_ilu
+    SIGNOFF PASS riverain_ilu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/riverain_ilu_eco.toml --release -j 4 -D base=build/flow/lanes2 -D eco=build/flow/lanes2_eco --out build/release14/riverain_ilu_eco
+    SIGNOFF PASS riverain_ilu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` and ``record`` passed in both (20 and 21 figures). The base's run
+printed under ``drc`` that the kit's extra rules are not run on a release of
+over 10,000 cells.
+
+Both view sets were built, and their read-back passed (``views: PASS``, 247
+passes each, 232 signal ports and no failure). The timing read-back passed
+in all nine sessions of each set, within 5 ps of the sign-off run of the
+same revision. At typical, the ``func`` setup of the base is 1.8900 ns in
+the views and at sign-off, and that of the outdoor set 1.9095 ns in both.
+
+The README's layout picture (``runs/routed.png``) was drawn from the release
+run's ``6_final.odb`` by ``scripts/layout_picture.py``.
+
+Not checked
+~~~~~~~~~~~
+
+* The span of 600 um was tried on release 1.3's placement only.
+* The tree stage's estimate of the mean arrival read 0.117 ns above
+  sign-off (1.837 against 1.720 ns), against 0.07 ns in release 1.3. The
+  cause was not traced.
+* ``scan_en``'s edges between shift and capture are timed in no mode
+  (design review, row 54).
+
 Release 1.3
 -----------
 

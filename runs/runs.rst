@@ -311,3 +311,63 @@ result.
      - 0 (router); 0 deck markers
      - 833,911 base, 838,547 outdoor
      - *Releases*, section *Release 1.3*
+   * - clock-tree trials A to K of release 1.4 (gate copies by region)
+     - 54bcc47, 826d1a1 (``build/flow/i19a`` to ``i19k``)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Clock trees of release 1.4*
+   * - routed run of trial F
+     - 54bcc47 (``build/flow/i19f``)
+     - first route repair round (stopped on ``GRT-0228`` at the reroute, with the flow of 6bc1edb too)
+     - -0.590 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     - *Releases*, section *Release 1.4*
+   * - routed run of trial J
+     - 826d1a1 (``build/flow/i19j``)
+     - second route repair round (stopped on ``GRT-0703`` at its first buffer removal)
+     - -0.943 (estimate, after ``repair_design``)
+     -
+     -
+     - 0
+     -
+     -
+     - *Releases*, section *Release 1.4*
+   * - trial J with test ports untimed and buffers kept in the rounds
+     - 3e95874 (``build/flow/i19m``)
+     - last setup repair (-1.969 on estimates: a chain of 25 buffers)
+     - -1.969 (estimate)
+     - -14.5
+     -
+     - 0
+     -
+     -
+     - *Releases*, section *Release 1.4*
+   * - trial J with buffer chains removed
+     - 0d7444c (``build/flow/i19n``)
+     - whole sign-off of the base (SIGNOFF PASS)
+     - +0.102 (sign-off)
+     - 0
+     - +0.037 fast (sign-off)
+     - 0
+     - 0 (router)
+     - 829,941
+     - *Releases*, section *Release 1.4*
+   * - release 1.4, both levels
+     - 0d7444c (fresh clone)
+     - whole sign-off of both levels (SIGNOFF PASS), every own check
+     - +0.102 base, +0.136 outdoor (sign-off)
+     - 0
+     - +0.037 base at 40 ps, +0.026 outdoor at 60 ps, fast (sign-off)
+     - 0
+     - 0 (router); 0 deck markers
+     - 829,941 base, 833,390 outdoor
+     - *Releases*, section *Release 1.4*

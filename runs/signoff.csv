@@ -3,36 +3,36 @@ riverain_ilu,bench_cycles,62313
 riverain_ilu,bench_luma_lanes,2
 riverain_ilu,bench_luma_per_kcycle,1995
 riverain_ilu,bench_luma_per_lane_kcycle,997
-riverain_ilu,cell_area_um2,833911
+riverain_ilu,cell_area_um2,829941
 riverain_ilu,core_area_um2,2.65887e+06
 riverain_ilu,die_area_um2,2.73152e+06
 riverain_ilu,excepted_endpoints,4
 riverain_ilu,exceptions,7
-riverain_ilu,hold_slack_ns,0.032734
+riverain_ilu,hold_slack_ns,0.036496
 riverain_ilu,luma_per_lane_kcycle,997.5
 riverain_ilu,max_delays_ns,7.142
 riverain_ilu,period_ns,7.142
-riverain_ilu,power_mw,105.427
-riverain_ilu,setup_slack_ns,0.204372
+riverain_ilu,power_mw,104.814
+riverain_ilu,setup_slack_ns,0.101637
 riverain_ilu,synth_cells,50211
-riverain_ilu,timed_endpoints,21309
-riverain_ilu,wire_length_um,3.65251e+06
+riverain_ilu,timed_endpoints,21471
+riverain_ilu,wire_length_um,3.66714e+06
 riverain_ilu_eco,bench_cycles,62313
 riverain_ilu_eco,bench_luma_lanes,2
 riverain_ilu_eco,bench_luma_per_kcycle,1995
 riverain_ilu_eco,bench_luma_per_lane_kcycle,997
-riverain_ilu_eco,cell_area_um2,838547
+riverain_ilu_eco,cell_area_um2,833390
 riverain_ilu_eco,core_area_um2,2.65887e+06
 riverain_ilu_eco,die_area_um2,2.73152e+06
-riverain_ilu_eco,eco_touched_pct,0.712248
+riverain_ilu_eco,eco_touched_pct,0.658865
 riverain_ilu_eco,excepted_endpoints,4
 riverain_ilu_eco,exceptions,7
-riverain_ilu_eco,hold_slack_ns,0.033537
+riverain_ilu_eco,hold_slack_ns,0.026073
 riverain_ilu_eco,luma_per_lane_kcycle,997.5
 riverain_ilu_eco,max_delays_ns,7.142
 riverain_ilu_eco,period_ns,7.142
-riverain_ilu_eco,power_mw,105.503
-riverain_ilu_eco,setup_slack_ns,0.208344
+riverain_ilu_eco,power_mw,104.886
+riverain_ilu_eco,setup_slack_ns,0.136268
 riverain_ilu_eco,synth_cells,50211
-riverain_ilu_eco,timed_endpoints,21309
-riverain_ilu_eco,wire_length_um,3.65754e+06
+riverain_ilu_eco,timed_endpoints,21471
+riverain_ilu_eco,wire_length_um,3.67085e+06

@@ -13,16 +13,18 @@ block is built with two luma lanes, the count that the first synthesis chose.
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
 (light blue); the keep-out is hatched](runs/routed.png)
 
-Release 1.3 brings the outdoor revision, the base with the hold and
-transition change of `eco/` (judged by `signoff/riverain_ilu_eco.toml`),
-back to sign-off on release 1.2's base. The change now ends with a stage
-that mends transitions on its own extracted wires (`eco/slew_repair.tcl`).
-Both revisions were built from synthesis and judged by one `make signoff` in
-a fresh clone of 2caef5e (run record *Releases*, section *Release 1.3*):
-SIGNOFF PASS on both, with every own check passing. The base is release
-1.2's, with the same figures, and draws 105.43 mW in the workload at the
-typical corner against the goal of 110 mW. The block has one level, so its
-own timing is the flat timing.
+Release 1.4 brings the mean `clk` register arrival at slow under its
+target of 2.0 ns: 1.720 ns, from 2.082 ns in release 1.3. Every clock gate
+whose registers spread over more than 600 um has a copy for each region of
+its registers, and the trunk is grouped by region too (run record *Clock
+trees of release 1.4*). Both revisions, the base and the outdoor revision
+with the hold and transition change of `eco/` (judged by
+`signoff/riverain_ilu_eco.toml`), were built from synthesis and judged by
+one `make signoff` in a fresh clone of 0d7444c (run record *Releases*,
+section *Release 1.4*): SIGNOFF PASS on both, with every own check
+passing, and `--release` passes on both. The base draws 104.81 mW in the
+workload at the typical corner against the goal of 110 mW. The block has
+one level, so its own timing is the flat timing.
 
 ## RTL freeze
 
@@ -33,78 +35,82 @@ rule gives a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
 
 ## Targets
 
-Figures of the base come from `make signoff` in a fresh clone of 2caef5e
-(release 1.3), unless the last column says otherwise. They are the same as
-those of release 1.2 (f37a2ec). The run records are *Clock trees of
-release 1.2* and *Releases*, and `runs/signoff.csv` holds sign-off's
-figures. Release 1.1's figures are in the run record *Releases*, section *Release 1.1*.
+Figures of the base come from `make signoff` in a fresh clone of 0d7444c
+(release 1.4), unless the last column says otherwise. The run records are
+*Clock trees of release 1.4* and *Releases*, and `runs/signoff.csv` holds
+sign-off's figures. The figures of releases 1.1 to 1.3 are in the run
+record *Releases*.
 
 | target | limit | base (indoor) | run, commit |
 |---|---|---|---|
-| power in the workload, typical corner | at most 110 mW | 105.43 mW (clock tree buffers 15.92 mW) | `make signoff`, 2caef5e |
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | +0.204 ns worst setup slack (typical +1.857, fast +2.475) | `make signoff`, 2caef5e |
-| shift at 40 ns | no negative slack | +26.496 ns setup, +0.144 ns hold at slow | `make signoff`, 2caef5e |
-| read-address loop (address register to A_ADDR) | kept in the records | +3.956 ns | `make report STAGE=6_final`, f37a2ec |
-| row-buffer read (A_DOUT to capture register) | kept in the records | +1.464 ns | `make report STAGE=6_final`, f37a2ec |
-| hold, 40 ps uncertainty (90 ps between the clocks) | no negative slack | +0.120 ns slow, +0.074 ns typical, +0.033 ns fast | `make signoff`, 2caef5e |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, 2caef5e |
-| mean register arrival of `clk` at slow | release target 2.0 ns | 2.082 ns (typical 1.319, fast 0.887) | `make signoff`, 2caef5e |
-| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.212 ns slow, 0.127 ns typical, 0.105 ns fast | `make signoff`, 2caef5e |
-| port registers beside their pins | 60 um (the plan's reach) | 24.4 um farthest, 200 registers | `scripts/check_floorplan.py`, 2caef5e |
-| max transition | 1.2 ns, and the Liberty pin limits | no pin over | `make signoff`, 2caef5e |
-| clock-pin slew at typical | 150 ps | 131.34 ps worst, no pin over (198 ps at slow) | `make signoff`, 2caef5e; slow from `make tree-report` on sign-off's wires at f37a2ec |
-| fanout | 8, clocks too | no pin over | `make signoff`, 2caef5e |
-| antennas | the kit's rules | no net over | `make signoff`, 2caef5e |
-| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, 2caef5e |
-| hold buffers | under 8% of cell area | 0.36% (183 cells) | `scripts/hold_share.py`, 2caef5e |
-| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 127 ps slow, 45 ps fast | `scripts/clock_skew.tcl`, 2caef5e |
-| static IR drop | 2% a rail | 0.09% (1.09 mV) at 105.43 mW | `make signoff`, 2caef5e |
-| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 2caef5e |
-| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 2caef5e |
-| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties), 61,324 placed | `make signoff`, 2caef5e |
-| cell area | | 833,911 um2 of standard cells after routing | `make signoff`, 2caef5e |
-| die | at most 2,731,524 um2 | 2,731,523 um2 (2024.16 x 1349.46 um) | `make signoff`, 2caef5e |
-| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, 2caef5e |
-| placement density | under 70% in every 37.8 um bin | 67.0% worst bin | `scripts/check_floorplan.py`, 2caef5e |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, 2caef5e |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, 2caef5e |
-| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 2caef5e |
-| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 2caef5e |
+| power in the workload, typical corner | at most 110 mW | 104.81 mW (clock tree buffers 14.90 mW, clock gates 0.78 mW; release 1.3: 105.43 mW) | `make signoff`, 0d7444c; tree from `scripts/tree_power.py` |
+| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | +0.102 ns worst setup slack (typical +1.890, fast +2.506) | `make signoff`, 0d7444c |
+| shift at 40 ns | no negative slack | +26.549 ns setup, +0.131 ns hold at slow | `make signoff`, 0d7444c |
+| read-address loop (address register to A_ADDR) | kept in the records | +3.738 ns (release 1.2: +3.956) | `make report STAGE=6_final` on the same flow (`build/flow/i19n`) |
+| row-buffer read (A_DOUT to capture register) | kept in the records | +1.462 ns | `make report STAGE=6_final` on the same flow (`build/flow/i19n`) |
+| hold, 40 ps uncertainty (90 ps between the clocks) | no negative slack | +0.131 ns slow, +0.083 ns typical, +0.037 ns fast | `make signoff`, 0d7444c |
+| clock-gating checks at the gates and their copies | no negative slack | +0.477 ns setup (slow, window gate copy 3), +0.338 ns hold (fast) | sign-off's report, read by `make gate-enable`, 0d7444c |
+| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, 0d7444c |
+| mean register arrival of `clk` at slow | release target 2.0 ns | 1.720 ns (typical 1.091, fast 0.734) | `make signoff`, 0d7444c |
+| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.143 ns slow, 0.071 ns typical, 0.042 ns fast | `make signoff`, 0d7444c |
+| port registers beside their pins | 60 um (the plan's reach) | 24.4 um farthest, 200 registers | `scripts/check_floorplan.py`, 0d7444c |
+| max transition | 1.2 ns, and the Liberty pin limits | no pin over | `make signoff`, 0d7444c |
+| clock-pin slew at typical | 150 ps | 100.14 ps worst, no pin over (157 ps at slow) | `make signoff`, 0d7444c; slow from `make tree-report` on sign-off's wires |
+| fanout | 8, clocks too | no pin over | `make signoff`, 0d7444c |
+| antennas | the kit's rules | no net over | `make signoff`, 0d7444c |
+| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, 0d7444c |
+| hold buffers | under 8% of cell area | 0.01% (7 cells) | `scripts/hold_share.py`, 0d7444c |
+| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 88 ps slow, 46 ps fast | `scripts/clock_skew.tcl`, 0d7444c |
+| static IR drop | 2% a rail | 0.11% (1.28 mV) at 104.81 mW | `make signoff`, 0d7444c |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 0d7444c |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 0d7444c |
+| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties), 60,995 placed | `make signoff`, 0d7444c |
+| cell area | | 829,941 um2 of standard cells after routing | `make signoff`, 0d7444c |
+| die | at most 2,731,524 um2 | 2,731,523 um2 (2024.16 x 1349.46 um) | `make signoff`, 0d7444c |
+| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, 0d7444c |
+| placement density | under 70% in every 37.8 um bin | 67.0% worst bin | `scripts/check_floorplan.py`, 0d7444c |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, 0d7444c |
+| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, 0d7444c |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 0d7444c |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 0d7444c |
 
 The outdoor revision, from the same `make signoff` in the same fresh clone
-of 2caef5e, which runs `make signoff-eco` on the base it built (run record
-*Releases*, section *Release 1.3*).
+of 0d7444c, which runs `make signoff-eco` on the base it built (run record
+*Releases*, section *Release 1.4*).
 
 | target | limit | outdoor | run, commit |
 |---|---|---|---|
-| power in the workload, typical corner | at most 110 mW | 105.50 mW | `make signoff`, 2caef5e |
-| instances touched | at most 4% | 0.71% (260 added, 137 resized, 40 moved, of 61,324, in two rounds and one pass of the last stage) | `make signoff`, 2caef5e |
-| setup, every corner and mode | no negative slack | +0.208 ns worst (slow, func) | `make signoff`, 2caef5e |
-| hold, 60 ps uncertainty (110 ps between the clocks) | no negative slack | +0.178 ns slow, +0.100 ns typical, +0.034 ns fast | `make signoff`, 2caef5e |
-| max transition | 0.8 ns, and the Liberty pin limits | no pin over: 0.7309 ns worst at slow; SRAM inputs 0.3036 ns at typical (limit 0.476) and 0.1838 ns at fast (limit 0.38) | `make signoff`, 2caef5e |
-| clock-pin slew at typical | 150 ps | 131.34 ps | `make signoff`, 2caef5e |
-| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.218 ns slow, 0.123 ns typical, 0.102 ns fast | `make signoff`, 2caef5e |
-| frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff`, 2caef5e |
-| hold buffers | under 8% of cell area | 0.65% (338 cells) | `scripts/hold_share.py`, 2caef5e |
-| clock skew between the domains | 150 ps | 127 ps slow, 46 ps fast | `scripts/clock_skew.tcl`, 2caef5e |
-| scan, four-state, latency | as the base | 8 of 8 chains, no unknown control output, 9 cycles | `make signoff`, 2caef5e |
-| DRC, LVS, equivalence | clean | clean | `make signoff`, 2caef5e |
-| stricter antenna deck | ratio 200, up to 220 may stand | 36 markers, worst ratio 201.7, all within 220 | `scripts/antenna_strict.sh`, 2caef5e |
+| power in the workload, typical corner | at most 110 mW | 104.89 mW | `make signoff`, 0d7444c |
+| instances touched | at most 4% | 0.66% (198 added, 167 resized, 56 moved, of 60,995, in two rounds and one pass of the last stage) | `make signoff`, 0d7444c |
+| setup, every corner and mode | no negative slack | +0.136 ns worst (slow, func) | `make signoff`, 0d7444c |
+| hold, 60 ps uncertainty (110 ps between the clocks) | no negative slack | +0.162 ns slow, +0.073 ns typical, +0.026 ns fast | `make signoff`, 0d7444c |
+| clock-gating checks at the gates and their copies | no negative slack | +0.425 ns setup (slow), +0.331 ns hold (fast) | sign-off's report, read by `make gate-enable`, 0d7444c |
+| max transition | 0.8 ns, and the Liberty pin limits | no pin over; SRAM inputs 0.5634 ns at slow (limit 0.5952), 0.3286 ns at typical (0.476), 0.2008 ns at fast (0.38) | `make signoff`, 0d7444c |
+| clock-pin slew at typical | 150 ps | 100.09 ps | `make signoff`, 0d7444c |
+| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.140 ns slow, 0.069 ns typical, 0.042 ns fast | `make signoff`, 0d7444c |
+| frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff`, 0d7444c |
+| hold buffers | under 8% of cell area | 0.14% (72 cells) | `scripts/hold_share.py`, 0d7444c |
+| clock skew between the domains | 150 ps | 87 ps slow, 47 ps fast | `scripts/clock_skew.tcl`, 0d7444c |
+| scan, four-state, latency | as the base | 8 of 8 chains, no unknown control output, 9 cycles | `make signoff`, 0d7444c |
+| DRC, LVS, equivalence | clean | clean | `make signoff`, 0d7444c |
+| stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 204.2, all within 220 | `scripts/antenna_strict.sh`, 0d7444c |
 
 ## Release
 
-Release 1.3 is built from commit 2caef5e. Both revisions are signed off:
+Release 1.4 is built from commit 0d7444c. Both revisions are signed off:
 one `make signoff` in a fresh clone of that commit, left untouched while it
 ran, gave SIGNOFF PASS on both levels with every own check passing, `make
 views` built both view sets and passed their read-back and timing at every
-corner and mode, and `signoff run ... --release` passed on each level. Later
-commits change records and documents only. Release 1.2 stays buildable from
-f37a2ec, release 1.1 from a156357 (its records are at acdf994), and release
-1.0 from acd7665. A checkout of this repository holds no release tags, so
-the table names commits.
+corner and mode, and `signoff run ... --release` passed on each level. Later commits
+change records and documents only. Release 1.3 stays buildable from
+2caef5e, release 1.2 from f37a2ec, release 1.1 from a156357 (its records
+are at acdf994), and release 1.0 from acd7665. A checkout of this
+repository holds no release tags, so the table names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
+| 1.4 | 0d7444c | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 104.81 mW, mean `clk` arrival 1.720 ns | fresh clone, `make signoff`, `make views`; `--release` on its databases |
+| 1.4 | 0d7444c | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed), `--release` passes (31 passed), every own check passes, views pass, 104.89 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
 | 1.3 | 2caef5e | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 105.43 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
 | 1.3 | 2caef5e | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed), `--release` passes (31 passed), every own check passes, views pass, 105.50 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
 | 1.2 | f37a2ec | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, 105.43 mW | clean checkout, `make signoff`; `--release` on its databases |
@@ -123,7 +129,7 @@ Liberty at slow, typical and fast, netlist, SPEF, and an SDC for each mode
 and corner), read back by `scripts/check_views.tcl` and timed by
 `scripts/time_views.tcl` against the sign-off run of the same revision;
 `doc/integration.rst` tells the chip team which set belongs to which part.
-For release 1.3 both sets were built in the fresh clone, read back without a
+For release 1.4 both sets were built in the fresh clone, read back without a
 failure (247 passes each), and timed within 5 ps of sign-off in all nine
 sessions of each set (`func`, `shift` and the port arcs at slow, typical
 and fast).
@@ -133,8 +139,9 @@ block has 2 lanes.
 ## State of the work
 
 Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`, rows 23 to 41 from the reviews of the
-clock-tree plan and of releases 1.1 and 1.2), the integration notes
+review table (`doc/design_review.rst`, rows 23 to 61 from the reviews of the
+clock-tree plans and of releases 1.1 to 1.3, and from the trials of release
+1.4), the integration notes
 (`doc/integration.rst`), the Python reference model with its stream and
 window checks, the full RTL (frozen), the self-checking testbench (11 runs,
 every output word checked), the constraints for `func` and `shift`, the flow
@@ -162,11 +169,21 @@ repair round cannot hide a miss (run record *Stale parasitics in the first
 repair round*), and the repair stages share their reroute steps
 (`flow/reroute.tcl`).
 
-Open:
+Release 1.4 copies every clock gate whose registers spread over more than
+600 um, one copy for each region (`flow/gate_clones.tcl`), groups the
+ungated registers and the trunk by region, puts long clock wires on even
+repeater chains, and caps the pin buffers at the port's fanout (run record
+*Clock trees of release 1.4*). `make gate-enable` checks that every copy
+takes its gate's enable sources and lists sign-off's slack at every gate's
+enables. The routed trials of the new tree led to three changes of the
+flow: the route repair rounds keep every buffer, the flow's constraints time
+no setup from `scan_en` and `test_mode` once the tree is built, and chains
+of single-load buffers are removed after setup repair (run record
+*Releases*, section *Release 1.4*). A net whose pins changed since an
+extraction is now estimated on placement beside the extracted wires of the
+rest.
 
-- The release target of 2.0 ns for the mean `clk` register arrival at slow
-  is missed: 2.082 ns. It stands in `signoff/pending` with its cause (the
-  window gate's domain spans the die behind one gate).
+Open: nothing. `signoff/pending` is absent, since no item stands.
 
 Known weaknesses:
 
@@ -183,8 +200,7 @@ Known weaknesses:
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
   (`scripts/antenna_strict.sh`) is run on both GDS by `make signoff` (at
-  2caef5e 26 markers on the base and 36 on the outdoor change, worst ratio
-  201.7 on both, within 220).
+  0d7444c 8 markers on each GDS, worst ratio 204.2, within 220).
   The rise from 30 to 60 markers at release 1.1 was not traced.
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
@@ -193,32 +209,30 @@ Known weaknesses:
 - The tree is balanced on placement estimates. On the routed wires of the
   first routed run its `clk` arrivals at slow spread 0.70 ns against 0.28 ns
   estimated, and `clk_ctrl` came out 0.21 ns later than estimated, which the
-  0.2 ns lead of `CTS_CTRL_LEAD` was meant to absorb. In the release run
-  `clk_ctrl` still came out 0.116 ns late on routed wires, and route repair
-  gave 32 early `clk` transfer registers a `sg13g2_buf_8` of their own.
-  The last setup repair steps up a leaf that those buffers overload (one in
-  the release run).
+  0.2 ns lead of `CTS_CTRL_LEAD` was meant to absorb. In release 1.3
+  `clk_ctrl` came out 0.116 ns late on routed wires and route repair gave
+  32 early `clk` transfer registers a buffer of their own. In release 1.4
+  it came out 0.042 ns ahead and no register needed one.
 - Route repair's rounds time the nets they change on estimates and lost
   about 0.2 ns each on the nets they rerouted. The last setup repair keeps
   0.3 ns of margin for that.
 - The first repair round still reads the SPEF over the nets that it changes
-  (in the release run 32 early transfer registers, one clock gate and two
-  SRAM outputs put under buffers of their own), which gives 140 `STA-1651`
-  warnings. `scripts/stale_spef_report.tcl` times every warned net stale,
-  fresh and at sign-off: the stale values made the round under-repair one
-  hold path by 29 ps, which the second round mended, and at sign-off the
-  warned nets keep 0.035 ns of hold slack or more (run record *Stale
-  parasitics in the first repair round*, the same on the builds of
-  releases 1.2 and 1.3). The warnings stand.
-- Reading a SPEF drops the estimates that a corner holds, so in the repair
-  rounds a net that a move changed before the SPEF was read carries no wire
-  until repair changes it again, despite the estimate that each round makes
-  first (found by the same report). In the outdoor change's last stage the
-  nets that it changed are likewise timed with no wire until the next
-  extraction, which decides.
-- In release 1.3's last stage, the `repair_design` that follows hold repair
-  resized one register (`u_window/luma_window[1][81]`, to
-  `sg13g2_sdfrbpq_2`). Why was not traced.
+  before the read. In release 1.4 that was one buffered SRAM output (two
+  nets, four `STA-1651` warnings, against 140 in release 1.3), and such
+  nets are now estimated on placement rather than left without wire.
+  `scripts/stale_spef_report.tcl` was not run on release 1.4's build.
+- The route repair rounds keep every buffer, because buffer removal stopped
+  a round on `GRT-0703`, and a trial with the flow of release 1.3 stopped on
+  `GRT-0228` at a reroute. Neither error was traced inside the router.
+- Chains of single-load buffers are removed after setup repair on
+  placement and global routes, not in the rounds, which keep every buffer
+  and can string new ones.
+- The tree stage's estimate of the mean `clk` arrival read 0.117 ns above
+  sign-off in release 1.4 (1.837 against 1.720 ns) and 0.07 ns in
+  release 1.3. The difference was not traced.
+- `scan_en`'s edges between shift and capture are timed in no mode, since
+  both sign-off modes hold it constant, and the scan-shift simulation has
+  no delays (design review, row 54).
 - The outdoor change's rounds still time the nets that they change on
   placement estimates. Timing them on global routes stopped on saved routes
   that miss moved pins (`RSZ-0074`), so the last stage mends what the
@@ -235,28 +249,29 @@ It regenerates the shared cases and runs the model's checks, runs
 runs the flow through detailed placement (`make place`), the early sign-off
 run on the placed database, the floorplan and chain check
 (`scripts/check_floorplan.py`), the latency check and the four-state check.
-It took 9.8 minutes on 15 cores at 2caef5e. `make signoff` rebuilds everything
+It took 9 minutes on 15 cores at 0d7444c. `make signoff` rebuilds everything
 from synthesis to the GDS, runs the whole sign-off with `--record`, and then
 runs the project's own checks on the routed database: the floorplan and
 chain check, the clock skew between `clk` and `clk_ctrl` at both corners
 (`scripts/clock_skew.tcl`), the hold-buffer share (`scripts/hold_share.py`),
+the check of the clock gate copies' enables (`make gate-enable`),
 the scan shift simulation through every chain (`scripts/scan_shift.sh`), the
 four-state check on the final netlist, the latency check and the kit's
 stricter antenna deck (`scripts/antenna_strict.sh`), the last beside the
 outdoor change. It builds that change on the base (`make eco`) and runs
 `make signoff-eco`: the sign-off of `signoff/riverain_ilu_eco.toml` and the
 same own checks on the change's database, with the frozen macro and grid
-check (`scripts/check_frozen_layout.py`). In a fresh clone of 2caef5e the
-command took 53 minutes from synthesis to the base's GDS, 81 minutes to the
-end of the base's sign-off, 109 minutes to the outdoor change's GDS and 152
-minutes in all, on 15 cores shared with other runs.
+check (`scripts/check_frozen_layout.py`). In a fresh clone of 0d7444c the
+command took 2 hours 30 minutes in all, on 15 cores shared with other runs
+for its first half.
 
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
 | `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
 | `make cts`, `make repair`, `make route`, `make final` | the clock trees (`flow/clock_tree.tcl`); timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`) and a last setup repair by resizing (`flow/setup_repair.tcl`); the final database and GDS |
-| `make tree-report` | arrival, slew, buffers by size and power of a clock tree per corner, on placement estimates or on a sign-off run's wires (`TREE_SPEF_DIR`) |
+| `make tree-report` | arrival, slew, deepest unpadded path (below one gate with `TREE_DOMAIN`), buffers and delay buffers, and power by class and buffer size of a clock tree per corner, on placement estimates or on a sign-off run's wires (`TREE_SPEF_DIR`) |
+| `make gate-enable` | checks that every clock gate copy takes its gate's enable sources, and lists sign-off's slack at every gate's enables by mode and corner (`scripts/gate_enable.tcl`) |
 | `make eco` | the outdoor hold and transition change on the base's final database (`eco/`): two repair rounds, then the last stage on extracted wires, which fails with the pins if any is over its limit |
 | `make eco-diagnosis` | a table of every pin within 5% of the 0.8 ns limit on each extraction of the outdoor change, with its driver, wire and the step that made it (`scripts/slew_diagnosis.tcl`) |
 | `make room` | what the outdoor change will face on the base: slews between 0.8 and 1.2 ns, hold slack under 20 ps, bin density |
@@ -291,7 +306,7 @@ The project needs these installed tools, and no others:
 | `eco/` | the outdoor hold and transition change: its script, make rules and constraint patches |
 | `tests/cases/` | cases generated by `tests/cases/make_cases.py` |
 | `flow/` | constraints and the flow's Tcl stages |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, reports (`tree_power.py`, the tree's power by cell from sign-off's instance table) and pictures (`layout_picture.py`, `gate_picture.py`) |
 | `signoff/` | sign-off configuration and the locked limits; open items go in `signoff/pending`, absent while none stands |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
