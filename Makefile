@@ -20,14 +20,14 @@ ORFS_REPORTS = $(RESULTS)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RUN)
 # Each stage depends on a file that holds the settings it reads, rewritten
 # only when they change, so a new value reruns that stage and the ones after.
 COMMON_VARS = PLATFORM_DIR SDC_FILE REPAIR_SDC_FILE ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
-SYNTH_VARS = DESIGN_NAME VERILOG_FILES LUMA_LANES SYNTH_HDL_FRONTEND VERILOG_TOP_PARAMS \
+SYNTH_VARS = DESIGN_NAME VERILOG_FILES VERILOG_DEFINES SYNTH_HDL_FRONTEND \
 	SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_TYP_LIBS
 SCAN_VARS = REMOVE_ABC_BUFFERS
 FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN KEEPOUT_FRACTION TRACK_PITCH_X TRACK_PITCH_Y
 MACROS_VARS = CHANNEL_WIDTH SPINE_WIDTH MACRO_HALO WEST_COLUMN_WIDTH
 PINS_VARS = PIN_LAYER_H PIN_LAYER_V TRACK_PITCH_X TRACK_PITCH_Y
 PDN_VARS = METAL5_STRAP_WIDTH METAL5_STRAP_PITCH TOPMETAL1_STRAP_WIDTH TOPMETAL1_STRAP_PITCH
-PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHANNEL_WIDTH MACRO_HALO
+PLACE_VARS = PLACE_DENSITY PLACE_PADDING MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHANNEL_WIDTH MACRO_HALO MACRO_EDGE_DENSITY
 CTS_VARS = PLACE_PADDING MACRO_HALO CTS_CLUSTER_SIZE CTS_BUF_LIST CTS_LEAF_BUF CTS_SLEW_TARGET CTS_TRUNK_SLEW_TARGET CTS_MAX_WIRE CTS_LEAF_SPAN CTS_PIN_FANOUT CTS_DELAY_BUF CTS_DELAY_STEP CTS_CTRL_LEAD CTS_BALANCE_BUF CTS_DOMAIN_SPAN
 REPAIR_VARS = PLACE_PADDING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUFFER_PERCENT
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_ITERATIONS PLACE_PADDING GLOBAL_ROUTE_SETUP_MARGIN TNS_END_PERCENT
@@ -45,7 +45,7 @@ FORCE:
 
 STAGE_COMMON = flow/open.tcl flow/extract.tcl flow/func.sdc flow/repair.sdc
 
-.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff check-floorplan clock-skew tree-report report report-place room gate-enable run-tcl clean-run model-check ci
+.PHONY: FORCE synth scan floorplan macros pins pdn place cts repair route final views signoff signoff-level stale-spef check-floorplan clock-skew tree-report report report-place room gate-enable run-tcl clean-run model-check ci ci-level
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RESULTS)/%.settings $(RESULTS)/%.spef
 
@@ -64,7 +64,7 @@ final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 # Synthesis
 # ORFS keeps its own dependencies, so clear its synthesis first to make it
 # take new settings.
-$(RESULTS)/1_synth.v: $(VERILOG_FILES) design.json flow/func.sdc $(RESULTS)/SYNTH.settings
+$(RESULTS)/1_synth.v: $(VERILOG_FILES) $(DESIGN_JSON) flow/func.sdc $(RESULTS)/SYNTH.settings
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -164,7 +164,7 @@ clock-skew:
 # Clock gate copies: each on its gate's enable sources, and sign-off's
 # slack at every gate's enables by corner and mode (make gate-enable)
 GATE_DATABASE ?= $(RESULTS)/6_final.odb
-GATE_SIGNOFF ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)
+GATE_SIGNOFF ?= $(CURDIR)/build/signoff/$(LEVEL)
 GATE_LOGS ?= $(RESULTS)
 gate-enable:
 	GATE_DATABASE=$(GATE_DATABASE) GATE_SIGNOFF=$(GATE_SIGNOFF) \
@@ -173,7 +173,7 @@ gate-enable:
 # Clock tree figures of a stage, one corner a session (make tree-report),
 # on the extracted wires of a sign-off run with TREE_SPEF_DIR
 TREE_DATABASE ?= $(RESULTS)/4_1_clock_tree.odb
-TREE_ACTIVITY ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)/activity/activity.tcl
+TREE_ACTIVITY ?= $(CURDIR)/build/signoff/$(LEVEL)/activity/activity.tcl
 TREE_SPEF_DIR ?=
 tree-report:
 	for corner in slow typ fast; do \
@@ -222,45 +222,87 @@ model-check:
 	@echo "model: stream schedule"
 	python3 model/stream_check.py --quick --jobs 4
 
-# Sign-off of both revisions
-# Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
-# command and the project's own checks run on the base, then the outdoor
-# change is built on it and judged the same way. The stricter antenna deck
-# on the base's GDS runs beside the outdoor change, since neither reads the
-# other's results. All of them run even when one fails, and the target
-# fails if any did.
-signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+# Sign-off of every level
+# The released block with its outdoor change, and the four-lane derivative,
+# are built side by side, each at its own pinned thread count so that the
+# figures of each repeat. Each level's log is printed when it ends, and the
+# target fails if either level failed.
+BASE_THREADS ?= 8
+LANES4_THREADS ?= 6
+signoff:
+	@mkdir -p build
 	status=0; \
-	signoff run signoff/riverain_ilu.toml --record -j $(THREADS) -D run=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=riverain_ilu_lanes4 THREADS=$(LANES4_THREADS) \
+	  > build/signoff_riverain_ilu_lanes4.log 2>&1 & lanes4=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=riverain_ilu THREADS=$(BASE_THREADS) \
+	  > build/signoff_riverain_ilu.log 2>&1 || status=1; \
+	cat build/signoff_riverain_ilu.log; \
+	wait $$lanes4 || status=1; \
+	cat build/signoff_riverain_ilu_lanes4.log; \
+	grep -h "^signoff [a-z_0-9]*:" build/signoff_riverain_ilu.log build/signoff_riverain_ilu_lanes4.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
+	echo "signoff: passed"
+
+# Sign-off of one level
+# Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
+# command and the project's own checks run. On the released block the
+# outdoor change is then built on the base and judged the same way, while the
+# stricter antenna deck runs on the base's GDS, since neither reads the
+# other's results. All of them run even when one fails, and the target fails
+# if any did.
+signoff-level: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(LEVEL).toml --record -j $(THREADS) -D run=$(RUN) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS) || status=1; \
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; \
 	openroad -python -exit scripts/hold_share.py $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory gate-enable || status=1; \
+	$(MAKE) --no-print-directory stale-spef || status=1; \
 	sh scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	sh scripts/four_state.sh $(RESULTS)/6_final.v || status=1; \
 	sh scripts/latency.sh || status=1; \
 	sh scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(DESIGN_NAME) $(RESULTS)/antenna_strict.lyrdb \
 	  > $(RESULTS)/antenna_strict.out 2>&1 & antenna=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ "$(LEVEL)" = riverain_ilu ]; then \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	fi; \
 	wait $$antenna || status=1; \
 	cat $(RESULTS)/antenna_strict.out; \
-	if [ $$status -ne 0 ]; then echo "signoff: failed"; exit 1; fi; \
-	echo "signoff: passed"
+	if [ $$status -ne 0 ]; then echo "signoff $(LEVEL): failed"; exit 1; fi; \
+	echo "signoff $(LEVEL): passed"
+
+# Timing of the nets that each repair round read on stale parasitics,
+# against sign-off's (make stale-spef)
+stale-spef:
+	STALE_SIGNOFF=$(CURDIR)/build/signoff/$(LEVEL) $(OPENROAD) scripts/stale_spef_report.tcl 2>&1 \
+	  | tee $(RESULTS)/stale_spef.log
 
 # Outdoor hold and transition change, hand-off views
 include eco/eco.mk
 include flow/views.mk
 
 # Continuous integration
-# The sign-off groups that need only the sources, the model's checks, the flow
-# through placement with the early sign-off run, and the floorplan check.
+# The model's checks, then for each level side by side the sign-off groups
+# that need only the sources, the flow through placement with the early
+# sign-off run, the floorplan check, latency and the four-state check.
 ci: model-check
-	signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) place
-	signoff run signoff/riverain_ilu.toml --early $(RESULTS)/3_2_detail_place.odb --out build/ci/early
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory ci-level LEVEL=riverain_ilu_lanes4 THREADS=$(LANES4_THREADS) \
+	  > build/ci_riverain_ilu_lanes4.log 2>&1 & lanes4=$$!; \
+	$(MAKE) --no-print-directory ci-level LEVEL=riverain_ilu THREADS=$(BASE_THREADS) || status=1; \
+	wait $$lanes4 || status=1; \
+	cat build/ci_riverain_ilu_lanes4.log; \
+	if [ $$status -ne 0 ]; then echo "ci: failed"; exit 1; fi; \
+	echo "ci: passed"
+
+ci-level:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$(LEVEL)/function
+	$(MAKE) --no-print-directory place
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_2_detail_place.odb -j $(THREADS) --out build/ci/$(LEVEL)/early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
 	sh scripts/latency.sh
 	sh scripts/four_state.sh $(RESULTS)/1_synth.v
-	@echo "ci: passed"
+	@echo "ci $(LEVEL): passed"

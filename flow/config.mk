@@ -5,11 +5,17 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # Design
+# A level is the released block (riverain_ilu, design.json) or a derivative
+# with its own design description under designs/, whose defines reach
+# synthesis as they reach sign-off's simulations.
+export LEVEL ?= riverain_ilu
+export DESIGN_JSON := $(PROJECT_DIR)/$(if $(filter riverain_ilu,$(LEVEL)),design.json,designs/$(LEVEL).json)
 export DESIGN_NAME = riverain_ilu
 export DESIGN_NICKNAME = riverain_ilu
 export PLATFORM = ihp-sg13g2
-export LUMA_LANES ?= 2
-export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export VERILOG_DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(f"-D {k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
+export LUMA_LANES := $(shell python3 -c 'import json,sys; print((json.load(open(sys.argv[1])).get("defines") or {}).get("ILU_LUMA_LANES", 2))' $(DESIGN_JSON))
 export SDC_FILE = $(PROJECT_DIR)/flow/func.sdc
 export REPAIR_SDC_FILE = $(PROJECT_DIR)/flow/repair.sdc
 
@@ -28,7 +34,6 @@ export TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = LUMA_LANES $(LUMA_LANES)
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
@@ -68,6 +73,7 @@ export TOPMETAL1_STRAP_PITCH = 37.8
 export PLACE_DENSITY = 0.50
 export PLACE_PADDING = 1
 export MAX_BIN_DENSITY = 0.70
+export MACRO_EDGE_DENSITY = 0
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Clock tree
@@ -107,3 +113,14 @@ export ROUTE_REPAIR_CAP_MARGIN = 10
 # The last repair only resizes, on extracted wires, and keeps a wider margin
 # because each earlier round lost about 0.2 ns on the nets that it rerouted.
 export SETUP_REPAIR_MARGIN = 0.3
+
+# Four-lane derivative
+# Its channels hold only the row buffers' own cells (271 each), which fill a
+# 20 um half channel to 60%, so they are 60 um wide and their rows go to the
+# logic south of the block. Cells that load the capture registers are held to
+# half density along the block's south and east edges (plan, section
+# Four-lane derivative).
+ifeq ($(LEVEL),riverain_ilu_lanes4)
+export CHANNEL_WIDTH = 60
+export MACRO_EDGE_DENSITY = 50
+endif

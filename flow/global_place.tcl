@@ -67,6 +67,33 @@ foreach macro [$block getInsts] {
   puts "global place: $count cells of $prefix held in the channel"
 }
 
+# Limit the density along the row buffers' south and east edges
+# Cells that load the capture registers in the blocked channels are pressed
+# against the macros' halo there, so with MACRO_EDGE_DENSITY set a strip of
+# one density bin (ten rows) outside the halo is held to that density during
+# global placement.
+set edge_blockages {}
+if {$::env(MACRO_EDGE_DENSITY) > 0} {
+  set left [[$block getCoreArea] xMin]
+  set right 0
+  set bottom [[$block getCoreArea] yMax]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock] && ![string match u_mode_map* [$macro getName]]} {
+      set right [expr {max($right, [[$macro getBBox] xMax] + $halo)}]
+      set bottom [expr {min($bottom, [[$macro getBBox] yMin] - $halo)}]
+    }
+  }
+  set depth [expr {10 * $row_height}]
+  set top [[$block getCoreArea] yMax]
+  foreach box [list [list $left [expr {$bottom - $depth}] [expr {$right + $depth}] $bottom] \
+                    [list $right $bottom [expr {$right + $depth}] $top]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setMaxDensity $::env(MACRO_EDGE_DENSITY)
+    lappend edge_blockages $blockage
+  }
+  puts "global place: density held to $::env(MACRO_EDGE_DENSITY)% along the row buffers' south and east edges"
+}
+
 # Hold the port registers beside their pins
 # Each register that a data port reaches through at most one gate is set at
 # the core edge beside its pin and held there while the rest is spread, the
@@ -140,7 +167,7 @@ puts "global place: $held_ports port registers held beside their pins"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Free the channel cells for legalization
-foreach blockage $channel_blockages {
+foreach blockage [concat $channel_blockages $edge_blockages] {
   odb::dbBlockage_destroy $blockage
 }
 foreach inst $held {

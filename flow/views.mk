@@ -14,9 +14,12 @@ OUTDOOR_RESULTS ?= $(ECO_RESULTS)
 OUTDOOR_FUNC_SDC ?= $(ECO_RESULTS)/func.sdc
 OUTDOOR_SHIFT_SDC ?= $(ECO_RESULTS)/shift.sdc
 
+LANES4_RESULTS ?= $(CURDIR)/build/flow/lanes4
+
 # Sign-off report that each set's timing is held to
 BASE_TIMING_REFERENCE ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)/report.json
 OUTDOOR_TIMING_REFERENCE ?= $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco/report.json
+LANES4_TIMING_REFERENCE ?= $(CURDIR)/build/signoff/riverain_ilu_lanes4/report.json
 
 VIEW_SCRIPTS = flow/views.tcl flow/extract.tcl
 
@@ -82,6 +85,7 @@ endef
 
 $(eval $(call view_set,base,$(BASE_RESULTS),$(BASE_FUNC_SDC),$(BASE_SHIFT_SDC),$(BASE_TIMING_REFERENCE)))
 $(eval $(call view_set,outdoor,$(OUTDOOR_RESULTS),$(OUTDOOR_FUNC_SDC),$(OUTDOOR_SHIFT_SDC),$(OUTDOOR_TIMING_REFERENCE)))
+$(eval $(call view_set,lanes4,$(LANES4_RESULTS),$(BASE_FUNC_SDC),$(BASE_SHIFT_SDC),$(LANES4_TIMING_REFERENCE)))
 
 # Read the fast SPEF at slow, which the timing read-back must refuse
 views-timing-wrong-spef: $(base_VIEWS) scripts/time_views.tcl
@@ -94,5 +98,5 @@ views-timing-wrong-spef: $(base_VIEWS) scripts/time_views.tcl
 	fi; \
 	echo "views: the fast SPEF was refused at slow"
 
-.PHONY: views views-base views-outdoor views-base-check views-outdoor-check views-base-timing views-outdoor-timing views-timing-wrong-spef
-views: views-base views-outdoor
+.PHONY: views views-base views-outdoor views-lanes4 views-base-check views-outdoor-check views-lanes4-check views-base-timing views-outdoor-timing views-lanes4-timing views-timing-wrong-spef
+views: views-base views-outdoor views-lanes4

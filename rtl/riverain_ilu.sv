@@ -1,9 +1,14 @@
 // Riverain-ILU top
 
+// Luma lanes of the build, 2 unless the level's design description sets them
+`ifndef ILU_LUMA_LANES
+`define ILU_LUMA_LANES 2
+`endif
+
 module riverain_ilu
   import ilu_pkg::*;
 #(
-  parameter int LUMA_LANES = 2
+  parameter int LUMA_LANES = `ILU_LUMA_LANES
 ) (
   input  logic        clk,
   input  logic        clk_ctrl,

@@ -18,6 +18,7 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 SCAN_OUT_GATE = re.compile(r"^sg13g2_and2_\d+$")
 SYNCHRONIZER_FIRST_STAGE = "u_reset_sync/reset_sampled_n$_DFF_P_"
 PORT_REGISTER_REACH_UM = 60.0
+TARGET_SETTINGS = {"CORE_UTILIZATION", "ASPECT_RATIO", "KEEPOUT_FRACTION", "MAX_BIN_DENSITY"}
 NON_DATA_PORTS = re.compile(r"^(clk|clk_ctrl|rst_n|s_axi_aresetn|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 failures = []
@@ -32,9 +33,20 @@ def report(ok, message):
 def read_settings(path):
     settings = {}
     assignment = re.compile(r"^(?:export\s+)?([A-Z0-9_]+)\s*(?:\?=|:=|=)\s*(.*)$")
+    level_block = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):
+            continue
+
+        # Skip a level's overrides, which its run's settings files record
+        if text.startswith("ifeq ("):
+            level_block = True
+            continue
+        if text == "endif":
+            level_block = False
+            continue
+        if level_block:
             continue
         match = assignment.match(text)
         if not match:
@@ -579,6 +591,16 @@ def main():
         return 2
     folder = Path(sys.argv[1])
     settings = read_settings(Path(__file__).resolve().parent.parent / "flow" / "config.mk")
+
+    # Take the values that the run's stages used, which a level may override
+    # except for the floorplan targets
+    for path in sorted(folder.glob("*.settings")):
+        for name, value in read_settings(path).items():
+            if name in TARGET_SETTINGS:
+                if value != settings.get(name):
+                    report(False, f"{path.name} sets {name}={value}, the target is {settings.get(name)}")
+                continue
+            settings[name] = value
 
     print(f"check_floorplan: starting cells from {folder / '2_5_pdn.odb'}", flush=True)
     _, block = open_database(folder / "2_5_pdn.odb")

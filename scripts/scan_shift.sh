@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-results=build/flow/lanes2
+results=${RESULTS:-build/flow/lanes2}
 seed=${SCAN_SHIFT_SEED:-1}
 
 fail() {
@@ -31,7 +31,7 @@ else
 fi
 [ -f "$database" ] || fail "$database is missing"
 name=$(basename "$database" .odb)
-out=build/scan_shift/$name
+out=build/scan_shift/$(basename "$(dirname "$database")")/$name
 rm -rf "$out"
 mkdir -p "$out"
 
