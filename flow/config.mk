@@ -45,6 +45,7 @@ export CORE_UTILIZATION = 52
 export ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08
 export KEEPOUT_FRACTION = 0.25
+export DIE_HEIGHT = 0
 export CHANNEL_WIDTH = 100
 export WEST_COLUMN_WIDTH = 50
 export SPINE_WIDTH = 60
@@ -115,12 +116,14 @@ export ROUTE_REPAIR_CAP_MARGIN = 10
 export SETUP_REPAIR_MARGIN = 0.3
 
 # Four-lane derivative
-# Its channels hold only the row buffers' own cells (271 each), which fill a
-# 20 um half channel to 60%, so they are 60 um wide and their rows go to the
-# logic south of the block. Cells that load the capture registers are held to
-# half density along the block's south and east edges (plan, section
-# Four-lane derivative).
+# Its outline was frozen at 2262.24 um by 1508.22 um with the RTL of
+# 0d7444c. Its channels hold only the row buffers' own cells (271 each),
+# which fill a 20 um half channel to 60%, so they are 60 um wide and their
+# rows go to the logic south of the block. Cells that load the capture
+# registers are held to half density along the block's south and east edges
+# (plan, section Four-lane derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
+export DIE_HEIGHT = 1508.22
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
 endif

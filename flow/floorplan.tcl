@@ -43,6 +43,14 @@ set b [expr {-2.0 * $ratio * $margin_y - 2.0 * $margin_x + $fraction * ($margin_
 set c [expr {3.0 * $margin_x * $margin_y - $needed}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
+# Keep a level's outline where it was frozen
+# A level whose outline was fixed at its RTL freeze keeps that height, and
+# its utilization then drifts from the target with later RTL changes.
+if {$::env(DIE_HEIGHT) > 0} {
+  puts [format "floorplan: die height %.2f um frozen, %.2f um at the target utilization" $::env(DIE_HEIGHT) $height]
+  set height $::env(DIE_HEIGHT)
+}
+
 # Snap the core to whole rows and sites
 set core_height [expr {round(($height - 2 * $margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
