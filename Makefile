@@ -253,6 +253,9 @@ signoff:
 signoff-level: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(LEVEL).toml --record -j $(THREADS) -D run=$(RUN) || status=1; \
+	if [ "$(LEVEL)" = riverain_ilu ]; then \
+	  sh scripts/netlist_digest.sh $(RESULTS)/1_synth.v runs/base_netlist.sha256 || status=1; \
+	fi; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS) || status=1; \
 	for corner in slow fast; do \
 	  SKEW_CORNER=$$corner SKEW_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl || status=1; \
@@ -301,6 +304,9 @@ ci: model-check
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$(LEVEL)/function
 	$(MAKE) --no-print-directory place
+	if [ "$(LEVEL)" = riverain_ilu ]; then \
+	  sh scripts/netlist_digest.sh $(RESULTS)/1_synth.v runs/base_netlist.sha256; \
+	fi
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_2_detail_place.odb -j $(THREADS) --out build/ci/$(LEVEL)/early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)
 	sh scripts/latency.sh

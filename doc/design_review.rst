@@ -10,8 +10,9 @@ of b181793 and its flow. Rows 23 to 30 come from a review of the clock-tree
 plan of release 1.2, rows 31 to 36 from the review of release 1.1, rows 37
 to 41 from the review of release 1.2, rows 42 and 43 from the review of
 release 1.3, rows 44 and 45 from the trials of release 1.4's tree, rows 46
-to 58 from the review of its clock-tree plan (gate copies by region), and
-rows 59 to 61 from its routed trials.
+to 58 from the review of its clock-tree plan (gate copies by region),
+rows 59 to 61 from its routed trials, and rows 62 to 73 from the review of
+the four-lane derivative's plan.
 
 .. list-table::
    :header-rows: 1
@@ -615,4 +616,106 @@ rows 59 to 61 from its routed trials.
        (49 and 117 buffers in a trial).
      - ``buffer chains:`` lines of ``4_2_repair.log`` and
        ``5_1_global_route.log``, sign-off ``slack`` of the release run
-
+   * - 62
+     - The plan said that the fetcher frees the previous row's map rows as soon
+       as it takes the next row. Read as freeing rows that the issuing row
+       still reads, at 1080p and ratio 2 the writer would overwrite column 1
+       of map row k at cycle 1 while the head reads it at cycle 8.
+     - high
+     - The plan now says that the fetcher takes the next row only after it has
+       issued every map read of the current one, frees only rows that the
+       next row does not need, and that the head reads flags from the
+       fetcher's slots. Reads in flight are served before any later write on
+       the single map port.
+     - bench at four lanes, runs ``stalls`` (three seeds) and ``sequence``
+   * - 63
+     - The order between the base and the mode stream is not stated. A sender
+       that offers the 16 base rows of macroblock row m before its mode
+       words, and waits, meets ``base_ready`` low once five luma rows are
+       held, so neither stream moves.
+     - medium
+     - ``doc/interface.rst`` now states that the two streams must be offered
+       independently, and that a sender that holds one stream back until the
+       other is taken can stop both.
+     - bench (independent base and mode sources with random stalls), model's
+       stream check
+   * - 64
+     - The plan gave ``n + 2`` cycles a row without a bound on ``n``. With about
+       24 cycles of row preparation, a row of 16 words would take 24.
+     - medium
+     - The next row is prepared while the current one issues, and the plan now
+       states that rows of 16 words or more take exactly ``n + 2`` cycles and
+       shorter rows up to 24.
+     - the bench's row spacing check at four lanes (rows of 16 words and
+       more)
+   * - 65
+     - The plan said that a row's first read waits in stage 4 until
+       ``rows_ready``. In the pipeline table edge 4 is the horizontal pass, so
+       a read held there through a 240-word refill would take 248 cycles to
+       the output.
+     - medium
+     - The plan now says that the read waits in the generator's stage 4, ahead
+       of the read address, so nothing reaches a row buffer before its rows
+       are written and the latency from a read is unchanged.
+     - ``scripts/latency.sh`` at four lanes (8 cycles)
+   * - 66
+     - Setup after repair read -0.169 ns at four lanes against +0.101 ns on the
+       released block, and the plan named no step to close it.
+     - medium
+     - The derivative is taken through routing and sign-off by the released
+       block's flow first. What closes the rest is recorded in the run record
+       *Four-lane derivative*.
+     - sign-off ``slack`` on the four-lane level (open)
+   * - 67
+     - The outline is fixed, so at 52.30% only 6,419 um2 of cells remain before
+       the utilization leaves the half point. Copying the window's tap-row
+       registers (648 flops, about 27,300 um2) would give 53.15%.
+     - medium
+     - The plan now states the room left, and that a timing fix at four lanes
+       must come from sizing, placement and the tree.
+     - ``scripts/check_floorplan.py`` on every four-lane run
+   * - 68
+     - The plan gave no source model and no drop for the derivative. Scaled from
+       the released block, power density rises 1.43 times and strap length
+       1.12 times, so the drop is about 1.8 times the released block's.
+     - medium
+     - The plan now states that sign-off feeds the grid at every TopMetal1
+       strap, as on the released block, and the scaled estimate (about 0.2%).
+     - sign-off ``ir`` on the four-lane level
+   * - 69
+     - The plan said that the address nets are longer at four lanes, but with
+       60 um channels the farthest address pin is 974 um from the spine's
+       south end against 1,034 um with 100 um channels.
+     - low
+     - The sentence is corrected: the macro block is 80 um shorter, and the
+       loop keeps 4.53 ns after repair.
+     - ``make report`` loop figure on the four-lane level
+   * - 70
+     - Two cell areas were given for the four-lane die, 1,070,287 um2 and
+       1,070,420 um2. Both snap to the same 393 rows.
+     - low
+     - The released block's section now refers to the derivative's section,
+       which gives the one measured at 0d7444c.
+     - plan
+   * - 71
+     - The released block's section *Macros* sizes the channels for about 474
+       flops, while global placement lets only the wrapper cells into them.
+     - low
+     - *Macros* now says that the channels hold only the wrapper cells and why
+       the released block keeps 100 um.
+     - plan
+   * - 72
+     - Nothing checked that the two-lane build stays the released one after the
+       row-gap change went into shared RTL.
+     - low
+     - ``scripts/netlist_digest.sh`` compares the released level's netlist,
+       without its src attributes, with release 1.4's digest
+       (``runs/base_netlist.sha256``) in ``make ci`` and ``make signoff``.
+       It was seen failing on the four-lane netlist.
+     - ``make ci``, ``make signoff``
+   * - 73
+     - The plan added the edge strip but gave no placement result after it.
+     - low
+     - The plan now gives the bins over 70% with the strip, on the frozen RTL
+       and on the RTL with the row-gap change.
+     - ``scripts/check_floorplan.py``, run record *Four-lane derivative*

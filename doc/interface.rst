@@ -159,6 +159,11 @@ picture. While a picture runs it is low when the map slot of the next word is
 still in use, or when the previous word still waits for the map port, on which
 reads come first.
 
+The base and mode streams must be offered independently. The block can need
+the mode words of a macroblock row before it takes all base rows of that
+row, and base rows before it takes more mode words, so a sender that holds
+one stream back until the other has been taken can stop both.
+
 Output stream
 -------------
 

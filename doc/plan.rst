@@ -638,8 +638,8 @@ keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
 The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
 and the core is snapped to whole rows (3.78 um) and sites (0.48 um). With two
 luma lanes the last run read 735,973 um2 of cells and 594,926 um2 of macros,
-which gave these sizes. Four lanes (1,070,287 um2 of cells) give a die of
-2262.24 um by 1508.22 um.
+which gave these sizes. Four lanes give a die of 2262.24 um by 1508.22 um
+(section *Four-lane derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +726,11 @@ address selects and the window registers of its rows (about 330 flops). At
 scan-flop size and twice that area again for the selects and the write-data
 and address buffers, that is about 60,000 um2, or 48 um of the 1253 um channel
 length at full density. At the placement density of 60% it needs 80 um, and
-the two halos take 20 um more, so each channel is 100 um wide. The spine is
+the two halos take 20 um more, so each channel is 100 um wide. Global
+placement later kept the window registers out of the channels (section
+*Placement*), so a channel now holds only its macros' wrapper cells, about a
+third of its rows. The released block keeps 100 um, because its layout is
+frozen. The spine is
 60 um wide, so 40 um of rows remain between the halos for the clock roots and
 the nets that join the two channels.
 
@@ -1120,3 +1124,131 @@ tied low until insertion. In ``shift`` both clocks run at 40 ns from their
 ports. ``test_mode`` opens every clock gate through its test enable and
 bypasses the reset synchronizer. No chain ends on the reset synchronizer's
 first stage.
+
+Four-lane derivative
+--------------------
+
+The derivative ``riverain_ilu_lanes4`` is the same RTL built with four luma
+lanes, for the full rate of four luma and two chroma samples per cycle. Its
+design description (``designs/riverain_ilu_lanes4.json``) sets the define
+``ILU_LUMA_LANES`` to 4, which gives the top's ``LUMA_LANES`` its default,
+so sign-off's simulations, the flow's synthesis and the bench all see four
+lanes, and ``CAPABILITY.LUMA_LANES`` reads 4. Ports, clocks, modes, macros,
+port budgets and the sign-off limits are those of the released block, apart
+from the die goal and the cell ceiling. The derivative has no outdoor
+revision.
+
+Throughput
+~~~~~~~~~~
+
+Each output word takes one cycle, and each output row starts with two extra
+reads, so a row of ``n`` words takes ``n + 2`` cycles once its base rows and
+mode words are written. A 1080p enhancement picture (480 words a row) then
+takes about 520,000 cycles plus row refills, 3.7 ms at 140 MHz.
+
+The generator needs about 24 cycles to prepare a row. With two lanes a row
+of 16 words or more takes 34 cycles or more, which hides that time. With
+four lanes it does not, so the head starts each row from a record of its
+own, loaded when the row starts, and the row engine prepares the next row
+while this one issues. The mode-map fetcher frees the map rows of the
+previous row as soon as it takes a row, and begins the next macroblock column
+in the last request of the current one, so one row's four macroblock rows of
+mode words arrive within the row time. The fetcher takes the next row only
+after it has issued every map read of the current one, and it then frees the
+map rows that the next row no longer needs without waiting for the reads in
+flight, because the single map port serves those reads before any later
+write. The head reads mode flags from the fetcher's slots, never from the
+map itself. The first read of a row waits in the generator's stage 4, ahead
+of the read address, until ``rows_ready``, so no read of the row reaches a
+row buffer before its rows are written, and the latency from a read is not
+affected. These changes exist only with four lanes.
+
+Rows of 16 words or more then take exactly ``n + 2`` cycles, which the bench
+checks. Shorter rows can take up to the 24 cycles of preparation.
+
+Floorplan
+~~~~~~~~~
+
+The rules of the released block apply: a 1.5:1 rectangle at 52% starting
+utilization, the keep-out a quarter of the height at the southwest corner,
+and the pins on their edges. With the frozen RTL of 0d7444c the floorplan
+stage measured 1,070,420 um2 of cells and 594,926 um2 of macros, which gave
+the outline below. The outline stays fixed from then on (``DIE_HEIGHT``), so
+later RTL changes move the utilization instead. The row-gap change added
+6,029 um2, which gives 52.3%. That leaves 6,419 um2 of cells before the
+utilization leaves the half point that ``scripts/check_floorplan.py``
+allows, so a timing fix at four lanes must come from sizing, placement and
+the tree rather than from added registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 2262.24 um x 1508.22 um
+   * - core
+     - 2242.08 um x 1485.54 um
+   * - keep-out (southwest, a quarter of the die height in whole rows)
+     - 378.00 um square
+   * - channels N and S
+     - 60 um
+   * - spine, west column, seam, halo
+     - 60, 50, 20 and 10 um, as the released block
+
+The macros stand as in the released block, in two columns of four against
+the north core edge, with the mode map under the spine. The logic of the
+extra lanes goes east and south of them, where the die has grown. The east
+region is 929 um wide, against 691 um in the released block.
+
+A channel holds the cells of its row buffers' wrappers, which are set in the
+half channel that their pins face during global placement (271 cells and
+4,028 um2 for each row buffer). That is a third of a 20 um half channel, so
+the channels are 60 um wide, and the 80 um that they give up go to the
+logic. The released block keeps 100 um channels, because its layout is
+frozen.
+
+In the first four-lane placement, with 100 um channels, 15 bins of 37.8 um
+were over 70%, the worst at 77.9%, all where the window meets the generator
+and the lanes. The half channels are blocked for every other cell during
+global placement, so with four lanes the free cells saw a uniform density of
+52%, above the 50% that the released block's placer aims at. The fanout repair of the window's
+taps, which reach four lanes, then added 13.7% of cell area against 11.3%,
+and the placer's target rose to 0.590 against 0.554. The narrower channels
+lower the target to 0.572 and leave two bins over 70%, at the south edge of
+the macros. Cells that load the capture registers in the blocked channels
+are pressed against the macros' halo there, so during global placement a
+strip of one bin outside the south and east edges of the row buffers is held
+to 50% (``MACRO_EDGE_DENSITY``). On the frozen RTL that left two bins at
+70.6% and 71.5%, and on the RTL with the row-gap change six bins, the worst
+at 75.3%, east of the block's south-east corner. The run record *Four-lane
+derivative* gives each placement.
+
+Timing
+~~~~~~
+
+At placement, with scan flops and clock gates in, ideal clocks and OCV, the
+worst setup path of four lanes reads -1.122 ns, from the window's stage 3
+row registers to its tap registers through unrepaired buffer chains. The
+released block reads -1.425 ns at the same point with the same flow, on a
+luma lane's vertical sum, and signs off at +0.102 ns. Four lanes are
+therefore judged after the clock tree and repair (``4_2_repair``), where the
+first four-lane run read -0.169 ns against +0.101 ns for the released block.
+The read-address loop keeps 5.18 ns at placement and 4.53 ns after repair,
+and the row-buffer read 1.04 ns and 1.33 ns. The narrower channels make the
+macro block 80 um shorter, so the address pins lie no farther apart than in
+the released block, and the loop does not bind at four lanes.
+
+Static IR drop is judged by sign-off as for the released block, with the
+grid fed at every TopMetal1 strap. On the same grid rules the derivative's
+higher power density and longer straps give about 1.8 times the released
+block's 0.11%, which is still far under 2%.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree stage is the released block's, with its gate copies by region. With
+four lanes the registers spread wider, and the stage builds 140 clock gates
+in all, against 135. The window's gate has 14 copies and its output gate 10. The
+stage's estimate of the mean ``clk`` arrival at slow was 1.986 ns in the
+first run, which reads about 0.12 ns high against extracted wires.

@@ -117,9 +117,9 @@ export SETUP_REPAIR_MARGIN = 0.3
 
 # Four-lane derivative
 # Its outline was frozen at 2262.24 um by 1508.22 um with the RTL of
-# 0d7444c. Its channels hold only the row buffers' own cells (271 each),
-# which fill a 20 um half channel to 60%, so they are 60 um wide and their
-# rows go to the logic south of the block. Cells that load the capture
+# 0d7444c. Its channels hold only the row buffers' own cells (271 cells and
+# 4,028 um2 each), a third of a 20 um half channel, so they are 60 um wide
+# and the rest of their rows goes to the logic south of the block. Cells that load the capture
 # registers are held to half density along the block's south and east edges
 # (plan, section Four-lane derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
