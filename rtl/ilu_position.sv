@@ -609,26 +609,6 @@ module ilu_position
   logic        take_next_row;
   logic        fetch_take_row;
 
-  // record of the row that the head has started, four lanes only
-  row_record_t started_row;
-  logic        started_valid;
-  logic [9:0]  started_luma_first;
-  logic [9:0]  started_chroma_first;
-  logic [9:0]  started_luma_last;
-  logic [9:0]  started_chroma_last;
-  logic [6:0]  started_map_need;
-  logic        row_started;
-
-  function automatic logic [9:0] clamp_row(input logic signed [13:0] value, input logic [9:0] rows);
-    if (value < 0) begin
-      return 10'd0;
-    end else if (value >= $signed({4'd0, rows})) begin
-      return rows - 10'd1;
-    end else begin
-      return value[9:0];
-    end
-  endfunction
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       luma_clamped[i] = clamp_row($signed({luma_y_high[12], luma_y_high}) + 14'(i - 1), luma_rows);
@@ -665,57 +645,9 @@ module ilu_position
   assign mb_low           = (luma_mb_low < chroma_mb_low) ? luma_mb_low : chroma_mb_low;
   assign mb_high          = (luma_mb_high > chroma_mb_high) ? luma_mb_high : chroma_mb_high;
 
-  // With four lanes a row takes fewer cycles than the engine and the map fetch
-  // need after the decisions take its record. The head therefore takes the
-  // record when it starts the row, and the engine prepares the next one while
-  // this one is issued.
-  if (PARTS == 1) begin : g_engine_four
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        row_phase   <= ROW_IDLE;
-        row_count   <= '0;
-        next_valid  <= 1'b0;
-        queue_valid <= 1'b0;
-      end else if (state != PICTURE_RUN) begin
-        row_phase   <= ROW_IDLE;
-        row_count   <= '0;
-        next_valid  <= 1'b0;
-        queue_valid <= 1'b0;
-      end else begin
-        if (row_started) begin
-          next_valid <= 1'b0;
-        end
-        if (fetch_take_row) begin
-          queue_valid <= 1'b0;
-        end
-        case (row_phase)
-          ROW_IDLE: begin
-            if (row_count != output_rows && !next_valid && (!queue_valid || aborting)) begin
-              row_phase <= ROW_LOW;
-            end
-          end
-          ROW_LOW: begin
-            row_phase <= ROW_HIGH;
-          end
-          ROW_HIGH: begin
-            row_phase <= ROW_CLAMP;
-          end
-          ROW_CLAMP: begin
-            row_phase <= ROW_TRACK;
-          end
-          ROW_TRACK: begin
-            row_phase <= ROW_WRITE;
-          end
-          default: begin
-            row_phase   <= ROW_IDLE;
-            row_count   <= row_count + 11'd1;
-            next_valid  <= 1'b1;
-            queue_valid <= 1'b1;
-          end
-        endcase
-      end
-    end
-  end else begin : g_engine_two
+  // The g_*_two blocks serve two lanes only. The four-lane section at the end
+  // of the module replaces them.
+  if (PARTS == 2) begin : g_engine_two
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         row_phase   <= ROW_IDLE;
@@ -884,21 +816,7 @@ module ilu_position
   // rows ready for the row that the head starts next
   logic rows_ready;
 
-  // At four lanes the check covers the started row and holds its first read in
-  // stage 4, which leaves the writer four more cycles to finish the rows.
-  if (PARTS == 1) begin : g_ready_four
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        rows_ready <= 1'b0;
-      end else begin
-        rows_ready <= aborting
-                   || (started_valid
-                       && luma_rows_written > started_luma_last
-                       && chroma_rows_written > started_chroma_last
-                       && map_rows_written >= started_map_need);
-      end
-    end
-  end else begin : g_ready_two
+  if (PARTS == 2) begin : g_ready_two
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         rows_ready <= 1'b0;
@@ -930,40 +848,13 @@ module ilu_position
   entry_t      inject;
   logic        head_last;
 
-  assign step      = advance && !stall;
+  if (PARTS == 2) begin : g_step_two
+    assign step = advance && !stall;
+  end
+
   assign head_last = head_word == 9'(row_words - 10'd1) && (PARTS == 1 || head_part);
 
-  if (PARTS == 1) begin : g_inject_four
-    always_comb begin
-      inject             = '0;
-      inject.last_row    = head_row == output_rows - 11'd1;
-      inject.parity      = head_row[0];
-      inject.index       = head_word;
-      inject.part        = head_part;
-      case (head_state)
-        HEAD_WAIT: begin
-          inject.valid = next_valid && !next_started;
-          inject.read  = 1'b1;
-        end
-        HEAD_PRELOAD: begin
-          inject.valid       = 1'b1;
-          inject.read        = 1'b1;
-          inject.pre_address = 1'b1;
-        end
-        HEAD_WORDS: begin
-          inject.valid = 1'b1;
-          inject.word  = 1'b1;
-          inject.first = head_word == 9'd0 && !head_part;
-          inject.last  = head_last;
-        end
-        default: begin
-        end
-      endcase
-      if (!inject.valid) begin
-        inject = '0;
-      end
-    end
-  end else begin : g_inject_two
+  if (PARTS == 2) begin : g_inject_two
     always_comb begin
       inject             = '0;
       inject.last_row    = head_row == output_rows - 11'd1;
@@ -1042,42 +933,6 @@ module ilu_position
     end
   end
 
-  // hold the record of the started row for the decisions
-  if (PARTS == 1) begin : g_started
-    logic started_clk;
-
-    assign row_started = step && inject.valid && head_state == HEAD_WAIT;
-
-    ilu_clock_gate u_started_gate (
-      .clk         (clk),
-      .enable      (row_started),
-      .test_enable (test_mode),
-      .gated_clk   (started_clk)
-    );
-
-    always_ff @(posedge started_clk) begin
-      started_row          <= next_row;
-      started_luma_first   <= next_luma_first;
-      started_chroma_first <= next_chroma_first;
-      started_luma_last    <= next_luma_last;
-      started_chroma_last  <= next_chroma_last;
-      started_map_need     <= next_map_need;
-    end
-
-    // a row can start in the step in which the decisions take the one before
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        started_valid <= 1'b0;
-      end else if (state != PICTURE_RUN) begin
-        started_valid <= 1'b0;
-      end else if (row_started) begin
-        started_valid <= 1'b1;
-      end else if (take_next_row) begin
-        started_valid <= 1'b0;
-      end
-    end
-  end
-
   // Stage 0 and 1: horizontal accumulators, low half then high half
 
   typedef enum logic [1:0] {
@@ -1118,16 +973,6 @@ module ilu_position
       sample_addend = ADD_REWIND_EVEN;
     end
   end
-
-  function automatic logic [28:0] addend_value(input addend_t addend, input logic [28:0] step_value,
-                                               input logic [28:0] rewind, input logic [28:0] rewind_even);
-    case (addend)
-      ADD_STEP:        return step_value;
-      ADD_REWIND:      return rewind;
-      ADD_REWIND_EVEN: return rewind_even;
-      default:         return 29'd0;
-    endcase
-  endfunction
 
   assign luma_addend_value   = addend_value(luma_addend, luma_step, luma_rewind, luma_rewind);
   assign chroma_addend_value = addend_value(chroma_addend, chroma_step, chroma_rewind, chroma_rewind);
@@ -1489,9 +1334,7 @@ module ilu_position
     end
   end
 
-  if (PARTS == 2) begin : g_stall_two
-    assign stall    = stage3.valid && !aborting && stage3_pops > available;
-  end
+  assign stall    = stage3.valid && !aborting && stage3_pops > available;
   assign skip_pop = skip_count != 6'd0 && slot_valid[slot_read[1:0]] && !aborting;
 
   always_comb begin
@@ -1536,105 +1379,10 @@ module ilu_position
   logic       fetch_begin;
 
   assign fetch_take_row = state == PICTURE_RUN && !aborting && !fetch_active && queue_valid;
-  // Four lanes need a column of map reads every four cycles, so the fetcher
-  // starts the next column in the last request of the one before.
-  if (PARTS == 1) begin : g_fetcher_four
-    assign fetch_begin    = fetch_active && !aborting
-                         && (!fetch_requesting || (fetch_row == 2'd3 && fetch_column != macroblock_columns - 6'd1))
-                         && slot_write - slot_read < 3'd4 && map_rows_written >= fetch_need;
+  assign fetch_begin    = fetch_active && !fetch_release_pending && !fetch_requesting && !aborting
+                       && slot_write - slot_read < 3'd4 && map_rows_written >= fetch_need;
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        fetch_active          <= 1'b0;
-        fetch_requesting      <= 1'b0;
-        map_read_enable       <= 1'b0;
-        map_release_row       <= '0;
-        slot_write            <= '0;
-        slot_read             <= '0;
-        slot_fill             <= '0;
-        slot_fill_row         <= '0;
-        slot_valid            <= '0;
-        skip_count            <= '0;
-      end else if (state != PICTURE_RUN) begin
-        fetch_active          <= 1'b0;
-        fetch_requesting      <= 1'b0;
-        map_read_enable       <= 1'b0;
-        if (picture_start) begin
-          map_release_row <= '0;
-        end
-        slot_write            <= '0;
-        slot_read             <= '0;
-        slot_fill             <= '0;
-        slot_fill_row         <= '0;
-        slot_valid            <= '0;
-        skip_count            <= '0;
-      end else begin
-        map_read_enable <= 1'b0;
-
-        // Take the next row and release the map rows above it at once. The last
-        // read of the row before was requested at least a cycle earlier and
-        // reaches the SRAM before any mode word for a released row can.
-        if (fetch_take_row) begin
-          fetch_active    <= 1'b1;
-          fetch_base      <= queue_base;
-          fetch_need      <= next_map_need;
-          fetch_column    <= '0;
-          map_release_row <= queue_release;
-        end
-        if (advance && final_ticks == 2'd2) begin
-          map_release_row <= macroblock_rows;
-        end
-
-        if (fetch_requesting) begin
-          map_read_enable  <= 1'b1;
-          map_read_address <= {fetch_base[1:0] + fetch_row, fetch_column};
-          fetch_row        <= fetch_row + 2'd1;
-          if (fetch_row == 2'd3) begin
-            fetch_requesting <= 1'b0;
-            fetch_column     <= fetch_column + 6'd1;
-            if (fetch_column == macroblock_columns - 6'd1) begin
-              fetch_active <= 1'b0;
-            end
-          end
-        end
-
-        // start the next column, also in the last request of this one
-        if (fetch_begin) begin
-          fetch_requesting <= 1'b1;
-          fetch_row        <= 2'd0;
-          slot_write       <= slot_write + 3'd1;
-        end
-
-        // responses arrive in request order
-        if (map_read_valid) begin
-          slot_fill_row <= slot_fill_row + 2'd1;
-          if (slot_fill_row == 2'd3) begin
-            slot_fill <= slot_fill + 2'd1;
-          end
-        end
-
-        for (int s = 0; s < 4; s++) begin
-          if (map_read_valid && slot_fill_row == 2'd3 && slot_fill == 2'(s)) begin
-            slot_valid[s] <= 1'b1;
-          end
-          if ((pop_count != 2'd0 && slot_read[1:0] == 2'(s))
-              || (pop_count == 2'd2 && slot_read[1:0] + 2'd1 == 2'(s))) begin
-            slot_valid[s] <= 1'b0;
-          end
-        end
-        slot_read <= slot_read + 3'(pop_count);
-
-        if (skip_pop && !(step && stage3.valid && stage3_pops != 2'd0)) begin
-          skip_count <= skip_count - 6'd1;
-        end else if (step && stage3.valid && stage3.last && !aborting) begin
-          skip_count <= stage3_skip;
-        end
-      end
-    end
-  end else begin : g_fetcher_two
-    assign fetch_begin    = fetch_active && !fetch_release_pending && !fetch_requesting && !aborting
-                         && slot_write - slot_read < 3'd4 && map_rows_written >= fetch_need;
-
+  if (PARTS == 2) begin : g_fetcher_two
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         fetch_active          <= 1'b0;
@@ -1767,14 +1515,6 @@ module ilu_position
     end
   end
 
-  // hold the first read of a row until its rows are written
-  if (PARTS == 1) begin : g_stall_four
-    logic row_waits;
-
-    assign row_waits = stage4.valid && stage4.read && !stage4.word && !stage4.pre_address && !rows_ready;
-    assign stall     = !aborting && ((stage3.valid && stage3_pops > available) || row_waits);
-  end
-
   logic stage4_clk;
   logic decision_clk;
 
@@ -1831,11 +1571,7 @@ module ilu_position
     stage4_chroma_inside <= stage3_chroma_inside;
   end
 
-  if (PARTS == 1) begin : g_decision_four
-    always_ff @(posedge decision_clk) begin
-      decision_row <= started_row;
-    end
-  end else begin : g_decision_two
+  if (PARTS == 2) begin : g_decision_two
     always_ff @(posedge decision_clk) begin
       decision_row <= next_row;
     end
@@ -2021,65 +1757,7 @@ module ilu_position
   logic       closing_load;
 
   assign row_closes   = issue_now && stage4.last && !stage4.last_row;
-
-  // The row after a closing one may already be started at four lanes, so its
-  // lowest rows come from the started record.
-  if (PARTS == 1) begin : g_closing_four
-    logic following_known;
-
-    assign following_known = started_valid || next_valid;
-    assign closing_load    = following_known && (row_closes || (row_closing && !closing_known));
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        row_closing        <= 1'b0;
-        closing_ticks      <= '0;
-        closing_known      <= 1'b0;
-        luma_release_row   <= '0;
-        chroma_release_row <= '0;
-        final_ticks        <= '0;
-      end else if (picture_start) begin
-        // the rows below the first output row go as soon as it is known
-        row_closing        <= 1'b1;
-        closing_ticks      <= 2'd2;
-        closing_known      <= 1'b0;
-        luma_release_row   <= '0;
-        chroma_release_row <= '0;
-        final_ticks        <= '0;
-      end else if (state == PICTURE_RUN) begin
-        if (row_closing && following_known) begin
-          closing_known <= 1'b1;
-        end
-
-        if (advance) begin
-          if (row_closes) begin
-            row_closing   <= 1'b1;
-            closing_ticks <= '0;
-            closing_known <= following_known;
-          end else if (row_closing && closing_ticks != 2'd2) begin
-            closing_ticks <= closing_ticks + 2'd1;
-          end
-        end
-
-        if (row_closing && closing_known && closing_ticks == 2'd2) begin
-          row_closing        <= 1'b0;
-          luma_release_row   <= closing_luma;
-          chroma_release_row <= closing_chroma;
-        end
-
-        // after the last capture every row is free, so the writer can drain the stream
-        if (advance) begin
-          if (walk_issued && final_ticks != 2'd3) begin
-            final_ticks <= final_ticks + 2'd1;
-          end
-          if (final_ticks == 2'd2) begin
-            luma_release_row   <= luma_rows;
-            chroma_release_row <= chroma_rows;
-          end
-        end
-      end
-    end
-  end else begin : g_closing_two
+  if (PARTS == 2) begin : g_closing_two
     assign closing_load = next_valid && (row_closes || (row_closing && !closing_known));
 
     always_ff @(posedge clk) begin
@@ -2144,12 +1822,7 @@ module ilu_position
     .gated_clk   (closing_clk)
   );
 
-  if (PARTS == 1) begin : g_closing_rows_four
-    always_ff @(posedge closing_clk) begin
-      closing_luma   <= started_valid ? started_luma_first : next_luma_first;
-      closing_chroma <= started_valid ? started_chroma_first : next_chroma_first;
-    end
-  end else begin : g_closing_rows_two
+  if (PARTS == 2) begin : g_closing_rows_two
     always_ff @(posedge closing_clk) begin
       closing_luma   <= next_luma_first;
       closing_chroma <= next_chroma_first;
@@ -2178,5 +1851,343 @@ module ilu_position
 
   assign picture_end = state == PICTURE_RUN && walk_issued && final_ticks == 2'd3
                     && taken_row == output_rows && writer_done && map_done;
+
+  // Four-lane row scheduling
+
+  // A four-lane row issues in fewer cycles than the row engine and the map fetch
+  // need once the decisions have taken its record. The head therefore takes the
+  // record when it starts the row, and the engine prepares the next row while
+  // this one issues. The two-lane blocks stay in place and unchanged, so that the
+  // two-lane netlist does not change, and their replacements are collected here.
+  // Note that fetch_begin and the release state of the two-lane fetcher
+  // (fetch_release_pending, fetch_release, outstanding) are unused here.
+  if (PARTS == 1) begin : g_started
+    row_record_t started_row;
+    logic        started_valid;
+    logic [9:0]  started_luma_first;
+    logic [9:0]  started_chroma_first;
+    logic [9:0]  started_luma_last;
+    logic [9:0]  started_chroma_last;
+    logic [6:0]  started_map_need;
+    logic        row_started;
+    logic        started_clk;
+    logic        row_waits;
+    logic        column_begin;
+    logic        following_known;
+
+    assign row_started = step && inject.valid && head_state == HEAD_WAIT;
+
+    // record of the started row
+    ilu_clock_gate u_started_gate (
+      .clk         (clk),
+      .enable      (row_started),
+      .test_enable (test_mode),
+      .gated_clk   (started_clk)
+    );
+
+    always_ff @(posedge started_clk) begin
+      started_row          <= next_row;
+      started_luma_first   <= next_luma_first;
+      started_chroma_first <= next_chroma_first;
+      started_luma_last    <= next_luma_last;
+      started_chroma_last  <= next_chroma_last;
+      started_map_need     <= next_map_need;
+    end
+
+    // a row can start in the step in which the decisions take the one before
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        started_valid <= 1'b0;
+      end else if (state != PICTURE_RUN) begin
+        started_valid <= 1'b0;
+      end else if (row_started) begin
+        started_valid <= 1'b1;
+      end else if (take_next_row) begin
+        started_valid <= 1'b0;
+      end
+    end
+
+    // row sequence
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        row_phase   <= ROW_IDLE;
+        row_count   <= '0;
+        next_valid  <= 1'b0;
+        queue_valid <= 1'b0;
+      end else if (state != PICTURE_RUN) begin
+        row_phase   <= ROW_IDLE;
+        row_count   <= '0;
+        next_valid  <= 1'b0;
+        queue_valid <= 1'b0;
+      end else begin
+        if (row_started) begin
+          next_valid <= 1'b0;
+        end
+        if (fetch_take_row) begin
+          queue_valid <= 1'b0;
+        end
+        case (row_phase)
+          ROW_IDLE: begin
+            if (row_count != output_rows && !next_valid && (!queue_valid || aborting)) begin
+              row_phase <= ROW_LOW;
+            end
+          end
+          ROW_LOW: begin
+            row_phase <= ROW_HIGH;
+          end
+          ROW_HIGH: begin
+            row_phase <= ROW_CLAMP;
+          end
+          ROW_CLAMP: begin
+            row_phase <= ROW_TRACK;
+          end
+          ROW_TRACK: begin
+            row_phase <= ROW_WRITE;
+          end
+          default: begin
+            row_phase   <= ROW_IDLE;
+            row_count   <= row_count + 11'd1;
+            next_valid  <= 1'b1;
+            queue_valid <= 1'b1;
+          end
+        endcase
+      end
+    end
+
+    // rows ready for the started row
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        rows_ready <= 1'b0;
+      end else begin
+        rows_ready <= aborting
+                   || (started_valid
+                       && luma_rows_written > started_luma_last
+                       && chroma_rows_written > started_chroma_last
+                       && map_rows_written >= started_map_need);
+      end
+    end
+
+    // The first read of a row waits in stage 4 until its rows are written, which
+    // leaves the writer four more cycles to finish them.
+    assign row_waits = !aborting && stage4.valid && stage4.read && !stage4.word && !stage4.pre_address
+                    && !rows_ready;
+    assign step      = advance && !stall && !row_waits;
+
+    // head entries without the wait for rows_ready
+    always_comb begin
+      inject             = '0;
+      inject.last_row    = head_row == output_rows - 11'd1;
+      inject.parity      = head_row[0];
+      inject.index       = head_word;
+      inject.part        = head_part;
+      case (head_state)
+        HEAD_WAIT: begin
+          inject.valid = next_valid && !next_started;
+          inject.read  = 1'b1;
+        end
+        HEAD_PRELOAD: begin
+          inject.valid       = 1'b1;
+          inject.read        = 1'b1;
+          inject.pre_address = 1'b1;
+        end
+        HEAD_WORDS: begin
+          inject.valid = 1'b1;
+          inject.word  = 1'b1;
+          inject.first = head_word == 9'd0 && !head_part;
+          inject.last  = head_last;
+        end
+        default: begin
+        end
+      endcase
+      if (!inject.valid) begin
+        inject = '0;
+      end
+    end
+
+    // A four-lane row needs a column of map reads every four cycles, so the
+    // fetcher starts the next column in the last request of the one before.
+    assign column_begin = fetch_active && !aborting
+                       && (!fetch_requesting || (fetch_row == 2'd3 && fetch_column != macroblock_columns - 6'd1))
+                       && slot_write - slot_read < 3'd4 && map_rows_written >= fetch_need;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        fetch_active          <= 1'b0;
+        fetch_requesting      <= 1'b0;
+        map_read_enable       <= 1'b0;
+        map_release_row       <= '0;
+        slot_write            <= '0;
+        slot_read             <= '0;
+        slot_fill             <= '0;
+        slot_fill_row         <= '0;
+        slot_valid            <= '0;
+        skip_count            <= '0;
+      end else if (state != PICTURE_RUN) begin
+        fetch_active          <= 1'b0;
+        fetch_requesting      <= 1'b0;
+        map_read_enable       <= 1'b0;
+        if (picture_start) begin
+          map_release_row <= '0;
+        end
+        slot_write            <= '0;
+        slot_read             <= '0;
+        slot_fill             <= '0;
+        slot_fill_row         <= '0;
+        slot_valid            <= '0;
+        skip_count            <= '0;
+      end else begin
+        map_read_enable <= 1'b0;
+
+        // Take the next row and release the map rows above it at once. The last
+        // read of the row before was requested at least a cycle earlier and
+        // reaches the SRAM before any mode word for a released row can.
+        if (fetch_take_row) begin
+          fetch_active    <= 1'b1;
+          fetch_base      <= queue_base;
+          fetch_need      <= next_map_need;
+          fetch_column    <= '0;
+          map_release_row <= queue_release;
+        end
+        if (advance && final_ticks == 2'd2) begin
+          map_release_row <= macroblock_rows;
+        end
+
+        if (fetch_requesting) begin
+          map_read_enable  <= 1'b1;
+          map_read_address <= {fetch_base[1:0] + fetch_row, fetch_column};
+          fetch_row        <= fetch_row + 2'd1;
+          if (fetch_row == 2'd3) begin
+            fetch_requesting <= 1'b0;
+            fetch_column     <= fetch_column + 6'd1;
+            if (fetch_column == macroblock_columns - 6'd1) begin
+              fetch_active <= 1'b0;
+            end
+          end
+        end
+
+        // start the next column, also in the last request of this one
+        if (column_begin) begin
+          fetch_requesting <= 1'b1;
+          fetch_row        <= 2'd0;
+          slot_write       <= slot_write + 3'd1;
+        end
+
+        // responses arrive in request order
+        if (map_read_valid) begin
+          slot_fill_row <= slot_fill_row + 2'd1;
+          if (slot_fill_row == 2'd3) begin
+            slot_fill <= slot_fill + 2'd1;
+          end
+        end
+
+        for (int s = 0; s < 4; s++) begin
+          if (map_read_valid && slot_fill_row == 2'd3 && slot_fill == 2'(s)) begin
+            slot_valid[s] <= 1'b1;
+          end
+          if ((pop_count != 2'd0 && slot_read[1:0] == 2'(s))
+              || (pop_count == 2'd2 && slot_read[1:0] + 2'd1 == 2'(s))) begin
+            slot_valid[s] <= 1'b0;
+          end
+        end
+        slot_read <= slot_read + 3'(pop_count);
+
+        if (skip_pop && !(step && stage3.valid && stage3_pops != 2'd0)) begin
+          skip_count <= skip_count - 6'd1;
+        end else if (step && stage3.valid && stage3.last && !aborting) begin
+          skip_count <= stage3_skip;
+        end
+      end
+    end
+
+    // decisions on the started row
+    always_ff @(posedge decision_clk) begin
+      decision_row <= started_row;
+    end
+
+    // The row after a closing one can already be started, so its lowest rows
+    // come from the started record.
+    assign following_known = started_valid || next_valid;
+    assign closing_load    = following_known && (row_closes || (row_closing && !closing_known));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        row_closing        <= 1'b0;
+        closing_ticks      <= '0;
+        closing_known      <= 1'b0;
+        luma_release_row   <= '0;
+        chroma_release_row <= '0;
+        final_ticks        <= '0;
+      end else if (picture_start) begin
+        // the rows below the first output row go as soon as it is known
+        row_closing        <= 1'b1;
+        closing_ticks      <= 2'd2;
+        closing_known      <= 1'b0;
+        luma_release_row   <= '0;
+        chroma_release_row <= '0;
+        final_ticks        <= '0;
+      end else if (state == PICTURE_RUN) begin
+        if (row_closing && following_known) begin
+          closing_known <= 1'b1;
+        end
+
+        if (advance) begin
+          if (row_closes) begin
+            row_closing   <= 1'b1;
+            closing_ticks <= '0;
+            closing_known <= following_known;
+          end else if (row_closing && closing_ticks != 2'd2) begin
+            closing_ticks <= closing_ticks + 2'd1;
+          end
+        end
+
+        if (row_closing && closing_known && closing_ticks == 2'd2) begin
+          row_closing        <= 1'b0;
+          luma_release_row   <= closing_luma;
+          chroma_release_row <= closing_chroma;
+        end
+
+        // after the last capture every row is free, so the writer can drain the stream
+        if (advance) begin
+          if (walk_issued && final_ticks != 2'd3) begin
+            final_ticks <= final_ticks + 2'd1;
+          end
+          if (final_ticks == 2'd2) begin
+            luma_release_row   <= luma_rows;
+            chroma_release_row <= chroma_rows;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge closing_clk) begin
+      closing_luma   <= started_valid ? started_luma_first : next_luma_first;
+      closing_chroma <= started_valid ? started_chroma_first : next_chroma_first;
+    end
+  end
+
+  // Functions
+
+  // These are declared after their use, because the number of items ahead of
+  // the stage 3 and 4 blocks names their local variables and so changes the
+  // two-lane netlist.
+  function automatic logic [9:0] clamp_row(input logic signed [13:0] value, input logic [9:0] rows);
+    if (value < 0) begin
+      return 10'd0;
+    end else if (value >= $signed({4'd0, rows})) begin
+      return rows - 10'd1;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  function automatic logic [28:0] addend_value(input addend_t addend, input logic [28:0] step_value,
+                                               input logic [28:0] rewind, input logic [28:0] rewind_even);
+    case (addend)
+      ADD_STEP:        return step_value;
+      ADD_REWIND:      return rewind;
+      ADD_REWIND_EVEN: return rewind_even;
+      default:         return 29'd0;
+    endcase
+  endfunction
 
 endmodule
