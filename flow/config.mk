@@ -75,6 +75,7 @@ export PLACE_DENSITY = 0.50
 export PLACE_PADDING = 1
 export MAX_BIN_DENSITY = 0.70
 export MACRO_EDGE_DENSITY = 0
+export PLACE_OVERFLOW =
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Clock tree
@@ -120,10 +121,12 @@ export SETUP_REPAIR_MARGIN = 0.3
 # 0d7444c. Its channels hold only the row buffers' own cells (271 cells and
 # 4,028 um2 each), a third of a 20 um half channel, so they are 60 um wide
 # and the rest of their rows goes to the logic south of the block. Cells that load the capture
-# registers are held to half density along the block's south and east edges
-# (plan, section Four-lane derivative).
+# registers are held to half density along the block's south and east edges,
+# and the placer stops at 7% overflow, below which its wire length climbs
+# steeply (plan, section Four-lane derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
 export DIE_HEIGHT = 1508.22
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
+export PLACE_OVERFLOW = 0.07
 endif

@@ -163,8 +163,14 @@ puts "global place: $held_ports port registers held beside their pins"
 
 # Spread the cells
 # Padding is left to detailed placement, because here it raises the placer's
-# own target density above PLACE_DENSITY and crowds the port registers.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# own target density above PLACE_DENSITY and crowds the port registers. A
+# level may stop the placer at a lower overflow than its default of 10%
+# (PLACE_OVERFLOW), which spreads the densest bins further.
+set overflow {}
+if {$::env(PLACE_OVERFLOW) ne ""} {
+  set overflow [list -overflow $::env(PLACE_OVERFLOW)]
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$overflow
 
 # Free the channel cells for legalization
 foreach blockage [concat $channel_blockages $edge_blockages] {
