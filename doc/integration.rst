@@ -6,14 +6,16 @@ enhancement layer, delivered as one flat hardened block in IHP SG13G2. It is
 2024.16 um wide and 1349.46 um high, runs at 140 MHz on ``clk`` with its
 control registers on ``clk_ctrl``, and contains eight 256x48 row buffers and
 one 256x16 mode map. The released block has two luma lanes, so
-``CAPABILITY`` reads 0x22. ``LUMA_LANES`` = 4 was synthesized and placed,
-but it was never simulated and is not delivered.
+``CAPABILITY`` reads 0x22.
 
-The base revision of release 1.2 is signed off. Its outdoor revision is not:
-it misses the 0.8 ns transition limit on two pins (0.8079 and 0.8051 ns at
-slow). The latest signed-off outdoor set is release 1.1's, built on release
-1.1's own base with the clock pins above the spine. Figures marked f37a2ec come from ``make signoff`` in a clean
-checkout of that commit, the flow of release 1.2.
+Both revisions of release 1.4 (commit 0d7444c) are signed off, the base for
+the indoor part and the outdoor revision for the outdoor part.
+
+The full-rate derivative ``riverain_ilu_lanes4`` is the same RTL with four
+luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2262.24 um by
+1508.22 um with the same ports, pin edges, clocks and register map. It
+delivers a word every cycle instead of every second cycle. It has no outdoor
+revision, and it is not signed off yet (README, section *Release*).
 
 View sets
 ---------
@@ -41,8 +43,12 @@ one revision do not match the GDS of the other.
      - ECO
      - ``build/views/outdoor``
      - ``make views-outdoor``
+   * - full-rate derivative
+     - four lanes
+     - ``build/views/lanes4``
+     - ``make views-lanes4``
 
-``make views`` builds both. Each folder contains these files:
+``make views`` builds all three. Each folder contains these files:
 
 .. list-table::
    :header-rows: 1

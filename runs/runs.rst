@@ -371,3 +371,43 @@ result.
      - 0 (router); 0 deck markers
      - 829,941 base, 833,390 outdoor
      - *Releases*, section *Release 1.4*
+   * - four lanes, first placement
+     - 690f02d (frozen RTL, ``build/flow/lanes4``)
+     - detailed placement
+     - -1.122
+     - -93.075
+     - -0.146 fast
+     - 15 bins over 70%, worst 77.9%
+     -
+     - 1,199,117 placed
+     - *Four-lane derivative*
+   * - four lanes, tree and repair
+     - 690f02d (``build/flow/lanes4t1``)
+     - ``4_2_repair``
+     - -0.169 (placement estimates)
+     -
+     - -0.066
+     -
+     -
+     -
+     - *Four-lane derivative*
+   * - four lanes, 60 um channels and edge strip
+     - 690f02d (``build/flow/lanes4t3``)
+     - detailed placement
+     -
+     -
+     -
+     - 2 bins over 70%, worst 71.5%
+     -
+     - 1,176,383 placed
+     - *Four-lane derivative*
+   * - four lanes, placer overflow 0.07
+     - 840e534 (``lanes4t7`` in a clone)
+     - detailed placement
+     -
+     -
+     -
+     - no bin over 70%, worst 69.0%
+     -
+     -
+     - *Four-lane derivative*

@@ -225,15 +225,30 @@ Not checked
 * The estimate lost under the SPEF (see *Cause*) is recorded here and not
   mended in ``flow/route_repair.tcl``.
 
+Release 1.4
+-----------
+
+The report was run on the base build of release 1.4, in its fresh clone of
+0d7444c, with the script of that commit. The first round warned on 4 lines,
+one buffered SRAM output, and the later rounds on none. The net meets every
+margin at sign-off::
+
+    stale spef: 5_4_route_repair: 4 STA-1651 warnings on 5_3_detail_route.spef
+    macro output  5_4_route_repair u_mode_map/memory_read_data[6]  | stale 0.065 1.604 1.621 | fresh 0.15 1.445 1.663 | sign-off 0.153 1.442 1.664 | meets
+    stale spef: 1 warned nets judged, 0 below their margin
+    stale spef: PASS
+
+``make signoff`` now runs the report on every level (``make stale-spef``).
+
 Running the report
 ------------------
 
 Run it on a build that has the three rounds' logs and SPEFs and a sign-off
 run of its final database::
 
-    make run-tcl RUN=lanes2 THREADS=4 SCRIPT=scripts/stale_spef_report.tcl
+    make stale-spef LEVEL=riverain_ilu THREADS=4
 
-It reads sign-off's results from ``build/signoff/riverain_ilu``, or from
+It reads sign-off's results from ``build/signoff/LEVEL``, or from
 the folder that you give in ``STALE_SIGNOFF``, and the round logs from the
 run's folder, or from ``STALE_LOGS``. It writes its table to
 ``stale_spef_report.txt`` in ``STALE_OUT`` (by default ``stale_spef`` in the

@@ -1,0 +1,198 @@
+Four-lane derivative
+====================
+
+The derivative ``riverain_ilu_lanes4`` builds the block with four luma
+lanes in its own outline. This record follows its first runs, from the first
+simulation at four lanes to the routed database. Placement figures rest on
+placement estimates of the wires, with ideal clocks before the tree.
+
+Simulation at four lanes
+------------------------
+
+The first bench run at four lanes, on the frozen RTL with the lane count set
+by the level's define, failed 8 of 11 runs on the row spacing check::
+
+    ERROR stalls: random_0: output row 2 started 24 clk cycles after row 1, expected 18
+    ERROR ratio15: crop_15: output row 1 started 22 clk cycles after row 0, expected 18
+
+A row of 16 words takes 18 cycles at four lanes, and the generator needed
+22 to 24 cycles between rows. Three limits added up. The row engine began
+the next row only when the decisions had taken the current row's record, 22
+cycles before its first word. The mode-map fetcher waited for its outstanding
+reads before it freed the previous row's map rows and left a bubble between
+macroblock columns, about 25 cycles of work a row. The head waited for
+``rows_ready``, which came one cycle late. With two lanes a 16-word row
+takes 34 cycles, which hid all three.
+
+The fix (commit 793140f) starts each row from a record of its own and lets
+the fetcher free map rows when it takes a row and begin the next column
+without a bubble. At four lanes the bench then passed 15 of 15 items, and at
+two lanes it passed as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen RTL
+     - 793140f
+   * - bench, four lanes
+     - 7 of 15 items
+     - 15 of 15 (11 of 11 runs)
+   * - bench, two lanes
+     - 15 of 15
+     - 15 of 15
+   * - coverage, mutants, four lanes
+     - not run (bench failed)
+     - pass; one survivor (``value >= rows`` in ``luma_clamped``)
+   * - throughput, four lanes
+     - 995 a lane per 1000 cycles
+     - 995 (3,983 a kilocycle)
+   * - latency, four lanes (``scripts/latency.sh``)
+     - 8 cycles
+     - 8 cycles
+
+The change left the two-lane netlist different from the released one:
+every flop and named wire matched, but ``ilu_position``'s combinational
+mapping gave 768 um2 more, because the two-lane code sat in generate scopes.
+
+Placement
+---------
+
+The first placement (``build/flow/lanes4``, 100 um channels) left 15 bins
+over 70%, the worst at 77.9%, where the window meets the generator and the
+lanes. The global placer's log shows why. The blocked half channels left
+the free cells a uniform density of 52%, which the placer takes instead of
+``PLACE_DENSITY`` of 50%, and the fanout repair of the window's taps, which
+reach four lanes, added 13.7% of cell area (11.3% on the released block)::
+
+    Automatically adjusting to uniform density 0.5200.
+    [INFO RSZ-0035] Found 1482 fanout violations.
+    [INFO RSZ-0038] Inserted 9054 buffers in 1649 nets.
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 158613.969 um^2 (+13.72%)
+    [INFO GPL-0110] Timing-driven: new target density: 0.59009284
+
+A channel holds only its row buffers' wrapper cells (271 cells and
+4,028 um2 for each row buffer), a third of a 20 um half channel, so the
+derivative's channels were cut to 60 um. Two bins were then left over 70%,
+at the south edge of the macros, where window cells that load the capture
+registers in the blocked channels were pressed against the halo. A strip of
+one bin outside the row buffers' south and east edges, held to 50% during
+global placement, brought the worst bin to 71.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - channels
+     - edge strip
+     - placer's target
+     - bins over 70%
+     - worst bin
+   * - ``lanes4``
+     - 100 um
+     - none
+     - 0.590
+     - 15
+     - 77.9%
+   * - ``lanes4t2``
+     - 60 um
+     - none
+     - 0.569
+     - 2
+     - 75.6%
+   * - ``lanes4t3``
+     - 60 um
+     - 50%
+     - 0.572
+     - 2
+     - 71.5%
+
+A run with ``PLACE_DENSITY`` at 0.48 changed nothing, because the placer
+raised it to the uniform density of 50% again, and it was stopped.
+
+The row-gap change added 6,029 um2 of cells, and the floorplan stage then
+drew a die of 2268.00 um by 1512.00 um, over the level's goal of
+3,411,956 um2::
+
+    floorplan: cells 1076449 um2, macros 594926 um2
+    floorplan: die 2268.00 x 1512.00 um, core 2247.84 x 1489.32 um
+
+The outline of the frozen RTL now stays fixed (``DIE_HEIGHT``, commit
+840e534), and the starting utilization became 52.30%. On that RTL the same
+settings left 6 bins over 70% (75.3%), all east of the block's south-east
+corner. The placer stops at 10% overflow by default, so a tenth of the cell
+area may still sit in bins above its target of about 0.58. Four placements
+of one database in a clone of 840e534 differed only in the stopping
+overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - overflow
+     - run
+     - bins over 70%
+     - worst bin
+     - wire length after detailed placement
+   * - 0.10
+     - ``lanes4``
+     - 6
+     - 75.3%
+     - 4.618 m
+   * - 0.07
+     - ``lanes4t7``
+     - 0
+     - 69.0%
+     - 4.674 m (+1.2%)
+   * - 0.06
+     - ``lanes4t8``
+     - 1
+     - 70.1%
+     - 4.954 m (+7.3%)
+   * - 0.05
+     - ``lanes4t6``
+     - 0
+     - 68.9%
+     - 7.331 m (+59%)
+
+The placer's own wire length climbs steeply below 7% (4.39 m at 0.07,
+4.88 m at 0.058 and 7.25 m at 0.05 in ``lanes4t6``), so the level stops at
+0.07 (``PLACE_OVERFLOW``, commit 4dfc06a). The margin to 70% is one point,
+and the run at 0.06 shows that the worst bin moves by about that much
+between runs.
+
+Timing at placement
+-------------------
+
+``make report-place`` on the first placement, with scan flops, clock gates,
+OCV and uncertainty in and ideal clocks, against the released block's
+placement rebuilt by the same flow (``build/flow/i19n``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - four lanes
+     - released block
+   * - worst setup
+     - -1.122 ns (window stage 3 row to taps)
+     - -1.425 ns (luma lane vertical sum)
+   * - read-address loop
+     - +5.183 ns
+     - +4.960 ns
+   * - row-buffer read (A_DOUT)
+     - +1.041 ns
+     - +1.041 ns
+   * - inputs to registers
+     - -0.251 ns (``mode_valid`` to ``mode_ready``)
+     - +0.065 ns (``base_valid`` to ``base_ready``)
+   * - worst hold (fast)
+     - -0.146 ns
+     - -0.137 ns
+
+Both worst paths run through buffer chains that the placement's design
+repair left unsized, so neither figure says much about closure. The released
+block signs off at +0.102 ns from -1.425 ns here. Four lanes were therefore
+taken through the tree and repair (``build/flow/lanes4t1``): ``4_2_repair``
+read -0.169 ns (``mode_valid`` to ``mode_ready``, and -0.161 ns register to
+register in a luma lane), against +0.101 ns for the released block, and
+hold -0.066 ns. No RTL change was made for timing at this point.
