@@ -63,6 +63,8 @@ export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export DETAIL_ROUTE_ITERATIONS = 64
+export GLOBAL_ROUTE_BUFFER_REMOVAL = 1
+export REROUTE_ALLOW_CONGESTION = 0
 
 # Power grid
 export METAL5_STRAP_WIDTH = 2.0
@@ -123,10 +125,14 @@ export SETUP_REPAIR_MARGIN = 0.3
 # and the rest of their rows goes to the logic south of the block. Cells that load the capture
 # registers are held to half density along the block's south and east edges,
 # and the placer stops at 7% overflow, below which its wire length climbs
-# steeply (plan, section Four-lane derivative).
+# steeply. Repair on global routes keeps every buffer, and the reroutes of
+# the repair stages leave overflow to the detailed router (plan, section
+# Four-lane derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
 export DIE_HEIGHT = 1508.22
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
 export PLACE_OVERFLOW = 0.07
+export GLOBAL_ROUTE_BUFFER_REMOVAL = 0
+export REROUTE_ALLOW_CONGESTION = 1
 endif

@@ -30,10 +30,17 @@ report_tns -digits 3
 # Nets that the router took around a macro or a crowded channel mouth are
 # slower than placement foresaw, so slew and setup are repaired again. Hold
 # is left to the repair on routed wires, because hold repair here reroutes
-# the changed nets after every step and ran for over 15 minutes.
+# the changed nets after every step and ran for over 15 minutes. With
+# GLOBAL_ROUTE_BUFFER_REMOVAL at 0 the repair keeps every buffer, because
+# the four-lane level's first removal stopped the router on an edge usage
+# that wrapped below zero (GRT-0228).
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+set removal {}
+if {!$::env(GLOBAL_ROUTE_BUFFER_REMOVAL)} {
+  set removal -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) {*}$removal
 remove_buffer_chains
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement

@@ -60,7 +60,13 @@ proc reroute_changed {before label prefix} {
     incr rerouted
   }
   puts "$label: rerouting $rerouted nets"
-  global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+
+  # Leave congestion to the detailed router where the level allows it
+  set congestion {}
+  if {$::env(REROUTE_ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+  }
+  global_route -end_incremental -congestion_report_file $prefix.congestion.rpt {*}$congestion
   detailed_route \
     -output_drc $prefix.drc.rpt \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
