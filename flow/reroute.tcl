@@ -74,7 +74,7 @@ proc reroute_changed {before label prefix} {
 
   # Repair antennas on the final wires
   for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-    repair_antennas $::env(ANTENNA_DIODE)
+    repair_antennas $::env(ANTENNA_DIODE) {*}$congestion
     detailed_route \
       -output_drc $prefix.drc.rpt \
       -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
