@@ -30,6 +30,17 @@ def report(ok, message):
         failures.append(message)
 
 
+def read_pending(path):
+    rows = {}
+    if not path.is_file():
+        return rows
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
 def read_settings(path):
     settings = {}
     assignment = re.compile(r"^(?:export\s+)?([A-Z0-9_]+)\s*(?:\?=|:=|=)\s*(.*)$")
@@ -529,7 +540,7 @@ def check_supplies(block):
     report(not missing, f"{len(missing)} supply pins off their supply net {missing[:5]}")
 
 
-def check_density(block, settings, skip_fill=False):
+def check_density(block, settings, skip_fill=False, pending=None, key=None):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     rows = block.getRows()
@@ -580,9 +591,18 @@ def check_density(block, settings, skip_fill=False):
             if density > worst:
                 worst = density
                 where = f"({core.xMin() / dbu + column * step / dbu:.1f}, {core.yMin() / dbu + line * step / dbu:.1f})"
-    report(over == 0 and where is not None,
-           f"worst bin density {100 * worst:.1f}% at {where} um over {step / dbu:.2f} um bins, "
-           f"{over} bins over {100 * limit:.0f}%")
+    message = (f"worst bin density {100 * worst:.1f}% at {where} um over {step / dbu:.2f} um bins, "
+               f"{over} bins over {100 * limit:.0f}%")
+
+    # Leave a miss open that signoff/pending lists under the run's own key,
+    # and fail a listed row under which nothing fails
+    if pending is not None and key in pending:
+        if over == 0 and where is not None:
+            report(False, f"{message}, but signoff/pending still lists {key}")
+        else:
+            print(f"open  {message}, listed in signoff/pending as {key}", flush=True)
+        return
+    report(over == 0 and where is not None, message)
 
 
 def main():
@@ -621,7 +641,8 @@ def main():
     check_port_registers(block)
     check_macros(block, settings)
     check_supplies(block)
-    check_density(block, settings)
+    pending = read_pending(Path(__file__).resolve().parent.parent / "signoff" / "pending")
+    check_density(block, settings, pending=pending, key=f"{folder.resolve().name}_bin_density")
 
     final = folder / "6_final.odb"
     if final.is_file():
