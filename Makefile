@@ -58,7 +58,7 @@ pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
 repair: $(RESULTS)/4_2_repair.odb
-route: $(RESULTS)/5_7_setup_repair.odb
+route: $(RESULTS)/$(LAST_ROUTE_STAGE).odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
@@ -128,10 +128,17 @@ $(RESULTS)/5_6_route_repair.odb: $(RESULTS)/5_5_route_repair.odb $(RESULTS)/5_5_
 	REPAIR_INPUT=5_5_route_repair REPAIR_OUTPUT=5_6_route_repair REPAIR_ESTIMATE=placement $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(RESULTS)/5_6_route_repair.log
 
 # Setup repair by resizing on the last round's extracted wires
-$(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_route_repair.spef flow/setup_repair.tcl flow/reroute.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/SETUP_REPAIR.settings
-	$(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_7_setup_repair.log
+SETUP_REPAIR_DEPENDS = flow/setup_repair.tcl flow/reroute.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/SETUP_REPAIR.settings
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_7_setup_repair.odb flow/final.tcl $(STAGE_COMMON)
+$(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_route_repair.spef $(SETUP_REPAIR_DEPENDS)
+	SETUP_REPAIR_INPUT=5_6_route_repair SETUP_REPAIR_OUTPUT=5_7_setup_repair $(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_7_setup_repair.log
+
+# A second setup repair on the first one's extraction, where the level
+# ends its routing there (LAST_ROUTE_STAGE)
+$(RESULTS)/5_8_setup_repair.odb: $(RESULTS)/5_7_setup_repair.odb $(RESULTS)/5_7_setup_repair.spef $(SETUP_REPAIR_DEPENDS)
+	SETUP_REPAIR_INPUT=5_7_setup_repair SETUP_REPAIR_OUTPUT=5_8_setup_repair $(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_8_setup_repair.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/$(LAST_ROUTE_STAGE).odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 # Stream the GDS

@@ -117,6 +117,7 @@ export ROUTE_REPAIR_CAP_MARGIN = 10
 # The last repair only resizes, on extracted wires, and keeps a wider margin
 # because each earlier round lost about 0.2 ns on the nets that it rerouted.
 export SETUP_REPAIR_MARGIN = 0.3
+export LAST_ROUTE_STAGE = 5_7_setup_repair
 
 # Four-lane derivative
 # Its outline was frozen at 2262.24 um by 1508.22 um with the RTL of
@@ -125,9 +126,10 @@ export SETUP_REPAIR_MARGIN = 0.3
 # and the rest of their rows goes to the logic south of the block. Cells that load the capture
 # registers are held to half density along the block's south and east edges,
 # and the placer stops at 7% overflow, below which its wire length climbs
-# steeply. Repair on global routes keeps every buffer, and the reroutes of
-# the repair stages leave overflow to the detailed router (plan, section
-# Four-lane derivative).
+# steeply. Repair on global routes keeps every buffer, the reroutes of the
+# repair stages leave overflow to the detailed router, and a second setup
+# repair runs on the first one's extraction (plan, section Four-lane
+# derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
 export DIE_HEIGHT = 1508.22
 export CHANNEL_WIDTH = 60
@@ -135,4 +137,5 @@ export MACRO_EDGE_DENSITY = 50
 export PLACE_OVERFLOW = 0.07
 export GLOBAL_ROUTE_BUFFER_REMOVAL = 0
 export REROUTE_ALLOW_CONGESTION = 1
+export LAST_ROUTE_STAGE = 5_8_setup_repair
 endif

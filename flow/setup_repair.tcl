@@ -3,7 +3,9 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/scan_setup.tcl
 source [file dirname [info script]]/reroute.tcl
-open_stage 5_6_route_repair
+set input $::env(SETUP_REPAIR_INPUT)
+set output $::env(SETUP_REPAIR_OUTPUT)
+open_stage $input
 set opened [net_signatures]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -23,7 +25,7 @@ global_route -start_incremental
 # drops from it. It must follow the legalization, or repair stops on the
 # parasitics' state (EST-0104).
 estimate_parasitics -placement
-read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast} $opened
+read_corner_spefs $::env(RESULTS)/$input.spef {slow fast} $opened
 time_with_tree
 release_scan_setup
 report_worst_slack -max -digits 3
@@ -66,7 +68,7 @@ for {set round 0} {$round < 3} {incr round} {
 # A new cell drops the estimate of the net at its input, and repair stops on
 # that state (EST-0104).
 estimate_parasitics -placement
-read_corner_spefs $::env(RESULTS)/5_6_route_repair.spef {slow fast} $opened
+read_corner_spefs $::env(RESULTS)/$input.spef {slow fast} $opened
 
 # Size the cells of the failing paths
 # Each round on extracted wires lost about 0.2 ns against the estimate of the
@@ -85,6 +87,6 @@ detailed_placement
 check_placement -verbose
 
 # Reroute the nets whose pins changed or moved
-reroute_changed $before "setup repair" $::env(RESULTS)/5_7_setup_repair
+reroute_changed $before "setup repair" $::env(RESULTS)/$output
 
-save_stage 5_7_setup_repair
+save_stage $output
