@@ -1221,8 +1221,13 @@ are pressed against the macros' halo there, so during global placement a
 strip of one bin outside the south and east edges of the row buffers is held
 to 50% (``MACRO_EDGE_DENSITY``). On the frozen RTL that left two bins at
 70.6% and 71.5%, and on the RTL with the row-gap change six bins, the worst
-at 75.3%, east of the block's south-east corner. The run record *Four-lane
-derivative* gives each placement.
+at 75.3%, east of the block's south-east corner. The placer stops at 10%
+overflow by default, so a tenth of the cell area may stay in bins above its
+target. The derivative stops it at 7% (``PLACE_OVERFLOW``), below which the
+placer's wire length climbs steeply (+1.2% at 7%, +7.3% at 6%, +59% at 5%).
+That left no bin over 70% at 4 threads (69.0%), and one at 70.1% with the
+final RTL at the level's 7 threads, which stays open. The run record
+*Four-lane derivative* gives each placement.
 
 Timing
 ~~~~~~
@@ -1234,6 +1239,15 @@ released block reads -1.425 ns at the same point with the same flow, on a
 luma lane's vertical sum, and signs off at +0.102 ns. Four lanes are
 therefore judged after the clock tree and repair (``4_2_repair``), where the
 first four-lane run read -0.169 ns against +0.101 ns for the released block.
+No RTL change was made for timing. The routed stages of the released block
+close the rest, with three additions at four lanes. Repair on global routes
+keeps every buffer, because a buffer removal there stopped the router on an
+edge usage that wrapped below zero (``GRT-0228``). The reroutes of the
+repair stages pass global-route overflow to the detailed router, which
+routed the 1,297 nets of the setup repair's resizing to no violation. A
+second setup repair by resizing (``5_8_setup_repair``) works on the first
+one's extraction, because the first one's estimate of the nets that it
+resizes left one endpoint 2.4 ps short at sign-off.
 The read-address loop keeps 5.18 ns at placement and 4.53 ns after repair,
 and the row-buffer read 1.04 ns and 1.33 ns. The narrower channels make the
 macro block 80 um shorter, so the address pins lie no farther apart than in

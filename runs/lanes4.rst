@@ -196,3 +196,70 @@ taken through the tree and repair (``build/flow/lanes4t1``): ``4_2_repair``
 read -0.169 ns (``mode_valid`` to ``mode_ready``, and -0.161 ns register to
 register in a luma lane), against +0.101 ns for the released block, and
 hold -0.066 ns. No RTL change was made for timing at this point.
+
+Routing
+-------
+
+Two four-lane runs stopped in the router where the released block had not.
+
+The build of 4dfc06a stopped in ``5_1_global_route`` at the first move of
+the setup repair on global routes, a buffer removal::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (268, 56) usage=65535 limit=3400
+
+An edge usage that wraps below zero was met in release 1.4's route repair
+rounds too, which keep every buffer since (design review, row 60). The
+repair on global routes now keeps every buffer at four lanes
+(``GLOBAL_ROUTE_BUFFER_REMOVAL``, commit 5650f3e). The released block keeps
+its buffer removal, which took out 3 buffers there in release 1.4.
+
+The trial build of 840e534 (RTL of 793140f) stopped in
+``5_7_setup_repair``, when the incremental global route of the 1,297 nets
+that the resizing changed ended with overflow (``GRT-0116``). With the
+overflow passed to the detailed router (``REROUTE_ALLOW_CONGESTION``) the
+nets routed to 0 violations, and the antenna loop then stopped, because
+``repair_antennas`` rerouted its diode nets without the allowance and the
+detailed router refused the flagged guides (``DRT-0352``). It gets the
+allowance too since c31d978. Sign-off's ``drc`` judges what the detailed
+router leaves.
+
+Worst setup slack at slow on the flow's own timing (placement estimates
+before ``5_4``, the previous stage's extraction at the start of each route
+repair round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trial build (RTL of 793140f)
+     - released block, release 1.4
+   * - ``4_2_repair``
+     - -0.127
+     - +0.101
+   * - ``5_1_global_route``, on global routes
+     - -0.697
+     - -0.755
+   * - ``5_4_route_repair``, start and end
+     - -0.518, +0.095
+     - -0.707, -0.006
+   * - ``5_7_setup_repair``
+     - +0.183
+     -
+
+Sign-off of the trial build
+---------------------------
+
+The trial build ran ``make signoff-level`` to the end in its clone. Its
+placement (stopped at 10% overflow) had 6 bins over 70%, and its RTL is
+793140f's, whose two-lane netlist differs from the release. Sign-off gave
+SIGNOFF PASS on ``riverain_ilu_lanes4`` (29 passed)::
+
+    figures: ... synth_cells=81153 die_area_um2=3.412e+06 cell_area_um2=1.2428e+06 power_mw=147.71
+      setup_slack_ns=0.11821 hold_slack_ns=0.030538 luma_per_lane_kcycle=995.75
+    SIGNOFF PASS riverain_ilu_lanes4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its mean ``clk`` arrival at slow was 1.774 ns, the clock-pin slew 121.4 ps
+at typical, the port registers 0.227 ns from the mean arrival at slow, the
+skew between ``clk`` and ``clk_ctrl`` 0.111 ns at slow and 0.068 ns at
+fast, and the static IR drop 0.134%. Every own check but the bin density
+passed.

@@ -302,3 +302,52 @@ the wire model and the later stages are separated only in that order. Because
 the later stages move the mean by 0.0001 ns, the order does not matter here.
 Why the placement estimate overstates the clock wire delay (layer, length or
 resistance per unit length) was not traced net by net.
+
+The four-lane derivative
+------------------------
+
+The same measurement was made on the first four-lane build that reached
+sign-off (trial build in a clone of c31d978 with the RTL of 793140f, run
+record *Four-lane derivative*). The tree stage estimated 1.923 ns and
+sign-off gave 1.774 ns, so the estimate reads 0.149 ns high. Again the
+register sets are the same (6,632 pins), the later stages move the mean by
+0.0003 ns, and the derates cancel. The whole difference is the wire model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wires
+     - cell delay
+     - wire delay
+     - ``clk`` mean at slow
+     - range
+   * - ``4_1_clock_tree``
+     - placement estimate
+     - 1.6498 ns
+     - 0.2734 ns
+     - 1.9232 ns
+     - 1.755 to 2.118 ns
+   * - ``6_final``
+     - placement estimate
+     - 1.6500 ns
+     - 0.2734 ns
+     - 1.9235 ns
+     - 1.755 to 2.118 ns
+   * - ``6_final``
+     - sign-off's slow SPEF
+     - 1.6129 ns
+     - 0.1610 ns
+     - 1.7740 ns
+     - 1.505 to 2.083 ns
+
+The five worst setup paths at slow run from the window's stage 3 row
+registers to its tap registers, as on the released block, but here the
+skew takes more. The worst (``stage3_row[13]`` to ``luma_taps[11]``,
+launched through copy 2 of the stage 3 gate and captured through copy 7
+of the output gate) launches at 1.9882 ns and captures at 1.6525 ns, a
+skew of -0.336 ns, with a data path of 5.994 ns in a budget of 6.448 ns,
+so it would keep 0.454 ns at zero skew. The second captures 0.611 ns
+early. On the derivative the tree therefore sets the figure as much as
+the data path does, since the stage 3 registers sit behind gate copies
+far from the tap registers' copies.
