@@ -663,9 +663,12 @@ the four-lane derivative's plan.
        released block, and the plan named no step to close it.
      - medium
      - The derivative is taken through routing and sign-off by the released
-       block's flow first. What closes the rest is recorded in the run record
-       *Four-lane derivative*.
-     - sign-off ``slack`` on the four-lane level (open)
+       block's flow, with buffers kept in repair on global routes, overflow
+       passed to the detailed router in the reroutes, and a second setup
+       repair on the first one's extraction.
+     - sign-off ``slack`` on the four-lane level: +0.133 ns in the 3babe30
+       build, after a second setup repair (run record *Four-lane
+       derivative*)
    * - 67
      - The outline is fixed, so at 52.30% only 6,419 um2 of cells remain before
        the utilization leaves the half point. Copying the window's tap-row

@@ -263,3 +263,84 @@ at typical, the port registers 0.227 ns from the mean arrival at slow, the
 skew between ``clk`` and ``clk_ctrl`` 0.111 ns at slow and 0.068 ns at
 fast, and the static IR drop 0.134%. Every own check but the bin density
 passed.
+
+The 3babe30 build
+-----------------
+
+The build with the final RTL (ee53750) ran in a clone with ``make
+signoff-level LEVEL=riverain_ilu_lanes4 THREADS=7``. It placed with one bin
+at 70.1% (the same placement as CI's), stopped in ``5_1_global_route`` on
+``GRT-0228``, and was restarted there with 5650f3e and before
+``5_4_route_repair`` with c31d978. Its ``5_7_setup_repair`` rerouted 797
+nets without overflow. Sign-off then failed one endpoint::
+
+    fail setup/func/slow_1p08V_125C: -0.002417 ns (at least 0), u_window/stage3_row[12]$_DFF_P_/Q
+      to u_window/luma_taps[551]$_DFF_P_/D; 1 of 14243 endpoints miss, by 0.002417 ns in all
+
+``5_7_setup_repair`` had ended at +0.251 ns, with the nets that it resized
+estimated on placement. On its own extraction the same database read
+-0.002 ns, which agrees with sign-off. A second pass of the stage on that
+extraction (``5_8_setup_repair``, commit 3babe30) ended at +0.300 ns on
+estimates and rerouted 179 nets. The first sign-off was stopped, the final
+database and GDS were written from ``5_8``, and sign-off and the own checks
+ran on them:
+
+.. code-block:: text
+
+    figures: ... synth_cells=81147 die_area_um2=3.412e+06 cell_area_um2=1.2509e+06 power_mw=149.16
+      setup_slack_ns=0.13253 hold_slack_ns=0.033222 luma_per_lane_kcycle=995.75
+    SIGNOFF PASS riverain_ilu_lanes4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    open  worst bin density 70.1% at (1484.3, 729.5) um over 37.80 um bins, 1 bins over 70%, listed in signoff/pending as lanes4_bin_density
+    FAIL  clock_skew: -0.176 ns between clk and clk_ctrl at slow, over 0.150 ns
+    pass  clock_skew: 0.066 ns between clk and clk_ctrl at fast, limit 0.150 ns
+    gate enable: PASS, every copy on its gate's enable sources, sign-off timed every gate's enable at every corner and mode
+    stale spef: 6 warned nets judged, 0 below their margin
+    scan_shift: 8 of 8 chains pass
+    four_state: PASS
+    latency: PASS, 8 cycles
+    antenna: 8 markers, 8 within the allowance, 0 failing
+
+The own checks were run by hand beside sign-off, in the order of ``make
+signoff-level``, because the first sign-off had been stopped. The skew
+miss is at one pair, ``u_regfile/control_in_reset`` (``clk_ctrl``) to
+``u_position/picture[46]`` (``clk``). Route repair gave 23 transfer
+registers a clock buffer of their own in ``5_4`` and found none early in
+``5_5`` and ``5_6``, and neither setup repair touched the tree, so the
+rounds' reading and the check's disagree on this pair. That was not traced.
+The trial build read 0.111 ns on the same check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial build
+     - 3babe30 build
+   * - setup at slow, sign-off
+     - +0.118 ns
+     - +0.133 ns
+   * - hold at fast, sign-off
+     - +0.031 ns
+     - +0.033 ns
+   * - mean ``clk`` arrival at slow (tree stage estimate)
+     - 1.774 ns (1.923)
+     - 1.787 ns (1.932)
+   * - clock-pin slew at typical
+     - 121.4 ps
+     - 100.9 ps
+   * - power in the workload at typical
+     - 147.71 mW
+     - 149.16 mW
+   * - static IR drop
+     - 0.134%
+     - 0.135%
+   * - worst bin
+     - 75.3% (6 bins)
+     - 70.1% (1 bin)
+   * - ``clk``/``clk_ctrl`` skew, slow and fast
+     - 0.111 and 0.068 ns
+     - 0.176 and 0.066 ns
+
+Not run: a release run from a fresh clone, ``signoff run --release``, and
+the worst-path and tree-estimate traces on the 3babe30 build (they were made
+on the trial build, run record *Tree estimate and worst paths of release
+1.4*).

@@ -411,3 +411,23 @@ result.
      -
      -
      - *Four-lane derivative*
+   * - four lanes, trial build
+     - 840e534 with c31d978's routing and 793140f's RTL (clone)
+     - whole sign-off (SIGNOFF PASS), own checks
+     - +0.118 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - 6 bins over 70%, worst 75.3%
+     - 0 (router)
+     - 1,242,833
+     - *Four-lane derivative*
+   * - four lanes, 3babe30 build
+     - 3babe30 (clone, built in steps)
+     - whole sign-off (SIGNOFF PASS), own checks; two open
+     - +0.133 (sign-off; -0.002 before ``5_8_setup_repair``)
+     - 0
+     - +0.033 fast (sign-off)
+     - 1 bin over 70%, 70.1%
+     - 0 (router); 0 deck markers
+     - 1,250,876
+     - *Four-lane derivative*

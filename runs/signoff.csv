@@ -36,3 +36,21 @@ riverain_ilu_eco,setup_slack_ns,0.136268
 riverain_ilu_eco,synth_cells,50211
 riverain_ilu_eco,timed_endpoints,21471
 riverain_ilu_eco,wire_length_um,3.67085e+06
+riverain_ilu_lanes4,bench_cycles,31588
+riverain_ilu_lanes4,bench_luma_lanes,4
+riverain_ilu_lanes4,bench_luma_per_kcycle,3983
+riverain_ilu_lanes4,bench_luma_per_lane_kcycle,995
+riverain_ilu_lanes4,cell_area_um2,1.25088e+06
+riverain_ilu_lanes4,core_area_um2,3.3307e+06
+riverain_ilu_lanes4,die_area_um2,3.41196e+06
+riverain_ilu_lanes4,excepted_endpoints,4
+riverain_ilu_lanes4,exceptions,7
+riverain_ilu_lanes4,hold_slack_ns,0.033222
+riverain_ilu_lanes4,luma_per_lane_kcycle,995.75
+riverain_ilu_lanes4,max_delays_ns,7.142
+riverain_ilu_lanes4,period_ns,7.142
+riverain_ilu_lanes4,power_mw,149.157
+riverain_ilu_lanes4,setup_slack_ns,0.132534
+riverain_ilu_lanes4,synth_cells,81147
+riverain_ilu_lanes4,timed_endpoints,28281
+riverain_ilu_lanes4,wire_length_um,5.61319e+06

@@ -26,6 +26,13 @@ passing, and `--release` passes on both. The base draws 104.81 mW in the
 workload at the typical corner against the goal of 110 mW. The block has
 one level, so its own timing is the flat timing.
 
+Release 1.5 adds the full-rate derivative `riverain_ilu_lanes4`, the same
+RTL with four luma lanes in its own outline of 2262.24 um by 1508.22 um
+(section *Release 1.5*). Sign-off passes on it, but it is not signed off
+yet: three of the project's own checks miss by small margins, and it has
+not had its release run. The released block keeps release 1.4's netlist,
+which `make ci` checks.
+
 ## RTL freeze
 
 The RTL is frozen at commit 7714592. After it, an RTL change needs a reason
@@ -95,7 +102,80 @@ of 0d7444c, which runs `make signoff-eco` on the base it built (run record
 | DRC, LVS, equivalence | clean | clean | `make signoff`, 0d7444c |
 | stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 204.2, all within 220 | `scripts/antenna_strict.sh`, 0d7444c |
 
+## Release 1.5: four-lane derivative
+
+The derivative `riverain_ilu_lanes4` delivers a word of four luma and two
+chroma samples every cycle, twice the released block's rate. Its design
+description (`designs/riverain_ilu_lanes4.json`) sets the define
+`ILU_LUMA_LANES` to 4, which sign-off's simulations and the flow's synthesis
+both read, and its limits (`signoff/riverain_ilu_lanes4.limits.toml`) are
+the released block's with their own die goal and no power goal. It has no
+outdoor revision. Everything below is in the plan's section *Four-lane
+derivative* and the run record *Four-lane derivative*.
+
+![Routed four-lane derivative, same colours: the extra lanes fill the south
+and east of the larger outline](runs/routed_lanes4.png)
+
+- At four lanes the rows came 22 to 24 cycles apart where the bench wants
+  words plus two. The generator now prepares the next row while the current
+  one issues, with four lanes only, and the two-lane netlist is release
+  1.4's (`scripts/netlist_digest.sh`).
+- The outline of the frozen RTL stays fixed (52.3% now), the channels are
+  60 um, a strip along the row buffers' south and east edges is held to 50%
+  during global placement, and the placer stops at 7% overflow.
+- Repair on global routes keeps every buffer, and the reroutes of the
+  repair stages pass overflow to the detailed router, at four lanes only,
+  after two runs stopped in the router (`GRT-0228`, `GRT-0116`).
+
+The figures below come from the 3babe30 build: a clone of commit 3babe30
+built with `make signoff-level LEVEL=riverain_ilu_lanes4 THREADS=7` in
+steps. Its route stages were restarted at `5_1_global_route` and
+`5_4_route_repair` after the router fixes of 5650f3e and c31d978, and after
+its first sign-off missed one endpoint by 2.4 ps, `5_8_setup_repair` was
+run on its routed database and the sign-off and the own checks were run
+again on the new final database (run record *Four-lane derivative*). The
+derivative has not had a release run from a fresh clone, so none of them is
+a release figure.
+
+`make views-lanes4` built the derivative's view set from the same database.
+`scripts/check_views.tcl` read it back with no failure (232 ports), and
+`scripts/time_views.tcl` timed it within 5 ps of sign-off in 7 of 9
+sessions. Shift setup differs by 35.2 ps at slow and 12.0 ps at typical on
+the path from `s_axi_aresetn` to `u_regfile/registers[100]`, which stays
+open (`signoff/pending`, `lanes4_views_timing`).
+
+| target | limit | four lanes | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, and `--release` passes | PASS: SIGNOFF PASS, 29 passed; no `--release` run yet | 3babe30 build |
+| throughput | at least 975 luma samples a lane per 1000 cycles | 995.75 (3,983 luma samples a kilocycle, 4 lanes) | 3babe30 build |
+| die | at most 3,411,956 um2 | 3,411,956 um2 (2262.24 x 1508.22 um) | 3babe30 build |
+| starting utilization | 52% of the core less the keep-out | 52.27% | `scripts/check_floorplan.py`, 3babe30 build |
+| placement density | under 70% in every 37.8 um bin | **open**: one bin at 70.1% (`signoff/pending`, `lanes4_bin_density`) | `scripts/check_floorplan.py`, 3babe30 build |
+| latency | at most 10 cycles | 8 cycles, with and without input starvation | `scripts/latency.sh`, 3babe30 build |
+| mean register arrival of `clk` at slow | 2.0 ns | 1.787 ns (typical 1.137, fast 0.767); tree stage estimate 1.932 ns | 3babe30 build |
+| port registers from the mean arrival | within 500 ps at every corner, 400 ps target | 0.285 ns worst | 3babe30 build |
+| clock-pin slew at typical | 150 ps | 100.86 ps worst | 3babe30 build |
+| skew between `clk` and `clk_ctrl` | 150 ps | **open**: 0.176 ns at slow (`signoff/pending`, `lanes4_clock_skew`), 0.066 ns at fast | `scripts/clock_skew.tcl`, 3babe30 build |
+| power in the workload, typical corner | no limit; shares and energy per word | 149.16 mW: SRAMs 41.29 mW (28%), clock tree and gates 21.39 mW (14%), registers 45.69 mW (31%), logic 40.79 mW; 1.070 nJ an output word against 1.501 nJ for the released block (-29%) | 3babe30 build |
+| setup, 0.21 ns uncertainty | no negative slack | +0.133 ns at slow (typical +1.686, fast +2.356), shift +26.429 | 3babe30 build |
+| hold, 40 ps uncertainty | no negative slack | +0.125 ns slow, +0.072 typical, +0.033 fast | 3babe30 build |
+| max transition, capacitance, fanout | 1.2 ns and the Liberty limits, fanout 8 | no pin over | 3babe30 build |
+| hold buffers | under 8% of cell area | 0.09% (67 cells) | `scripts/hold_share.py`, 3babe30 build |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 3babe30 build |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 3babe30 build |
+| static IR drop | 2% a rail | 0.14% (1.62 mV) at 149.16 mW | 3babe30 build |
+| DRC, LVS, antennas, equivalence | clean | clean (the SRAMs are black boxes to the deck) | 3babe30 build |
+| stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 200.1, all within 220 | `scripts/antenna_strict.sh`, 3babe30 build |
+| clock-gating checks at the gates and copies | no negative slack | +0.534 ns setup (slow, window gate copy 5), +0.361 ns hold (fast) | `make gate-enable`, 3babe30 build |
+| stale parasitics of the repair rounds | every warned net within its margin | 6 warned nets, none below its margin | `make stale-spef`, 3babe30 build |
+| cells | 64,000, synthesis at most 1.5 times that | 70,757 logic cells (81,147 with buffers and ties), 95,256 placed | 3babe30 build |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass, one survivor (the released block's) | 3babe30 build |
+
 ## Release
+
+Release 1.5, the four-lane derivative, is in progress and not signed off
+(section *Release 1.5*). The released block's netlist and placement are
+release 1.4's, so release 1.4 remains the delivered release.
 
 Release 1.4 is built from commit 0d7444c. Both revisions are signed off:
 one `make signoff` in a fresh clone of that commit, left untouched while it
@@ -109,6 +189,9 @@ repository holds no release tags, so the table names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
+| 1.5 (in progress) | 3babe30 | `riverain_ilu` | base, indoor part | release 1.4's netlist (digest equal in `make ci` at f7e1ede) and placement (equal at 690f02d); not routed or signed off again in 1.5 | CI clone; `make place` of 690f02d |
+| 1.5 (in progress) | 3babe30 | `riverain_ilu_eco` | outdoor part | built on the base as in 1.4; not rebuilt in 1.5 | none |
+| 1.5 (in progress) | 3babe30 | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (29 passed), but three own checks open (one bin at 70.1%, `clk`/`clk_ctrl` skew 0.176 ns at slow, views' shift setup 35 ps from sign-off); no release run, no `--release` run | 3babe30 build in a clone, built in steps (section *Release 1.5*) |
 | 1.4 | 0d7444c | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 104.81 mW, mean `clk` arrival 1.720 ns | fresh clone, `make signoff`, `make views`; `--release` on its databases |
 | 1.4 | 0d7444c | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed), `--release` passes (31 passed), every own check passes, views pass, 104.89 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
 | 1.3 | 2caef5e | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 105.43 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
@@ -133,8 +216,8 @@ For release 1.4 both sets were built in the fresh clone, read back without a
 failure (247 passes each), and timed within 5 ps of sign-off in all nine
 sessions of each set (`func`, `shift` and the port arcs at slow, typical
 and fast).
-`LUMA_LANES` = 4 was synthesized and placed but not simulated; the released
-block has 2 lanes.
+The four-lane derivative's view set (`make views-lanes4`) is described in
+section *Release 1.5*.
 
 ## State of the work
 
@@ -183,7 +266,24 @@ of single-load buffers are removed after setup repair (run record
 extraction is now estimated on placement beside the extracted wires of the
 rest.
 
-Open: nothing. `signoff/pending` is absent, since no item stands.
+Release 1.5 adds the four-lane derivative as a third level. The lane count
+comes from a define that each level's design description sets, and the
+released block's netlist is held to release 1.4's digest. At four lanes the
+generator prepares the next row while the current one issues, the outline
+stays at the one frozen with the RTL, the channels are 60 um, global
+placement holds a strip along the row buffers to 50% and stops at 7%
+overflow, repair on global routes keeps every buffer, reroutes pass overflow
+to the detailed router, and a second setup repair works on the first one's
+extraction (run record *Four-lane derivative*). The plan's new section was
+reviewed (design review, rows 62 to 73).
+
+Open: the four-lane derivative is not signed off. Sign-off passes on it, but
+three of the project's own checks miss (`signoff/pending`): one placement
+bin at 70.1% against 70% (`lanes4_bin_density`), 0.176 ns of skew between
+`clk` and `clk_ctrl` at slow against 150 ps (`lanes4_clock_skew`), and the
+views' shift setup 35.2 ps from sign-off's (`lanes4_views_timing`). It has
+had no release run from a fresh clone and no `--release` run. The released
+block and its outdoor revision are release 1.4's.
 
 Known weaknesses:
 
@@ -193,8 +293,22 @@ Known weaknesses:
   that the reference row stays inside the picture within the scaled region,
   and samples outside it are forced to zero, so no test at the ports can see
   it. The mutant proof did not decide it in its time.
-- `LUMA_LANES` = 4 was synthesized and placed but not simulated by the bench,
-  which cannot override parameters. The released block has 2 lanes.
+- The two-lane netlist of `rtl/ilu_position.sv` depends on the order of its
+  items: a new signal or item above the stage 3 and 4 blocks renames
+  slang's locals and reorders Yosys's wires, and ABC then maps the released
+  level differently. The four-lane logic therefore sits at the end of the
+  module, and `scripts/netlist_digest.sh` holds the released netlist to
+  release 1.4's digest in `make ci` and `make signoff`.
+- The four-lane section of `rtl/ilu_position.sv` repeats the two-lane row
+  engine, fetcher, readiness and release blocks with its changes (the
+  `duplicates` tool lists 31 shared runs), because the two-lane blocks must
+  stay as they are for the released netlist. A fix to one copy must be made
+  to the other.
+- At four lanes `fetch_begin` and the two-lane fetcher's release state are
+  left unused in `rtl/ilu_position.sv`, and synthesis removes them. The
+  four-lane fetcher frees map rows without waiting for reads in flight, on
+  the argument that the single map port serves them first, which rests on
+  the benches and not on a proof.
 - The four-state check runs on netlists, because Icarus 13 cannot read the
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
@@ -220,19 +334,42 @@ Known weaknesses:
   before the read. In release 1.4 that was one buffered SRAM output (two
   nets, four `STA-1651` warnings, against 140 in release 1.3), and such
   nets are now estimated on placement rather than left without wire.
-  `scripts/stale_spef_report.tcl` was not run on release 1.4's build.
+  `scripts/stale_spef_report.tcl` on release 1.4's build passed (one
+  warned net, which meets every margin at sign-off), and `make signoff` now
+  runs it on every level.
 - The route repair rounds keep every buffer, because buffer removal stopped
   a round on `GRT-0703`, and a trial with the flow of release 1.3 stopped on
   `GRT-0228` at a reroute. Neither error was traced inside the router.
 - Chains of single-load buffers are removed after setup repair on
   placement and global routes, not in the rounds, which keep every buffer
   and can string new ones.
-- The tree stage's estimate of the mean `clk` arrival read 0.117 ns above
-  sign-off in release 1.4 (1.837 against 1.720 ns) and 0.07 ns in
-  release 1.3. The difference was not traced.
+- The tree stage's estimate of the mean `clk` arrival reads about 0.12 ns
+  above sign-off (1.837 against 1.720 ns in release 1.4). The whole
+  difference is the placement estimate of the clock wires (run record *Tree
+  estimate and worst paths of release 1.4*), so trials judged on it carry
+  that offset.
+- Release 1.4's worst setup paths run from the window's stage 3 row
+  registers to its tap registers through copies of different gates, whose
+  clock paths part at the `clk` port, so OCV takes 0.178 ns on 1.8 ns of
+  clock path. The data path leaves 0.241 ns at zero skew.
 - `scan_en`'s edges between shift and capture are timed in no mode, since
   both sign-off modes hold it constant, and the scan-shift simulation has
   no delays (design review, row 54).
+- The four-lane placement's worst bin sits within about a point of 70% and
+  moves by that much between RTL versions and thread counts (69.0% at 4
+  threads and 70.1% at 7 on nearly the same netlist), so the density row
+  may close or reopen with small changes.
+- At four lanes the reroutes of the repair stages pass global-route overflow
+  to the detailed router. It routed the overflowed nets to no violation in
+  both four-lane builds, and sign-off's DRC judges the result, but the
+  overflow itself is not reported by the flow.
+- The four-lane figures come from builds made in steps (restarted at
+  `5_1_global_route` and `5_4_route_repair` after the router fixes, and the
+  second setup repair run on the routed database), not from one `make
+  signoff` in a fresh clone.
+- On the four-lane derivative the worst setup paths lose 0.34 to 0.61 ns to
+  skew between copies of the window's stage 3 and output gates, more than on
+  the released block.
 - The outdoor change's rounds still time the nets that they change on
   placement estimates. Timing them on global routes stopped on saved routes
   that miss moved pins (`RSZ-0074`), so the last stage mends what the
@@ -244,39 +381,50 @@ The test command, also run by `.ci/run`, is
 
     make ci
 
-It regenerates the shared cases and runs the model's checks, runs
-`signoff run signoff/riverain_ilu.toml --only lock,design,bench,coverage,mutants`,
-runs the flow through detailed placement (`make place`), the early sign-off
-run on the placed database, the floorplan and chain check
-(`scripts/check_floorplan.py`), the latency check and the four-state check.
-It took 9 minutes on 15 cores at 0d7444c. `make signoff` rebuilds everything
-from synthesis to the GDS, runs the whole sign-off with `--record`, and then
-runs the project's own checks on the routed database: the floorplan and
-chain check, the clock skew between `clk` and `clk_ctrl` at both corners
-(`scripts/clock_skew.tcl`), the hold-buffer share (`scripts/hold_share.py`),
-the check of the clock gate copies' enables (`make gate-enable`),
-the scan shift simulation through every chain (`scripts/scan_shift.sh`), the
-four-state check on the final netlist, the latency check and the kit's
-stricter antenna deck (`scripts/antenna_strict.sh`), the last beside the
-outdoor change. It builds that change on the base (`make eco`) and runs
-`make signoff-eco`: the sign-off of `signoff/riverain_ilu_eco.toml` and the
-same own checks on the change's database, with the frozen macro and grid
-check (`scripts/check_frozen_layout.py`). In a fresh clone of 0d7444c the
-command took 2 hours 30 minutes in all, on 15 cores shared with other runs
-for its first half.
+It regenerates the shared cases and runs the model's checks, then, for the
+released block (8 threads) and the four-lane derivative (7 threads) side by
+side, runs `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`,
+the flow through detailed placement (`make place`), the comparison of the
+released block's netlist with release 1.4's (`scripts/netlist_digest.sh`),
+the early sign-off run on the placed database, the floorplan and chain
+check (`scripts/check_floorplan.py`), the latency check and the four-state
+check. It took 22 minutes on 15 cores at f7e1ede.
+
+`make signoff` builds both levels side by side, each with `make
+signoff-level LEVEL=...`, which rebuilds everything from synthesis to the
+GDS, runs the whole sign-off with `--record`, and then runs the project's
+own checks on the routed database: the netlist comparison (released block
+only), the floorplan and chain check, the clock skew between `clk` and
+`clk_ctrl` at both corners (`scripts/clock_skew.tcl`), the hold-buffer
+share (`scripts/hold_share.py`), the check of the clock gate copies'
+enables (`make gate-enable`), the timing of the nets that the repair rounds
+read on stale parasitics (`make stale-spef`), the scan shift simulation
+through every chain (`scripts/scan_shift.sh`), the four-state check on the
+final netlist, the latency check and the kit's stricter antenna deck
+(`scripts/antenna_strict.sh`). On the released block it also builds the
+outdoor change on the base (`make eco`) and runs `make signoff-eco`: the
+sign-off of `signoff/riverain_ilu_eco.toml` and the same own checks on the
+change's database, with the frozen macro and grid check
+(`scripts/check_frozen_layout.py`). In a fresh clone of 0d7444c the
+released block's part took 2 hours 30 minutes. A level's own command is
+`make signoff-level LEVEL=riverain_ilu_lanes4`, and every other target takes
+`LEVEL` too, which selects the design description and the run folder
+(`build/flow/lanes2` or `build/flow/lanes4`).
 
 | target | what it does |
 |---|---|
-| `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` |
+| `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` (`build/flow/lanes4` with `LEVEL=riverain_ilu_lanes4`) |
 | `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
-| `make cts`, `make repair`, `make route`, `make final` | the clock trees (`flow/clock_tree.tcl`); timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`) and a last setup repair by resizing (`flow/setup_repair.tcl`); the final database and GDS |
+| `make cts`, `make repair`, `make route`, `make final` | the clock trees (`flow/clock_tree.tcl`); timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`) and a last setup repair by resizing (`flow/setup_repair.tcl`, twice at four lanes); the final database and GDS |
 | `make tree-report` | arrival, slew, deepest unpadded path (below one gate with `TREE_DOMAIN`), buffers and delay buffers, and power by class and buffer size of a clock tree per corner, on placement estimates or on a sign-off run's wires (`TREE_SPEF_DIR`) |
 | `make gate-enable` | checks that every clock gate copy takes its gate's enable sources, and lists sign-off's slack at every gate's enables by mode and corner (`scripts/gate_enable.tcl`) |
 | `make eco` | the outdoor hold and transition change on the base's final database (`eco/`): two repair rounds, then the last stage on extracted wires, which fails with the pins if any is over its limit |
 | `make eco-diagnosis` | a table of every pin within 5% of the 0.8 ns limit on each extraction of the outdoor change, with its driver, wire and the step that made it (`scripts/slew_diagnosis.tcl`) |
 | `make room` | what the outdoor change will face on the base: slews between 0.8 and 1.2 ns, hold slack under 20 ps, bin density |
-| `make signoff` | both revisions: the whole sign-off run with `--record` and the project's own checks on each |
-| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner), read back by `scripts/check_views.tcl` and timed against sign-off by `scripts/time_views.tcl`; `make views-timing-wrong-spef` shows the timing check refusing a wrong SPEF |
+| `make signoff` | every level and revision: the whole sign-off run with `--record` and the project's own checks on each |
+| `make signoff-level` | one level (`LEVEL`), with the outdoor change on the released block |
+| `make stale-spef` | the timing of the nets that each repair round read on stale parasitics, against sign-off's (`scripts/stale_spef_report.tcl`) |
+| `make views` | the hand-off views of both revisions and of the derivative (GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner; `make views-base`, `views-outdoor`, `views-lanes4`), read back by `scripts/check_views.tcl` and timed against sign-off by `scripts/time_views.tcl`; `make views-timing-wrong-spef` shows the timing check refusing a wrong SPEF |
 | `make report-place` | timing and congestion of the placed database |
 | `make model-check` | the model's case, window and stream checks |
 | `make ci` | all of the above that CI runs |
@@ -307,6 +455,7 @@ The project needs these installed tools, and no others:
 | `tests/cases/` | cases generated by `tests/cases/make_cases.py` |
 | `flow/` | constraints and the flow's Tcl stages |
 | `scripts/` | the project's own checks, reports (`tree_power.py`, the tree's power by cell from sign-off's instance table) and pictures (`layout_picture.py`, `gate_picture.py`) |
-| `signoff/` | sign-off configuration and the locked limits; open items go in `signoff/pending`, absent while none stands |
+| `designs/` | the design description of the four-lane derivative |
+| `signoff/` | sign-off configuration and the locked limits of each level; open items go in `signoff/pending` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
