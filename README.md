@@ -168,7 +168,7 @@ open (`signoff/pending`, `lanes4_views_timing`).
 | stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 200.1, all within 220 | `scripts/antenna_strict.sh`, 3babe30 build |
 | clock-gating checks at the gates and copies | no negative slack | +0.534 ns setup (slow, window gate copy 5), +0.361 ns hold (fast) | `make gate-enable`, 3babe30 build |
 | stale parasitics of the repair rounds | every warned net within its margin | 6 warned nets, none below its margin | `make stale-spef`, 3babe30 build |
-| cells | 64,000, synthesis at most 1.5 times that | 70,757 logic cells (81,147 with buffers and ties), 95,256 placed | 3babe30 build |
+| cells | 64,000, synthesis at most 1.5 times that | 70,757 logic cells (81,147 with buffers and ties), over the 64,000 but within sign-off's 1.5 times, so `size` passes; 95,256 placed | 3babe30 build |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass, one survivor (the released block's) | 3babe30 build |
 
 ## Release
