@@ -1044,7 +1044,7 @@ at its input, one for each 0.1 ns, the delay of one such buffer at slow.
 The pin buffers of a clock are padded the same way at the end. The
 ``clk_ctrl`` tree then gets a chain of buffers at its root. The chain stops
 when, on placement estimates, the mean ``clk_ctrl`` arrival at the registers
-that transfer between the domains is ``CTS_CTRL_LEAD`` (0.2 ns) ahead of
+that transfer between the domains is ``CTS_CTRL_LEAD`` (0.3 ns) ahead of
 ``clk``, within half a buffer. The lead is kept because ``clk_ctrl`` came out
 later than estimated on routed wires, and the first repair on routed wires
 can only add buffers to the chain, which it does from the extracted offset.
@@ -1074,7 +1074,7 @@ rounds, which keep every buffer, could no longer take out. Placement and global-
 the same capacitance scale per corner as the extraction below. Setup repair
 after the tree keeps 0.2 ns of margin, because the first routed run lost
 0.23 ns between placement estimates and global routes, and repair on global
-routes and on extracted wires keeps 0.1 ns, with 15% slew and 10%
+routes and on extracted wires keeps 0.1 ns, with 30% slew and 10%
 capacitance margin on extracted wires.
 
 Each round on extracted wires legalizes the changed cells, reroutes only the
@@ -1089,8 +1089,9 @@ pin, give registers more than 400 um from their clock leaf buffer a buffer
 of their own (a 600 um leaf adds about 140 ps of slew at typical), one for
 each group of such registers within 300 um of the group's centre, so that
 registers on opposite sides of the leaf buffer do not share one, and give
-a transfer register that stays more than 0.12 ns ahead of all its partners
-in the other clock a clock buffer of its own. Extraction uses the kit's
+a transfer register that is ahead of all its partners in the other clock,
+by more than 0.1 ns at its worst pair, a clock buffer of its own where the
+buffer's delay (0.18 ns at slow) brings that pair closer. Extraction uses the kit's
 rules, with the slow corner's wire capacitance 12% over nominal and the fast
 corner's 12% under, as the sign-off reads them.
 

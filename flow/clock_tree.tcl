@@ -601,9 +601,9 @@ report_arrivals clk
 # Delay clk_ctrl to meet clk at the transfer registers
 # clk_ctrl reaches about 220 registers and clk about 5,000, so the clk_ctrl
 # tree is shallower and gets a chain of buffers at its root. The chain stops
-# CTS_CTRL_LEAD short, because clk_ctrl came out 0.21 ns later than clk on
-# the routed wires of the first run of this tree, and the first repair on
-# routed wires can only add to the chain.
+# CTS_CTRL_LEAD short, because clk_ctrl came out 0.16 to 0.39 ns later
+# against clk on routed wires than on placement estimates, and the first
+# repair on routed wires can only add to the chain.
 source [file dirname [info script]]/transfer_skew.tcl
 balance_clk_ctrl $::env(CTS_DELAY_BUF) $::env(CTS_CTRL_LEAD) {estimate_parasitics -placement}
 detailed_placement

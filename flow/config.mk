@@ -104,7 +104,10 @@ export CTS_LEAF_SPAN = 250
 export CTS_PIN_FANOUT = 3
 export CTS_DELAY_BUF = sg13g2_buf_2
 export CTS_DELAY_STEP = 0.10
-export CTS_CTRL_LEAD = 0.2
+# On routed wires clk_ctrl came out 0.16 to 0.39 ns later against clk than
+# the placement estimate said, and route repair can add to the clk_ctrl
+# chain but not take from it, so the chain stops 0.3 ns ahead.
+export CTS_CTRL_LEAD = 0.3
 export CTS_BALANCE_BUF = sg13g2_buf_8
 # No domain spans more than one repeater step: a gate whose registers spread
 # further gets a copy for each region, and the ungated registers and the
@@ -121,7 +124,10 @@ export HOLD_BUFFER_PERCENT = 10
 # Rerouted nets come out slower than their estimate.
 export GLOBAL_ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_SETUP_MARGIN = 0.1
-export ROUTE_REPAIR_SLEW_MARGIN = 15
+# At 15% the row buffers' write address at four lanes stayed over the
+# limit through every round (1.26 ns extracted) and reached sign-off at
+# 1.23 ns, so slew is repaired to 30% under the limit.
+export ROUTE_REPAIR_SLEW_MARGIN = 30
 export ROUTE_REPAIR_CAP_MARGIN = 10
 # The last repair fixes setup only by resizing, on extracted wires, and keeps a wider margin
 # because each earlier round lost about 0.2 ns on the nets that it rerouted.

@@ -123,10 +123,14 @@ set count [expr {max(0, int(round($offset / 0.093)))}]
 puts [format "route repair: clk_ctrl %.3f ns ahead of clk at the transfer registers, adding %d balance buffers" $offset $count]
 
 # Find transfer registers clocked far ahead of their partners
-# After the chain, a register whose every pair stays over 0.12 ns on the
-# side where it is early gets a clock buffer of its own (about 0.09 ns).
-# One capture register of clk stood 0.18 ns ahead of its clk_ctrl partners
-# while the rest were within 0.10 ns.
+# After the chain, a register that is early against every partner gets a
+# clock buffer of its own where that brings its worst pair closer to its
+# partners, and that pair is over 0.1 ns. The buffer drives one clock pin
+# from a leaf and added 0.16 to 0.20 ns at slow in the trial layout of the
+# annex RTL, where an assumed 0.09 ns left one register 0.159 ns late once
+# buffered. The names go one to a line, since the log garbles lines of over
+# 4 kB.
+set own_buffer_delay 0.18
 set ctrl_registers {}
 foreach cell [all_registers -clock clk_ctrl] {
   dict set ctrl_registers [get_full_name $cell] 1
@@ -147,11 +151,16 @@ foreach item $skews {
 }
 set early_registers {}
 dict for {register offsets} $pairs {
-  if {[tcl::mathfunc::max {*}$offsets] < -0.12} {
+  set latest [tcl::mathfunc::max {*}$offsets]
+  set earliest [tcl::mathfunc::min {*}$offsets]
+  if {$latest < 0 && -$earliest > 0.1 && $latest + $own_buffer_delay < -$earliest} {
     lappend early_registers $register
   }
 }
-puts "route repair: [llength $early_registers] transfer registers clocked early: $early_registers"
+puts "route repair: [llength $early_registers] transfer registers clocked early"
+foreach register $early_registers {
+  puts "route repair: clocked early: $register"
+}
 estimate_parasitics -placement
 set root [[$block findBTerm clk_ctrl] getNet]
 for {set index 0} {$index < $count} {incr index} {

@@ -384,6 +384,7 @@ foreach round $rounds input [lrange $stages 0 end-1] {
   }
   dict set inputs $round $input
   dict set early $round {}
+  dict set early_count $round -1
   dict set buffered $round {}
   dict set split $round 0
   dict set balance $round 0
@@ -402,8 +403,10 @@ foreach round $rounds input [lrange $stages 0 end-1] {
         continue
       }
       dict lappend warnings $round [list $corner $number $inst $net]
-    } elseif {[regexp {^route repair: \d+ transfer registers clocked early: (.*)$} $line -> names]} {
-      dict set early $round $names
+    } elseif {[regexp {^route repair: (\d+) transfer registers clocked early$} $line -> number]} {
+      dict set early_count $round $number
+    } elseif {[regexp {^route repair: clocked early: (\S+)$} $line -> name]} {
+      dict lappend early $round $name
     } elseif {[regexp {^route repair: buffered (\S+)$} $line -> name]} {
       dict lappend buffered $round $name
     } elseif {[regexp {^route repair: \d+ clock leaves split with (\d+) buffers$} $line -> number]} {
@@ -419,6 +422,9 @@ foreach round $rounds input [lrange $stages 0 end-1] {
     }
   }
   close $stream
+  if {[dict get $early_count $round] != [llength [dict get $early $round]]} {
+    fail "$round: the log counts [dict get $early_count $round] early transfer registers and names [llength [dict get $early $round]]"
+  }
   puts "stale spef: $round: $count STA-1651 warnings on $input.spef"
 }
 
