@@ -255,6 +255,12 @@ puts "eco: [dict size $resized] drivers resized, [dict size $buffered] nets buff
 repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 record_step hold_repair
+
+# Repair the rest on placement estimates
+# Without the source set again, repair_design built an unchanged net from
+# its saved global route and stopped (RSZ-0074), on the trial base of the
+# annex RTL.
+est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 record_step repair_design
 report_state "after transition repair, changed nets estimated"
