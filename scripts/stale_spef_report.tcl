@@ -422,7 +422,9 @@ foreach round $rounds input [lrange $stages 0 end-1] {
     }
   }
   close $stream
-  if {[dict get $early_count $round] != [llength [dict get $early $round]]} {
+  if {[dict get $early_count $round] < 0} {
+    fail "$round: the log gives no count of early transfer registers"
+  } elseif {[dict get $early_count $round] != [llength [dict get $early $round]]} {
     fail "$round: the log counts [dict get $early_count $round] early transfer registers and names [llength [dict get $early $round]]"
   }
   puts "stale spef: $round: $count STA-1651 warnings on $input.spef"
