@@ -606,6 +606,7 @@ module ilu_position
   // row, which held rows of narrow crops far apart.
   logic [12:0] last_luma_position;
   logic [12:0] last_chroma_position;
+  logic [5:0]  row_columns_next;
   logic [5:0]  row_columns;
 
   always_ff @(posedge clk) begin
@@ -634,7 +635,15 @@ module ilu_position
       last_column = minimum[9:4];
     end
     reach = {1'b0, last_column} + 7'd2;
-    row_columns = (reach < {1'b0, macroblock_columns}) ? reach[5:0] : macroblock_columns;
+    row_columns_next = (reach < {1'b0, macroblock_columns}) ? reach[5:0] : macroblock_columns;
+  end
+
+  // The column count is registered, because its compare chain ahead of the
+  // stage 2 window logic missed the clock by 0.6 ns. The last chroma
+  // position is stored a cycle before start_values_ready rises, so the count
+  // is ready before any row starts.
+  always_ff @(posedge clk) begin
+    row_columns <= row_columns_next;
   end
 
   // Row engine: vertical positions and the record of the next output row
