@@ -269,11 +269,12 @@ foreach register $early_registers {
 # repair stopped on the parasitics' state (EST-0104) when the global-route
 # estimate followed detailed_placement alone.
 # The new clock buffers were made in the database, so the placement estimate
-# runs again too, or repair stops on the parasitics' state (EST-0104).
+# runs again too, or repair stops on the parasitics' state (EST-0104). Only
+# the placement estimate clears the nets that those edits marked, and a
+# round that inserted no buffer with insert_buffer first stopped there.
+estimate_parasitics -placement
 if {$global_routes} {
   estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
 }
 read_corner_spefs $::env(RESULTS)/$::input.spef {slow fast} $opened [expr {$global_routes ? "global_routing" : "placement"}]
 if {$count > 0} {
