@@ -298,6 +298,7 @@ module riverain_ilu_tb;
         fail($sformatf("%s: output row %0d started %0d clk cycles after row %0d, expected %0d",
                        p.name, y, p.row_taken_edge[y] - p.row_taken_edge[y - 1], y - 1, row_cycles));
     end
+    p.timed_rows = checked;
     $display("[%0.1f ns] %s: %0d pairs of output rows %0d clk cycles apart", $realtime, p.name, checked, row_cycles);
   endfunction
 
@@ -937,6 +938,19 @@ module riverain_ilu_tb;
     prepare(p);
     run_picture(p);
 
+    // narrow crop of a wide base with a left offset
+    // The map fetch of a row must stop at the last macroblock column that the
+    // row reaches. Fetching the whole base row (51 columns) would hold these
+    // 16-word rows far beyond a word time per word plus two.
+    p = new_picture("crop_narrow", 816, 32, 1280, 64, 64, 32);
+    p.left_offset = 8;
+    p.level_above_3 = 1;
+    prepare(p);
+    run_picture(p);
+    $display("[%0.1f ns] crop_narrow: %0d of %0d output rows timed", $realtime, p.timed_rows, p.out_rows);
+    if (p.timed_rows < p.out_rows / 4)
+      fail($sformatf("crop_narrow: only %0d output rows were timed, the crop proves nothing", p.timed_rows));
+
     // single output stalls that walk along the rows, with the rows after each checked
     p = new_picture("pulses_a", 32, 32, 56, 56, 64, 64);
     pulse_every = 3 * p.out_width / 4 + 1;
@@ -1507,6 +1521,8 @@ module riverain_ilu_tb;
       expect_quiet(40, a.name);
     end
 
+    test_reset_at_end(b);
+
     // both resets at their minimum length, together and overlapped
     for (int variant = 0; variant < 3; variant++) begin
       a = new_picture($sformatf("both_%0d", variant), 64, 64, 96, 96, 96, 96);
@@ -1536,6 +1552,104 @@ module riverain_ilu_tb;
       b = random_picture($sformatf("both_clean_%0d", variant), 3);
       prepare(b);
       run_picture(b);
+    end
+  endtask
+
+  // Start a picture of a configuration and hold its last output word.
+  task automatic start_held(picture shape, string name, output picture p);
+    p = same_config(shape, name);
+    prepare(p);
+    program_picture(p);
+    start_picture(p);
+    present_last_word();
+  endtask
+
+  // core reset against the clk edge at which BUSY falls
+  task automatic test_reset_at_end(picture shape);
+    picture p;
+    logic [31:0] status;
+    longint plan_edge;
+    longint capture_edge;
+    longint latency;
+    longint release_edge;
+    longint end_edge;
+    longint first_edge;
+    int end_offset;
+    int ctrl_parity;
+    int busy_at[int];
+    int expected;
+    // reset edge of the end, clk_ctrl rising at edge 2, counted
+    int cases [5][3] = '{'{2, 0, 0}, '{2, 1, 0}, '{1, 0, 0}, '{1, 1, 1}, '{0, 0, 1}};
+
+    @(posedge clk_ctrl);
+    ctrl_parity = int'(cycle % 2);
+    plan_edge = cycle;
+    status_at(plan_edge, status, capture_edge);
+    latency = capture_edge - plan_edge;
+
+    // find the end from STATUS reads captured 1 to 4 clk cycles after the last word
+    for (int target = 1; target <= 4; target++) begin
+      start_held(shape, $sformatf("end_probe_%0d", target), p);
+      @(posedge clk_ctrl);
+      plan_edge = cycle + 4;
+      while (plan_edge + latency - target < cycle + 2) plan_edge += 2;
+      release_last_at = plan_edge + latency - target;
+      status_at(plan_edge, status, capture_edge);
+      wait_streams(p.name);
+      release_last_at = -1;
+      busy_at[int'(capture_edge - p.last_out_edge)] = status[0];
+      $display("[%0.1f ns] %s: STATUS %h captured %0d clk cycles after the last word", $realtime, p.name, status,
+               capture_edge - p.last_out_edge);
+      wait_idle(p.name);
+      done_expected++;
+      check_status(0, 0, 0, done_expected, p.name);
+    end
+
+    // BUSY falls on the clk edge before the first capture that sees it low
+    end_offset = -1;
+    for (int target = 1; target <= 4; target++) begin
+      if (!busy_at.exists(target)) abandon($sformatf("bench: no STATUS read captured %0d cycles after the last word", target));
+      if (end_offset < 0 && busy_at[target] == 0) end_offset = target - 1;
+      if (end_offset >= 0 && busy_at[target] != 0)
+        fail($sformatf("end of a picture: BUSY reads 1 again %0d clk cycles after the last word", target));
+    end
+    if (end_offset < 0) abandon("end of a picture: BUSY still high 4 clk cycles after the last word");
+    $display("[%0.1f ns] BUSY falls %0d clk cycles after the last word", $realtime, end_offset);
+
+    // place edge 1 or 2 of the reset on the end
+    foreach (cases[k]) begin
+      start_held(shape, $sformatf("end_reset_%0d", k), p);
+      release_edge = cycle + 4;
+      end_edge = release_edge + end_offset;
+      first_edge = end_edge - cases[k][0] + 1;
+      if (int'((first_edge + 1) % 2) == ctrl_parity) begin
+        if (!cases[k][1]) begin
+          release_edge++;
+          end_edge++;
+          first_edge++;
+        end
+      end else if (cases[k][1]) begin
+        release_edge++;
+        end_edge++;
+        first_edge++;
+      end
+      release_last_at = release_edge;
+      wait_until_cycle(first_edge - 2);
+      core_reset(8, 0.5, 0.5);
+      release_last_at = -1;
+      if (p.last_out_edge != release_edge)
+        abandon($sformatf("bench: %s last word taken at %0d, not %0d", p.name, p.last_out_edge, release_edge));
+      wait_cycles(2);
+      read_register(ADDR_STATUS, status);
+      expected = done_expected + cases[k][2];
+      $display("[%0.1f ns] %s: end at clk edge %0d, rst_n sampled low from edge %0d, clk_ctrl %s at edge 2, DONE_COUNT %0d",
+               $realtime, p.name, end_edge, first_edge, cases[k][1] ? string'("rising") : string'("not rising"), status[31:16]);
+      if (status[2:0] != 0 || status[31:16] != 16'(expected))
+        fail($sformatf("%s: STATUS %h after a core reset whose edge 1 is clk edge %0d and the picture ending at %0d (edge %0d of the reset, clk_ctrl %s at edge 2), expected DONE_COUNT %0d and BUSY, ERROR and PENDING clear",
+                       p.name, status, first_edge, end_edge, end_edge - first_edge + 1,
+                       cases[k][1] ? string'("rising") : string'("not rising"), expected));
+      done_expected = status[31:16];
+      expect_quiet(40, p.name);
     end
   endtask
 
