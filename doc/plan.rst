@@ -621,9 +621,12 @@ takes four reads every 8 output words at ratio 2 and every 6 at ratio 1.5.
 Reads have priority, and a mode word waits with ``mode_ready`` low when it
 meets a read. A macroblock row's map slot is free once no tap of the current
 output row can reach it. Every row ends at the same window, so the fetcher
-stops at the last macroblock column of that window, which the setup finds from
-the position of the row's last word. A crop narrower than its base row is then
-not held back by map reads of columns that it does not use.
+stops one macroblock column after the column that holds the first tap of
+that window, which the setup finds from the position of the row's last word.
+The window is then covered whether or not it crosses into the next column,
+and when it does not, one column is read that no tap uses. A crop narrower
+than its base row is not held back by map reads of columns that it does not
+use.
 
 Control, resets and clocks
 --------------------------
