@@ -1590,13 +1590,7 @@ module riverain_ilu_tb;
     // find the end from STATUS reads captured 1 to 4 clk cycles after the last word
     for (int target = 1; target <= 4; target++) begin
       start_held(shape, $sformatf("end_probe_%0d", target), p);
-      @(posedge clk_ctrl);
-      plan_edge = cycle + 4;
-      while (plan_edge + latency - target < cycle + 2) plan_edge += 2;
-      release_last_at = plan_edge + latency - target;
-      status_at(plan_edge, status, capture_edge);
-      wait_streams(p.name);
-      release_last_at = -1;
+      status_near_end(p, target, latency, status, capture_edge);
       busy_at[int'(capture_edge - p.last_out_edge)] = status[0];
       $display("[%0.1f ns] %s: STATUS %h captured %0d clk cycles after the last word", $realtime, p.name, status,
                capture_edge - p.last_out_edge);
@@ -2025,6 +2019,20 @@ module riverain_ilu_tb;
     capture_edge = read_response_edge - 2;
   endtask
 
+  // Read STATUS so that its data is captured target clk cycles after the
+  // held last output word is released, given the read's capture latency.
+  task automatic status_near_end(picture p, int target, longint latency, output logic [31:0] status,
+                                 output longint capture_edge);
+    longint plan_edge;
+    @(posedge clk_ctrl);
+    plan_edge = cycle + 4;
+    while (plan_edge + latency - target < cycle + 2) plan_edge += 2;
+    release_last_at = plan_edge + latency - target;
+    status_at(plan_edge, status, capture_edge);
+    wait_streams(p.name);
+    release_last_at = -1;
+  endtask
+
   // Present the last word of the running picture and hold it.
   task automatic present_last_word();
     longint started;
@@ -2087,13 +2095,7 @@ module riverain_ilu_tb;
         program_picture(p);
         start_picture(p);
         present_last_word();
-        @(posedge clk_ctrl);
-        plan_edge = cycle + 4;
-        while (plan_edge + latency - target < cycle + 2) plan_edge += 2;
-        release_last_at = plan_edge + latency - target;
-        status_at(plan_edge, status, capture_edge);
-        wait_streams(p.name);
-        release_last_at = -1;
+        status_near_end(p, target, latency, status, capture_edge);
         last_edge = p.last_out_edge;
         if (p.base_row_edge[p.base_row_edge.size() - 1] > last_edge) last_edge = p.base_row_edge[p.base_row_edge.size() - 1];
         if (p.mode_row_edge[p.mode_row_edge.size() - 1] > last_edge) last_edge = p.mode_row_edge[p.mode_row_edge.size() - 1];
