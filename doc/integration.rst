@@ -8,14 +8,17 @@ control registers on ``clk_ctrl``, and contains eight 256x48 row buffers and
 one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22.
 
-Both revisions of release 1.4 (commit 0d7444c) are signed off, the base for
-the indoor part and the outdoor revision for the outdoor part.
+Both revisions of release 1.6 (commit 5488ea8) pass sign-off, the base for
+the indoor part and the outdoor revision for the outdoor part. Their
+starting utilization is over its 52% target (README, section *Release*).
 
 The full-rate derivative ``riverain_ilu_lanes4`` is the same RTL with four
 luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2262.24 um by
 1508.22 um with the same ports, pin edges, clocks and register map. It
 delivers a word every cycle instead of every second cycle. It has no outdoor
-revision, and it is not signed off yet (README, section *Release*).
+revision. It passes sign-off in release 1.6 but misses the block's own
+target for the skew between its two clock trees at one register pair
+(README, section *Release*).
 
 View sets
 ---------
@@ -179,10 +182,10 @@ at every crossing.
 
 The IR-drop limit of 2% a rail covers the chip's grid and the block's own
 grid together, because their drops add. The block's own static drop was
-0.09% (1.09 mV, the worse rail) at 105.43 mW, the typical corner with the
-workload's activity (f37a2ec). That figure assumes every strap is held at
+0.15% (1.81 mV, the worse rail) at 105.24 mW, the typical corner with the
+workload's activity (5488ea8). That figure assumes every strap is held at
 the supply along its whole length, so your grid must feed every strap, and
-its drop up to the block's straps must stay within 1.89% (22.7 mV at
+its drop up to the block's straps must stay within 1.85% (22.2 mV at
 1.2 V).
 
 Clocks
@@ -212,16 +215,16 @@ block's registers, which was:
      - ``clk``
      - ``clk_ctrl``
    * - slow
-     - 2.082 ns
-     - 2.249 ns
+     - 1.803 ns
+     - 1.986 ns
    * - typical
-     - 1.319 ns
-     - 1.388 ns
+     - 1.136 ns
+     - 1.219 ns
    * - fast
-     - 0.887 ns
-     - 0.923 ns
+     - 0.762 ns
+     - 0.799 ns
 
-These are f37a2ec figures. In scan shift both clocks run at 25 MHz (40 ns),
+These are the base's figures in release 1.6 (5488ea8). In scan shift both clocks run at 25 MHz (40 ns),
 in phase, from their ports.
 
 Resets

@@ -202,6 +202,9 @@ the function checks of the old bench:
 The port registers at 0.409 ns pass sign-off's 500 ps but not the release
 target of 400 ps.
 
+The run record *Releases*, section *Release 1.6*, traces each of these
+misses and gives the changes that mended them.
+
 The four-lane derivative in its frozen outline:
 
 .. list-table::

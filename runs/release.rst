@@ -1,6 +1,218 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 carries the RTL that brings the resampling to the H.264 SVC
+annex (run record *Resampling against the H.264 SVC annex*) on all three
+levels: the released block, its outdoor revision and the four-lane
+derivative. The trial layout of that RTL (a9a58e6) had missed five of the
+project's checks. Each miss was traced and mended before the release build,
+which then found two more faults of its own on the way.
+
+Mends after the trial layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss on the trial layout
+     - cause
+     - change
+   * - skew between the clocks 0.159 ns at slow (``done_toggle`` to
+       ``done_count[9]``), and a port register 0.409 ns from the mean
+       arrival in ``shift``
+     - ``clk_ctrl`` came out 0.189 ns late at the transfer registers on
+       routed wires, where the tree had left it 0.194 ns ahead on
+       placement estimates. Route repair then gave 114 ``clk`` registers a
+       clock buffer of their own on an assumed 0.09 ns, and each added
+       0.16 to 0.20 ns at slow (``clock_skew_5_4_route_repair_1_buffer``
+       0.196 ns, behind a ``sg13g2_buf_2`` leaf at 0.259 ns slew)
+     - The chain stops 0.3 ns ahead (``CTS_CTRL_LEAD``), since the shift
+       on routed wires was 0.16 to 0.39 ns across releases 1.3, 1.4 and
+       the trial. A register gets its own buffer only where 0.18 ns brings
+       its worst pair, if over 0.1 ns, closer (6df703a)
+   * - the stale-parasitics report stopped on ``u_position/picture[40]``
+     - The route repair log named the 114 registers on one line of 4,384
+       bytes, and the log garbled it at byte 4,089
+       (``picture[40]$_SDFFE_[40]$_SDFFE_PN0P_``)
+     - one name a line, and the report fails when the count and the names
+       disagree or the count is missing (6df703a, 6e4337a); on the trial's
+       logs it now fails three times, once a round
+   * - the outdoor change was not built
+     - Its first transition pass stopped in ``repair_design`` with
+       ``RSZ-0074`` on an unchanged net's saved global route
+       (``place22485/X``)
+     - the parasitics source is set to placement before that
+       ``repair_design`` (b73b1dc). On the trial's database the pass then
+       resized two fanout buffers and left no pin over its 0.76 ns target
+       (15 before)
+   * - 4 pins at up to 1.23 ns against 1.2 ns at slow, four lanes
+     - The row buffers' write address (``write_address[1]``, a
+       ``sg13g2_sdfrbpq_2`` 415 um from its loads) stood at 1.264 and
+       1.202 ns at the start of the second and third rounds and was not
+       buffered at a 15% slew margin
+     - slew repaired to 30% under the limit on extracted wires (6df703a)
+   * - one bin at 70.7%, four lanes
+     - not traced
+     - none; the placement of the release build has its worst bin at
+       69.2%
+
+Faults found by the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release build (6df703a) was stopped after the repair that follows
+the tree, which left the released block at -0.838 ns against its 0.2 ns
+margin on placement estimates::
+
+    final |       0 |     369 |      598 |      0 |   170 |    +0.4% |   -0.838 |       -6.5 |       -9.5 |     43 | u_position/stage3_skip\[4\]$_SDFF_PN0_/D
+
+The path ran from ``last_luma_position`` through the compare chain of the
+map column count that 506fefd added, and then through the stage 2 window
+compare into ``stage3_skip``, ``stage3_pops`` and ``fetch_active``. The
+trial layout was built before 506fefd and did not have it. The count
+depends only on values stored during setup, so 7ce4456 registers it. The
+bench passed at both lane counts with the same cycle counts, and the
+released netlist's digest moved to ``e58db6c2``. The same repair of the
+second build ended at +0.066 ns.
+
+The second build stopped in the first route repair round of the released
+block::
+
+    route repair: 23 transfer registers clocked early
+    parasitics: 30 nets changed since the extraction, estimated on placement
+    [ERROR EST-0104] inconsistent parasitics state
+
+That round added no balance buffer and buffered no SRAM output, so no
+``insert_buffer`` ran after the 23 clock buffers were made in the
+database, and the global-route estimate does not clear the nets that those
+edits mark. Every earlier round on global routes had used
+``insert_buffer`` at least once. 5488ea8 runs the placement estimate after
+the clock buffers in every round. The released block's build was restarted
+at ``5_4_route_repair``, and the four-lane build, which had passed that
+round with one balance buffer, went on.
+
+Release build
+~~~~~~~~~~~~~
+
+A clone of 7ce4456 in ``/var/cache`` built each level with ``make
+signoff-level`` at its pinned thread count (8 for the released block with
+its outdoor revision, 7 for the four-lane derivative), side by side. Commits
+b73b1dc, 6e4337a, f152d53 and 5488ea8 were pulled into the clone before the
+stages that read their files ran: the outdoor change's script, the
+stale-parasitics report, ``signoff/pending``, and route repair. The
+released block's build was restarted at ``5_4_route_repair`` after 5488ea8;
+its earlier stages read no file that those commits changed. The four-lane
+build's second and third route repair rounds ran with the script of
+5488ea8, which does not change those rounds. ``make views-base``,
+``views-outdoor`` and ``views-lanes4`` ran in the same clone afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - own checks
+   * - ``riverain_ilu`` (base, indoor part)
+     - ``SIGNOFF PASS riverain_ilu: 28 passed; not applicable: lock,
+       frozen, rebuilt, levels, faults, record``
+     - netlist digest, floorplan and chains (utilization open), clock skew
+       (106 ps slow, 70 ps fast), hold buffers 0.11%, gate copies and their
+       enables, stale parasitics (12 warned nets, none below its margin),
+       scan shift 8 of 8, four-state, latency 9 cycles, stricter antenna
+       deck (16 markers, worst ratio 204.5, all within 220): all pass
+   * - ``riverain_ilu_eco`` (outdoor part)
+     - ``SIGNOFF PASS riverain_ilu_eco: 29 passed; not applicable: lock,
+       rebuilt, levels, faults, record``
+     - frozen macros and grid, clock skew (110 ps slow, 69 ps fast), hold
+       buffers 0.21%, gate copies and their enables, scan shift 8 of 8,
+       four-state, latency 9 cycles: pass. The stricter antenna deck was
+       still running when this record was written. The floorplan
+       check failed in the build, because ``signoff/pending`` had no row
+       under the outdoor folder's own key for the base's utilization, and
+       passed when run again on the same databases after c19fa4a added it
+   * - ``riverain_ilu_lanes4``
+     - ``SIGNOFF PASS riverain_ilu_lanes4: 28 passed; not applicable: lock,
+       frozen, rebuilt, levels, faults, record``
+     - floorplan and chains (utilization open, worst bin 69.2%), hold
+       buffers 0.08%, gate copies and their enables, stale parasitics (6
+       warned nets, none below its margin), scan shift 8 of 8, four-state,
+       latency 8 cycles: pass. The stricter antenna deck was still running
+       when this record was written. Clock skew failed::
+
+           clock_skew: worst pair -0.180 ns, u_regfile/registers[84]$_SDFFE_PN0P_ to u_position/busy$_SDFFE_PP0P_
+           FAIL  clock_skew: -0.180 ns between clk and clk_ctrl at slow, over 0.150 ns
+
+``registers[84]`` was one of the 18 registers that the first four-lane
+route repair round gave a clock buffer of its own. After that round
+``clk_ctrl`` stood 0.014 ns ahead on average, and the round's own reading
+put the worst pair at -0.118 ns (``registers[87]`` to ``busy``). The pair
+was not traced further, and ``signoff/pending`` lists it as
+``lanes4_clock_skew``.
+
+.. list-table:: Figures of release 1.6 against the trial layout
+   :header-rows: 1
+
+   * - figure
+     - trial, base (a9a58e6)
+     - release 1.6, base
+     - release 1.6, four lanes
+   * - setup at slow, ``func``
+     - +0.208 ns
+     - +0.141 ns
+     - +0.169 ns
+   * - hold at slow, typical, fast
+     - +0.127, +0.079, +0.031 ns
+     - +0.086, +0.061, +0.032 ns
+     - +0.134, +0.074, +0.031 ns
+   * - ``clk_ctrl`` against ``clk`` at the transfer registers, routed, before repair
+     - -0.189 ns
+     - -0.073 ns
+     - +0.123 ns
+   * - registers given their own clock buffer in the first round
+     - 114
+     - 23
+     - 18
+   * - skew between the clocks at slow
+     - 0.159 ns
+     - 0.106 ns
+     - 0.180 ns
+   * - port registers from the mean arrival at slow
+     - 0.409 ns
+     - 0.260 ns
+     - 0.159 ns
+   * - mean ``clk`` arrival at slow
+     - 1.818 ns
+     - 1.803 ns
+     - 1.794 ns
+   * - logic cells, placed cells
+     - 47,055, 63,846
+     - 47,649, 64,287
+     - 73,216, 98,047
+   * - power in the workload, typical
+     - not measured (old bench)
+     - 105.24 mW
+     - 147.75 mW
+
+Sign-off counts 0.36% of the instances touched by the outdoor change (114
+added, 84 resized, 31 moved). The change's own counts were 113 added, 72
+resized and 29 moved in the first round, 11, 13 and 2 in the second, and 2
+added in the first transition pass, which mended the 5 pins over the
+0.76 ns target that the rounds left. The second pass found none. Setup
+ended at +0.229 ns and hold at +0.050 ns (fast).
+
+Not checked
+~~~~~~~~~~~
+
+- ``signoff run ... --release`` was not run, since ``signoff/pending``
+  holds open rows.
+- The release build's bench is that of 5488ea8. The tests of 31c62ae were
+  run on the same RTL with ``--only lock,design,bench,coverage,mutants`` at
+  both lane counts, not on the layouts' netlists.
+- The read-address loop and row-buffer read were read with ``make report
+  STAGE=6_final`` on the released block only (+3.791 and +1.465 ns).
+
 Release 1.4
 -----------
 

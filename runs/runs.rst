@@ -461,3 +461,53 @@ result.
      - not run
      - 841,310 placed
      - *Resampling against the H.264 SVC annex*
+   * - outdoor change's transition pass, rerun on the trial base
+     - a9a58e6 database, script of b73b1dc
+     - first transition pass (``7_3_slew_1``), extracted
+     - +0.221 (flow's extraction)
+     - 0
+     - +0.050 fast (flow's extraction)
+     -
+     - not run
+     -
+     - *Releases*, section *Release 1.6*
+   * - released block, first release build
+     - 6df703a (clone, 8 threads)
+     - repair after the tree; stopped there
+     - -0.838 (placement estimate, 0.2 ns margin)
+     - -6.5
+     - -0.093
+     - 69.4% worst bin
+     - not run
+     -
+     - *Releases*, section *Release 1.6*
+   * - released block, release 1.6
+     - 7ce4456, restarted at ``5_4_route_repair`` at 5488ea8 (clone, 8 threads)
+     - whole sign-off and own checks
+     - +0.141 (sign-off)
+     - 0
+     - +0.032 fast (sign-off)
+     - no bin over 70%, 69.4%
+     - 0 (sign-off)
+     - 876,014
+     - *Releases*, section *Release 1.6*
+   * - outdoor revision, release 1.6
+     - 5488ea8 (clone, 8 threads)
+     - whole sign-off and own checks
+     - +0.229 (sign-off)
+     - 0
+     - +0.050 fast (sign-off)
+     - as the base
+     - 0 (sign-off)
+     - 878,130
+     - *Releases*, section *Release 1.6*
+   * - four lanes, release 1.6
+     - 7ce4456 to 5488ea8 (clone, 7 threads)
+     - whole sign-off and own checks; clock skew missed
+     - +0.169 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - no bin over 70%, 69.2%
+     - 0 (sign-off)
+     - 1,293,918
+     - *Releases*, section *Release 1.6*

@@ -8,41 +8,82 @@ elsewhere, the annex's transform-block rule for residual, constrained-intra
 substitution, cropping, field pictures, chroma phases and the position
 precision of each level. It is one flat block, `riverain_ilu`, in IHP
 SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
-block is built with two luma lanes, the count that the first synthesis chose.
+block is built with two luma lanes, the count that the first synthesis chose,
+and as a four-lane derivative, `riverain_ilu_lanes4`.
 
 ![Routed block: row buffers at the north-west, generator (orange), window
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
 (light blue); the keep-out is hatched](runs/routed.png)
 
-The RTL on main brings the resampling to the H.264 SVC annex in three
-places where the plan had departed from it (residual samples at
-transform-block edges, positions above level 3, and the picture structures
-that the block supports) and makes STATUS agree with itself at the end of a
-picture (section *Resampling against the annex*). That RTL is not signed
-off: its layout is a trial, and the annex's construction of intra samples
-in non-intra macroblocks is not built, because it needs more row buffers
-than the requirements give. The delivered release is still release 1.4,
-built from 0d7444c, which the rest of this page describes unless it says
-otherwise.
+Release 1.6 carries the RTL that brings the resampling to the H.264 SVC
+annex (section *Resampling against the annex*) on the released block, its
+outdoor revision with the hold and transition change of `eco/`, and the
+four-lane derivative. All three were built from synthesis in one clone of
+5488ea8 (run record *Releases*, section *Release 1.6*). Sign-off passed
+on all three (SIGNOFF PASS). Every project check passed on the released
+block, and on its outdoor revision once its floorplan check was run again
+with the pending row that the build lacked. The four-lane derivative
+missed one: the skew between the clocks at one transfer pair, 0.180 ns
+against 150 ps at slow.
+The starting utilization of both outlines is over the 52% rule, because
+the locked die goals keep the outlines frozen with the earlier RTL
+(`signoff/pending`). The annex's construction of intra samples in non-intra
+macroblocks is not built, because it needs more row buffers than the
+requirements give. Release 1.4 (0d7444c) was the last release with every
+check met.
 
-Release 1.4 brings the mean `clk` register arrival at slow under its
-target of 2.0 ns: 1.720 ns, from 2.082 ns in release 1.3. Every clock gate
-whose registers spread over more than 600 um has a copy for each region of
-its registers, and the trunk is grouped by region too (run record *Clock
-trees of release 1.4*). Both revisions, the base and the outdoor revision
-with the hold and transition change of `eco/` (judged by
-`signoff/riverain_ilu_eco.toml`), were built from synthesis and judged by
-one `make signoff` in a fresh clone of 0d7444c (run record *Releases*,
-section *Release 1.4*): SIGNOFF PASS on both, with every own check
-passing, and `--release` passes on both. The base draws 104.81 mW in the
-workload at the typical corner against the goal of 110 mW. The block has
-one level, so its own timing is the flat timing.
+## Targets
 
-Release 1.5 adds the full-rate derivative `riverain_ilu_lanes4`, the same
-RTL with four luma lanes in its own outline of 2262.24 um by 1508.22 um
-(section *Release 1.5*), built at 3babe30 on the RTL before the annex
-changes. Sign-off passed on it, but it is not signed off: three of the
-project's own checks missed by small margins, and it had no release run.
+Figures come from the release build of release 1.6: a clone of 5488ea8
+(with the released block's routing restarted at `5_4_route_repair`, see the
+run record), `make signoff-level` for each level, which runs sign-off with
+`--record` and the project's own checks, and `make views`. `runs/signoff.csv`
+holds sign-off's figures. The figures of earlier releases are in the run
+record *Releases*.
+
+| target | limit | base (indoor) | outdoor | four lanes |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 28 passed |
+| power in the workload, typical corner | at most 110 mW (no limit at four lanes) | 105.24 mW (clock tree buffers 14.68 mW, clock gates 0.66 mW) | 105.31 mW (clock tree buffers 14.70 mW, clock gates 0.66 mW) | 147.75 mW (clock tree buffers 20.52 mW, clock gates 0.91 mW) |
+| setup, slow corner, `func`, 0.21 ns uncertainty | no negative slack | +0.141 ns (typical +1.734, fast +2.410) | +0.229 ns (typical +1.747, fast +2.418) | +0.169 ns (typical +1.811, fast +2.446) |
+| shift at 40 ns | no negative slack | +26.525 ns setup, +0.033 ns hold | +26.525 ns setup, +0.050 ns hold | +26.743 ns setup, +0.031 ns hold |
+| hold, 40 ps uncertainty (60 ps outdoor) | no negative slack | +0.086 ns slow, +0.061 typical, +0.032 fast | +0.169 ns slow, +0.098 typical, +0.050 fast | +0.134 ns slow, +0.074 typical, +0.031 fast |
+| read-address loop, row-buffer read | kept in the records | +3.791 ns, +1.465 ns | not measured | not measured |
+| clock-gating checks at the gates and copies | no negative slack | +0.502 ns setup (slow), +0.365 ns hold (fast) | +0.476 ns setup (slow), +0.343 ns hold (fast) | +0.644 ns setup (slow), +0.348 ns hold (fast) |
+| mean register arrival of `clk` at slow | release target 2.0 ns | 1.803 ns (typical 1.136, fast 0.762) | 1.805 ns (typical 1.139, fast 0.763) | 1.794 ns (typical 1.139, fast 0.767) |
+| port registers from the mean arrival | 500 ps (release target 400 ps) | 0.260 ns slow, 0.158 typical, 0.099 fast | 0.257 ns slow, 0.144 typical, 0.090 fast | 0.159 ns slow, 0.095 typical, 0.065 fast |
+| port registers beside their pins | 60 um | 200 registers within 60 um | as the base | 200 registers within 60 um |
+| max transition | 1.2 ns (0.8 ns outdoor), and the Liberty pin limits | no pin over | no pin over; worst 0.7198 ns at slow | no pin over |
+| clock-pin slew at typical | 150 ps | 100.64 ps | 100.64 ps | 100.46 ps |
+| fanout, antennas | 8, clocks too; the kit's rules | no pin over, no net over | no pin over, no net over | no pin over, no net over |
+| DRC, LVS, equivalence | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | clean | clean |
+| stricter antenna deck | ratio 200, up to 220 may stand | 16 markers, worst ratio 204.5, all within 220 | running when this page was written, not read | running when this page was written, not read |
+| hold buffers | under 8% of cell area | 0.11% (57 cells) | 0.21% (114 cells) | 0.08% (64 cells) |
+| skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 106 ps slow, 70 ps fast | 110 ps slow, 69 ps fast | **missed**: 180 ps slow (`lanes4_clock_skew`), 61 ps fast |
+| stale parasitics of the repair rounds | every warned net within its margin | 12 warned nets, none below its margin | not run | 6 warned nets, none below its margin |
+| static IR drop | 2% a rail | 0.15% (1.81 mV) | 0.15% (1.83 mV) | 0.13% (1.56 mV) |
+| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | 9 cycles | 8 cycles |
+| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | as the base | 995 (3983 a kilocycle, 4 lanes) |
+| cells | 64,000, synthesis at most 1.5 times that | 47,649 logic cells (52,721 with buffers and ties), 64,287 placed | as the base, 64,413 placed | 73,216 logic cells (83,605 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 98,047 placed |
+| cell area | | 876,014 um2 of standard cells after routing | 878,130 um2 | 1,293,918 um2 |
+| die | at most 2,731,524 um2 (3,411,956 um2 at four lanes) | 2,731,523 um2 (2024.16 x 1349.46 um) | as the base | 3,411,956 um2 (2262.24 x 1508.22 um) |
+| starting utilization | 52% of the core less the keep-out | **open**: 53.67% (`lanes2_utilization`) | as the base | **open**: 53.71% (`lanes4_utilization`) |
+| placement density | under 70% in every 37.8 um bin | 69.4% worst bin | as the base | 69.2% worst bin |
+| instances touched by the outdoor change | at most 4% | | 0.36% (114 added, 84 resized, 31 moved, of 64,287) | |
+| frozen logic, clock tree, pins, outline | unchanged | | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | |
+| coverage | 90% of lines and branches | 99.38% lines, 99.04% branches | as the base | 99.38% lines, 99.05% branches |
+| mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 (survivors below) | as the base | 27 of 30, 20 of 20 |
+| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | 8 of 8 | 8 of 8 |
+| unknown control outputs after reset | none | none in 400 cycles (final netlist) | none | none |
+| hand-off views | read back clean, timing within 5 ps of sign-off | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions |
+
+The four-lane derivative (`designs/riverain_ilu_lanes4.json`, limits in
+`signoff/riverain_ilu_lanes4.limits.toml`) sets the define `ILU_LUMA_LANES`
+to 4 and has its own outline and die goal and no power goal (plan, section
+*Four-lane derivative*).
+
+![Routed four-lane derivative, same colours: the extra lanes fill the south
+and east of the larger outline](runs/routed_lanes4.png)
 
 ## Resampling against the annex
 
@@ -68,9 +109,10 @@ testbench's model and the RTL together:
   structures*).
 - A STATUS read that shows `BUSY` low already counts the picture, from 3
   `clk` cycles after its last transfer.
-- The map fetcher stops at the last macroblock column that a row reaches,
-  after the new level test found rows of a narrow crop 58 cycles apart
-  where the plan gives 34.
+- The map fetcher stops one macroblock column after the column of the
+  first tap of a row's last window, after the new level test found rows of
+  a narrow crop 58 cycles apart where the plan gives 34. The column count is registered (7ce4456), since
+  its compare chain missed the clock by 0.6 ns in the first release build.
 
 Not changed: the annex constructs the samples of every macroblock that is
 not intra from its intra neighbours before the texture filter. The block
@@ -84,13 +126,8 @@ memories are decided.
 |---|---|---|
 | model against a separate implementation of the annex's rules | 0 of 15,399,709 residual and 8,749,249 texture samples differ (texture whose taps leave intra macroblocks not compared) | model cross-check, 1,206 random pictures |
 | model cases on the RTL | 15 of 15 at two and four lanes | case runner, 506fefd |
-| bench | 12 of 12 runs at two and four lanes; each of the three tests of the new run `test=annex` fails on the RTL of e9c1eca | `signoff run ... --only lock,design,bench,coverage,mutants`, be87b2e |
-| coverage and mutants | pass at both lane counts; survivors 0 (known), 21 and 26 (below) | the same run |
-| `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of b922d08 |
-
-The trial layout of a9a58e6 (a clone built with `make signoff`, before the
-fetch limit of 506fefd) is described in the run record; its figures are not
-release figures.
+| bench | 12 of 12 runs at two and four lanes; each of the three tests of the run `test=annex` fails on the RTL of e9c1eca | sign-off of the release build, 5488ea8 |
+| `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of 51e6ac7 |
 
 ## RTL freeze
 
@@ -98,286 +135,106 @@ The RTL is frozen at commit 7714592. After it, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The 52%
 rule gave a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
 2004.00 um by 1326.78 um, which the locked limits now hold as a goal. The
-annex changes of a9a58e6 and 506fefd add cells, and the outline stays as
-frozen, so the starting utilization is now 53.59% at two lanes and 53.67% at
-four (`signoff/pending`, `lanes2_utilization` and `lanes4_utilization`). The
-52% rule would need a die of about 2,808,556 um2 at two lanes, over the die
+annex changes add cells, and the outline stays as frozen, so the starting
+utilization is 53.67% at two lanes and 53.71% at four in the release build
+(`signoff/pending`, `lanes2_utilization` and `lanes4_utilization`). The 52%
+rule would need a die of about 2,808,556 um2 at two lanes, over the die
 goal. To keep every bin of the released block under 70%, global placement
-now holds a strip along the north edge east of the row buffers to 55% and
-stops at 7% overflow (worst bin 69.3%, run record *Resampling against the
-H.264 SVC annex*, section *Placement density of the released block*).
-
-## Targets
-
-The tables below are release 1.4's, built from 0d7444c with the RTL before
-the annex changes. Figures of the base come from `make signoff` in a fresh
-clone of 0d7444c, unless the last column says otherwise. The run records are
-*Clock trees of release 1.4* and *Releases*, and `runs/signoff.csv` holds
-sign-off's figures. The figures of releases 1.1 to 1.3 are in the run
-record *Releases*.
-
-| target | limit | base (indoor) | run, commit |
-|---|---|---|---|
-| power in the workload, typical corner | at most 110 mW | 104.81 mW (clock tree buffers 14.90 mW, clock gates 0.78 mW; release 1.3: 105.43 mW) | `make signoff`, 0d7444c; tree from `scripts/tree_power.py` |
-| core clock, slow corner, func | 7.142 ns, 0.21 ns setup uncertainty | +0.102 ns worst setup slack (typical +1.890, fast +2.506) | `make signoff`, 0d7444c |
-| shift at 40 ns | no negative slack | +26.549 ns setup, +0.131 ns hold at slow | `make signoff`, 0d7444c |
-| read-address loop (address register to A_ADDR) | kept in the records | +3.738 ns (release 1.2: +3.956) | `make report STAGE=6_final` on the same flow (`build/flow/i19n`) |
-| row-buffer read (A_DOUT to capture register) | kept in the records | +1.462 ns | `make report STAGE=6_final` on the same flow (`build/flow/i19n`) |
-| hold, 40 ps uncertainty (90 ps between the clocks) | no negative slack | +0.131 ns slow, +0.083 ns typical, +0.037 ns fast | `make signoff`, 0d7444c |
-| clock-gating checks at the gates and their copies | no negative slack | +0.477 ns setup (slow, window gate copy 3), +0.338 ns hold (fast) | sign-off's report, read by `make gate-enable`, 0d7444c |
-| port budgets | samples and modes in 3.2 ns, outputs 2.9 ns, AXI4-Lite 7.1 ns | SDC check passes | `make signoff`, 0d7444c |
-| mean register arrival of `clk` at slow | release target 2.0 ns | 1.720 ns (typical 1.091, fast 0.734) | `make signoff`, 0d7444c |
-| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.143 ns slow, 0.071 ns typical, 0.042 ns fast | `make signoff`, 0d7444c |
-| port registers beside their pins | 60 um (the plan's reach) | 24.4 um farthest, 200 registers | `scripts/check_floorplan.py`, 0d7444c |
-| max transition | 1.2 ns, and the Liberty pin limits | no pin over | `make signoff`, 0d7444c |
-| clock-pin slew at typical | 150 ps | 100.14 ps worst, no pin over (157 ps at slow) | `make signoff`, 0d7444c; slow from `make tree-report` on sign-off's wires |
-| fanout | 8, clocks too | no pin over | `make signoff`, 0d7444c |
-| antennas | the kit's rules | no net over | `make signoff`, 0d7444c |
-| DRC and LVS | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | `make signoff`, 0d7444c |
-| hold buffers | under 8% of cell area | 0.01% (7 cells) | `scripts/hold_share.py`, 0d7444c |
-| clock skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 88 ps slow, 46 ps fast | `scripts/clock_skew.tcl`, 0d7444c |
-| static IR drop | 2% a rail | 0.11% (1.28 mV) at 104.81 mW | `make signoff`, 0d7444c |
-| read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | `scripts/latency.sh`, 0d7444c |
-| throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | bench `test=workload`, 0d7444c |
-| cells | 64,000, synthesis at most 1.5 times that | 45,350 logic cells (50,211 with buffers and ties), 60,995 placed | `make signoff`, 0d7444c |
-| cell area | | 829,941 um2 of standard cells after routing | `make signoff`, 0d7444c |
-| die | at most 2,731,524 um2 | 2,731,523 um2 (2024.16 x 1349.46 um) | `make signoff`, 0d7444c |
-| starting utilization | 52% of the core less the keep-out | 52.12% | `scripts/check_floorplan.py`, 0d7444c |
-| placement density | under 70% in every 37.8 um bin | 67.0% worst bin | `scripts/check_floorplan.py`, 0d7444c |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | `make signoff`, 0d7444c |
-| mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 (one survivor, below) | `make signoff`, 0d7444c |
-| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 0d7444c |
-| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 0d7444c |
-
-The outdoor revision, from the same `make signoff` in the same fresh clone
-of 0d7444c, which runs `make signoff-eco` on the base it built (run record
-*Releases*, section *Release 1.4*).
-
-| target | limit | outdoor | run, commit |
-|---|---|---|---|
-| power in the workload, typical corner | at most 110 mW | 104.89 mW | `make signoff`, 0d7444c |
-| instances touched | at most 4% | 0.66% (198 added, 167 resized, 56 moved, of 60,995, in two rounds and one pass of the last stage) | `make signoff`, 0d7444c |
-| setup, every corner and mode | no negative slack | +0.136 ns worst (slow, func) | `make signoff`, 0d7444c |
-| hold, 60 ps uncertainty (110 ps between the clocks) | no negative slack | +0.162 ns slow, +0.073 ns typical, +0.026 ns fast | `make signoff`, 0d7444c |
-| clock-gating checks at the gates and their copies | no negative slack | +0.425 ns setup (slow), +0.331 ns hold (fast) | sign-off's report, read by `make gate-enable`, 0d7444c |
-| max transition | 0.8 ns, and the Liberty pin limits | no pin over; SRAM inputs 0.5634 ns at slow (limit 0.5952), 0.3286 ns at typical (0.476), 0.2008 ns at fast (0.38) | `make signoff`, 0d7444c |
-| clock-pin slew at typical | 150 ps | 100.09 ps | `make signoff`, 0d7444c |
-| port registers | within 500 ps of the mean clock arrival (release target 400 ps) | 0.140 ns slow, 0.069 ns typical, 0.042 ns fast | `make signoff`, 0d7444c |
-| frozen logic, clock tree, pins, outline | unchanged | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | `make signoff`, 0d7444c |
-| hold buffers | under 8% of cell area | 0.14% (72 cells) | `scripts/hold_share.py`, 0d7444c |
-| clock skew between the domains | 150 ps | 87 ps slow, 47 ps fast | `scripts/clock_skew.tcl`, 0d7444c |
-| scan, four-state, latency | as the base | 8 of 8 chains, no unknown control output, 9 cycles | `make signoff`, 0d7444c |
-| DRC, LVS, equivalence | clean | clean | `make signoff`, 0d7444c |
-| stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 204.2, all within 220 | `scripts/antenna_strict.sh`, 0d7444c |
-
-## Release 1.5: four-lane derivative
-
-The derivative `riverain_ilu_lanes4` delivers a word of four luma and two
-chroma samples every cycle, twice the released block's rate. Its design
-description (`designs/riverain_ilu_lanes4.json`) sets the define
-`ILU_LUMA_LANES` to 4, which sign-off's simulations and the flow's synthesis
-both read, and its limits (`signoff/riverain_ilu_lanes4.limits.toml`) are
-the released block's with their own die goal and no power goal. It has no
-outdoor revision. Everything below is in the plan's section *Four-lane
-derivative* and the run record *Four-lane derivative*.
-
-![Routed four-lane derivative, same colours: the extra lanes fill the south
-and east of the larger outline](runs/routed_lanes4.png)
-
-- At four lanes the rows came 22 to 24 cycles apart where the bench wants
-  words plus two. The generator now prepares the next row while the current
-  one issues, with four lanes only, and the two-lane netlist is release
-  1.4's (`scripts/netlist_digest.sh`).
-- The outline of the frozen RTL stays fixed (52.3% now), the channels are
-  60 um, a strip along the row buffers' south and east edges is held to 50%
-  during global placement, and the placer stops at 7% overflow.
-- Repair on global routes keeps every buffer, and the reroutes of the
-  repair stages pass overflow to the detailed router, at four lanes only,
-  after two runs stopped in the router (`GRT-0228`, `GRT-0116`).
-
-The figures below come from the 3babe30 build: a clone of commit 3babe30
-built with `make signoff-level LEVEL=riverain_ilu_lanes4 THREADS=7` in
-steps. Its route stages were restarted at `5_1_global_route` and
-`5_4_route_repair` after the router fixes of 5650f3e and c31d978, and after
-its first sign-off missed one endpoint by 2.4 ps, `5_8_setup_repair` was
-run on its routed database and the sign-off and the own checks were run
-again on the new final database (run record *Four-lane derivative*). The
-derivative has not had a release run from a fresh clone, so none of them is
-a release figure.
-
-`make views-lanes4` built the derivative's view set from the same database.
-`scripts/check_views.tcl` read it back with no failure (232 ports), and
-`scripts/time_views.tcl` timed it within 5 ps of sign-off in 7 of 9
-sessions. Shift setup differs by 35.2 ps at slow and 12.0 ps at typical on
-the path from `s_axi_aresetn` to `u_regfile/registers[100]`, which stays
-open (`signoff/pending`, `lanes4_views_timing`).
-
-| target | limit | four lanes | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, and `--release` passes | PASS: SIGNOFF PASS, 29 passed; no `--release` run yet | 3babe30 build |
-| throughput | at least 975 luma samples a lane per 1000 cycles | 995.75 (3,983 luma samples a kilocycle, 4 lanes) | 3babe30 build |
-| die | at most 3,411,956 um2 | 3,411,956 um2 (2262.24 x 1508.22 um) | 3babe30 build |
-| starting utilization | 52% of the core less the keep-out | 52.27% | `scripts/check_floorplan.py`, 3babe30 build |
-| placement density | under 70% in every 37.8 um bin | **open**: one bin at 70.1% (`signoff/pending`, `lanes4_bin_density`) | `scripts/check_floorplan.py`, 3babe30 build |
-| latency | at most 10 cycles | 8 cycles, with and without input starvation | `scripts/latency.sh`, 3babe30 build |
-| mean register arrival of `clk` at slow | 2.0 ns | 1.787 ns (typical 1.137, fast 0.767); tree stage estimate 1.932 ns | 3babe30 build |
-| port registers from the mean arrival | within 500 ps at every corner, 400 ps target | 0.285 ns worst | 3babe30 build |
-| clock-pin slew at typical | 150 ps | 100.86 ps worst | 3babe30 build |
-| skew between `clk` and `clk_ctrl` | 150 ps | **missed**: 0.176 ns at slow, 0.066 ns at fast (the trial layout of the annex RTL read 0.118 ns) | `scripts/clock_skew.tcl`, 3babe30 build |
-| power in the workload, typical corner | no limit; shares and energy per word | 149.16 mW: SRAMs 41.29 mW (28%), clock tree and gates 21.39 mW (14%), registers 45.69 mW (31%), logic 40.79 mW; 1.070 nJ an output word against 1.501 nJ for the released block (-29%) | 3babe30 build |
-| setup, 0.21 ns uncertainty | no negative slack | +0.133 ns at slow (typical +1.686, fast +2.356), shift +26.429 | 3babe30 build |
-| hold, 40 ps uncertainty | no negative slack | +0.125 ns slow, +0.072 typical, +0.033 fast | 3babe30 build |
-| max transition, capacitance, fanout | 1.2 ns and the Liberty limits, fanout 8 | no pin over | 3babe30 build |
-| hold buffers | under 8% of cell area | 0.09% (67 cells) | `scripts/hold_share.py`, 3babe30 build |
-| scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | `scripts/scan_shift.sh`, 3babe30 build |
-| unknown control outputs after reset | none | none in 400 cycles (final netlist) | `scripts/four_state.sh`, 3babe30 build |
-| static IR drop | 2% a rail | 0.14% (1.62 mV) at 149.16 mW | 3babe30 build |
-| DRC, LVS, antennas, equivalence | clean | clean (the SRAMs are black boxes to the deck) | 3babe30 build |
-| stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 200.1, all within 220 | `scripts/antenna_strict.sh`, 3babe30 build |
-| clock-gating checks at the gates and copies | no negative slack | +0.534 ns setup (slow, window gate copy 5), +0.361 ns hold (fast) | `make gate-enable`, 3babe30 build |
-| stale parasitics of the repair rounds | every warned net within its margin | 6 warned nets, none below its margin | `make stale-spef`, 3babe30 build |
-| cells | 64,000, synthesis at most 1.5 times that | 70,757 logic cells (81,147 with buffers and ties), over the 64,000 but within sign-off's 1.5 times, so `size` passes; 95,256 placed | 3babe30 build |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass, one survivor (the released block's) | 3babe30 build |
+holds a strip along the north edge east of the row buffers to 55% and stops
+at 7% overflow (run record *Resampling against the H.264 SVC annex*,
+section *Placement density of the released block*).
 
 ## Release
 
-The next release carries the annex changes on all three levels, and is in
-progress: the RTL on main has had a trial layout only (section *Resampling
-against the annex*). Release 1.5, the four-lane derivative of the RTL
-before those changes, was not signed off (section *Release 1.5*). Release
-1.4 remains the delivered release.
-
-Release 1.4 is built from commit 0d7444c. Both revisions are signed off:
-one `make signoff` in a fresh clone of that commit, left untouched while it
-ran, gave SIGNOFF PASS on both levels with every own check passing, `make
-views` built both view sets and passed their read-back and timing at every
-corner and mode, and `signoff run ... --release` passed on each level. Later commits
-change records and documents only. Release 1.3 stays buildable from
-2caef5e, release 1.2 from f37a2ec, release 1.1 from a156357 (its records
-are at acdf994), and release 1.0 from acd7665. A checkout of this
-repository holds no release tags, so the table names commits.
+Release 1.6 is built from commit 5488ea8, in one clone, with each level
+built by `make signoff-level` (run record *Releases*, section *Release
+1.6*). Later commits add tests, documents and records only. The bench run by
+the release build's sign-off is that of 5488ea8. The tests added at 31c62ae
+were run with `signoff run ... --only lock,design,bench,coverage,mutants`
+at both lane counts on the same RTL, and passed with the same coverage and
+mutant figures. `signoff run ... --release` was not run, since the
+utilization rows stay open in `signoff/pending`. Release 1.4 stays
+buildable from 0d7444c, release 1.3 from 2caef5e, release 1.2 from f37a2ec,
+release 1.1 from a156357 (its records are at acdf994), and release 1.0 from
+acd7665. A checkout of this repository holds no release tags, so the table
+names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
-| next (in progress) | be87b2e | `riverain_ilu` | base, indoor part | **not signed off**: trial layout of a9a58e6 (before the fetch limit) passed timing, DRC, LVS and equivalence, but missed the clock skew (0.159 ns), the stale-parasitics report and the port target of 400 ps; its bench was the old one | clone of a9a58e6, `make signoff` (run record *Resampling against the H.264 SVC annex*) |
-| next (in progress) | be87b2e | `riverain_ilu_eco` | outdoor part | **not built**: the change left 15 pins over its target on the trial base | the same clone |
-| next (in progress) | be87b2e | `riverain_ilu_lanes4` | four-lane derivative | **not signed off**: trial layout of a9a58e6 passed timing (+0.089 ns), DRC, LVS and equivalence, but had 4 pins at up to 1.23 ns against 1.2 ns at slow and one bin at 70.7%; its bench was the old one | the same clone |
-| 1.5 (in progress) | 3babe30 | `riverain_ilu` | base, indoor part | release 1.4's netlist (digest equal in `make ci` at f7e1ede) and placement (equal at 690f02d); not routed or signed off again in 1.5 | CI clone; `make place` of 690f02d |
-| 1.5 (in progress) | 3babe30 | `riverain_ilu_eco` | outdoor part | built on the base as in 1.4; not rebuilt in 1.5 | none |
-| 1.5 (in progress) | 3babe30 | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (29 passed), but three own checks open (one bin at 70.1%, `clk`/`clk_ctrl` skew 0.176 ns at slow, views' shift setup 35 ps from sign-off); no release run, no `--release` run | 3babe30 build in a clone, built in steps (section *Release 1.5*) |
-| 1.4 | 0d7444c | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 104.81 mW, mean `clk` arrival 1.720 ns | fresh clone, `make signoff`, `make views`; `--release` on its databases |
+| 1.6 | 5488ea8 | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 105.24 mW; starting utilization 53.67% against 52% (`lanes2_utilization`) | clone, `make signoff-level`, restarted at `5_4_route_repair`; `make views-base` |
+| 1.6 | 5488ea8 | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes (the floorplan check once run again with the pending row of c19fa4a), views pass, 105.31 mW; starting utilization as the base | the same clone; `make signoff-eco`, `make views-outdoor` |
+| 1.6 | 5488ea8 | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (28 passed), views pass, but the skew between the clocks missed (0.180 ns at slow, `lanes4_clock_skew`) and the starting utilization is 53.71% (`lanes4_utilization`) | the same clone; `make signoff-level`, `make views-lanes4` |
+| 1.5 | 3babe30 | `riverain_ilu_lanes4` | four-lane derivative | **not signed off**: SIGNOFF PASS (29 passed), but three own checks open (one bin at 70.1%, clock skew 0.176 ns at slow, views' shift setup 35 ps from sign-off) | 3babe30 build in a clone, built in steps |
+| 1.4 | 0d7444c | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 104.81 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
 | 1.4 | 0d7444c | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed), `--release` passes (31 passed), every own check passes, views pass, 104.89 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
-| 1.3 | 2caef5e | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, views pass, 105.43 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
-| 1.3 | 2caef5e | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed), `--release` passes (31 passed), every own check passes, views pass, 105.50 mW | fresh clone, `make signoff`, `make views`; `--release` on its databases |
-| 1.2 | f37a2ec | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), `--release` passes (30 passed), every own check passes, 105.43 mW | clean checkout, `make signoff`; `--release` on its databases |
-| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | **not signed off**: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow, the best of three passes; no `--release` run | clean checkout, `make signoff`; `--release` on its databases |
-| 1.1 | a156357 (records acdf994) | `riverain_ilu` | base, indoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes, 125.56 mW | clean checkout, `make signoff` |
-| 1.1 | a156357 (records acdf994) | `riverain_ilu_eco` | outdoor part | signed off: SIGNOFF PASS, `--release` passes, every own check passes | clean checkout, `make signoff` |
-| 1.0 | acd7665 | `riverain_ilu` | base, indoor part | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical | clean checkout, `make signoff`, 5b017fa |
-| 1.0 | acd7665 | `riverain_ilu_eco` | outdoor part | signed off on that base | clean checkout, `make signoff-eco`, f5a2d29 |
+| 1.3 | 2caef5e | both | base and outdoor | **signed off**: SIGNOFF PASS, `--release` passes, every own check passes, views pass | fresh clone, `make signoff`, `make views` |
+| 1.2 | f37a2ec | `riverain_ilu` | base | **signed off** | clean checkout, `make signoff` |
+| 1.2 | f37a2ec | `riverain_ilu_eco` | outdoor part | **not signed off**: two pins at 0.8079 and 0.8051 ns against 0.8 ns at slow | clean checkout, `make signoff` |
+| 1.1 | a156357 (records acdf994) | both | base and outdoor | signed off | clean checkout, `make signoff` |
+| 1.0 | acd7665 | `riverain_ilu` | base | not signed off: clock-pin slew 150.08 ps against 150 ps on one pin at typical | clean checkout, `make signoff` |
+| 1.0 | acd7665 | `riverain_ilu_eco` | outdoor part | signed off on that base | clean checkout, `make signoff-eco` |
 
 Release 1.1 does not meet release 1.2's power goal (110 mW), which the
 locked limits now hold, so a checkout of a156357 judged by the current
 limits would not pass `power_mw`.
 
-The hand-off views of both revisions are built by `make views` (GDS, LEF,
+In the release build the `lock` group reads not applicable, because the
+clone had no lock folder beside it. The same group passed (2 of 2) in the
+run at 31c62ae on this checkout.
+
+The hand-off views of every level are built by `make views` (GDS, LEF,
 Liberty at slow, typical and fast, netlist, SPEF, and an SDC for each mode
 and corner), read back by `scripts/check_views.tcl` and timed by
 `scripts/time_views.tcl` against the sign-off run of the same revision;
 `doc/integration.rst` tells the chip team which set belongs to which part.
-For release 1.4 both sets were built in the fresh clone, read back without a
-failure (247 passes each), and timed within 5 ps of sign-off in all nine
-sessions of each set (`func`, `shift` and the port arcs at slow, typical
-and fast).
-The four-lane derivative's view set (`make views-lanes4`) is described in
-section *Release 1.5*.
+For release 1.6 the three sets were built in the release build's clone,
+read back without a failure (232 signal ports each), and timed within 5 ps
+of sign-off in all nine sessions of each set (`func`, `shift` and the port
+arcs at slow, typical and fast). The four-lane set's shift setup at slow,
+35 ps off in release 1.5, is 26.7435 ns in both.
 
 ## State of the work
 
 Done: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`, rows 23 to 61 from the reviews of the
-clock-tree plans and of releases 1.1 to 1.3, and from the trials of release
-1.4), the integration notes
+review table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the Python reference model with its stream and
 window checks, the full RTL (frozen, then changed for the annex's rules),
-the self-checking testbench (12 runs, every output word checked), the constraints for `func` and `shift`, the flow
-from synthesis through scan stitching, the project's own clock trees,
-routing, three rounds of repair on extracted wires, a last setup repair by
-resizing, and the GDS, the outdoor change in `eco/` with its last stage on
-extracted wires, the hand-off views of
-both revisions with their read-back and timing checks, and the project's own
-checks.
+the self-checking testbench (12 runs, every output word checked), the
+constraints for `func` and `shift`, the flow from synthesis through scan
+stitching, the project's own clock trees, routing, three rounds of repair
+on extracted wires, a last setup repair by resizing, and the GDS, the
+outdoor change in `eco/` with its last stage on extracted wires, the
+hand-off views of every level with their read-back and timing checks, and
+the project's own checks. What each release added is in the run record
+*Releases*.
 
-Release 1.2 replaced the tree builder's clock tree (1,478 `sg13g2_buf_16`,
-35.15 mW) with the project's own (run record *Clock trees of release 1.2*),
-moved the clock pins to the west end of the east region, held `rst_n` at 1
-in the shift constraints in place of excepting it, and fixed the Liberty
-views, whose clock-to-output arcs counted the SDC's 20 fF output load twice
-(79 to 92 ps at slow).
-
-Release 1.3 traced the outdoor change's transition misses of release 1.2 to
-nets routed two to five times their pin span around the SRAMs, which the
-placement estimate misses, and gave the change a last stage on its own
-extracted wires (run record *Releases*, section *Release 1.3*). The view
-SDCs now come one per mode and corner with the budgets counted from the
-mean arrival, a report shows that the stale parasitics of the first routed
-repair round cannot hide a miss (run record *Stale parasitics in the first
-repair round*), and the repair stages share their reroute steps
-(`flow/reroute.tcl`).
-
-Release 1.4 copies every clock gate whose registers spread over more than
-600 um, one copy for each region (`flow/gate_clones.tcl`), groups the
-ungated registers and the trunk by region, puts long clock wires on even
-repeater chains, and caps the pin buffers at the port's fanout (run record
-*Clock trees of release 1.4*). `make gate-enable` checks that every copy
-takes its gate's enable sources and lists sign-off's slack at every gate's
-enables. The routed trials of the new tree led to three changes of the
-flow: the route repair rounds keep every buffer, the flow's constraints time
-no setup from `scan_en` and `test_mode` once the tree is built, and chains
-of single-load buffers are removed after setup repair (run record
-*Releases*, section *Release 1.4*). A net whose pins changed since an
-extraction is now estimated on placement beside the extracted wires of the
-rest.
-
-Release 1.5 adds the four-lane derivative as a third level. The lane count
-comes from a define that each level's design description sets, and the
-released block's netlist is held to release 1.4's digest. At four lanes the
-generator prepares the next row while the current one issues, the outline
-stays at the one frozen with the RTL, the channels are 60 um, global
-placement holds a strip along the row buffers to 50% and stops at 7%
-overflow, repair on global routes keeps every buffer, reroutes pass overflow
-to the detailed router, and a second setup repair works on the first one's
-extraction (run record *Four-lane derivative*). The plan's new section was
-reviewed (design review, rows 62 to 73).
-
-Resampling against the annex (section of that name) brings three of the
-block's rules to the annex and mends STATUS and the row time of narrow
-crops. It adds `CONFIG` bits 3 and 11, three model cases and one bench run,
-and the design review's rows 74 to 79.
+Release 1.6 mends the five misses of the trial layout of the annex RTL
+(run record *Releases*, section *Release 1.6*): the `clk_ctrl` chain stops
+0.3 ns ahead of `clk`, route repair gives a transfer register its own clock
+buffer only where that brings its worst pair closer, logs those registers
+one to a line, repairs slew to 30% under the limit, and the outdoor change
+sets its parasitics source before its last `repair_design`. The release
+build found two more faults: the map column count missed the clock by
+0.6 ns (registered in 7ce4456) and the first route repair round could stop
+on `EST-0104` (5488ea8). The bench gained a narrow crop's row time and a
+picture's end at edges 1 and 2 of a core reset (31c62ae).
 
 Open:
 
-- The RTL on main (be87b2e) is not signed off, and no release has it. Its
-  trial layout (a9a58e6, before the fetch limit) missed three of the
-  project's checks on the released block: the skew between the clocks
-  (0.159 ns against 150 ps), the stale-parasitics report's reading of a
-  moved clock pin, and the outdoor change, which left 15 pins over its
-  target (run record *Resampling against the H.264 SVC annex*, section
-  *Trial layout*). Its port registers sit 0.409 ns from the mean arrival,
-  over the release target of 400 ps.
+- The starting utilization of both outlines is over 52% (53.67% and
+  53.71%; `lanes2_utilization`, `lanes2_eco_utilization`,
+  `lanes4_utilization`). The locked die goals hold the outlines that the
+  52% rule gave with the frozen RTL, and the annex RTL needs about
+  2,808,556 um2 at two lanes for 52%, so the goals and the rule cannot both
+  be met.
 - The annex's construction of intra samples in non-intra macroblocks needs
-  about 13 row buffers where the requirements fix eight (design review, rows
-  75 and 76).
-- The starting utilization of both outlines is over 52% (`lanes2_utilization`,
-  `lanes4_utilization`), because the locked die goals keep the frozen
-  outlines.
-- The four-lane derivative is not signed off. Its trial layout (a9a58e6)
-  had 4 pins over the 1.2 ns transition limit at slow (`lanes4_slew`) and
-  one bin at 70.7% (`lanes4_bin_density`, 8 bins at 75.2% in the placement
-  of `make ci` at be87b2e), and its views were last built at 3babe30
-  (`lanes4_views_timing`).
-
-The released block and its outdoor revision are release 1.4's.
+  about 13 row buffers where the requirements fix eight (design review,
+  rows 75 and 76).
+- The four-lane derivative missed the skew between the clocks at one
+  transfer pair (0.180 ns against 150 ps at slow, `lanes4_clock_skew`).
+- Mutants 21 and 26 survive at both lane counts (below).
+- `signoff run ... --release` was not run on release 1.6, since the rows
+  above stay open.
 
 Known weaknesses:
 
@@ -393,11 +250,24 @@ Known weaknesses:
 - One transcription of the annex adds the bottom field flag to the row
   before the vertical position of a bottom field is computed. The reference
   software and the block do not. The official text was not read.
-- Two more mutants survive at both lane counts: the luma scale of the setup
-  step that finds a row's last macroblock column (mutant 21, which swaps in
-  the nearly equal chroma scale) and the intra flag of map slot 3 in the
-  reference flag (mutant 26). Neither has a test yet.
-- One mutant survives: the clamp of the luma reference row at the bottom of
+- Two more mutants survive at both lane counts, and no test at the ports
+  was found that sees them. Mutant 21 gives the setup step that finds a
+  row's last macroblock column the chroma scale, which differs from the
+  luma scale only in rounding above level 3. A sweep moved the reached
+  column by at most one, and simulations of those cases (816 to 1280 with
+  an output of 64 at a left offset of 8, and 400 to 768 with an output of
+  592) at both lane counts gave the same output values and timing and the
+  same base transfers, with only the mode-word transfers a few cycles
+  apart, whose timing the interface leaves free. Mutant 26 forces the intra
+  flag of map slot 3 of the left column in the reference flag. That slot is
+  the reference only when the luma reference row lies at least 18 rows
+  below twice the chroma reference row, and a sweep of base heights 32 to
+  992, every scaled height and phase, both picture structures and both
+  level settings found no output row where the rules allow it. Both
+  findings rest on these sweeps, not on a proof. The narrow crop of
+  `test=ratio15` (`crop_narrow`) is the configuration where mutant 21 is
+  active.
+- Mutant 0 survives too: the clamp of the luma reference row at the bottom of
   the picture (`rtl/ilu_position.sv`, `value >= rows` in `clamp_row`). A scan
   of every legal height, ratio and field parity with the plan's formulas shows
   that the reference row stays inside the picture within the scaled region,
@@ -408,8 +278,8 @@ Known weaknesses:
   slang's locals and reorders Yosys's wires, and ABC then maps the released
   level differently. The four-lane logic therefore sits at the end of the
   module, and `scripts/netlist_digest.sh` holds the two-lane netlist to the
-  digest recorded in `runs/base_netlist.sha256` (now that of 506fefd's RTL)
-  in `make ci` and `make signoff`. The annex changes moved that digest.
+  digest recorded in `runs/base_netlist.sha256` (now that of 7ce4456's RTL)
+  in `make ci` and `make signoff`. The annex changes and 7ce4456 moved that digest.
 - The four-lane section of `rtl/ilu_position.sv` repeats the two-lane row
   engine, fetcher, readiness and release blocks with its changes (the
   `duplicates` tool lists 31 shared runs), because the two-lane blocks must
@@ -424,20 +294,19 @@ Known weaknesses:
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
-  (`scripts/antenna_strict.sh`) is run on both GDS by `make signoff` (at
-  0d7444c 8 markers on each GDS, worst ratio 204.2, within 220).
+  (`scripts/antenna_strict.sh`) is run on both GDS by `make signoff` (release 1.6 in the table above).
   The rise from 30 to 60 markers at release 1.1 was not traced.
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
 - The release run printed under drc that the kit's extra rules were not run
   on a release of over 10,000 cells. drc passed.
-- The tree is balanced on placement estimates. On the routed wires of the
-  first routed run its `clk` arrivals at slow spread 0.70 ns against 0.28 ns
-  estimated, and `clk_ctrl` came out 0.21 ns later than estimated, which the
-  0.2 ns lead of `CTS_CTRL_LEAD` was meant to absorb. In release 1.3
-  `clk_ctrl` came out 0.116 ns late on routed wires and route repair gave
-  32 early `clk` transfer registers a buffer of their own. In release 1.4
-  it came out 0.042 ns ahead and no register needed one.
+- The tree is balanced on placement estimates. On routed wires `clk_ctrl`
+  came out later against `clk` than estimated by 0.16 to 0.39 ns across
+  releases 1.3, 1.4 and the trial of the annex RTL, which the 0.3 ns lead
+  of `CTS_CTRL_LEAD` now absorbs. In release 1.6 it came out 0.073 ns late
+  on the released block, and route repair gave 23 early registers a clock
+  buffer of their own, and 0.123 ns ahead at four lanes, where it added
+  one balance buffer and gave 18 registers their own.
 - Route repair's rounds time the nets they change on estimates and lost
   about 0.2 ns each on the nets they rerouted. The last setup repair keeps
   0.3 ns of margin for that.
@@ -459,25 +328,27 @@ Known weaknesses:
   difference is the placement estimate of the clock wires (run record *Tree
   estimate and worst paths of release 1.4*), so trials judged on it carry
   that offset.
-- Release 1.4's worst setup paths run from the window's stage 3 row
-  registers to its tap registers through copies of different gates, whose
-  clock paths part at the `clk` port, so OCV takes 0.178 ns on 1.8 ns of
-  clock path. The data path leaves 0.241 ns at zero skew.
+- The released block's worst setup path runs from the window's stage 3
+  row registers to its tap registers (`stage3_row[23]` to
+  `luma_taps[140]`, +0.141 ns in release 1.6), through copies of different
+  gates, whose clock paths part at the `clk` port, so OCV takes part of
+  the clock path.
 - `scan_en`'s edges between shift and capture are timed in no mode, since
   both sign-off modes hold it constant, and the scan-shift simulation has
   no delays (design review, row 54).
-- The four-lane placement's worst bin sits within about a point of 70% and
-  moves by that much between RTL versions and thread counts (69.0% at 4
-  threads and 70.1% at 7 on nearly the same netlist), so the density row
-  may close or reopen with small changes.
+- The four-lane placement's worst bin sits within about a point of 70%
+  and moves by that much between RTL versions (69.2% in release 1.6, 70.7%
+  on the trial of the annex RTL), so the density row may reopen with small
+  changes.
 - At four lanes the reroutes of the repair stages pass global-route overflow
   to the detailed router. It routed the overflowed nets to no violation in
   both four-lane builds, and sign-off's DRC judges the result, but the
   overflow itself is not reported by the flow.
-- The four-lane figures come from builds made in steps (restarted at
-  `5_1_global_route` and `5_4_route_repair` after the router fixes, and the
-  second setup repair run on the routed database), not from one `make
-  signoff` in a fresh clone.
+- Release 1.6 was built in one clone, but not in one command left
+  untouched: the released block's routing was restarted at
+  `5_4_route_repair` after 5488ea8, and later commits (b73b1dc, 6e4337a,
+  f152d53, 5488ea8) were pulled into the clone before the stages that
+  read their files ran (run record *Releases*, section *Release 1.6*).
 - On the four-lane derivative the worst setup paths lose 0.34 to 0.61 ns to
   skew between copies of the window's stage 3 and output gates, more than on
   the released block.
@@ -485,6 +356,13 @@ Known weaknesses:
   placement estimates. Timing them on global routes stopped on saved routes
   that miss moved pins (`RSZ-0074`), so the last stage mends what the
   estimate misses.
+- The map fetcher reads one column that no tap uses when a row's last
+  window lies in one macroblock column (plan, section *Streams*). It costs
+  four map reads per row, and the bench's row time checks pass with it.
+- The four-lane derivative's tree left one transfer pair 0.180 ns apart
+  at slow (`signoff/pending`, `lanes4_clock_skew`). `registers[84]` of the
+  register file had been given a clock buffer of its own in the first
+  route repair round, and the pair was not traced further.
 
 ## Building and testing
 
@@ -499,7 +377,8 @@ the flow through detailed placement (`make place`), the comparison of the
 released block's netlist with the recorded digest (`scripts/netlist_digest.sh`),
 the early sign-off run on the placed database, the floorplan and chain
 check (`scripts/check_floorplan.py`), the latency check and the four-state
-check. It took 17 minutes 32 seconds on 15 cores at b922d08, through `.ci/run`.
+check. It took 20 minutes 35 seconds on 15 cores at 51e6ac7, through `.ci/run`,
+while the release build's view and antenna runs shared the machine.
 
 `make signoff` builds both levels side by side, each with `make
 signoff-level LEVEL=...`, which rebuilds everything from synthesis to the
