@@ -127,8 +127,8 @@ build's second and third route repair rounds ran with the script of
        rebuilt, levels, faults, record``
      - frozen macros and grid, clock skew (110 ps slow, 69 ps fast), hold
        buffers 0.21%, gate copies and their enables, scan shift 8 of 8,
-       four-state, latency 9 cycles: pass. The stricter antenna deck was
-       still running when this record was written. The floorplan
+       four-state, latency 9 cycles, stricter antenna deck (16 markers,
+       worst ratio 204.5, all within 220): pass. The floorplan
        check failed in the build, because ``signoff/pending`` had no row
        under the outdoor folder's own key for the base's utilization, and
        passed when run again on the same databases after c19fa4a added it
@@ -138,8 +138,8 @@ build's second and third route repair rounds ran with the script of
      - floorplan and chains (utilization open, worst bin 69.2%), hold
        buffers 0.08%, gate copies and their enables, stale parasitics (6
        warned nets, none below its margin), scan shift 8 of 8, four-state,
-       latency 8 cycles: pass. The stricter antenna deck was still running
-       when this record was written. Clock skew failed::
+       latency 8 cycles, stricter antenna deck (8 markers, worst ratio
+       200.1, all within 220): pass. Clock skew failed::
 
            clock_skew: worst pair -0.180 ns, u_regfile/registers[84]$_SDFFE_PN0P_ to u_position/busy$_SDFFE_PP0P_
            FAIL  clock_skew: -0.180 ns between clk and clk_ctrl at slow, over 0.150 ns
@@ -201,6 +201,10 @@ resized and 29 moved in the first round, 11, 13 and 2 in the second, and 2
 added in the first transition pass, which mended the 5 pins over the
 0.76 ns target that the rounds left. The second pass found none. Setup
 ended at +0.229 ns and hold at +0.050 ns (fast).
+
+``make signoff-level`` therefore ended with ``signoff riverain_ilu:
+failed`` (the outdoor floorplan check) and ``signoff riverain_ilu_lanes4:
+failed`` (the clock skew).
 
 Not checked
 ~~~~~~~~~~~

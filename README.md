@@ -57,7 +57,7 @@ record *Releases*.
 | clock-pin slew at typical | 150 ps | 100.64 ps | 100.64 ps | 100.46 ps |
 | fanout, antennas | 8, clocks too; the kit's rules | no pin over, no net over | no pin over, no net over | no pin over, no net over |
 | DRC, LVS, equivalence | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 may stand | 16 markers, worst ratio 204.5, all within 220 | running when this page was written, not read | running when this page was written, not read |
+| stricter antenna deck | ratio 200, up to 220 may stand | 16 markers, worst ratio 204.5, all within 220 | 16 markers, worst ratio 204.5, all within 220 | 8 markers, worst ratio 200.1, all within 220 |
 | hold buffers | under 8% of cell area | 0.11% (57 cells) | 0.21% (114 cells) | 0.08% (64 cells) |
 | skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 106 ps slow, 70 ps fast | 110 ps slow, 69 ps fast | **missed**: 180 ps slow (`lanes4_clock_skew`), 61 ps fast |
 | stale parasitics of the repair rounds | every warned net within its margin | 12 warned nets, none below its margin | not run | 6 warned nets, none below its margin |
@@ -127,7 +127,7 @@ memories are decided.
 | model against a separate implementation of the annex's rules | 0 of 15,399,709 residual and 8,749,249 texture samples differ (texture whose taps leave intra macroblocks not compared) | model cross-check, 1,206 random pictures |
 | model cases on the RTL | 15 of 15 at two and four lanes | case runner, 506fefd |
 | bench | 12 of 12 runs at two and four lanes; each of the three tests of the run `test=annex` fails on the RTL of e9c1eca | sign-off of the release build, 5488ea8 |
-| `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of 51e6ac7 |
+| `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of 711b5b8 |
 
 ## RTL freeze
 
@@ -377,8 +377,9 @@ the flow through detailed placement (`make place`), the comparison of the
 released block's netlist with the recorded digest (`scripts/netlist_digest.sh`),
 the early sign-off run on the placed database, the floorplan and chain
 check (`scripts/check_floorplan.py`), the latency check and the four-state
-check. It took 20 minutes 35 seconds on 15 cores at 51e6ac7, through `.ci/run`,
-while the release build's view and antenna runs shared the machine.
+check. It took 13 minutes 24 seconds on 15 cores at 711b5b8, through
+`.ci/run`, while two antenna deck runs of the release build shared the
+machine.
 
 `make signoff` builds both levels side by side, each with `make
 signoff-level LEVEL=...`, which rebuilds everything from synthesis to the
