@@ -4,7 +4,8 @@ Riverain-ILU plan
 Riverain-ILU is the inter-layer upsampler of the camera encoder's spatial
 enhancement layer. It resamples one base-layer picture at a time to the
 enhancement resolution, at ratios from 1.5 to 2 in each direction, following
-the spatial-scalability resampling of the H.264 SVC annex. Intra macroblocks
+the spatial-scalability resampling of the H.264 SVC annex, except for the
+texture samples that *Substitution* names. Intra macroblocks
 take the 4-tap texture filter on luma and the bilinear filter on chroma. All
 other macroblocks take bilinear residual upsampling. The block delivers four
 luma samples and one Cb and one Cr sample per ``clk`` cycle at 140 MHz.
@@ -186,7 +187,13 @@ Texture samples
   column index nearest to ``j`` for which tap ``(ih, j')`` does, ties going to
   the index nearer the reference tap. At a corner, a diagonal neighbour that
   is not intra takes the reference macroblock's sample next to it even when
-  both side neighbours are intra.
+  both side neighbours are intra. The annex first constructs the samples of
+  every macroblock that is not intra, and under
+  ``constrained_intra_resampling_flag`` of every other slice, from their intra
+  neighbours. The block does not, because that needs more base rows than the
+  eight row buffers hold, so a texture sample whose taps reach a macroblock
+  that is not intra differs from the annex. The block has no slice input and
+  treats the picture as one slice.
 
 Residual samples
   Only the centre taps carry weight, rows ``a = ih`` and ``b = ih + 1`` and
