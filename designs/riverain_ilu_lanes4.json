@@ -13,6 +13,7 @@
     "rtl/ilu_divider.sv",
     "rtl/ilu_luma_decision.sv",
     "rtl/ilu_chroma_decision.sv",
+    "rtl/ilu_macroblock_kind.sv",
     "rtl/ilu_position.sv",
     "rtl/ilu_window.sv",
     "rtl/ilu_luma_coefficients.sv",

@@ -14,7 +14,7 @@ module ilu_chroma_decision
   input  logic            in_region,
   input  logic            aborting,
   input  logic            constrained_intra,
-  input  logic [1:0]      reference_intra,
+  input  logic            intra_bl,
   input  logic [1:0][1:0] rows_in_macroblock,
   input  logic [1:0][1:0] rows_in_block,
   input  logic [1:0][1:0] tap_intra,
@@ -27,8 +27,10 @@ module ilu_chroma_decision
   logic [1:0] column_member;
 
   // reference tap is (0, 0), so tap column 0 picks the macroblock
-  assign side    = column_side[0];
-  assign texture = reference_intra[side];
+  assign side = column_side[0];
+
+  // kind of the enhancement macroblock
+  assign texture = intra_bl;
 
   assign row_member = rows_in_macroblock[side];
 

@@ -14,7 +14,7 @@ module ilu_luma_decision
   input  logic            in_region,
   input  logic            aborting,
   input  logic            constrained_intra,
-  input  logic [1:0]      reference_intra,
+  input  logic            intra_bl,
   input  logic [1:0]      reference_transform8x8,
   input  logic [1:0]      lower_transform8x8,
   input  logic [1:0][3:0] rows_in_macroblock,
@@ -51,8 +51,10 @@ module ilu_luma_decision
   logic [3:0] columns_in_macroblock;
 
   // reference macroblock by the side of tap column 1
-  assign side    = column_side[1];
-  assign texture = reference_intra[side];
+  assign side = column_side[1];
+
+  // kind of the enhancement macroblock
+  assign texture = intra_bl;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin

@@ -67,6 +67,7 @@ module ilu_position
     logic [1:0]      chroma_pair;
     logic [1:0]      chroma_frame_row;
     logic [1:0]      chroma_frame_block;
+    logic            macroblock_start;
   } row_record_t;
 
   // one slot of the front pipeline
@@ -271,7 +272,7 @@ module ilu_position
   logic [27:0] add_y_chroma;
   logic [27:0] add_quotient;
 
-  // steps 0..7 divide, 8..17 multiply and accumulate
+  // steps 0..7 divide, 8..19 multiply and accumulate
   localparam logic [4:0] STEP_LUMA_LANES     = 5'd8;
   localparam logic [4:0] STEP_CHROMA_LANES   = 5'd9;
   localparam logic [4:0] STEP_LUMA_ROWS      = 5'd10;
@@ -282,7 +283,9 @@ module ilu_position
   localparam logic [4:0] STEP_REWIND_TO_EVEN = 5'd15;
   localparam logic [4:0] STEP_LUMA_LAST      = 5'd16;
   localparam logic [4:0] STEP_CHROMA_LAST    = 5'd17;
-  localparam logic [4:0] STEP_FINISHED       = 5'd18;
+  localparam logic [4:0] STEP_POINT_COLUMN   = 5'd18;
+  localparam logic [4:0] STEP_POINT_ROW      = 5'd19;
+  localparam logic [4:0] STEP_FINISHED       = 5'd20;
 
   // division operands
   logic [9:0]  divide_reference;
@@ -369,10 +372,12 @@ module ilu_position
   logic [27:0]        mac_scale;
   logic [3:0]         mac_delta;
   logic               mac_with_base;
+  logic               mac_point;
 
   always_comb begin
     mac_delta      = 4'd8;
     mac_with_base  = 1'b0;
+    mac_point      = 1'b0;
     mac_scale      = scale_x;
     mac_multiplier = $signed({1'b0, picture.left_offset}) - $signed({11'd0, setup_lane});
     add_quotient   = add_x;
@@ -427,13 +432,28 @@ module ilu_position
         mac_multiplier = {2'b00, picture.left_offset[11:1]} - ({2'b00, picture.out_width[11:1]} - 13'd2);
         add_quotient   = add_x_chroma;
       end
+      // point 1 of the first enhancement macroblock column and row
+      STEP_POINT_COLUMN: begin
+        mac_point      = 1'b1;
+        mac_multiplier = {1'b0, picture.left_offset} - 13'd1;
+      end
+      STEP_POINT_ROW: begin
+        mac_point      = 1'b1;
+        mac_scale      = scale_y;
+        mac_multiplier = {1'b0, luma_top} - 13'd1;
+      end
       default: begin
         mac_scale      = scale_x_chroma;
         mac_multiplier = {2'b00, picture.out_width[11:1]} - 13'd1;
       end
     endcase
-    mac_base = mac_with_base ? $signed({3'b000, add_quotient}) + (31'sd1 <<< 23) - $signed({3'b000, mac_delta, 24'd0})
-                             : 31'sd0;
+    if (mac_with_base) begin
+      mac_base = $signed({3'b000, add_quotient}) + (31'sd1 <<< 23) - $signed({3'b000, mac_delta, 24'd0});
+    end else if (mac_point) begin
+      mac_base = 31'sd1 <<< 27;
+    end else begin
+      mac_base = 31'sd0;
+    end
   end
 
   // accumulator with a split add, low half then high half
@@ -688,6 +708,7 @@ module ilu_position
   logic        queue_valid;
   logic [6:0]  queue_base;
   logic [6:0]  queue_release;
+  logic        queue_kind_start;
 
   logic        take_next_row;
   logic        fetch_take_row;
@@ -849,6 +870,49 @@ module ilu_position
     end
   end
 
+  // enhancement macroblock kinds
+  logic       kind_next_row;
+  logic [5:0] kind_first_row;
+  logic [5:0] kind_last_row;
+  logic       kind_write;
+  logic [5:0] kind_write_column;
+  logic       kind_write_flag;
+  logic       kind_take;
+  logic       kind_next_column;
+  logic       kind_rewind;
+  logic       kind_from_capture;
+  logic       kind_intra_bl;
+  logic       macroblock_start;
+  logic [6:0] map_need;
+  logic       kind_pending;
+  logic       kind_ready;
+  logic [1:0] kind_first_slot;
+  logic [1:0] kind_last_slot;
+  logic [6:0] kind_need;
+  logic       kind_request;
+  logic [5:0] kind_column;
+  logic       kind_second;
+  logic [2:0] kind_issued;
+  logic       kind_response;
+  logic [5:0] kind_fill_column;
+  logic       kind_fill_second;
+  logic       kind_first_flag;
+
+  assign macroblock_start = row_count[3:0] == 4'd0;
+  assign kind_next_row    = row_phase == ROW_WRITE && macroblock_start;
+
+  // The first row of a macroblock row also needs the map row of its last point row.
+  always_comb begin
+    if (field_picture) begin
+      map_need = {1'b0, mb_high} + 7'd1;
+    end else begin
+      map_need = {1'b0, pair_high, 1'b0} + 7'd2;
+    end
+    if (macroblock_start && {1'b0, kind_last_row} >= map_need) begin
+      map_need = {1'b0, kind_last_row} + 7'd1;
+    end
+  end
+
   // record written at the end of the row engine sequence
   logic record_clk;
 
@@ -867,6 +931,7 @@ module ilu_position
     next_row.chroma_phase_y <= chroma_y_high[11:8];
     next_row.luma_in_rows   <= luma_in_rows;
     next_row.chroma_in_rows <= chroma_in_rows;
+    next_row.macroblock_start <= macroblock_start;
     for (int i = 0; i < 4; i++) begin
       next_row.luma_pair[i]        <= luma_tap_row[i][9:5] != pair_low;
       next_row.luma_frame_row[i]   <= luma_tap_row[i][4];
@@ -882,11 +947,11 @@ module ilu_position
     next_luma_last        <= luma_tap_row[3];
     next_chroma_last      <= chroma_tap_row[1];
     queue_base            <= {1'b0, pair_low, 1'b0};
+    queue_kind_start      <= macroblock_start;
+    next_map_need         <= map_need;
     if (field_picture) begin
-      next_map_need <= {1'b0, mb_high} + 7'd1;
       queue_release <= {1'b0, mb_low};
     end else begin
-      next_map_need <= {1'b0, pair_high, 1'b0} + 7'd2;
       queue_release <= {1'b0, pair_low, 1'b0};
     end
   end
@@ -1466,9 +1531,84 @@ module ilu_position
   logic [1:0] final_ticks;
   logic       fetch_begin;
 
-  assign fetch_take_row = state == PICTURE_RUN && !aborting && !fetch_active && queue_valid;
+  assign fetch_take_row = state == PICTURE_RUN && !aborting && !fetch_active && queue_valid
+                       && (!queue_kind_start || kind_ready);
   assign fetch_begin    = fetch_active && !fetch_release_pending && !fetch_requesting && !aborting
                        && slot_write - slot_read < 3'd4 && map_rows_written >= fetch_need;
+
+  // Kind pass
+  // The point rows of the next macroblock row are read in every map column
+  // once the decisions have taken the current one's kinds, in cycles that the
+  // slot reads leave free. The walker has then moved on to the next macroblock
+  // row, whose map rows the releases up to its first output row keep. The
+  // fetcher takes that output row only after the pass, so the row's slot
+  // responses follow the pass's and its kinds are complete when its first
+  // word is decided.
+  assign kind_request  = kind_pending && !aborting && !fetch_requesting && map_rows_written >= kind_need;
+  assign kind_response = map_read_valid && kind_issued[2];
+
+  // step through the map columns, upper point row first
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      kind_pending <= 1'b0;
+      kind_ready   <= 1'b0;
+      kind_column  <= '0;
+      kind_second  <= 1'b0;
+      kind_issued  <= '0;
+    end else if (state != PICTURE_RUN) begin
+      kind_pending <= state == PICTURE_SETUP && setup_done;
+      kind_ready   <= 1'b0;
+      kind_column  <= '0;
+      kind_second  <= 1'b0;
+      kind_issued  <= '0;
+    end else begin
+      kind_issued <= {kind_issued[1:0], kind_request};
+      if (kind_take) begin
+        kind_pending <= 1'b1;
+      end else if (kind_request && kind_second && kind_column == row_columns - 6'd1) begin
+        kind_pending <= 1'b0;
+      end
+      if (kind_request && kind_second && kind_column == row_columns - 6'd1) begin
+        kind_ready <= 1'b1;
+      end else if (fetch_take_row && queue_kind_start) begin
+        kind_ready <= 1'b0;
+      end
+      if (kind_request) begin
+        kind_second <= !kind_second;
+        if (kind_second) begin
+          kind_column <= (kind_column == row_columns - 6'd1) ? 6'd0 : kind_column + 6'd1;
+        end
+      end
+    end
+  end
+
+  // rows of the pass, taken when it is armed
+  always_ff @(posedge clk) begin
+    if ((state == PICTURE_SETUP && setup_done) || kind_take) begin
+      kind_first_slot <= kind_first_row[1:0];
+      kind_last_slot  <= kind_last_row[1:0];
+      kind_need       <= {1'b0, kind_last_row} + 7'd1;
+    end
+  end
+
+  // pair the two responses of each column
+  always_ff @(posedge clk) begin
+    if (state != PICTURE_RUN) begin
+      kind_fill_column <= '0;
+      kind_fill_second <= 1'b0;
+    end else if (kind_response) begin
+      kind_fill_second <= !kind_fill_second;
+      if (kind_fill_second) begin
+        kind_fill_column <= (kind_fill_column == row_columns - 6'd1) ? 6'd0 : kind_fill_column + 6'd1;
+      end else begin
+        kind_first_flag <= map_read_data[0];
+      end
+    end
+  end
+
+  assign kind_write        = kind_response && kind_fill_second;
+  assign kind_write_column = kind_fill_column;
+  assign kind_write_flag   = kind_first_flag && map_read_data[0];
 
   if (PARTS == 2) begin : g_fetcher_two
     always_ff @(posedge clk) begin
@@ -1528,6 +1668,11 @@ module ilu_position
           slot_write       <= slot_write + 3'd1;
         end
 
+        if (kind_request) begin
+          map_read_enable  <= 1'b1;
+          map_read_address <= {kind_second ? kind_last_slot : kind_first_slot, kind_column};
+        end
+
         if (fetch_requesting) begin
           map_read_enable  <= 1'b1;
           map_read_address <= {fetch_base[1:0] + fetch_row, fetch_column};
@@ -1541,10 +1686,10 @@ module ilu_position
           end
         end
 
-        outstanding <= outstanding + 3'(fetch_requesting) - 3'(map_read_valid);
+        outstanding <= outstanding + 3'(fetch_requesting || kind_request) - 3'(map_read_valid);
 
         // responses arrive in request order
-        if (map_read_valid) begin
+        if (map_read_valid && !kind_response) begin
           slot_fill_row <= slot_fill_row + 2'd1;
           if (slot_fill_row == 2'd3) begin
             slot_fill <= slot_fill + 2'd1;
@@ -1552,7 +1697,7 @@ module ilu_position
         end
 
         for (int s = 0; s < 4; s++) begin
-          if (map_read_valid && slot_fill_row == 2'd3 && slot_fill == 2'(s)) begin
+          if (map_read_valid && !kind_response && slot_fill_row == 2'd3 && slot_fill == 2'(s)) begin
             slot_valid[s] <= 1'b1;
           end
           if ((pop_count != 2'd0 && slot_read[1:0] == 2'(s))
@@ -1572,7 +1717,7 @@ module ilu_position
   end
 
   always_ff @(posedge clk) begin
-    if (map_read_valid) begin
+    if (map_read_valid && !kind_response) begin
       slot_flags[slot_fill][slot_fill_row] <= map_read_data[1:0];
     end
   end
@@ -1591,7 +1736,9 @@ module ilu_position
   logic [1:0]                 stage4_chroma_block;
   logic [3:0]                 stage4_chroma_phase;
   logic                       stage4_chroma_inside;
+  logic                       stage4_intra_bl;
   row_record_t                decision_row;
+  row_record_t                taking_row;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1657,9 +1804,42 @@ module ilu_position
     end
     stage4_chroma_phase  <= stage3_chroma_phase;
     stage4_chroma_inside <= stage3_chroma_inside;
+    stage4_intra_bl      <= kind_intra_bl;
   end
 
+  // walk the point columns with the words entering the decisions
+  assign kind_take         = take_next_row && taking_row.macroblock_start;
+  assign kind_from_capture = stage3.first && taking_row.macroblock_start;
+  assign kind_rewind       = step && stage3.valid && stage3.last;
+  assign kind_next_column  = step && stage3.valid && stage3.word && stage3.index[1:0] == 2'd3
+                          && (PARTS == 1 || stage3.part);
+
+  ilu_macroblock_kind u_kind (
+    .clk            (clk),
+    .run            (state == PICTURE_RUN),
+    .load_column    (store_value && setup_step == STEP_POINT_COLUMN),
+    .load_row       (store_value && setup_step == STEP_POINT_ROW),
+    .start_value    (mac_value),
+    .scale_x        (scale_x),
+    .scale_y        (scale_y),
+    .base_width     (base_width),
+    .luma_rows      (luma_rows),
+    .next_row       (kind_next_row),
+    .first_row      (kind_first_row),
+    .last_row       (kind_last_row),
+    .write          (kind_write),
+    .write_column   (kind_write_column),
+    .write_flag     (kind_write_flag),
+    .take           (kind_take),
+    .next_column    (kind_next_column),
+    .rewind         (kind_rewind),
+    .from_capture   (kind_from_capture),
+    .intra_bl       (kind_intra_bl)
+  );
+
   if (PARTS == 2) begin : g_decision_two
+    assign taking_row = next_row;
+
     always_ff @(posedge decision_clk) begin
       decision_row <= next_row;
     end
@@ -1667,13 +1847,11 @@ module ilu_position
 
   // Stage 5: tap decisions into the issue registers
 
-  logic [1:0]      luma_reference_intra;
   logic [1:0]      luma_reference_transform;
   logic [1:0]      luma_lower_transform;
   logic [1:0][3:0] luma_rows_in_macroblock;
   logic [1:0][3:0] luma_rows_in_block;
   logic [1:0][3:0] luma_tap_intra;
-  logic [1:0]      chroma_reference_intra;
   logic [1:0][1:0] chroma_rows_in_macroblock;
   logic [1:0][1:0] chroma_rows_in_block;
   logic [1:0][1:0] chroma_tap_intra;
@@ -1690,7 +1868,6 @@ module ilu_position
       // luma rows
       reference_block = decision_row.luma_frame_block[1];
       reference_slot  = {decision_row.luma_pair[1], decision_row.luma_frame_row[1]};
-      luma_reference_intra[c]     = flags[reference_slot][0];
       luma_reference_transform[c] = flags[reference_slot][1];
       luma_lower_transform[c]     = 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -1707,7 +1884,6 @@ module ilu_position
 
       // chroma rows, transform blocks are always 4x4
       reference_slot = {decision_row.chroma_pair[0], decision_row.chroma_frame_row[0]};
-      chroma_reference_intra[c] = flags[reference_slot][0];
       for (int i = 0; i < 2; i++) begin
         slot = {decision_row.chroma_pair[i], decision_row.chroma_frame_row[i]};
         chroma_tap_intra[c][i] = flags[slot][0];
@@ -1731,7 +1907,7 @@ module ilu_position
       .in_region              (stage4_luma_inside[k] && decision_row.luma_in_rows),
       .aborting               (aborting),
       .constrained_intra      (picture.constrained_intra),
-      .reference_intra        (luma_reference_intra),
+      .intra_bl               (stage4_intra_bl),
       .reference_transform8x8 (luma_reference_transform),
       .lower_transform8x8     (luma_lower_transform),
       .rows_in_macroblock     (luma_rows_in_macroblock),
@@ -1750,7 +1926,7 @@ module ilu_position
     .in_region          (stage4_chroma_inside && decision_row.chroma_in_rows),
     .aborting           (aborting),
     .constrained_intra  (picture.constrained_intra),
-    .reference_intra    (chroma_reference_intra),
+    .intra_bl           (stage4_intra_bl),
     .rows_in_macroblock (chroma_rows_in_macroblock),
     .rows_in_block      (chroma_rows_in_block),
     .tap_intra          (chroma_tap_intra),
@@ -2124,6 +2300,11 @@ module ilu_position
           map_release_row <= macroblock_rows;
         end
 
+        if (kind_request) begin
+          map_read_enable  <= 1'b1;
+          map_read_address <= {kind_second ? kind_last_slot : kind_first_slot, kind_column};
+        end
+
         if (fetch_requesting) begin
           map_read_enable  <= 1'b1;
           map_read_address <= {fetch_base[1:0] + fetch_row, fetch_column};
@@ -2145,7 +2326,7 @@ module ilu_position
         end
 
         // responses arrive in request order
-        if (map_read_valid) begin
+        if (map_read_valid && !kind_response) begin
           slot_fill_row <= slot_fill_row + 2'd1;
           if (slot_fill_row == 2'd3) begin
             slot_fill <= slot_fill + 2'd1;
@@ -2153,7 +2334,7 @@ module ilu_position
         end
 
         for (int s = 0; s < 4; s++) begin
-          if (map_read_valid && slot_fill_row == 2'd3 && slot_fill == 2'(s)) begin
+          if (map_read_valid && !kind_response && slot_fill_row == 2'd3 && slot_fill == 2'(s)) begin
             slot_valid[s] <= 1'b1;
           end
           if ((pop_count != 2'd0 && slot_read[1:0] == 2'(s))
@@ -2172,6 +2353,8 @@ module ilu_position
     end
 
     // decisions on the started row
+    assign taking_row = started_row;
+
     always_ff @(posedge decision_clk) begin
       decision_row <= started_row;
     end
