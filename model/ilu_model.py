@@ -312,10 +312,43 @@ def _corner_name(i, j, home):
     return "%s%s" % ("up" if i < home else "down", "left" if j < home else "right")
 
 
-def tap_plan(plane, geometry, x, y, constrained, coverage=None):
+def intra_base_layer(config, plane, modes, coverage=None):
+    """Return the I_BL flag of every enhancement macroblock, by macroblock row and column.
+
+    plane is the luma plane, whose parameters map the points for chroma too.
+    """
+    flags = []
+    for n in range(config.out_rows() // 16):
+        flag_row = []
+        for m in range(config.out_width // 16):
+            intra_points = 0
+            for j in range(4):
+                y = 16 * n + 4 * j + 1
+                y_point = ((y - plane.top) * plane.scale_y + (1 << (plane.shift_y - 1))) >> plane.shift_y
+                y_point = plane.clamp_row(y_point)
+                for i in range(4):
+                    x = 16 * m + 4 * i + 1
+                    x_point = ((x - plane.offset_x) * plane.scale_x + (1 << (plane.shift_x - 1))) >> plane.shift_x
+                    x_point = plane.clamp_column(x_point)
+                    if modes[y_point // 16][x_point // 16] & MODE_INTRA:
+                        intra_points += 1
+            flag_row.append(intra_points == 16)
+            if coverage is not None:
+                if intra_points == 16:
+                    coverage["macroblock I_BL"] += 1
+                elif intra_points:
+                    coverage["macroblock points mixed"] += 1
+                else:
+                    coverage["macroblock points inter"] += 1
+        flags.append(flag_row)
+    return flags
+
+
+def tap_plan(plane, geometry, x, y, texture, constrained, coverage=None):
     """Return the source of every tap after substitution, the filters, the clip range and the kind.
 
-    A source of None is a tap that reads as 0.
+    texture is the I_BL flag of the enhancement macroblock that holds the
+    sample. A source of None is a tap that reads as 0.
     """
     x16 = plane.x_ref16(x)
     y16 = plane.y_ref16(y)
@@ -324,7 +357,7 @@ def tap_plan(plane, geometry, x, y, constrained, coverage=None):
     rows = plane.tap_rows(y)
     columns = plane.tap_columns(x)
     home = 0 if plane.chroma else 1
-    texture = geometry.intra[geometry.macroblock[rows[home]][columns[home]]]
+    reference_intra = geometry.intra[geometry.macroblock[rows[home]][columns[home]]]
     sources = [[(r, c) for c in columns] for r in rows]
     if texture:
         if constrained:
@@ -353,6 +386,12 @@ def tap_plan(plane, geometry, x, y, constrained, coverage=None):
         coverage["%s %s" % (component, name)] += 1
         coverage["%s %s phase x %d" % (component, name, px)] += 1
         coverage["%s %s phase y %d" % (component, name, py)] += 1
+        if texture and not reference_intra:
+            coverage["%s texture with inter reference macroblock" % component] += 1
+            if constrained:
+                coverage["%s constrained texture with inter reference macroblock" % component] += 1
+        if not texture and reference_intra:
+            coverage["%s residual with intra reference macroblock" % component] += 1
         if not texture:
             for i, source_row in enumerate(sources):
                 for j, source in enumerate(source_row):
@@ -379,7 +418,7 @@ def _substitute_texture(plane, geometry, sources, rows, columns, home, coverage)
             if intra[macroblock[r][c]]:
                 continue
             sources[i][j] = (rows[row_source[i]], columns[column_source[j]])
-            if coverage is None:
+            if coverage is None or sources[i][j] == (r, c):
                 continue
             component = "chroma" if plane.chroma else "luma"
             coverage["%s texture substituted" % component] += 1
@@ -507,6 +546,7 @@ def upsample(config, luma, cb, cr, modes, coverage=None, window=True):
     luma_geometry = Geometry(luma_plane, modes)
     chroma_geometry = Geometry(chroma_plane, modes)
     constrained = config.constrained_intra
+    intra_flags = intra_base_layer(config, luma_plane, modes, coverage)
     words = []
     for y in range(config.out_rows()):
         luma_row_in = luma_plane.in_rows(y)
@@ -515,6 +555,7 @@ def upsample(config, luma, cb, cr, modes, coverage=None, window=True):
         for n in range(config.out_width // 4):
             word = 0
             first = window_start(luma_plane, chroma_plane, n, config.base_width)
+            texture = intra_flags[y // 16][n // 4]
 
             # luma samples
             for k in range(4):
@@ -522,7 +563,7 @@ def upsample(config, luma, cb, cr, modes, coverage=None, window=True):
                 value = 0
                 if luma_row_in and luma_plane.in_columns(x):
                     sources, filter_x, filter_y, low, high, kind, columns = tap_plan(
-                        luma_plane, luma_geometry, x, y, constrained, coverage)
+                        luma_plane, luma_geometry, x, y, texture, constrained, coverage)
                     if window and not all(4 * first <= c <= 4 * first + 11 for c in columns):
                         raise WindowError("luma taps %s of row %d column %d outside window word %d (%s)"
                                           % (columns, y, x, first, config.describe()))
@@ -537,7 +578,7 @@ def upsample(config, luma, cb, cr, modes, coverage=None, window=True):
             cb_value = cr_value = 0
             if chroma_row_in and chroma_plane.in_columns(chroma_x):
                 sources, filter_x, filter_y, low, high, kind, columns = tap_plan(
-                    chroma_plane, chroma_geometry, chroma_x, chroma_y, constrained, coverage)
+                    chroma_plane, chroma_geometry, chroma_x, chroma_y, texture, constrained, coverage)
                 if window and not all(2 * first <= c <= 2 * first + 5 for c in columns):
                     raise WindowError("chroma taps %s of row %d column %d outside window word %d (%s)"
                                       % (columns, chroma_y, chroma_x, first, config.describe()))

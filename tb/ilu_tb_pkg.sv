@@ -23,6 +23,9 @@ package ilu_tb_pkg;
     COVER_RESIDUAL_ROW_STEP,
     COVER_RESIDUAL_COLUMN_STEP,
     COVER_RESIDUAL_FAR_SIDE,
+    COVER_MIXED_MACROBLOCK,
+    COVER_TEXTURE_INTER_REFERENCE,
+    COVER_RESIDUAL_INTRA_REFERENCE,
     COVER_COUNT
   } cover_t;
 
@@ -141,6 +144,10 @@ package ilu_tb_pkg;
     logic [53:0] received[];
     int  reached[COVER_COUNT];
     component_t component[2];
+
+    // I_BL flags of the enhancement macroblocks
+    int  enhancement_columns;
+    bit  intra_base[];
 
     // run record
     bit     aborted;
@@ -496,9 +503,12 @@ package ilu_tb_pkg;
                         + rx[i][j] / size;
         end
 
+      // kind of the enhancement macroblock
       reference_mode = mode(mb_row[home][home], mb_column[home][home]);
-      texture = reference_mode[0];
+      texture = intra_base[(y / unit) * enhancement_columns + x / unit];
       reached[texture ? COVER_TEXTURE : COVER_RESIDUAL]++;
+      if (texture && !reference_mode[0]) reached[COVER_TEXTURE_INTER_REFERENCE]++;
+      if (!texture && reference_mode[0]) reached[COVER_RESIDUAL_INTRA_REFERENCE]++;
       if (!field && reference_mode[2]) reached[COVER_FIELD_FLAG]++;
 
       if (texture && constrained_intra) begin
@@ -620,6 +630,30 @@ package ilu_tb_pkg;
       else if (!chroma) reached[mode(first_row, first_column)[1] ? COVER_RESIDUAL_EDGE_8X8 : COVER_RESIDUAL_EDGE_4X4]++;
     endfunction
 
+    // Mark an enhancement macroblock I_BL when all 16 of its points lie in
+    // intra base macroblocks. The points map with the luma parameters, also
+    // for the chroma samples of the macroblock.
+    function void find_intra_base();
+      component_t c;
+      c = component[0];
+      enhancement_columns = out_width / 16;
+      intra_base = new[out_rows / 16 * enhancement_columns];
+      for (int n = 0; n < out_rows / 16; n++)
+        for (int m = 0; m < enhancement_columns; m++) begin
+          int intra_points;
+          intra_points = 0;
+          for (int j = 0; j < 4; j++)
+            for (int i = 0; i < 4; i++) begin
+              longint x_point, y_point;
+              x_point = ((16 * m + 4 * i + 1 - c.offset_x) * c.scale_x + (64'sd1 <<< (c.shift_x - 1))) >>> c.shift_x;
+              y_point = ((16 * n + 4 * j + 1 - c.top) * c.scale_y + (64'sd1 <<< (c.shift_y - 1))) >>> c.shift_y;
+              if (mode(clip(y_point, 0, c.rows - 1) / 16, clip(x_point, 0, c.row_length - 1) / 16)[0]) intra_points++;
+            end
+          intra_base[n * enhancement_columns + m] = intra_points == 16;
+          if (intra_points != 0 && intra_points != 16) reached[COVER_MIXED_MACROBLOCK]++;
+        end
+    endfunction
+
     // Build the streams and every expected output word.
     function void build();
       int words;
@@ -651,6 +685,7 @@ package ilu_tb_pkg;
       words_per_row = out_width / 4;
       expected = new[out_rows * words_per_row];
       received = new[out_rows * words_per_row];
+      find_intra_base();
       for (int y = 0; y < out_rows; y++)
         for (int n = 0; n < words_per_row; n++) begin
           logic [53:0] word;
@@ -670,8 +705,10 @@ package ilu_tb_pkg;
     endfunction
 
     function string cover_text();
-      return $sformatf("texture %0d residual %0d outside %0d ci %0d diagonal %0d/%0d/%0d/%0d edge4 %0d edge8 %0d chroma8 %0d field flag %0d clamp %0d intra zero %0d row step %0d column step %0d far side %0d",
-                       reached[COVER_TEXTURE], reached[COVER_RESIDUAL], reached[COVER_OUTSIDE], reached[COVER_CI_SUBSTITUTE],
+      return $sformatf("texture %0d residual %0d outside %0d mixed macroblocks %0d texture over inter %0d residual over intra %0d ci %0d diagonal %0d/%0d/%0d/%0d edge4 %0d edge8 %0d chroma8 %0d field flag %0d clamp %0d intra zero %0d row step %0d column step %0d far side %0d",
+                       reached[COVER_TEXTURE], reached[COVER_RESIDUAL], reached[COVER_OUTSIDE],
+                       reached[COVER_MIXED_MACROBLOCK], reached[COVER_TEXTURE_INTER_REFERENCE],
+                       reached[COVER_RESIDUAL_INTRA_REFERENCE], reached[COVER_CI_SUBSTITUTE],
                        reached[COVER_CI_DIAGONAL_UP_LEFT], reached[COVER_CI_DIAGONAL_UP_RIGHT],
                        reached[COVER_CI_DIAGONAL_DOWN_LEFT], reached[COVER_CI_DIAGONAL_DOWN_RIGHT],
                        reached[COVER_RESIDUAL_EDGE_4X4], reached[COVER_RESIDUAL_EDGE_8X8],

@@ -979,6 +979,7 @@ module riverain_ilu_tb;
     require_cover(p, COVER_CI_DIAGONAL_UP_RIGHT, "an up-right diagonal corner");
     require_cover(p, COVER_CI_DIAGONAL_DOWN_LEFT, "a down-left diagonal corner");
     require_cover(p, COVER_CI_DIAGONAL_DOWN_RIGHT, "a down-right diagonal corner");
+    require_cover(p, COVER_TEXTURE_INTER_REFERENCE, "a texture sample over an inter reference macroblock");
     $display("  cover %s", p.cover_text());
 
     p = new_picture("ci_corners_15", 64, 64, 96, 96, 96, 96);
@@ -1932,6 +1933,102 @@ module riverain_ilu_tb;
     require_cover(p, COVER_FIELD_FLAG, "a reference macroblock with its field flag set");
   endtask
 
+  // Make a 32x32 picture whose left macroblock column is intra, with flat
+  // samples on either side: luma 100 and 10, Cb 100 and 10, Cr 50 and -10.
+  function automatic picture kind_picture(string name, int scaled, int out_height, bit constrained);
+    picture p;
+    p = new(name, 32, 32, scaled, scaled, scaled, out_height);
+    p.constrained_intra = constrained;
+    for (int q = 0; q < p.mb_rows; q++) begin
+      p.set_mode(q, 0, 16'h0001);
+      p.set_mode(q, 1, 16'h0000);
+    end
+    for (int r = 0; r < p.luma_rows; r++)
+      for (int c = 0; c < p.base_width; c++) p.luma[r * p.base_width + c] = (c < 16) ? 9'd100 : 9'd10;
+    for (int r = 0; r < p.chroma_rows; r++)
+      for (int c = 0; c < p.base_width / 2; c++) begin
+        p.cb[r * p.base_width / 2 + c] = (c < 8) ? 9'd100 : 9'd10;
+        p.cr[r * p.base_width / 2 + c] = (c < 8) ? 9'd50 : -9'sd10;
+      end
+    prepare(p, 1);
+    return p;
+  endfunction
+
+  // Return the word of a kind_picture column: T texture, R residual, 0 zero.
+  function automatic logic [53:0] kind_word(byte kind);
+    case (kind)
+      "T": return {9'd50, 9'd100, 9'd100, 9'd100, 9'd100, 9'd100};
+      "R": return {-9'sd10, 9'd10, 9'd10, 9'd10, 9'd10, 9'd10};
+      default: return 54'd0;
+    endcase
+  endfunction
+
+  // Compare rows of a picture with its column pattern, in the expected or
+  // the received words.
+  function automatic int kind_errors(picture p, string pattern, int scaled_rows, int first_row, int last_row,
+                                     bit received, bit report);
+    int errors_found;
+    errors_found = 0;
+    for (int y = first_row; y <= last_row; y++)
+      for (int n = 0; n < p.words_per_row; n++) begin
+        logic [53:0] value;
+        logic [53:0] word;
+        value = (y < scaled_rows) ? kind_word(pattern[n]) : 54'd0;
+        word = received ? p.received[y * p.words_per_row + n] : p.expected[y * p.words_per_row + n];
+        if (word === value) continue;
+        errors_found++;
+        if (report)
+          fail($sformatf("%s: row %0d word %0d reads %s, expected %s", p.name, y, n, word_text(word),
+                         word_text(value)));
+      end
+    return errors_found;
+  endfunction
+
+  // Run a kind_picture, check its first rows by name as they arrive, then the whole picture.
+  task automatic run_kind_picture(picture p, string pattern, int scaled_rows, int named_rows);
+    int wrong;
+    wrong = kind_errors(p, pattern, scaled_rows, 0, p.out_rows - 1, 0, 0);
+    if (wrong != 0) abandon($sformatf("bench: model differs from the pattern %s of %s in %0d words", pattern, p.name, wrong));
+    $display("  cover %s", p.cover_text());
+    program_picture(p);
+    start_picture(p);
+    wait_words(named_rows * p.words_per_row);
+    wrong = kind_errors(p, pattern, scaled_rows, 0, named_rows - 1, 1, 1);
+    $display("[%0.1f ns] %s: rows 0 to %0d checked by name, %0d words wrong", $realtime, p.name, named_rows - 1, wrong);
+    wait_idle(p.name);
+    done_expected++;
+    check_status(0, 0, 0, done_expected, p.name);
+    wrong = kind_errors(p, pattern, scaled_rows, 0, p.out_rows - 1, 1, 0);
+    $display("[%0.1f ns] %s: %0d of %0d words differ from the pattern %s", $realtime, p.name, wrong,
+             p.expected.size(), pattern);
+    if (wrong != 0) fail($sformatf("%s: %0d words differ from the pattern %s", p.name, wrong, pattern));
+  endtask
+
+  // output kind by enhancement macroblock
+  task automatic test_macroblock_kind();
+    picture p;
+    base_gap = 0;
+    mode_gap = 0;
+    out_stall = 0;
+
+    // The points of enhancement macroblock column 1 straddle both base
+    // columns at ratio 1.5, so words 4 to 7 are residual. Words 4 and 5
+    // take their centre taps from the intra column and read 0.
+    p = kind_picture("kind_720p", 48, 64, 0);
+    if (p.config_word() != 32'h220 || p.reached[COVER_MIXED_MACROBLOCK] == 0)
+      abandon($sformatf("bench: %s has CONFIG %h and %0d mixed macroblocks", p.name, p.config_word(),
+                        p.reached[COVER_MIXED_MACROBLOCK]));
+    run_kind_picture(p, "TTTT00RRRRRR", 48, 1);
+
+    // At ratio 2 enhancement macroblock column 2 is inter, although the
+    // reference tap of luma x=32 and of chroma column 16 lies in the intra column.
+    p = kind_picture("kind_1080p", 64, 64, 1);
+    if (p.config_word() != 32'h221 || p.reached[COVER_RESIDUAL_INTRA_REFERENCE] == 0)
+      abandon($sformatf("bench: %s has CONFIG %h and %0d residual samples over an intra reference", p.name,
+                        p.config_word(), p.reached[COVER_RESIDUAL_INTRA_REFERENCE]));
+    run_kind_picture(p, "TTTTTTTTRRRRRRRR", 64, 2);
+  endtask
+
   // position precision above level 3
   task automatic test_level();
     picture p;
@@ -2212,7 +2309,9 @@ module riverain_ilu_tb;
       "residual":      test_residual();
       "level":         test_level();
       "status":        test_status();
+      "macroblock_kind": test_macroblock_kind();
       "annex": begin
+        test_macroblock_kind();
         test_residual();
         test_level();
         test_status();

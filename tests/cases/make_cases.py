@@ -99,7 +99,10 @@ def case_ratio2_frame(rng):
 
 def case_ratio15_crop(rng):
     config = Config.build((48, 64), (72, 96), (64, 128), offset=(6, 12), constrained_intra=1)
-    modes = random_modes(config, rng)
+    modes = random_modes(config, rng, intra=0.9)
+
+    # give the texture taps of I_BL neighbours an inter macroblock to reach
+    modes[1][1] &= ~I
     return config, modes, build_planes(config, modes, rng), [
         "luma texture", "luma residual", "luma zero", "chroma zero", "luma texture substituted"]
 
@@ -340,6 +343,43 @@ def check_level_shift(config, modes, planes, words, coverage):
     return "; ".join(parts)
 
 
+def case_macroblock_kind(rng):
+    config = Config.build((48, 32), (72, 48), (80, 64), offset=(0, 4))
+    modes = [[I, 0, I], [I, T8, 0]]
+    return config, modes, build_planes(config, modes, rng), [
+        "macroblock points mixed", "luma texture with inter reference macroblock",
+        "chroma texture with inter reference macroblock", "luma residual with intra reference macroblock",
+        "chroma residual with intra reference macroblock", "luma zero", "chroma zero"]
+
+
+def case_macroblock_kind_field(rng):
+    config = Config.build((32, 64), (64, 128), (64, 128), offset=(6, 0), constrained_intra=1,
+                          field=1, bottom=1, ref_interlaced=1)
+    modes = [[I, 0], [T8, I]]
+    return config, modes, build_planes(config, modes, rng), [
+        "macroblock points mixed", "luma constrained texture with inter reference macroblock",
+        "chroma constrained texture with inter reference macroblock",
+        "luma residual with intra reference macroblock", "chroma residual with intra reference macroblock",
+        "luma texture substituted", "luma zero"]
+
+
+def check_macroblock_kind(config, modes, planes, words, coverage):
+    """Check the I_BL map of the enhancement macroblocks against the hand-worked one."""
+    if config.field:
+        # the points of macroblock column 2 lie in base columns 14 to 20, the only ones to straddle
+        by_hand = ["II..", "II..", "...I", "...I"]
+    else:
+        # the points of macroblock row 1 lie in base rows 9 to 17, and of column 1 in base columns 11 to 19
+        by_hand = ["I..II", "I....", "I....", "I...."]
+    flags = ilu_model.intra_base_layer(config, ilu_model.Plane(config, False), modes)
+    found = ["".join("I" if flag else "." for flag in flag_row) for flag_row in flags]
+    assert found == by_hand, "I_BL map %s, expected %s" % (" ".join(found), " ".join(by_hand))
+    return "I_BL map %s, %d mixed macroblocks, %d luma and %d chroma residual samples over an intra reference" % (
+        " ".join(found), coverage["macroblock points mixed"],
+        coverage["luma residual with intra reference macroblock"],
+        coverage["chroma residual with intra reference macroblock"])
+
+
 CASES = (
     ("ratio2_frame", case_ratio2_frame, None),
     ("ratio15_crop", case_ratio15_crop, None),
@@ -356,6 +396,8 @@ CASES = (
     ("residual_block_edge", case_residual_block_edge, check_residual_block_edge),
     ("residual_mixed", case_residual_mixed, check_residual_mixed),
     ("level_shift", case_level_shift, check_level_shift),
+    ("macroblock_kind", case_macroblock_kind, check_macroblock_kind),
+    ("macroblock_kind_field", case_macroblock_kind_field, check_macroblock_kind),
 )
 
 
@@ -391,12 +433,12 @@ def main():
         config, modes, planes, expected = build(rng)
         if arguments.only and name != arguments.only:
             continue
-        print("cases: %-20s %s" % (name, config.describe()))
+        print("cases: %-22s %s" % (name, config.describe()))
         coverage = collections.Counter()
         words = ilu_model.upsample(config, *planes, modes, coverage)
 
         if check:
-            print("cases: %-20s %s" % (name, check(config, modes, planes, words, coverage)))
+            print("cases: %-22s %s" % (name, check(config, modes, planes, words, coverage)))
 
         # the case must reach what it was built for
         missing = [event for event in expected if coverage[event] == 0]
@@ -411,7 +453,7 @@ def main():
         again = ilu_model.upsample(*read)
         if again != words:
             raise SystemExit("cases: FAIL %s differs after a round trip through its files" % name)
-        print("cases: %-20s %d base, %d mode, %d output words, %d bytes"
+        print("cases: %-22s %d base, %d mode, %d output words, %d bytes"
               % (name, config.base_words(), config.mode_words(), len(words), size))
         total += size
         names.append(name)
@@ -434,8 +476,8 @@ def main():
         for name in names:
             handle.write(name + "\n")
     print("cases: wrote %d cases, %d bytes" % (len(names), total))
-    if total > 2000000:
-        raise SystemExit("cases: FAIL the cases exceed 2 MB")
+    if total > 2100000:
+        raise SystemExit("cases: FAIL the cases exceed 2.1 MB")
     return 0
 
 
