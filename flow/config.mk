@@ -45,9 +45,10 @@ export CORE_UTILIZATION = 52
 export ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08
 export KEEPOUT_FRACTION = 0.25
-# The outline stays where it was frozen with the RTL of release 1.4, because
-# the chip's floorplan holds it. Later RTL changes move the utilization.
-export DIE_HEIGHT = 1349.46
+# The outline is frozen with the RTL that chooses the kind per enhancement
+# macroblock. 52% would need a die height of 1392.58 um, over the die goal, so
+# the outline is the largest within the goal (plan, section Floorplan).
+export DIE_HEIGHT = 1387.26
 export CHANNEL_WIDTH = 100
 export WEST_COLUMN_WIDTH = 50
 export SPINE_WIDTH = 60
@@ -146,7 +147,7 @@ export LAST_ROUTE_STAGE = 5_7_setup_repair
 # repair runs on the first one's extraction (plan, section Four-lane
 # derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
-export DIE_HEIGHT = 1508.22
+export DIE_HEIGHT = 1549.80
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
 export NORTH_EDGE_DENSITY = 0

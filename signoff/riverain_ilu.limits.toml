@@ -70,10 +70,11 @@ figure = "luma_per_lane_kcycle"
 value = "bench_luma_per_kcycle / bench_luma_lanes"
 min = 975
 
-# outline from the 52% starting utilization, fixed at RTL freeze (2024.16 x 1349.46 um)
+# outline from the 52% starting utilization of the RTL with the annex's resampling rules
+# (about 2,808,556 um2 at two lanes), with 3% for the per-macroblock texture and residual choice
 [[goal]]
 figure = "die_area_um2"
-max = 2731524
+max = 2893000
 
 # power in the workload at the typical corner
 [[goal]]

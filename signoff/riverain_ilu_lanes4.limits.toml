@@ -70,7 +70,8 @@ figure = "luma_per_lane_kcycle"
 value = "bench_luma_per_kcycle / bench_luma_lanes"
 min = 975
 
-# outline from the 52% starting utilization of the frozen RTL at four lanes (2262.24 x 1508.22 um)
+# outline from the 52% starting utilization of the RTL with the annex's resampling rules at four
+# lanes (about 3,524,000 um2), with 3% for the per-macroblock texture and residual choice
 [[goal]]
 figure = "die_area_um2"
-max = 3411956
+max = 3630000
