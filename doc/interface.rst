@@ -101,8 +101,10 @@ texture from 0 to 255, with bit 8 clear. A sample of any other macroblock is
 residual in two's complement, from -256 to 255. The block interprets each
 stored sample by the intra flag of the macroblock that holds it.
 
-An output luma or chroma sample is texture (0 to 255) when its reference
-macroblock is intra, and residual (-256 to 255) otherwise. Samples outside the
+An output luma or chroma sample is texture (0 to 255) when its enhancement
+macroblock is I_BL, that is when all 16 sample points of the macroblock map
+into intra base macroblocks, and residual (-256 to 255) otherwise. The plan's
+section *Enhancement macroblocks* gives the mapping. Samples outside the
 scaled reference region are 0.
 
 Base sample stream

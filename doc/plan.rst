@@ -5,9 +5,10 @@ Riverain-ILU is the inter-layer upsampler of the camera encoder's spatial
 enhancement layer. It resamples one base-layer picture at a time to the
 enhancement resolution, at ratios from 1.5 to 2 in each direction, following
 the spatial-scalability resampling of the H.264 SVC annex, except for the
-texture samples that *Substitution* names. Intra macroblocks
-take the 4-tap texture filter on luma and the bilinear filter on chroma. All
-other macroblocks take bilinear residual upsampling. The block delivers four
+texture samples that *Substitution* names. Enhancement macroblocks predicted
+from the base layer's intra texture (I_BL) take the 4-tap texture filter on
+luma and the bilinear filter on chroma. All other macroblocks take bilinear
+residual upsampling. The block delivers four
 luma samples and one Cb and one Cr sample per ``clk`` cycle at 140 MHz.
 
 It is one flat hardened block, ``riverain_ilu``, in IHP SG13G2, with eight
@@ -164,8 +165,37 @@ stored field. The field flag (bit 2) of the mode words is stored and not
 used, because neither supported structure has field macroblock pairs.
 
 The reference macroblock of an output sample is the macroblock of its
-reference tap. The sample is texture when the reference macroblock is intra
-(bit 0), and residual otherwise.
+reference tap. *Substitution* uses it.
+
+Enhancement macroblocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kind of an output sample follows its enhancement macroblock, the
+macroblock of the output picture (of the output field in a field picture)
+that holds it. Luma column ``x`` of row ``y`` lies in enhancement macroblock
+``(x // 16, y // 16)``, and chroma column ``xc`` of chroma row ``yc`` in
+``(xc // 8, yc // 8)``, so the samples of one output word share it.
+
+Enhancement macroblock ``(m, n)`` is I_BL when all 16 of its sample points,
+luma ``(16m + 4i + 1, 16n + 4j + 1)`` for ``i, j`` in 0 to 3, lie in intra
+macroblocks of the base picture. A point maps with the luma parameters of
+*Configuration* to base column ``xP`` and row ``yP``, which lie in base
+macroblock ``(xP // 16, yP // 16)``::
+
+    xP = clip(((x - offX) * scaleX + (1 << (shiftX - 1))) >> shiftX, 0, refW - 1)
+    yP = clip(((y - top)  * scaleY + (1 << (shiftY - 1))) >> shiftY, 0, rows - 1)
+
+Inside the scaled region, the samples of an I_BL macroblock are texture and
+all others are residual. Residual samples read the taps of intra macroblocks
+as 0 (*Substitution*). A texture sample whose reference macroblock is not
+intra is filtered by the texture rule with that macroblock as its reference
+macroblock. The annex gives the constructed intra sample there, which the
+block does not build (*Substitution*).
+
+The annex makes no inter-layer prediction for a macroblock that is not
+wholly inside the scaled region. The block gives 0 for every sample outside
+the region, and it gives the samples inside the region of a macroblock that
+the region's edge crosses by the rules above.
 
 A transform block is ``bs`` samples square within one macroblock, with
 ``bs`` = 8 for luma when the macroblock's transform8x8 flag (bit 1) is set,
@@ -634,6 +664,33 @@ The window is then covered whether or not it crosses into the next column,
 and when it does not, one column is read that no tap uses. A crop narrower
 than its base row is not held back by map reads of columns that it does not
 use.
+
+The kind of an enhancement macroblock needs the intra flags of up to two
+base macroblock rows and two base macroblock columns, which the fetcher's
+slots do not always hold. Two more multiply-accumulate steps of the setup
+give the positions of point 1 of the first enhancement macroblock column and
+row. A row walker holds the map rows of point rows 1 and 13 of a macroblock
+row. The first output row of each macroblock row records them, its map need
+covers point row 13 as well, and the walker then moves on by 16 output rows.
+Once the decisions have taken a macroblock row's kinds, the fetcher reads
+both point rows of the next macroblock row in every map column that a row
+reaches, two reads a column, in cycles that its slot reads leave free, and
+stores the AND of each column's two intra flags in a 60-bit capture. It
+takes the first output row of that macroblock row only after this pass, so
+the row's slot responses follow the pass's and the capture is complete when
+the row's first word is decided. The capture then becomes the active vector
+for the 16 rows of the macroblock row. Point row 1 lies at or below the top
+luma tap of the macroblock row's first output row, and point row 13 at most
+11 base rows below that tap, so both lie among the map row that the output
+row before it releases and the three after it, and the map keeps them
+through the pass. A column walker moves with the words entering the
+decisions, one enhancement macroblock every four words, and gives the base
+macroblock columns of point columns 1 and 13. Twelve output samples span at
+most eight base samples, so the 16 points lie in at most two base columns
+and two base rows, and the macroblock is I_BL when the active vector is set
+at both columns. The pass takes two map reads a base macroblock column every
+16 output rows, 120 reads at 1080p, and the bench sees no change in the row
+spacing or the throughput.
 
 Control, resets and clocks
 --------------------------
