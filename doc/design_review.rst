@@ -12,8 +12,10 @@ to 41 from the review of release 1.2, rows 42 and 43 from the review of
 release 1.3, rows 44 and 45 from the trials of release 1.4's tree, rows 46
 to 58 from the review of its clock-tree plan (gate copies by region),
 rows 59 to 61 from its routed trials, rows 62 to 73 from the review of
-the four-lane derivative's plan, and rows 74 to 79 from the review of the
-resampling rules after they were brought to the H.264 SVC annex.
+the four-lane derivative's plan, rows 74 to 79 from the review of the
+resampling rules after they were brought to the H.264 SVC annex, and rows
+80 to 82 from the review of the choice of texture or residual per
+enhancement macroblock.
 
 .. list-table::
    :header-rows: 1
@@ -781,3 +783,34 @@ resampling rules after they were brought to the H.264 SVC annex.
      - The interface states the coding that the sender must use for each
        value of ``FIELD``.
      - interface, *Control*
+   * - 80
+     - The first plan of the kind kept the intra flags of the four map rows
+       in 240 flops, beside a 60-bit capture and a 60-bit active vector. At
+       four lanes the frozen outline left 6,419 um2 of cells before the
+       starting utilization leaves its half point, and the scan flops alone
+       of that plan take about 22,900 um2 (53.0%).
+     - high
+     - The fetcher reads the two point rows from the map instead, in a kind
+       pass before the first output row of each macroblock row, and the flag
+       copy is gone. Both outlines are sized again from the new netlist.
+     - floorplan check of the release build (``scripts/check_floorplan.py``)
+   * - 81
+     - With ``CONSTRAINED_INTRA`` set, at 960x544 to 1920x1088 with base
+       macroblock column 0 inter (residual 0) and column 1 intra (flat 128),
+       enhancement macroblock 2 is I_BL, but its sample ``x`` = 32 has
+       ``xRef`` 15 in the inter macroblock. Its taps 14 and 15 stay in the
+       reference macroblock and the filter gives 100, where any construction
+       from intra neighbours gives 128.
+     - medium
+     - None in this layout. The annex's value there is the constructed intra
+       sample, which needs more row buffers than the eight that the
+       requirements fix (row 75). The plan states the block's value.
+     - open (README, *State of the work*); the bench requires such a sample
+       in ``test=modes`` (``ci_corners``)
+   * - 82
+     - The plan's size section still said that the mode map keeps no mode
+       words in flops.
+     - low
+     - With the map reads it still keeps none. The plan gives the kind
+       unit's cells.
+     - plan, *Size*

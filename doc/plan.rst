@@ -486,6 +486,13 @@ The first synthesis ran on the RTL of commit 8fc903b. Since then the
 generator has lost 1,955 cells, mainly because 21 clock gates replaced most of
 its enable multiplexers, and no other unit has moved by more than 24 cells.
 
+The choice of texture or residual per enhancement macroblock (080bd31) adds
+the kind unit, ``ilu_macroblock_kind``, to the generator. It has 2,599 cells
+without ABC's buffers (34,437 um2 with them), and 237 of them are flops: the
+column and row walkers and the column start (41 bits each), the 60-bit
+capture and the 60-bit active vector. The mode map still keeps no mode words
+in flops, because the kind pass reads them from the map.
+
 The window aligner is more than four times its estimate because it keeps the
 windows in flops (five luma rows of 12 samples and three chroma rows of six Cb
 and Cr pairs, 864 flops), carries the tap descriptors of each lane through
@@ -740,9 +747,11 @@ keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
 
 The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
 and the core is snapped to whole rows (3.78 um) and sites (0.48 um). With two
-luma lanes the last run read 735,973 um2 of cells and 594,926 um2 of macros,
-which gave these sizes. Four lanes give a die of 2262.24 um by 1508.22 um
-(section *Four-lane derivative*).
+luma lanes the RTL of 080bd31 gives 817,039 um2 of cells and 594,926 um2 of
+macros. 52% then needs a die of 2086.56 um by 1391.04 um (2,902,490 um2),
+over the die goal of 2,893,000 um2, so the outline is the largest within the
+goal (``DIE_HEIGHT``), and it starts at 52.33%. Four lanes give a die of
+2324.64 um by 1549.80 um (section *Four-lane derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -750,13 +759,13 @@ which gave these sizes. Four lanes give a die of 2262.24 um by 1508.22 um
    * - item
      - size
    * - die
-     - 2024.16 um x 1349.46 um
+     - 2080.80 um x 1387.26 um
    * - core
-     - 2004.00 um x 1326.78 um
+     - 2060.64 um x 1364.58 um
    * - keep-out (southwest, a quarter of the die height in whole rows)
-     - 336.42 um square
+     - 347.76 um square
    * - core less keep-out
-     - 2,552,781 um2, 52.14% filled at the start
+     - 2,698,306 um2, 52.33% filled at the start
    * - row buffer (RM_IHPSG13_1P_256x48_c2_bm_bist)
      - 596.48 um x 118.78 um
    * - mode map (RM_IHPSG13_1P_256x16_c2_bm_bist)
@@ -772,8 +781,9 @@ which gave these sizes. Four lanes give a die of 2262.24 um by 1508.22 um
    * - macro halo (rows cut around every macro)
      - 10 um
 
-If you change the RTL, the die follows at the next ``make floorplan``, and
-``scripts/check_floorplan.py`` holds the result to 52% within half a point.
+The outline stays fixed with ``DIE_HEIGHT``, so an RTL change moves the
+utilization, and ``scripts/check_floorplan.py`` holds it to 52% within half
+a point. The floorplan stage prints the height that 52% would need.
 
 Keep-out
 ~~~~~~~~
@@ -1285,14 +1295,11 @@ Floorplan
 
 The rules of the released block apply: a 1.5:1 rectangle at 52% starting
 utilization, the keep-out a quarter of the height at the southwest corner,
-and the pins on their edges. With the frozen RTL of 0d7444c the floorplan
-stage measured 1,070,420 um2 of cells and 594,926 um2 of macros, which gave
-the outline below. The outline stays fixed from then on (``DIE_HEIGHT``), so
-later RTL changes move the utilization instead. The row-gap change added
-6,029 um2, which gives 52.3%. That leaves 6,419 um2 of cells before the
-utilization leaves the half point that ``scripts/check_floorplan.py``
-allows, so a timing fix at four lanes must come from sizing, placement and
-the tree rather than from added registers.
+and the pins on their edges. With the RTL of 080bd31 the floorplan stage
+measures 1,162,989 um2 of cells and 594,926 um2 of macros, which need a die
+height of 1550.53 um at 52%. Snapped to whole rows that is the outline
+below, which stays fixed from then on (``DIE_HEIGHT``), so later RTL changes
+move the utilization instead.
 
 .. list-table::
    :header-rows: 1
@@ -1300,11 +1307,11 @@ the tree rather than from added registers.
    * - item
      - size
    * - die
-     - 2262.24 um x 1508.22 um
+     - 2324.64 um x 1549.80 um
    * - core
-     - 2242.08 um x 1485.54 um
+     - 2304.48 um x 1527.12 um
    * - keep-out (southwest, a quarter of the die height in whole rows)
-     - 378.00 um square
+     - 389.34 um square
    * - channels N and S
      - 60 um
    * - spine, west column, seam, halo
@@ -1313,14 +1320,14 @@ the tree rather than from added registers.
 The macros stand as in the released block, in two columns of four against
 the north core edge, with the mode map under the spine. The logic of the
 extra lanes goes east and south of them, where the die has grown. The east
-region is 929 um wide, against 691 um in the released block.
+region is 991 um wide, against 748 um in the released block.
 
 A channel holds the cells of its row buffers' wrappers, which are set in the
 half channel that their pins face during global placement (271 cells and
 4,028 um2 for each row buffer). That is a third of a 20 um half channel, so
 the channels are 60 um wide, and the 80 um that they give up go to the
-logic. The released block keeps 100 um channels, because its layout is
-frozen.
+logic. The released block keeps the 100 um channels of its first
+floorplan.
 
 In the first four-lane placement, with 100 um channels, 15 bins of 37.8 um
 were over 70%, the worst at 77.9%, all where the window meets the generator
