@@ -81,6 +81,11 @@ export PLACE_DENSITY = 0.50
 # AXI4-Lite pins, so a strip along the north edge is held to 55% during
 # global placement (plan, section Placement).
 export NORTH_EDGE_DENSITY = 55
+# The core is 54.5 density bins wide, so the last bin along the east edge is
+# half a bin. The output registers beside their pins and the output buffer's
+# registers filled it to 77.5%, so a strip along the east edge is held to 35%
+# during global placement (plan, section Placement).
+export EAST_EDGE_DENSITY = 35
 export PLACE_PADDING = 1
 export MAX_BIN_DENSITY = 0.70
 export MACRO_EDGE_DENSITY = 0
@@ -151,6 +156,7 @@ export DIE_HEIGHT = 1549.80
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
 export NORTH_EDGE_DENSITY = 0
+export EAST_EDGE_DENSITY = 0
 export PLACE_OVERFLOW = 0.07
 export GLOBAL_ROUTE_BUFFER_REMOVAL = 0
 export REROUTE_ALLOW_CONGESTION = 1

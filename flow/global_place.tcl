@@ -115,6 +115,20 @@ if {$::env(NORTH_EDGE_DENSITY) > 0} {
   puts "global place: density held to $::env(NORTH_EDGE_DENSITY)% along the north edge east of the row buffers"
 }
 
+# Limit the density along the east edge
+# The output registers stand at the east core edge beside their pins, and the
+# output buffer's registers gather beside them. Where the core's width leaves
+# a narrow last density bin there, those registers alone fill it past 70%, so
+# with EAST_EDGE_DENSITY set a strip of one density bin (ten rows wide) along
+# the east core edge is held to that density during global placement.
+if {$::env(EAST_EDGE_DENSITY) > 0} {
+  set core [$block getCoreArea]
+  set blockage [odb::dbBlockage_create $block [expr {[$core xMax] - 10 * $row_height}] [$core yMin] [$core xMax] [$core yMax]]
+  $blockage setMaxDensity $::env(EAST_EDGE_DENSITY)
+  lappend edge_blockages $blockage
+  puts "global place: density held to $::env(EAST_EDGE_DENSITY)% along the east edge"
+}
+
 # Hold the port registers beside their pins
 # Each register that a data port reaches through at most one gate is set at
 # the core edge beside its pin and held there while the rest is spread, the
