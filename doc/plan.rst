@@ -946,6 +946,12 @@ of the annex changes they filled five bins between the macro columns to
 buffers' east edge to the core's, is held to 55% during global placement
 (``NORTH_EDGE_DENSITY``).
 
+The outline of the per-macroblock kinds leaves a last column of bins only
+half a bin wide along the east core edge. The output registers beside their
+pins and the output buffer's registers filled seven of those bins to up to
+77.5%, so a strip one bin wide along the east core edge is held to 35%
+during global placement (``EAST_EDGE_DENSITY``).
+
 Clock trees
 ~~~~~~~~~~~
 
