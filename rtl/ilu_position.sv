@@ -272,7 +272,7 @@ module ilu_position
   logic [27:0] add_y_chroma;
   logic [27:0] add_quotient;
 
-  // steps 0..7 divide, 8..19 multiply and accumulate
+  // steps 0..7 divide, 8..21 multiply and accumulate
   localparam logic [4:0] STEP_LUMA_LANES     = 5'd8;
   localparam logic [4:0] STEP_CHROMA_LANES   = 5'd9;
   localparam logic [4:0] STEP_LUMA_ROWS      = 5'd10;
@@ -284,8 +284,10 @@ module ilu_position
   localparam logic [4:0] STEP_LUMA_LAST      = 5'd16;
   localparam logic [4:0] STEP_CHROMA_LAST    = 5'd17;
   localparam logic [4:0] STEP_POINT_COLUMN   = 5'd18;
-  localparam logic [4:0] STEP_POINT_ROW      = 5'd19;
-  localparam logic [4:0] STEP_FINISHED       = 5'd20;
+  localparam logic [4:0] STEP_COLUMN_SPAN    = 5'd19;
+  localparam logic [4:0] STEP_POINT_ROW      = 5'd20;
+  localparam logic [4:0] STEP_ROW_SPAN       = 5'd21;
+  localparam logic [4:0] STEP_FINISHED       = 5'd22;
 
   // division operands
   logic [9:0]  divide_reference;
@@ -441,6 +443,14 @@ module ilu_position
         mac_point      = 1'b1;
         mac_scale      = scale_y;
         mac_multiplier = {1'b0, luma_top} - 13'd1;
+      end
+      // less 12 scales, from point 1 to point 13
+      STEP_COLUMN_SPAN: begin
+        mac_multiplier = 13'd12;
+      end
+      STEP_ROW_SPAN: begin
+        mac_scale      = scale_y;
+        mac_multiplier = 13'd12;
       end
       default: begin
         mac_scale      = scale_x_chroma;
@@ -1818,7 +1828,9 @@ module ilu_position
     .clk            (clk),
     .run            (state == PICTURE_RUN),
     .load_column    (store_value && setup_step == STEP_POINT_COLUMN),
+    .load_column_span (store_value && setup_step == STEP_COLUMN_SPAN),
     .load_row       (store_value && setup_step == STEP_POINT_ROW),
+    .load_row_span  (store_value && setup_step == STEP_ROW_SPAN),
     .start_value    (mac_value),
     .scale_x        (scale_x),
     .scale_y        (scale_y),
