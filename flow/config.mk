@@ -46,7 +46,7 @@ export ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08
 export KEEPOUT_FRACTION = 0.25
 # The outline is frozen with the RTL that chooses the kind per enhancement
-# macroblock. 52% would need a die height of 1392.58 um, over the die goal, so
+# macroblock. 52% would need a die height of 1395.84 um, over the die goal, so
 # the outline is the largest within the goal (plan, section Floorplan).
 export DIE_HEIGHT = 1387.26
 export CHANNEL_WIDTH = 100
@@ -152,7 +152,7 @@ export LAST_ROUTE_STAGE = 5_7_setup_repair
 # repair runs on the first one's extraction (plan, section Four-lane
 # derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
-export DIE_HEIGHT = 1549.80
+export DIE_HEIGHT = 1553.58
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
 export NORTH_EDGE_DENSITY = 0
