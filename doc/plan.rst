@@ -486,12 +486,13 @@ The first synthesis ran on the RTL of commit 8fc903b. Since then the
 generator has lost 1,955 cells, mainly because 21 clock gates replaced most of
 its enable multiplexers, and no other unit has moved by more than 24 cells.
 
-The choice of texture or residual per enhancement macroblock (080bd31) adds
-the kind unit, ``ilu_macroblock_kind``, to the generator. It has 2,599 cells
-without ABC's buffers (34,437 um2 with them), and 237 of them are flops: the
-column and row walkers and the column start (41 bits each), the 60-bit
-capture and the 60-bit active vector. The mode map still keeps no mode words
-in flops, because the kind pass reads them from the map.
+The choice of texture or residual per enhancement macroblock (32179e9) adds
+the kind unit, ``ilu_macroblock_kind``, to the generator. It has 2,782 cells
+without ABC's buffers (38,589 um2 with them), and 336 of them are flops: the
+column and row walkers and the column start (41 bits each), the column and
+row spans (32 bits each), the registered macroblocks of the points, the
+60-bit capture and the 60-bit active vector. The mode map still keeps no
+mode words in flops, because the kind pass reads them from the map.
 
 The window aligner is more than four times its estimate because it keeps the
 windows in flops (five luma rows of 12 samples and three chroma rows of six Cb
@@ -747,11 +748,11 @@ keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
 
 The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
 and the core is snapped to whole rows (3.78 um) and sites (0.48 um). With two
-luma lanes the RTL of 080bd31 gives 817,039 um2 of cells and 594,926 um2 of
-macros. 52% then needs a die of 2086.56 um by 1391.04 um (2,902,490 um2),
-over the die goal of 2,893,000 um2, so the outline is the largest within the
-goal (``DIE_HEIGHT``), and it starts at 52.33%. Four lanes give a die of
-2324.64 um by 1549.80 um (section *Four-lane derivative*).
+luma lanes the RTL of 32179e9 gives 826,222 um2 of cells and 594,926 um2 of
+macros. 52% then needs a die of 2092.32 um by 1394.82 um (2,918,410 um2),
+0.9% over the die goal of 2,893,000 um2, so the outline is the largest within
+the goal (``DIE_HEIGHT``), and it starts at 52.67%. Four lanes give a die of
+2330.40 um by 1553.58 um (section *Four-lane derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +766,7 @@ goal (``DIE_HEIGHT``), and it starts at 52.33%. Four lanes give a die of
    * - keep-out (southwest, a quarter of the die height in whole rows)
      - 347.76 um square
    * - core less keep-out
-     - 2,698,306 um2, 52.33% filled at the start
+     - 2,698,306 um2, 52.67% filled at the start
    * - row buffer (RM_IHPSG13_1P_256x48_c2_bm_bist)
      - 596.48 um x 118.78 um
    * - mode map (RM_IHPSG13_1P_256x16_c2_bm_bist)
@@ -1301,9 +1302,9 @@ Floorplan
 
 The rules of the released block apply: a 1.5:1 rectangle at 52% starting
 utilization, the keep-out a quarter of the height at the southwest corner,
-and the pins on their edges. With the RTL of 080bd31 the floorplan stage
-measures 1,162,989 um2 of cells and 594,926 um2 of macros, which need a die
-height of 1550.53 um at 52%. Snapped to whole rows that is the outline
+and the pins on their edges. With the RTL of 32179e9 the floorplan stage
+measures 1,168,053 um2 of cells and 594,926 um2 of macros, which need a die
+height of 1552.74 um at 52%. Snapped to whole rows that is the outline
 below, which stays fixed from then on (``DIE_HEIGHT``), so later RTL changes
 move the utilization instead.
 
@@ -1313,9 +1314,9 @@ move the utilization instead.
    * - item
      - size
    * - die
-     - 2324.64 um x 1549.80 um
+     - 2330.40 um x 1553.58 um
    * - core
-     - 2304.48 um x 1527.12 um
+     - 2310.24 um x 1530.90 um
    * - keep-out (southwest, a quarter of the die height in whole rows)
      - 389.34 um square
    * - channels N and S
@@ -1326,7 +1327,7 @@ move the utilization instead.
 The macros stand as in the released block, in two columns of four against
 the north core edge, with the mode map under the spine. The logic of the
 extra lanes goes east and south of them, where the die has grown. The east
-region is 991 um wide, against 748 um in the released block.
+region is 997 um wide, against 748 um in the released block.
 
 A channel holds the cells of its row buffers' wrappers, which are set in the
 half channel that their pins face during global placement (271 cells and
