@@ -15,22 +15,21 @@ and as a four-lane derivative, `riverain_ilu_lanes4`.
 (dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
 (light blue); the keep-out is hatched](runs/routed.png)
 
-Release 1.6 carries the RTL that brings the resampling to the H.264 SVC
-annex (section *Resampling against the annex*) on the released block, its
-outdoor revision with the hold and transition change of `eco/`, and the
-four-lane derivative. All three were built from synthesis in one clone of
-5488ea8 (run record *Releases*, section *Release 1.6*). Sign-off passed
-on all three (SIGNOFF PASS). Every project check passed on the released
-block, and on its outdoor revision once its floorplan check was run again
-with the pending row that the build lacked. The four-lane derivative
-missed one: the skew between the clocks at one transfer pair, 0.180 ns
-against 150 ps at slow.
-The starting utilization of both outlines is over the 52% rule, because
-the locked die goals keep the outlines frozen with the earlier RTL
-(`signoff/pending`). The annex's construction of intra samples in non-intra
-macroblocks is not built, because it needs more row buffers than the
-requirements give. Release 1.4 (0d7444c) was the last release with every
-check met.
+The RTL now chooses texture or residual per enhancement macroblock, as the
+H.264 SVC annex does (section *Resampling against the annex*, commits
+080bd31 and 32179e9). Its layout on the three levels, release 1.7, is not
+yet signed off. The first release build (45b15c3) missed setup by 1.744 ns
+in the new kind unit, which 32179e9 mends, and the build of that RTL had
+not finished when this was written (run record *Releases*, section *Release
+1.7*). The figures below are therefore release 1.6's, whose RTL (5488ea8)
+took the kind from each sample's reference macroblock. Release 1.6 passed
+sign-off (SIGNOFF PASS) on the released block, its outdoor revision with the
+hold and transition change of `eco/`, and the four-lane derivative, which
+missed one own check, the skew between the clocks at one transfer pair
+(0.180 ns against 150 ps at slow). The annex's construction of intra
+samples in non-intra macroblocks is not built, because it needs more row
+buffers than the requirements give. Release 1.4 (0d7444c) was the last
+release with every check met.
 
 ## Targets
 
@@ -66,7 +65,7 @@ record *Releases*.
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | as the base | 995 (3983 a kilocycle, 4 lanes) |
 | cells | 64,000, synthesis at most 1.5 times that | 47,649 logic cells (52,721 with buffers and ties), 64,287 placed | as the base, 64,413 placed | 73,216 logic cells (83,605 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 98,047 placed |
 | cell area | | 876,014 um2 of standard cells after routing | 878,130 um2 | 1,293,918 um2 |
-| die | at most 2,731,524 um2 (3,411,956 um2 at four lanes) | 2,731,523 um2 (2024.16 x 1349.46 um) | as the base | 3,411,956 um2 (2262.24 x 1508.22 um) |
+| die | at most 2,893,000 um2 (3,630,000 um2 at four lanes; 2,731,524 and 3,411,956 um2 when release 1.6 was built) | 2,731,523 um2 (2024.16 x 1349.46 um) | as the base | 3,411,956 um2 (2262.24 x 1508.22 um) |
 | starting utilization | 52% of the core less the keep-out | **open**: 53.67% (`lanes2_utilization`) | as the base | **open**: 53.71% (`lanes4_utilization`) |
 | placement density | under 70% in every 37.8 um bin | 69.4% worst bin | as the base | 69.2% worst bin |
 | instances touched by the outdoor change | at most 4% | | 0.36% (114 added, 84 resized, 31 moved, of 64,287) | |
@@ -113,38 +112,59 @@ testbench's model and the RTL together:
   first tap of a row's last window, after the new level test found rows of
   a narrow crop 58 cycles apart where the plan gives 34. The column count is registered (7ce4456), since
   its compare chain missed the clock by 0.6 ns in the first release build.
+- The kind of each output sample follows its enhancement macroblock
+  (080bd31, c5b1943). A macroblock is predicted from intra texture (I_BL)
+  only when all 16 of its sample points map into intra base macroblocks,
+  and every other macroblock inside the scaled region takes the residual,
+  as in the annex's derivation of the inter-layer macroblock type. The block
+  had taken the kind from the macroblock of each sample's reference tap. On
+  the 32x32 to 48x48 picture with intra base column 0, words 4 to 6 of
+  every scaled row are now residual (word 4 of row 0: luma 0 0 0 0, was 100
+  100 100 100), and at the 1080p ratio word 8 of every row is 10 where the
+  block gave 100. The fetcher reads the two point rows of each macroblock row
+  from the mode map in a kind pass, and the plan's section *Streams* gives
+  the mechanism.
 
 Not changed: the annex constructs the samples of every macroblock that is
 not intra from its intra neighbours before the texture filter. The block
 takes the stored samples as texture, or the reference macroblock's nearest
-sample under `CONSTRAINED_INTRA`. The construction reaches three luma rows
-below the tap rows, so it needs about 13 row buffers where the requirements
-fix eight (design review, rows 75 and 76). This stays open until the
+sample under `CONSTRAINED_INTRA`, also where an I_BL macroblock's sample has
+its reference tap in a macroblock that is not intra (plan, section
+*Enhancement macroblocks*). The construction reaches three luma rows below
+the tap rows, so it needs about 13 row buffers where the requirements fix
+eight (design review, rows 75, 76 and 81). This stays open until the
 memories are decided.
 
 | check | result | run |
 |---|---|---|
-| model against a separate implementation of the annex's rules | 0 of 15,399,709 residual and 8,749,249 texture samples differ (texture whose taps leave intra macroblocks not compared) | model cross-check, 1,206 random pictures |
-| model cases on the RTL | 15 of 15 at two and four lanes | case runner, 506fefd |
-| bench | 12 of 12 runs at two and four lanes; each of the three tests of the run `test=annex` fails on the RTL of e9c1eca | sign-off of the release build, 5488ea8 |
+| model against a separate implementation of the annex's rules | 0 of 15,399,709 residual and 8,749,249 texture samples differ (texture whose taps leave intra macroblocks not compared) | model cross-check, 1,206 random pictures, 506fefd |
+| model's I_BL map against a separate implementation of the plan's rule | 0 of 7,372,197 enhancement macroblocks differ (2,816,590 I_BL); both follow the plan's formula, since no public text of the annex's subclause was found | 3,000 random configurations (frame and field, both level settings, crops, 20%, 50% and 80% intra), 45b15c3 |
+| model cases on the RTL | 17 of 17 at two and four lanes, every word equal | case runner outside the repository, full-rate streams, 45b15c3 |
+| bench | 12 of 12 runs (16 of 16 items) at two and four lanes; `test=macroblock_kind` fails on the RTL before 080bd31, as did each of the three tests of `test=annex` on the RTL of e9c1eca | `signoff run ... --only lock,design,bench,coverage,mutants` on 45b15c3 |
 | `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of 711b5b8 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 7714592. After it, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The 52%
-rule gave a die of 2024.16 um by 1349.46 um (2,731,523 um2), with a core of
-2004.00 um by 1326.78 um, which the locked limits now hold as a goal. The
-annex changes add cells, and the outline stays as frozen, so the starting
-utilization is 53.67% at two lanes and 53.71% at four in the release build
-(`signoff/pending`, `lanes2_utilization` and `lanes4_utilization`). The 52%
-rule would need a die of about 2,808,556 um2 at two lanes, over the die
-goal. To keep every bin of the released block under 70%, global placement
-holds a strip along the north edge east of the row buffers to 55% and stops
-at 7% overflow (run record *Resampling against the H.264 SVC annex*,
-section *Placement density of the released block*).
+rule gave a die of 2024.16 um by 1349.46 um (2,731,523 um2) for that RTL.
+The locked limits now allow the 52% outline of the RTL with the annex's
+rules and the per-macroblock kinds: a die of at most 2,893,000 um2 at two
+lanes and 3,630,000 um2 at four. With the RTL of 32179e9 the four-lane
+outline is the 52% one, 2330.40 um by 1553.58 um. At two lanes 52% needs
+2092.32 um by 1394.82 um (2,918,410 um2), 0.9% over the goal, so the outline
+is the largest within it, 2080.80 um by 1387.26 um, and starts at 52.67%
+(`signoff/pending`, `lanes2_utilization`). To keep every bin of the
+released block under 70%, global placement holds a strip along the north
+edge east of the row buffers to 55% and one along the east edge to 35%, and
+stops at 7% overflow (plan, section *Placement*).
 
 ## Release
+
+Release 1.7 carries the RTL of 32179e9 and is not yet signed off: its first
+release build (45b15c3) missed setup in the kind unit, and the build of
+32179e9 had not finished when this was written (run record *Releases*,
+section *Release 1.7*).
 
 Release 1.6 is built from commit 5488ea8, in one clone, with each level
 built by `make signoff-level` (run record *Releases*, section *Release
@@ -161,6 +181,8 @@ names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
+| 1.7 | 45b15c3 | `riverain_ilu` | base | **not signed off**: SIGNOFF FAIL on slack alone, -1.744 ns at slow in the kind unit (63 endpoints); every other group that ran passed | clone, `make signoff-level`, restarted at `3_1_global_place` after 27fc176; stopped during sign-off |
+| 1.7 | 45b15c3 | `riverain_ilu_lanes4` | four-lane derivative | not finished: stopped in route repair with the same RTL | the same clone |
 | 1.6 | 5488ea8 | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 105.24 mW; starting utilization 53.67% against 52% (`lanes2_utilization`) | clone, `make signoff-level`, restarted at `5_4_route_repair`; `make views-base` |
 | 1.6 | 5488ea8 | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes (the floorplan check once run again with the pending row of c19fa4a), views pass, 105.31 mW; starting utilization as the base | the same clone; `make signoff-eco`, `make views-outdoor` |
 | 1.6 | 5488ea8 | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (28 passed), views pass, but the skew between the clocks missed (0.180 ns at slow, `lanes4_clock_skew`) and the starting utilization is 53.71% (`lanes4_utilization`) | the same clone; `make signoff-level`, `make views-lanes4` |
@@ -208,6 +230,13 @@ hand-off views of every level with their read-back and timing checks, and
 the project's own checks. What each release added is in the run record
 *Releases*.
 
+Release 1.7 mends the choice of texture or residual: the kind of each output
+sample follows its enhancement macroblock (080bd31, 32179e9), with the plan,
+the model, the generated cases, the bench's model and a new bench test
+changed with it (c5b1943, 45b15c3). The fetcher reads the kinds from the
+mode map in a kind pass (plan, section *Streams*), the design review gained
+rows 80 to 82, and both outlines were sized again with the new RTL.
+
 Release 1.6 mends the five misses of the trial layout of the annex RTL
 (run record *Releases*, section *Release 1.6*): the `clk_ctrl` chain stops
 0.3 ns ahead of `clk`, route repair gives a transfer register its own clock
@@ -221,65 +250,53 @@ picture's end at edges 1 and 2 of a core reset (31c62ae).
 
 Open:
 
-- The starting utilization of both outlines is over 52% (53.67% and
-  53.71%; `lanes2_utilization`, `lanes2_eco_utilization`,
-  `lanes4_utilization`). The locked die goals hold the outlines that the
-  52% rule gave with the frozen RTL, and the annex RTL needs about
-  2,808,556 um2 at two lanes for 52%, so the goals and the rule cannot both
-  be met.
+- Release 1.7 has no signed-off layout yet (section *Release*).
+- The two-lane outline within the die goal starts at 52.67%, and 52% would
+  need 2,918,410 um2, 0.9% over the goal of 2,893,000 um2 that the locked
+  limits give (`lanes2_utilization`, `lanes2_eco_utilization`). The
+  limits allow 3% over the 52% outline of the earlier RTL for the
+  per-macroblock kinds, and the kind unit took more.
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
-  rows 75 and 76).
-- The four-lane derivative missed the skew between the clocks at one
-  transfer pair (0.180 ns against 150 ps at slow, `lanes4_clock_skew`).
-- Mutants 21 and 26 survive at both lane counts (below).
-- `signoff run ... --release` was not run on release 1.6, since the rows
-  above stay open.
+  rows 75, 76 and 81).
+- The four-lane derivative of release 1.6 missed the skew between the
+  clocks at one transfer pair (0.180 ns against 150 ps at slow,
+  `lanes4_clock_skew`). Its new layout is not finished.
+- Mutants 20 and 25 survive at both lane counts (below).
+- `signoff run ... --release` was not run, since the rows above stay open.
 
 Known weaknesses:
 
-- The annex decides texture against residual per enhancement macroblock
-  (intra-base prediction when all its sample points map into intra
-  macroblocks), while the block decides per output sample by the reference
-  tap's macroblock. With random maps the two differ for about 1% of luma
-  samples at ratio 2 and 16% at ratio 1.5 (a separate implementation of the
-  annex's rules). The encoder's use of the output decides whether this
-  matters, and it was not changed.
 - The block has no slice input, so `CONSTRAINED_INTRA` treats the base
   picture as one slice.
 - One transcription of the annex adds the bottom field flag to the row
   before the vertical position of a bottom field is computed. The reference
   software and the block do not. The official text was not read.
-- Two more mutants survive at both lane counts, and no test at the ports
-  was found that sees them. Mutant 21 gives the setup step that finds a
-  row's last macroblock column the chroma scale, which differs from the
-  luma scale only in rounding above level 3. A sweep moved the reached
-  column by at most one, and simulations of those cases (816 to 1280 with
-  an output of 64 at a left offset of 8, and 400 to 768 with an output of
-  592) at both lane counts gave the same output values and timing and the
-  same base transfers, with only the mode-word transfers a few cycles
-  apart, whose timing the interface leaves free. Mutant 26 forces the intra
-  flag of map slot 3 of the left column in the reference flag. That slot is
-  the reference only when the luma reference row lies at least 18 rows
-  below twice the chroma reference row, and a sweep of base heights 32 to
-  992, every scaled height and phase, both picture structures and both
-  level settings found no output row where the rules allow it. Both
-  findings rest on these sweeps, not on a proof. The narrow crop of
-  `test=ratio15` (`crop_narrow`) is the configuration where mutant 21 is
-  active.
-- Mutant 0 survives too: the clamp of the luma reference row at the bottom of
-  the picture (`rtl/ilu_position.sv`, `value >= rows` in `clamp_row`). A scan
-  of every legal height, ratio and field parity with the plan's formulas shows
+- Two mutants survive at both lane counts (28 of 30 killed), and no test at
+  the ports was found that sees them. Mutant 25 gives the setup step that
+  finds a row's last macroblock column the chroma scale, which differs from
+  the luma scale only in rounding above level 3. A sweep moved the reached
+  column by at most one, and simulations of those cases (816 to 1280 with an
+  output of 64 at a left offset of 8, and 400 to 768 with an output of 592)
+  at both lane counts gave the same output values and timing and the same
+  base transfers, with only the mode-word transfers a few cycles apart,
+  whose timing the interface leaves free. The narrow crop of
+  `test=ratio15` (`crop_narrow`) is the configuration where it is active.
+  Mutant 20 is the clamp of the luma reference row at the bottom of the
+  picture (`rtl/ilu_position.sv`, `value >= rows` in `clamp_row`). A scan of
+  every legal height, ratio and field parity with the plan's formulas shows
   that the reference row stays inside the picture within the scaled region,
   and samples outside it are forced to zero, so no test at the ports can see
-  it. The mutant proof did not decide it in its time.
+  it. Both findings rest on these sweeps and scans, which were made on the
+  RTL of release 1.6 (where they were mutants 21 and 0), not on a proof.
 - The two-lane netlist of `rtl/ilu_position.sv` depends on the order of its
   items: a new signal or item above the stage 3 and 4 blocks renames
   slang's locals and reorders Yosys's wires, and ABC then maps the released
   level differently. The four-lane logic therefore sits at the end of the
   module, and `scripts/netlist_digest.sh` holds the two-lane netlist to the
-  digest recorded in `runs/base_netlist.sha256` (now that of 7ce4456's RTL)
-  in `make ci` and `make signoff`. The annex changes and 7ce4456 moved that digest.
+  digest recorded in `runs/base_netlist.sha256` (now that of 080bd31's RTL)
+  in `make ci` and `make signoff`. The annex changes, 7ce4456 and 080bd31
+  moved that digest.
 - The four-lane section of `rtl/ilu_position.sv` repeats the two-lane row
   engine, fetcher, readiness and release blocks with its changes (the
   `duplicates` tool lists 31 shared runs), because the two-lane blocks must
@@ -290,6 +307,14 @@ Known weaknesses:
   four-lane fetcher frees map rows without waiting for reads in flight, on
   the argument that the single map port serves them first, which rests on
   the benches and not on a proof.
+- The kind pass reads the map columns that a row reaches, which the
+  fetcher's column count gives, and a column beyond them keeps the capture
+  of an earlier macroblock row. The point columns of the last enhancement
+  macroblock lie within that count by the plan's position rules. That rests
+  on the benches and the generated cases, not on a proof.
+- The model's stream check (`model/stream_check.py`) does not model the
+  kind pass's map reads. The bench's row spacing checks see them, and they
+  passed at both lane counts.
 - The four-state check runs on netlists, because Icarus 13 cannot read the
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
