@@ -791,8 +791,9 @@ enhancement macroblock.
        of that plan take about 22,900 um2 (53.0%).
      - high
      - The fetcher reads the two point rows from the map instead, in a kind
-       pass before the first output row of each macroblock row, and the flag
-       copy is gone. Both outlines are sized again from the new netlist.
+       pass that ends before it takes the first output row of each
+       macroblock row, and the flag copy is gone. Both outlines are sized
+       again from the new netlist.
      - floorplan check of the release build (``scripts/check_floorplan.py``)
    * - 81
      - With ``CONSTRAINED_INTRA`` set, at 960x544 to 1920x1088 with base
