@@ -155,7 +155,11 @@ ifeq ($(LEVEL),riverain_ilu_lanes4)
 export DIE_HEIGHT = 1553.58
 export CHANNEL_WIDTH = 60
 export MACRO_EDGE_DENSITY = 50
-export NORTH_EDGE_DENSITY = 0
+# The core of the 52% outline is 40.5 bins high, so the last row of bins
+# along the north edge is half a bin, and the register file and endpoint
+# below the AXI4-Lite pins filled 15 of them to up to 82.3%. The north strip
+# east of the row buffers is held to 40% during global placement.
+export NORTH_EDGE_DENSITY = 40
 export EAST_EDGE_DENSITY = 0
 export PLACE_OVERFLOW = 0.07
 export GLOBAL_ROUTE_BUFFER_REMOVAL = 0
