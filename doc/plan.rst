@@ -1354,8 +1354,14 @@ overflow by default, so a tenth of the cell area may stay in bins above its
 target. The derivative stops it at 7% (``PLACE_OVERFLOW``), below which the
 placer's wire length climbs steeply (+1.2% at 7%, +7.3% at 6%, +59% at 5%).
 That left no bin over 70% at 4 threads (69.0%), and one at 70.1% with the
-final RTL at the level's 7 threads, which stays open. The run record
-*Four-lane derivative* gives each placement.
+final RTL at the level's 7 threads. The run record *Four-lane derivative*
+gives each placement.
+
+The 52% outline of the per-macroblock kinds has a core 40.5 bins high, so
+the last row of bins along the north edge is half a bin. The register file
+and endpoint below the AXI4-Lite pins filled 15 of those bins to up to
+82.3%, so the north strip east of the row buffers, two bins deep, is held to
+40% during global placement (``NORTH_EDGE_DENSITY``).
 
 Timing
 ~~~~~~
