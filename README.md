@@ -11,25 +11,29 @@ SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
 block is built with two luma lanes, the count that the first synthesis chose,
 and as a four-lane derivative, `riverain_ilu_lanes4`.
 
-![Routed block: row buffers at the north-west, generator (orange), window
-(dark blue), luma lanes (teal), chroma lanes (green), output (yellow), control
-(light blue); the keep-out is hatched](runs/routed.png)
+![Routed block of 32179e9 (release 1.7, not signed off): row buffers at the
+north-west, generator (orange), window (dark blue), luma lanes (teal),
+chroma lanes (green), output (yellow), control (light blue); the keep-out is
+hatched](runs/routed.png)
 
 The RTL now chooses texture or residual per enhancement macroblock, as the
 H.264 SVC annex does (section *Resampling against the annex*, commits
-080bd31 and 32179e9). Its layout on the three levels, release 1.7, is not
-yet signed off. The first release build (45b15c3) missed setup by 1.744 ns
-in the new kind unit, which 32179e9 mends, and the build of that RTL had
-not finished when this was written (run record *Releases*, section *Release
-1.7*). The figures below are therefore release 1.6's, whose RTL (5488ea8)
-took the kind from each sample's reference macroblock. Release 1.6 passed
-sign-off (SIGNOFF PASS) on the released block, its outdoor revision with the
-hold and transition change of `eco/`, and the four-lane derivative, which
-missed one own check, the skew between the clocks at one transfer pair
-(0.180 ns against 150 ps at slow). The annex's construction of intra
-samples in non-intra macroblocks is not built, because it needs more row
-buffers than the requirements give. Release 1.4 (0d7444c) was the last
-release with every check met.
+080bd31 and 32179e9). Its layout, release 1.7, is not signed off. The
+released block built from 32179e9 passed every sign-off group but
+`electrical`: 15 pins on two row-buffer write-enable nets and one window net
+stand at up to 1.41 ns against 1.2 ns at slow, after the last route repair
+round's reroute gave them antenna diodes (run record *Releases*, section
+*Release 1.7*). Its outdoor revision and the four-lane derivative were
+still being built when the session that made them ended, and no figure of
+theirs is given. The figures below are therefore release 1.6's, whose RTL
+(5488ea8) took the kind from each sample's reference macroblock. Release
+1.6 passed sign-off (SIGNOFF PASS) on the released block, its outdoor
+revision with the hold and transition change of `eco/`, and the four-lane
+derivative, which missed one own check, the skew between the clocks at one
+transfer pair (0.180 ns against 150 ps at slow). The annex's construction
+of intra samples in non-intra macroblocks is not built, because it needs
+more row buffers than the requirements give. Release 1.4 (0d7444c) was the
+last release with every check met.
 
 ## Targets
 
@@ -161,10 +165,11 @@ stops at 7% overflow (plan, section *Placement*).
 
 ## Release
 
-Release 1.7 carries the RTL of 32179e9 and is not yet signed off: its first
-release build (45b15c3) missed setup in the kind unit, and the build of
-32179e9 had not finished when this was written (run record *Releases*,
-section *Release 1.7*).
+Release 1.7 carries the RTL of 32179e9 and is not signed off: its first
+release build (45b15c3) missed setup in the kind unit, and the released
+block of its second build (a clone of 32179e9 with later records pulled in)
+missed transition on 15 pins. The outdoor change and the four-lane build did
+not finish (run record *Releases*, section *Release 1.7*).
 
 Release 1.6 is built from commit 5488ea8, in one clone, with each level
 built by `make signoff-level` (run record *Releases*, section *Release
@@ -181,8 +186,10 @@ names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
-| 1.7 | 45b15c3 | `riverain_ilu` | base | **not signed off**: SIGNOFF FAIL on slack alone, -1.744 ns at slow in the kind unit (63 endpoints); every other group that ran passed | clone, `make signoff-level`, restarted at `3_1_global_place` after 27fc176; stopped during sign-off |
-| 1.7 | 45b15c3 | `riverain_ilu_lanes4` | four-lane derivative | not finished: stopped in route repair with the same RTL | the same clone |
+| 1.7 | 32179e9 | `riverain_ilu` | base | **not signed off**: SIGNOFF FAIL, 27 passed, `electrical` failed (15 pins at up to 1.41 ns against 1.2 ns at slow); setup +0.050 ns, hold +0.032 ns, 109.86 mW; clock skew 110 ps at slow | clone, `make signoff-level` |
+| 1.7 | 32179e9 | `riverain_ilu_eco` | outdoor part | not built: the change had not finished | the same clone |
+| 1.7 | 32179e9 | `riverain_ilu_lanes4` | four-lane derivative | not built: the layout had not finished; placement has two bins at up to 74.6% (`lanes4_bin_density`) | the same clone, restarted at the floorplan and at `3_1_global_place` |
+| 1.7 | 45b15c3 | `riverain_ilu` | base, first build | **not signed off**: `slack` fails, -1.744 ns at slow in the kind unit (63 endpoints); every other group that ran passed | clone, restarted at `3_1_global_place` after 27fc176; stopped during sign-off |
 | 1.6 | 5488ea8 | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 105.24 mW; starting utilization 53.67% against 52% (`lanes2_utilization`) | clone, `make signoff-level`, restarted at `5_4_route_repair`; `make views-base` |
 | 1.6 | 5488ea8 | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes (the floorplan check once run again with the pending row of c19fa4a), views pass, 105.31 mW; starting utilization as the base | the same clone; `make signoff-eco`, `make views-outdoor` |
 | 1.6 | 5488ea8 | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (28 passed), views pass, but the skew between the clocks missed (0.180 ns at slow, `lanes4_clock_skew`) and the starting utilization is 53.71% (`lanes4_utilization`) | the same clone; `make signoff-level`, `make views-lanes4` |
@@ -250,7 +257,14 @@ picture's end at edges 1 and 2 of a core reset (31c62ae).
 
 Open:
 
-- Release 1.7 has no signed-off layout yet (section *Release*).
+- Release 1.7 has no signed-off layout (section *Release*). The released
+  block misses transition on 15 pins that the route repair rounds' reroutes
+  loaded with antenna diodes after their slew repair, and the flow needs a
+  slew repair after those reroutes, or a scripted ECO stage on the routed
+  database. The outdoor revision, the four-lane layout and the views of all
+  three were not built.
+- The four-lane placement has two bins over 70% (74.6%) where the window's
+  stage 3 registers gather (`lanes4_bin_density`).
 - The two-lane outline within the die goal starts at 52.67%, and 52% would
   need 2,918,410 um2, 0.9% over the goal of 2,893,000 um2 that the locked
   limits give (`lanes2_utilization`, `lanes2_eco_utilization`). The
@@ -261,7 +275,9 @@ Open:
   rows 75, 76 and 81).
 - The four-lane derivative of release 1.6 missed the skew between the
   clocks at one transfer pair (0.180 ns against 150 ps at slow,
-  `lanes4_clock_skew`). Its new layout is not finished.
+  `lanes4_clock_skew`). Its new layout is not finished. In the first build
+  of release 1.7, the first route repair round left the worst pair at
+  0.087 ns and gave no register a clock buffer of its own.
 - Mutants 20 and 25 survive at both lane counts (below).
 - `signoff run ... --release` was not run, since the rows above stay open.
 
