@@ -20,8 +20,8 @@ The RTL now chooses texture or residual per enhancement macroblock, as the
 H.264 SVC annex does (section *Resampling against the annex*, commits
 080bd31 and 32179e9). Its layout, release 1.7, is not signed off. The
 released block built from 32179e9 passed every sign-off group but
-`electrical`: 15 pins on two row-buffer write-enable nets and one window net
-stand at up to 1.41 ns against 1.2 ns at slow, after the last route repair
+`electrical`: 15 pins on two nets into the luma row buffers' wrappers and on
+one window net stand at up to 1.41 ns against 1.2 ns at slow, after the last route repair
 round's reroute gave them antenna diodes (run record *Releases*, section
 *Release 1.7*). Its outdoor revision and the four-lane derivative were
 still being built when the session that made them ended, and no figure of
