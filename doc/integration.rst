@@ -11,6 +11,11 @@ one 256x16 mode map. The released block has two luma lanes, so
 Both revisions of release 1.6 (commit 5488ea8) pass sign-off, the base for
 the indoor part and the outdoor revision for the outdoor part. Their
 starting utilization is over its 52% target (README, section *Release*).
+The figures and views in these notes are release 1.6's. Release 1.7
+changes the RTL (texture or residual per enhancement macroblock) and the
+outlines, to 2080.80 um by 1387.26 um for the released block and 2330.40 um
+by 1553.58 um for the four-lane derivative, and is not signed off, so no
+view set of it exists yet.
 
 The full-rate derivative ``riverain_ilu_lanes4`` is the same RTL with four
 luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2262.24 um by
