@@ -275,9 +275,10 @@ Open:
   rows 75, 76 and 81).
 - The four-lane derivative of release 1.6 missed the skew between the
   clocks at one transfer pair (0.180 ns against 150 ps at slow,
-  `lanes4_clock_skew`). Its new layout is not finished. In the first build
-  of release 1.7, the first route repair round left the worst pair at
-  0.087 ns and gave no register a clock buffer of its own.
+  `lanes4_clock_skew`). Its new layout is not finished. In both builds of
+  release 1.7 the first route repair round gave no register a clock buffer
+  of its own, and read the worst pair at 0.087 ns and 0.111 ns on the
+  flow's estimates (run record *Releases*, section *Release 1.7*).
 - Mutants 20 and 25 survive at both lane counts (below).
 - `signoff run ... --release` was not run, since the rows above stay open.
 
