@@ -24,8 +24,8 @@ released block built from 32179e9 passed every sign-off group but
 one window net stand at up to 1.41 ns against 1.2 ns at slow, after the last route repair
 round's reroute gave them antenna diodes (run record *Releases*, section
 *Release 1.7*). Its outdoor revision and the four-lane derivative were
-still being built when the session that made them ended, and no figure of
-theirs is given. The figures below are therefore release 1.6's, whose RTL
+still being built when the build was stopped, and no figure of theirs is
+given. The figures below are therefore release 1.6's, whose RTL
 (5488ea8) took the kind from each sample's reference macroblock. Release
 1.6 passed sign-off (SIGNOFF PASS) on the released block, its outdoor
 revision with the hold and transition change of `eco/`, and the four-lane
