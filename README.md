@@ -186,7 +186,7 @@ names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
-| 1.7 | 32179e9 | `riverain_ilu` | base | **not signed off**: SIGNOFF FAIL, 27 passed, `electrical` failed (15 pins at up to 1.41 ns against 1.2 ns at slow); setup +0.050 ns, hold +0.032 ns, 109.86 mW; clock skew 110 ps at slow | clone, `make signoff-level` |
+| 1.7 | 32179e9 | `riverain_ilu` | base | **not signed off**: SIGNOFF FAIL, 27 passed, `electrical` failed (15 pins at up to 1.41 ns against 1.2 ns at slow); setup +0.050 ns, hold +0.032 ns, 109.86 mW; every own check run passes (clock skew 110 ps slow, 64 ps fast; latency 9 cycles; scan 8 of 8) | clone, `make signoff-level` |
 | 1.7 | 32179e9 | `riverain_ilu_eco` | outdoor part | not built: the change had not finished | the same clone |
 | 1.7 | 32179e9 | `riverain_ilu_lanes4` | four-lane derivative | not built: the layout had not finished; placement has two bins at up to 74.6% (`lanes4_bin_density`) | the same clone, restarted at the floorplan and at `3_1_global_place` |
 | 1.7 | 45b15c3 | `riverain_ilu` | base, first build | **not signed off**: `slack` fails, -1.744 ns at slow in the kind unit (63 endpoints); every other group that ran passed | clone, restarted at `3_1_global_place` after 27fc176; stopped during sign-off |
