@@ -35,6 +35,8 @@ FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
 ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF
 SETUP_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SETUP_REPAIR_MARGIN
+SLEW_REPAIR_VARS = $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SLEW_REPAIR_LIMIT SLEW_REPAIR_PASSES \
+	ECO_SLEW_REPAIR_MARGIN ECO_SLEW_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER_PERCENT
 
 $(RESULTS)/%.settings: FORCE
 	@mkdir -p $(RESULTS)
@@ -58,7 +60,7 @@ pdn: $(RESULTS)/2_5_pdn.odb
 place: $(RESULTS)/3_2_detail_place.odb
 cts: $(RESULTS)/4_1_clock_tree.odb
 repair: $(RESULTS)/4_2_repair.odb
-route: $(RESULTS)/$(LAST_ROUTE_STAGE).odb
+route: $(RESULTS)/5_9_slew_repair.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Synthesis
@@ -138,7 +140,44 @@ $(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_
 $(RESULTS)/5_8_setup_repair.odb: $(RESULTS)/5_7_setup_repair.odb $(RESULTS)/5_7_setup_repair.spef $(SETUP_REPAIR_DEPENDS)
 	SETUP_REPAIR_INPUT=5_7_setup_repair SETUP_REPAIR_OUTPUT=5_8_setup_repair $(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_8_setup_repair.log
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/$(LAST_ROUTE_STAGE).odb flow/final.tcl $(STAGE_COMMON)
+# Transition repair on the routed database
+# Each route repair round repairs slew before its reroute, and the antenna
+# diodes that the reroute adds load some nets again: the first build of the
+# per-macroblock kinds left 15 pins at up to 1.41 ns against 1.2 ns at slow
+# on nets that the second and third rounds had rerouted. The outdoor
+# change's transition repair (eco/slew_repair.tcl) therefore runs here on
+# the last repair stage's extraction, with the flow's own constraints and
+# limit, in passes that each resize or buffer the drivers of the pins over
+# the target, reroute and extract. A pass that finds no pin over the target
+# ends the loop, and the stage fails if a pin is still over its limit on the
+# last extraction.
+SLEW_RESULTS = $(RESULTS)/slew_repair
+SLEW_SDCS = $(SLEW_RESULTS)/func.sdc $(SLEW_RESULTS)/shift.sdc $(SLEW_RESULTS)/repair.sdc
+SLEW_REPAIR_DEPENDS = eco/slew_repair.tcl eco/session.tcl eco/extract.tcl flow/reroute.tcl flow/scan_setup.tcl \
+	$(SLEW_SDCS) $(STAGE_COMMON) $(RESULTS)/SLEW_REPAIR.settings
+
+$(SLEW_SDCS): $(SLEW_RESULTS)/%.sdc: flow/%.sdc
+	@mkdir -p $(SLEW_RESULTS)
+	cp $< $@
+
+$(RESULTS)/5_9_slew_repair.odb: $(RESULTS)/$(LAST_ROUTE_STAGE).odb $(RESULTS)/$(LAST_ROUTE_STAGE).spef $(SLEW_REPAIR_DEPENDS)
+	rm -f $(SLEW_RESULTS)/5_9_slew_*
+	export ECO_RESULTS=$(SLEW_RESULTS) ECO_SLEW_LIMIT=$(SLEW_REPAIR_LIMIT); \
+	input=$(RESULTS)/$(LAST_ROUTE_STAGE); \
+	for pass in $$(seq $(SLEW_REPAIR_PASSES)); do \
+	  output=5_9_slew_$$pass; \
+	  ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef ECO_OUTPUT=$$output \
+	    $(OPENROAD) eco/slew_repair.tcl 2>&1 | tee $(SLEW_RESULTS)/$$output.log || exit 1; \
+	  [ -f $(SLEW_RESULTS)/$$output.odb ] || break; \
+	  input=$(SLEW_RESULTS)/$$output; \
+	  ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef \
+	    $(OPENROAD) eco/extract.tcl 2>&1 | tee $(SLEW_RESULTS)/$${output}_extract.log || exit 1; \
+	done; \
+	ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef ECO_OUTPUT=5_9_slew_check ECO_SLEW_CHECK=1 \
+	  $(OPENROAD) eco/slew_repair.tcl 2>&1 | tee $(SLEW_RESULTS)/5_9_slew_check.log || exit 1; \
+	cp $$input.odb $@
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_9_slew_repair.odb flow/final.tcl $(STAGE_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 # Stream the GDS

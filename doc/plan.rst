@@ -1202,6 +1202,24 @@ insert delay buffers, and reroutes the few nets that these steps move. With the 
 nets that it rerouted, and the third round left the block 0.106 ns short at
 sign-off (estimated +0.092 ns).
 
+Every round repairs slew before its reroute, and the antenna diodes that the
+reroute adds can load a net again: in the first release build of the
+per-macroblock kinds, the second and third rounds left 15 pins at up to
+1.41 ns against 1.2 ns at slow, on a four-load net into the luma row
+buffers' wrappers and on one window net, besides an SRAM write enable over
+its own limit. The transition stage of the outdoor change (below,
+``eco/slew_repair.tcl``) therefore ends the routing of every level
+(``5_9_slew_repair``), with the flow's own constraints and their limit of
+1.2 ns, read from ``flow/func.sdc``. It works on the last stage's
+extraction and fails the build if a pin is still over its limit on its last
+extraction. The nets that a pass mends on their routed wires are held while
+its last ``repair_design`` works on placement estimates, which had split
+the resized driver's net again with a ``sg13g2_buf_1`` (1.60 ns once
+routed). Timing counts an antenna diode as a load, where sign-off counts it
+as capacitance only, so the stage's check counts a fanout miss only where
+the loads other than diodes are over the limit (four loads and seven
+diodes on that net).
+
 Outdoor change
 ~~~~~~~~~~~~~~
 

@@ -67,10 +67,45 @@ if {[info exists ::env(ECO_SLEW_CHECK)] && $::env(ECO_SLEW_CHECK)} {
   report_state "[file rootname [file tail $input]], extracted, func constraints"
   print_pins "over the repair target" [pins_over_target]
   set stream [open $folder/$output.electrical.rpt]
-  set misses [regexp -all -line {VIOLATED} [read $stream]]
-  seek $stream 0
-  puts [read $stream]
+  set report [read $stream]
   close $stream
+  puts $report
+  # Timing counts an antenna diode's pin as a load, and sign-off counts a
+  # diode as capacitance only. A fanout miss therefore counts only where the
+  # loads other than diodes are over the limit: the reroutes had put seven
+  # diodes on a net of four row-buffer wrapper inputs in the first build of
+  # the base's transition stage, which timing read as a fanout of 11.
+  set misses 0
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      continue
+    }
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {$section eq "fanout" && [regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?\d+ \(VIOLATED\)} $line -> name limit fanout]} {
+      set loads 0
+      set diodes 0
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $load] ref_name] eq $::env(ANTENNA_DIODE)} {
+          incr diodes
+        } else {
+          incr loads
+        }
+      }
+      if {$loads + $diodes != $fanout} {
+        puts "eco: $name has $loads loads and $diodes antenna diodes, where the report gives a fanout of $fanout"
+        incr misses
+      } elseif {$loads <= $limit} {
+        puts "eco: $name drives $loads loads and $diodes antenna diodes, within the fanout limit of $limit without the diodes"
+      } else {
+        incr misses
+      }
+      continue
+    }
+    incr misses
+  }
   if {$misses} {
     puts "eco: FAIL, $misses pins over their transition, capacitance or fanout limits"
     exit 1
@@ -193,13 +228,14 @@ dict for {driver_name driver} $drivers {
   set iterm [$db_inst findITerm [get_property $driver lib_pin_name]]
   set clock_net [expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"}]
   set mended 0
+  set net_name [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
   if {![[$db_inst getMaster] isBlock] && !$clock_net} {
     foreach candidate [larger_cells $original] {
       replace_cell $cell $candidate
       set worst [worst_slew $cell]
       puts [format "eco: %s as %s: worst transition %.4f ns" $cell_name $candidate $worst]
       if {$worst <= $macro_target || ($worst <= $target && ![macro_load $cell])} {
-        dict set resized $cell_name [list $original $candidate $worst]
+        dict set resized $cell_name [list $original $candidate $worst $net_name]
         set mended 1
         break
       }
@@ -256,6 +292,46 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(ECO_HOLD_BUFFER_PE
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 record_step hold_repair
 
+# Hold the mended nets while the rest is repaired
+# Each net mended above was judged on its routed wire, but the estimate
+# below times it on placement, since its pins changed. There,
+# repair_design split the net of a driver that had just been resized
+# (fanout30486, four row-buffer wrapper inputs) with a new sg13g2_buf_1,
+# which read 1.60 ns once routed, in the first build of the base's
+# transition stage. The mended nets and the buffers' new nets are therefore
+# held (dont_touch) during that repair and freed after it, so that the
+# database carries no hold.
+set held_nets {}
+proc hold_output_nets {inst all} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$all || [$iterm isOutputSignal]} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
+  }
+}
+dict for {cell_name item} $resized {
+  hold_output_nets [find_inst $cell_name] 0
+}
+# insert_buffer may add a number to the names that it is given, so the new
+# buffers are found by their prefix.
+set new_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match "*slew_${output}_*" [$inst getName]]} {
+    hold_output_nets $inst 1
+    incr new_buffers
+  }
+}
+if {$new_buffers != [dict size $buffered]} {
+  error "eco: found $new_buffers new transition buffers, expected [dict size $buffered]"
+}
+set held_nets [lsort -unique $held_nets]
+puts "eco: [llength $held_nets] mended nets held during repair_design"
+
 # Repair the rest on placement estimates
 # Without the source set again, repair_design built an unchanged net from
 # its saved global route and stopped (RSZ-0074), on the trial base of the
@@ -263,6 +339,9 @@ record_step hold_repair
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 record_step repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 report_state "after transition repair, changed nets estimated"
 
 finish_change $input_places $input_nets

@@ -139,6 +139,10 @@ export ROUTE_REPAIR_CAP_MARGIN = 10
 # because each earlier round lost about 0.2 ns on the nets that it rerouted.
 export SETUP_REPAIR_MARGIN = 0.3
 export LAST_ROUTE_STAGE = 5_7_setup_repair
+# Transition repair on the last stage's extraction (Makefile, stage
+# 5_9_slew_repair) works to the constraints' own limit, read from them.
+export SLEW_REPAIR_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' $(PROJECT_DIR)/flow/func.sdc)
+export SLEW_REPAIR_PASSES = 3
 
 # Four-lane derivative
 # Its outline was frozen at 2262.24 um by 1508.22 um with the RTL of

@@ -1,7 +1,7 @@
 # Final database and views
 
 source [file dirname [info script]]/open.tcl
-open_stage $::env(LAST_ROUTE_STAGE)
+open_stage 5_9_slew_repair
 
 # Write the database and DEF before any extraction, which drops the router's patches
 save_stage 6_final
