@@ -75,6 +75,7 @@ if {[info exists ::env(ECO_SLEW_CHECK)] && $::env(ECO_SLEW_CHECK)} {
   # loads other than diodes are over the limit: the reroutes had put seven
   # diodes on a net of four row-buffer wrapper inputs in the first build of
   # the base's transition stage, which timing read as a fanout of 11.
+  # The report leaves the slack column empty where the slack is -1.
   set misses 0
   set section ""
   foreach line [split $report \n] {
@@ -84,7 +85,7 @@ if {[info exists ::env(ECO_SLEW_CHECK)] && $::env(ECO_SLEW_CHECK)} {
     if {![string match *VIOLATED* $line]} {
       continue
     }
-    if {$section eq "fanout" && [regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?\d+ \(VIOLATED\)} $line -> name limit fanout]} {
+    if {$section eq "fanout" && [regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-?\d+\s+)?\(VIOLATED\)$} $line -> name limit fanout]} {
       set loads 0
       set diodes 0
       foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
