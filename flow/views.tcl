@@ -112,13 +112,33 @@ proc mean_arrival {clock corner} {
     [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]]
 }
 
+# Early and late clock arrival at one register's clock pin
+proc pin_arrival {clock corner name} {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "views: reference pin $name not found"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set key [list $clock $corner rise]
+  set early_paths [::clock_arrival::edges $vertex rise min]
+  set late_paths [::clock_arrival::edges $vertex rise max]
+  if {![dict exists $early_paths $key] || ![dict exists $late_paths $key]} {
+    error "views: no clock arrival of $clock at $corner on $name"
+  }
+  return [list [sta::time_sta_ui [dict get $early_paths $key]] [sta::time_sta_ui [dict get $late_paths $key]]]
+}
+
 # Write the constraints of one mode at one corner
-# The flow's SDC counts each port budget from a register near the mean clock
-# arrival. The view counts it from the clock port with this corner's mean
-# arrival added, so that the chip needs no register of the block. OpenSTA
-# takes a reference pin's late arrival for -max and its early arrival for
-# -min. On outputs this comes from its pessimism removal, which gives back the
-# reference pin's whole early-to-late spread, so outputs get the same means.
+# The flow's SDC counts each port budget from the clock pin of a register
+# near the mean clock arrival. The view counts it from the clock port with
+# that register's arrival at this corner added, so that the chip needs no
+# register of the block. OpenSTA takes a reference pin's late arrival for
+# -max and its early arrival for -min. On outputs this comes from its
+# pessimism removal, which gives back the reference pin's whole
+# early-to-late spread, so outputs get the same arrivals. The mean arrival
+# had served until the four-lane set of release 1.7, whose reference
+# register for clk_ctrl stood 7.7 ps after the mean at slow, so that the
+# view's shift setup from s_axi_aresetn read 7.7 ps better than sign-off.
 if {$job in {func shift}} {
   set corner $::env(VIEW_CORNER)
   define_corners $corner
@@ -140,19 +160,23 @@ if {$job in {func shift}} {
   file delete $written
 
   # Fold the mean arrival into every budget with a reference pin
-  set pattern {^(set_(?:input|output)_delay) (\S+) (-clock \[get_clocks \{([^\}]+)\}\] .*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
+  set pattern {^(set_(?:input|output)_delay) (\S+) (-clock \[get_clocks \{([^\}]+)\}\] .*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$}
   set arrivals {}
+  set references {}
   set output {}
   set folded 0
   foreach line $lines {
-    if {![regexp $pattern $line -> command value options clock ports]} {
+    if {![regexp $pattern $line -> command value options clock reference ports]} {
       lappend output $line
       continue
     }
     if {![dict exists $arrivals $clock]} {
       dict set arrivals $clock [mean_arrival $clock $corner]
     }
-    lassign [dict get $arrivals $clock] - early late
+    if {![dict exists $references $clock $reference]} {
+      dict set references $clock $reference [pin_arrival $clock $corner $reference]
+    }
+    lassign [dict get $references $clock $reference] early late
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
     if {[string match "*-max *" $options]} {
       set sides [list "" $late]
@@ -175,11 +199,19 @@ if {$job in {func shift}} {
 
   # State the corner and its arrivals above the constraints
   set notes [list "# Port budgets at the $corner corner, counted from the clock ports. Each holds the" \
-    "# mean clock arrival at the registers, early in -min and late in -max."]
+    "# clock arrival at the register that the block's constraints count from, a register near" \
+    "# the mean arrival (both given below), early in -min and late in -max."]
   dict for {clock arrival} $arrivals {
     lassign $arrival registers early late
     lappend notes [format "# %s: early %.4f ns, late %.4f ns over %d registers" $clock $early $late $registers]
     puts [format "views: %s mean arrival at %s, early %.4f ns, late %.4f ns over %d registers" $clock $corner $early $late $registers]
+  }
+  dict for {clock pins} $references {
+    dict for {reference arrival} $pins {
+      lassign $arrival early late
+      lappend notes [format "# %s: reference %s, early %.4f ns, late %.4f ns" $clock $reference $early $late]
+      puts [format "views: %s reference %s at %s, early %.4f ns, late %.4f ns" $clock $reference $corner $early $late]
+    }
   }
   set top [lsearch -exact $output "current_design $name"]
   set output [linsert $output $top {*}$notes]

@@ -33,9 +33,10 @@ foreach file $files {
 }
 
 # Port budgets of each constraint file
-# Every budget counts from a clock port and the file names its corner, so a
-# file that still ties a budget to one of the block's registers, or that
-# states no corner, is refused.
+# Every budget counts from a clock port and the file names its corner and
+# the register arrivals folded in, so a file that still ties a budget to one
+# of the block's registers, states no corner or names no folded arrival, is
+# refused.
 foreach mode {func shift} {
   foreach corner $corners {
     set sdc $views/${name}_${mode}_$corner.sdc
@@ -46,8 +47,9 @@ foreach mode {func shift} {
     set referenced [regexp -all -line {^set_(?:input|output)_delay .*-reference_pin} $text]
     set stated [regexp -line "^# Port budgets at the $corner corner" $text]
     set arrivals [regexp -all -line {^# \S+: early \S+ ns, late \S+ ns over \d+ registers$} $text]
-    report [expr {$budgets > 0 && !$referenced && $stated && $arrivals > 0}] [file tail $sdc] \
-      "$budgets port budgets, $referenced with a reference pin, corner [expr {$stated ? "stated" : "not stated"}], mean arrival of $arrivals clocks"
+    set folded [regexp -all -line {^# \S+: reference \S+, early \S+ ns, late \S+ ns$} $text]
+    report [expr {$budgets > 0 && !$referenced && $stated && $arrivals > 0 && $folded > 0}] [file tail $sdc] \
+      "$budgets port budgets, $referenced with a reference pin, corner [expr {$stated ? "stated" : "not stated"}], mean arrival of $arrivals clocks, reference arrival of $folded clocks"
   }
 }
 
