@@ -1251,7 +1251,12 @@ routed wire, since a resize keeps the net's extraction. Where no size
 reaches the target, as for a delay cell, a register at its largest size or
 an SRAM, a ``sg13g2_buf_8`` goes in beside the driver and takes the whole
 wire, because the wire, not the far end, is what a weak driver cannot
-carry. The stage then repairs any hold that this broke with no margin,
+carry. A driver that an earlier pass put in is not resized again: its net
+is buffered halfway along its routed path where that path is over twice
+as long as the pins are apart, since the wire's own resistance then sets
+the slew (a net from a repeater in a row-buffer channel ran 2.5 mm to a
+load 600 um away, and read 0.80, 0.84 and 0.88 ns after three passes of
+buffers beside its driver). The stage then repairs any hold that this broke with no margin,
 reroutes the changed nets, and extracts again. It repeats until no pin is
 over the target, at most three times, and ``make eco`` fails with the list
 of pins if any pin is over its limit on the last extraction.

@@ -204,6 +204,141 @@ proc larger_cells {cell} {
   return $sizes
 }
 
+# Nearest point of a route to a pin
+proc route_nearest {graph x y} {
+  set best {}
+  set best_distance {}
+  foreach point [dict keys $graph] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Routed path from a net's driver to its farthest load
+# The detailed router stores a net as separate segments that meet at their
+# ends or inside one another, so the segments are split at every end that
+# lies on them, and the path runs through the shared points. Returns the
+# path's length, the pins' Manhattan distance and the point halfway along,
+# in database units, when the path is over twice the distance, else nothing.
+proc route_detour {net driver} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && $point ne $previous} {
+        lappend segments [list {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  if {![llength $segments]} {
+    return {}
+  }
+  # Split each segment at the ends of the others that lie on it
+  set ends {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    dict set ends "$x1 $y1" 1
+    dict set ends "$x2 $y2" 1
+  }
+  set graph {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set points [list [list $x1 $y1] [list $x2 $y2]]
+    dict for {end -} $ends {
+      lassign $end x y
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)
+          && ($x == $x1 && $x == $x2 || $y == $y1 && $y == $y2)} {
+        lappend points [list $x $y]
+      }
+    }
+    set points [lsort -unique [lsort -integer -index 1 [lsort -integer -index 0 $points]]]
+    set points [lsort -integer -index [expr {$x1 == $x2 ? 1 : 0}] $points]
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set a [lindex $points $index-1]
+      set b [lindex $points $index]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend graph $a [list $b $length]
+      dict lappend graph $b [list $a $length]
+    }
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set start [route_nearest $graph $driver_x $driver_y]
+  # Shortest distances from the driver along the route
+  set distance [dict create $start 0]
+  set parent [dict create $start {}]
+  set queue [list [list 0 $start]]
+  while {[llength $queue]} {
+    set queue [lsort -integer -index 0 $queue]
+    lassign [lindex $queue 0] here point
+    set queue [lrange $queue 1 end]
+    if {$here > [dict get $distance $point]} {
+      continue
+    }
+    foreach edge [dict get $graph $point] {
+      lassign $edge next length
+      set there [expr {$here + $length}]
+      if {![dict exists $distance $next] || $there < [dict get $distance $next]} {
+        dict set distance $next $there
+        dict set parent $next $point
+        lappend queue [list $there $next]
+      }
+    }
+  }
+  # The load whose route is longest
+  set far {}
+  set far_routed -1
+  set far_span 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+      continue
+    }
+    lassign [$load getAvgXY] - x y
+    set point [route_nearest $graph $x $y]
+    if {![dict exists $distance $point]} {
+      continue
+    }
+    if {[dict get $distance $point] > $far_routed} {
+      set far $point
+      set far_routed [dict get $distance $point]
+      set far_span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+  }
+  if {$far_routed <= 2 * $far_span || $far_span <= 0} {
+    return {}
+  }
+  # Walk back from the load to the point halfway
+  set point $far
+  while {[dict get $distance $point] > $far_routed / 2.0} {
+    set up [dict get $parent $point]
+    if {[dict get $distance $up] <= $far_routed / 2.0} {
+      set fraction [expr {($far_routed / 2.0 - [dict get $distance $up]) / ([dict get $distance $point] - [dict get $distance $up])}]
+      set middle_x [expr {round([lindex $up 0] + $fraction * ([lindex $point 0] - [lindex $up 0]))}]
+      set middle_y [expr {round([lindex $up 1] + $fraction * ([lindex $point 1] - [lindex $up 1]))}]
+      return [list $far_routed $far_span $middle_x $middle_y]
+    }
+    set point $up
+  }
+  return [list $far_routed $far_span {*}$point]
+}
+
 # Resize each driver on the extracted wires, or buffer its net
 # The SPEF stays on a net whose driver only changes size, so each size is
 # judged on the routed wire. Macros and the clock tree keep their cells.
@@ -230,7 +365,10 @@ dict for {driver_name driver} $drivers {
   set clock_net [expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"}]
   set mended 0
   set net_name [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
-  if {![[$db_inst getMaster] isBlock] && !$clock_net} {
+  # A driver that an earlier pass put in has already failed to carry the
+  # wire, so its net is split along the route instead of resized again.
+  set earlier [string match "*slew_*_slew_*" [$db_inst getName]]
+  if {![[$db_inst getMaster] isBlock] && !$clock_net && !$earlier} {
     foreach candidate [larger_cells $original] {
       replace_cell $cell $candidate
       set worst [worst_slew $cell]
@@ -249,13 +387,30 @@ dict for {driver_name driver} $drivers {
     continue
   }
 
-  # Buffer the net at its driver
+  # Buffer the net at its driver, or halfway along a detour
   # The worst nets are weak drivers on wires that detour around the macros,
-  # so a buffer beside the driver takes the whole wire.
+  # so a buffer beside the driver takes the whole wire. Where that buffer,
+  # from an earlier pass, still cannot carry the wire, and the routed path
+  # to a load is over twice as long as the pins are apart, the wire's own
+  # resistance sets the slew: a net from a repeater in a row-buffer channel
+  # ran 2.5 mm to a load 600 um away, and read 0.80, 0.84 and 0.88 ns at
+  # slow after three passes in the outdoor change of release 1.7. The next
+  # buffer then goes halfway along the routed path.
   lassign [$iterm getAvgXY] found x y
   set units [$block getDbUnitsPerMicron]
-  dict set buffered [[$iterm getNet] getName] [list $cell_name $original \
-    [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  set detour {}
+  if {$earlier} {
+    set detour [route_detour [$iterm getNet] $iterm]
+  }
+  if {[llength $detour]} {
+    lassign $detour routed span middle_x middle_y
+    puts [format "eco: %s routes %.1f um to a load %.1f um away, buffered halfway at (%.1f, %.1f)" \
+      [[$iterm getNet] getName] [expr {$routed / $units}] [expr {$span / $units}] \
+      [expr {$middle_x / $units}] [expr {$middle_y / $units}]]
+    set location [list [expr {double($middle_x) / $units}] [expr {double($middle_y) / $units}]]
+  }
+  dict set buffered [[$iterm getNet] getName] [list $cell_name $original $location]
 }
 
 # Insert the buffers on placement estimates
