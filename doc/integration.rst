@@ -3,27 +3,23 @@ Riverain-ILU integration notes
 
 ``riverain_ilu`` is the inter-layer upsampler of the encoder's spatial
 enhancement layer, delivered as one flat hardened block in IHP SG13G2. It is
-2024.16 um wide and 1349.46 um high, runs at 140 MHz on ``clk`` with its
+2080.80 um wide and 1387.26 um high, runs at 140 MHz on ``clk`` with its
 control registers on ``clk_ctrl``, and contains eight 256x48 row buffers and
 one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22.
 
-Both revisions of release 1.6 (commit 5488ea8) pass sign-off, the base for
-the indoor part and the outdoor revision for the outdoor part. Their
-starting utilization is over its 52% target (README, section *Release*).
-The figures and views in these notes are release 1.6's. Release 1.7
-changes the RTL (texture or residual per enhancement macroblock) and the
-outlines, to 2080.80 um by 1387.26 um for the released block and 2330.40 um
-by 1553.58 um for the four-lane derivative, and is not signed off, so no
-view set of it exists yet.
+Both revisions of release 1.7 (RTL of 32179e9, flow of 37d843a) pass
+sign-off, the base for the indoor part and the outdoor revision for the
+outdoor part. Their starting utilization is over its 52% target, because
+52% would need more die than the block's goal (README, section *Release*).
+The figures and views in these notes are release 1.7's.
 
 The full-rate derivative ``riverain_ilu_lanes4`` is the same RTL with four
-luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2262.24 um by
-1508.22 um with the same ports, pin edges, clocks and register map. It
+luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2330.40 um by
+1553.58 um with the same ports, pin edges, clocks and register map. It
 delivers a word every cycle instead of every second cycle. It has no outdoor
-revision. It passes sign-off in release 1.6 but misses the block's own
-target for the skew between its two clock trees at one register pair
-(README, section *Release*).
+revision. It passes sign-off in release 1.7, with its placement's density
+over the block's own target in two bins (README, section *Release*).
 
 View sets
 ---------
@@ -77,8 +73,10 @@ one revision do not match the GDS of the other.
        in ``C_UNIT``
    * - ``riverain_ilu_func_slow.sdc`` to ``riverain_ilu_shift_fast.sdc``
      - the block's constraints by mode and corner, each port budget counted
-       from the clock port with that corner's mean register clock arrival
-       added (late arrival in ``-max``, early in ``-min``)
+       from the clock port with the clock arrival of the register that the
+       block's constraints count from (a register near the mean arrival)
+       added at that corner (late arrival in ``-max``, early in ``-min``);
+       each file states that register, its arrivals and the mean
 
 .. list-table:: Models combined in each corner
    :header-rows: 1
@@ -116,8 +114,8 @@ Pins and layers
 
 Horizontal-edge pins are on Metal3 (0.72 um by 0.2 um) and vertical-edge
 pins on Metal4 (0.2 um by 0.72 um). The LEF of each set is the reference for
-pin positions. The positions below are those of the f37a2ec layout, at pin
-centres. The
+pin positions. The positions below are those of the release 1.7 layout of
+the released block, at pin centres. The
 sample, mode and output pins stand 8.4 um apart, and the AXI4-Lite pins are
 spread evenly over their span.
 
@@ -127,19 +125,19 @@ spread evenly over their span.
    * - ports
      - edge
      - layer
-     - position at f37a2ec
+     - position in release 1.7
    * - ``base_valid``, ``base_ready``, ``base_data``
      - west
      - Metal3
-     - y = 835.0 to 1145.8 um
+     - y = 872.8 to 1183.6 um
    * - ``mode_valid``, ``mode_ready``, ``mode_data``
      - west
      - Metal3
-     - y = 433.0 to 575.8 um
+     - y = 470.8 to 613.6 um
    * - ``out_valid``, ``out_ready``, ``out_data``
      - east
      - Metal3
-     - y = 443.9 to 905.9 um
+     - y = 462.8 to 924.8 um
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
      - Metal4
@@ -147,11 +145,11 @@ spread evenly over their span.
    * - ``s_axi_*``
      - north
      - Metal4
-     - x = 1337.3 to 1901.8 um
+     - x = 1338.2 to 1949.8 um
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - Metal4
-     - x = 1911.4 to 2014.1 um
+     - x = 1959.4 to 2070.7 um
 
 The south edge has no pins. The block routes signals on Metal2 to Metal5 and
 uses TopMetal1 for its supply straps. TopMetal2 is left entirely to the chip,
@@ -160,9 +158,9 @@ and the LEF has no obstruction on it.
 Keep-out
 ~~~~~~~~
 
-The 336.42 um square at the southwest corner of the outline is reserved for
+The 347.76 um square at the southwest corner of the outline is reserved for
 the chip's process and temperature monitor. The block places no cells there
-(its placement blockage reaches one row higher, to 340.20 um) and has routing
+(its placement blockage reaches one row higher, to 351.54 um) and has routing
 blockages over the square on Metal1 to Metal5. The block's TopMetal1 straps
 cross it.
 
@@ -178,20 +176,20 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs'
-array supply is tied to ``VDD`` inside. Its supply pins are 53 vertical
-TopMetal1 straps per net, 2.2 um wide and running from y = 11.12 um to
-1338.75 um, with one ``VSS`` and one ``VDD`` strap every 37.8 um (``VSS``
+array supply is tied to ``VDD`` inside. Its supply pins are 54 ``VDD`` and 55
+``VSS`` vertical TopMetal1 straps, 2.2 um wide and running from y = 11.12 um to
+1376.14 um, with one ``VSS`` and one ``VDD`` strap every 37.8 um (``VSS``
 centred at x = 28.98 um plus multiples of 37.8 um, ``VDD`` 18.9 um east of
 each). Connect them from TopMetal2 straps that cross the block, with TopVia2
 at every crossing.
 
 The IR-drop limit of 2% a rail covers the chip's grid and the block's own
 grid together, because their drops add. The block's own static drop was
-0.15% (1.81 mV, the worse rail) at 105.24 mW, the typical corner with the
-workload's activity (5488ea8). That figure assumes every strap is held at
-the supply along its whole length, so your grid must feed every strap, and
-its drop up to the block's straps must stay within 1.85% (22.2 mV at
-1.2 V).
+0.22% (2.67 mV on ``VSS``, the worse rail) at 109.86 mW, the typical
+corner with the workload's activity (release 1.7). That figure assumes
+every strap is held at the supply along its whole length, so your grid
+must feed every strap, and its drop up to the block's straps must stay
+within 1.78% (21.3 mV at 1.2 V).
 
 Clocks
 ------
@@ -210,8 +208,8 @@ pins, at the slow and fast corners, and compare each pair. Deliver the two
 clocks equal at the pins. The block balances its own trees behind them.
 
 The Liberty clock pins carry the block's insertion delay (minimum and maximum
-clock tree path). The port budgets below count from the mean arrival at the
-block's registers, which was:
+clock tree path). The port budgets below count from a register near the
+mean arrival at the block's registers, which was:
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +218,16 @@ block's registers, which was:
      - ``clk``
      - ``clk_ctrl``
    * - slow
-     - 1.803 ns
-     - 1.986 ns
+     - 1.701 ns
+     - 1.758 ns
    * - typical
-     - 1.136 ns
-     - 1.219 ns
+     - 1.080 ns
+     - 1.082 ns
    * - fast
-     - 0.762 ns
-     - 0.799 ns
+     - 0.727 ns
+     - 0.713 ns
 
-These are the base's figures in release 1.6 (5488ea8). In scan shift both clocks run at 25 MHz (40 ns),
+These are the base's figures in release 1.7, from its sign-off run. In scan shift both clocks run at 25 MHz (40 ns),
 in phase, from their ports.
 
 Resets
@@ -275,9 +273,10 @@ abort.
 Port budgets
 ------------
 
-The budgets give the time outside the block, counted from the mean clock
-arrival at the block's registers (the table above), against the clock of the
-port. The minimum is 0 for every port. Every input reaches its first
+The budgets give the time outside the block, counted from the clock
+arrival of a register near the mean arrival at the block's registers (the
+table above; each SDC of a view set names the register and its arrival),
+against the clock of the port. The minimum is 0 for every port. Every input reaches its first
 register through a few gates and every output leaves from a register, with a
 buffer at every port. The block was timed with ``sg13g2_buf_4`` drivers and
 20 fF loads. The Liberty arcs are exact and should be used for chip timing.

@@ -11,82 +11,81 @@ SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
 block is built with two luma lanes, the count that the first synthesis chose,
 and as a four-lane derivative, `riverain_ilu_lanes4`.
 
-![Routed block of 32179e9 (release 1.7, not signed off): row buffers at the
+![Routed block of release 1.7 (RTL of 32179e9): row buffers at the
 north-west, generator (orange), window (dark blue), luma lanes (teal),
 chroma lanes (green), output (yellow), control (light blue); the keep-out is
 hatched](runs/routed.png)
 
-The RTL now chooses texture or residual per enhancement macroblock, as the
-H.264 SVC annex does (section *Resampling against the annex*, commits
-080bd31 and 32179e9). Its layout, release 1.7, is not signed off. The
-released block built from 32179e9 passed every sign-off group but
-`electrical`: 15 pins on two nets into the luma row buffers' wrappers and on
-one window net stand at up to 1.41 ns against 1.2 ns at slow, after the last route repair
-round's reroute gave them antenna diodes (run record *Releases*, section
-*Release 1.7*). Its outdoor revision and the four-lane derivative were
-still being built when the build was stopped, and no figure of theirs is
-given. The figures below are therefore release 1.6's, whose RTL
-(5488ea8) took the kind from each sample's reference macroblock. Release
-1.6 passed sign-off (SIGNOFF PASS) on the released block, its outdoor
-revision with the hold and transition change of `eco/`, and the four-lane
-derivative, which missed one own check, the skew between the clocks at one
-transfer pair (0.180 ns against 150 ps at slow). The annex's construction
-of intra samples in non-intra macroblocks is not built, because it needs
-more row buffers than the requirements give. Release 1.4 (0d7444c) was the
-last release with every check met.
+Release 1.7 chooses texture or residual per enhancement macroblock, as the
+H.264 SVC annex does (section *Resampling against the annex*, RTL of
+32179e9), in the outlines that the 52% rule gives that RTL within the
+locked die goals. Its release build (flow of 37d843a, which ends every
+level with a transition repair on the routed database) passed sign-off
+(SIGNOFF PASS) on the released block, on its outdoor revision with the hold
+and transition change of `eco/` (109.97 mW against 110 mW), and on the
+four-lane derivative, whose skew between the clocks now meets its target
+(0.116 ns at slow). Three rows stay open in `signoff/pending`: the two-lane
+outline, which the outdoor revision keeps, starts at 52.67%, since 52%
+would need 0.9% more die than the locked goal, and the four-lane placement
+has two bins at 74.6% against 70%. The annex's construction of intra
+samples in non-intra macroblocks is not built, because it needs more row
+buffers than the requirements give.
 
 ## Targets
 
-Figures come from the release build of release 1.6: a clone of 5488ea8
-(with the released block's routing restarted at `5_4_route_repair`, see the
-run record), `make signoff-level` for each level, which runs sign-off with
-`--record` and the project's own checks, and `make views`. `runs/signoff.csv`
-holds sign-off's figures. The figures of earlier releases are in the run
-record *Releases*.
+Figures come from the release build of release 1.7: clones brought to
+37d843a in `/var/cache`, one for the released block and its outdoor
+revision and one for the four-lane derivative, `make signoff-level` for each level, which
+runs sign-off with `--record` and the project's own checks, and `make
+views` (run record *Releases*, section *Release 1.7*, which says which
+stages each clone reused). `runs/signoff.csv` holds sign-off's figures. The
+figures of earlier releases are in the run record *Releases*.
 
 | target | limit | base (indoor) | outdoor | four lanes |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 28 passed |
-| power in the workload, typical corner | at most 110 mW (no limit at four lanes) | 105.24 mW (clock tree buffers 14.68 mW, clock gates 0.66 mW) | 105.31 mW (clock tree buffers 14.70 mW, clock gates 0.66 mW) | 147.75 mW (clock tree buffers 20.52 mW, clock gates 0.91 mW) |
-| setup, slow corner, `func`, 0.21 ns uncertainty | no negative slack | +0.141 ns (typical +1.734, fast +2.410) | +0.229 ns (typical +1.747, fast +2.418) | +0.169 ns (typical +1.811, fast +2.446) |
-| shift at 40 ns | no negative slack | +26.525 ns setup, +0.033 ns hold | +26.525 ns setup, +0.050 ns hold | +26.743 ns setup, +0.031 ns hold |
-| hold, 40 ps uncertainty (60 ps outdoor) | no negative slack | +0.086 ns slow, +0.061 typical, +0.032 fast | +0.169 ns slow, +0.098 typical, +0.050 fast | +0.134 ns slow, +0.074 typical, +0.031 fast |
-| read-address loop, row-buffer read | kept in the records | +3.791 ns, +1.465 ns | not measured | not measured |
-| clock-gating checks at the gates and copies | no negative slack | +0.502 ns setup (slow), +0.365 ns hold (fast) | +0.476 ns setup (slow), +0.343 ns hold (fast) | +0.644 ns setup (slow), +0.348 ns hold (fast) |
-| mean register arrival of `clk` at slow | release target 2.0 ns | 1.803 ns (typical 1.136, fast 0.762) | 1.805 ns (typical 1.139, fast 0.763) | 1.794 ns (typical 1.139, fast 0.767) |
-| port registers from the mean arrival | 500 ps (release target 400 ps) | 0.260 ns slow, 0.158 typical, 0.099 fast | 0.257 ns slow, 0.144 typical, 0.090 fast | 0.159 ns slow, 0.095 typical, 0.065 fast |
+| power in the workload, typical corner | at most 110 mW (no limit at four lanes) | 109.86 mW (clock network 16.49 mW) | 109.97 mW (clock network 16.51 mW), 0.03 mW under the limit | 152.14 mW (clock network 22.97 mW) |
+| setup, slow corner, `func`, 0.21 ns uncertainty | no negative slack | +0.050 ns (typical +1.490, fast +2.212) | +0.126 ns (typical +1.536, fast +2.248) | +0.097 ns (typical +1.570, fast +2.272) |
+| shift at 40 ns | no negative slack | +26.282 ns setup, +0.032 ns hold | +26.342 ns setup, +0.048 ns hold | +25.250 ns setup, +0.031 ns hold |
+| hold, 40 ps uncertainty (60 ps outdoor) | no negative slack | +0.130 ns slow, +0.080 typical, +0.032 fast | +0.204 ns slow, +0.113 typical, +0.048 fast | +0.111 ns slow, +0.064 typical, +0.031 fast |
+| clock-gating checks at the gates and copies | no negative slack | +0.410 ns setup (slow), +0.332 ns hold (fast) | +0.383 ns setup (slow), +0.302 ns hold (fast) | +0.378 ns setup (slow), +0.309 ns hold (fast) |
+| mean register arrival of `clk` at slow | release target 2.0 ns | 1.701 ns (typical 1.080, fast 0.727) | 1.703 ns (typical 1.082, fast 0.728) | 1.796 ns (typical 1.141, fast 0.769) |
+| port registers from the mean arrival | 500 ps (release target 400 ps) | 0.177 ns slow, 0.117 typical, 0.078 fast | 0.178 ns slow, 0.117 typical, 0.078 fast | 0.179 ns slow, 0.092 typical, 0.056 fast |
 | port registers beside their pins | 60 um | 200 registers within 60 um | as the base | 200 registers within 60 um |
-| max transition | 1.2 ns (0.8 ns outdoor), and the Liberty pin limits | no pin over | no pin over; worst 0.7198 ns at slow | no pin over |
-| clock-pin slew at typical | 150 ps | 100.64 ps | 100.64 ps | 100.46 ps |
+| max transition | 1.2 ns (0.8 ns outdoor), and the Liberty pin limits | no pin over | no pin over; worst 0.7356 ns at slow | no pin over |
+| clock-pin slew at typical | 150 ps | 139.17 ps | 138.72 ps | 104.22 ps |
 | fanout, antennas | 8, clocks too; the kit's rules | no pin over, no net over | no pin over, no net over | no pin over, no net over |
 | DRC, LVS, equivalence | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 may stand | 16 markers, worst ratio 204.5, all within 220 | 16 markers, worst ratio 204.5, all within 220 | 8 markers, worst ratio 200.1, all within 220 |
-| hold buffers | under 8% of cell area | 0.11% (57 cells) | 0.21% (114 cells) | 0.08% (64 cells) |
-| skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 106 ps slow, 70 ps fast | 110 ps slow, 69 ps fast | **missed**: 180 ps slow (`lanes4_clock_skew`), 61 ps fast |
-| stale parasitics of the repair rounds | every warned net within its margin | 12 warned nets, none below its margin | not run | 6 warned nets, none below its margin |
-| static IR drop | 2% a rail | 0.15% (1.81 mV) | 0.15% (1.83 mV) | 0.13% (1.56 mV) |
+| stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 203.2, all within 220 | 8 markers, worst ratio 203.2, all within 220 | 28 markers, worst ratio 209.4, all within 220 |
+| hold buffers | under 8% of cell area | 0.07% (41 cells) | 0.23% (134 cells) | 0.06% (49 cells) |
+| skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 110 ps slow, 64 ps fast | 109 ps slow, 65 ps fast | 116 ps slow, 46 ps fast |
+| stale parasitics of the repair rounds | every warned net within its margin | 15 warned nets, none below its margin | not run | 13 warned nets, none below its margin |
+| static IR drop | 2% a rail | 0.22% (2.67 mV, `VSS`) | 0.23% (2.71 mV, `VSS`) | 0.14% (1.71 mV, `VSS`) |
 | read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | 9 cycles | 8 cycles |
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | as the base | 995 (3983 a kilocycle, 4 lanes) |
-| cells | 64,000, synthesis at most 1.5 times that | 47,649 logic cells (52,721 with buffers and ties), 64,287 placed | as the base, 64,413 placed | 73,216 logic cells (83,605 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 98,047 placed |
-| cell area | | 876,014 um2 of standard cells after routing | 878,130 um2 | 1,293,918 um2 |
-| die | at most 2,893,000 um2 (3,630,000 um2 at four lanes; 2,731,524 and 3,411,956 um2 when release 1.6 was built) | 2,731,523 um2 (2024.16 x 1349.46 um) | as the base | 3,411,956 um2 (2262.24 x 1508.22 um) |
-| starting utilization | 52% of the core less the keep-out | **open**: 53.67% (`lanes2_utilization`) | as the base | **open**: 53.71% (`lanes4_utilization`) |
-| placement density | under 70% in every 37.8 um bin | 69.4% worst bin | as the base | 69.2% worst bin |
-| instances touched by the outdoor change | at most 4% | | 0.36% (114 added, 84 resized, 31 moved, of 64,287) | |
+| cells | 64,000, synthesis at most 1.5 times that | 51,029 logic cells (56,325 with buffers and ties), 69,367 placed | as the base, 69,564 placed | 75,986 logic cells (86,618 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 102,225 placed |
+| cell area | | 944,738 um2 of standard cells after routing | 948,180 um2 | 1,351,527 um2 |
+| die | at most 2,893,000 um2 (3,630,000 um2 at four lanes) | 2,886,611 um2 (2080.80 x 1387.26 um) | as the base | 3,620,463 um2 (2330.40 x 1553.58 um) |
+| starting utilization | 52% of the core less the keep-out | **open**: 52.67% (`lanes2_utilization`); 52% would need 2,918,410 um2 of die | as the base (`lanes2_eco_utilization`) | 51.95% |
+| placement density | under 70% in every 37.8 um bin | 66.3% worst bin | as the base | **open**: 74.6% in 2 bins (`lanes4_bin_density`) |
+| instances touched by the outdoor change | at most 4% | | 0.46% (161 added, 111 resized, 49 moved, of 69,367) | |
 | frozen logic, clock tree, pins, outline | unchanged | | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | |
-| coverage | 90% of lines and branches | 99.38% lines, 99.04% branches | as the base | 99.38% lines, 99.05% branches |
-| mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 (survivors below) | as the base | 27 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 99.43% lines, 99.12% branches | as the base | 99.43% lines, 99.12% branches |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (survivors below) | as the base | 28 of 30, 20 of 20 |
 | scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | 8 of 8 | 8 of 8 |
 | unknown control outputs after reset | none | none in 400 cycles (final netlist) | none | none |
 | hand-off views | read back clean, timing within 5 ps of sign-off | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions |
+
+The read-address loop and the row-buffer read path, which the records of
+earlier releases give, were not measured in release 1.7.
 
 The four-lane derivative (`designs/riverain_ilu_lanes4.json`, limits in
 `signoff/riverain_ilu_lanes4.limits.toml`) sets the define `ILU_LUMA_LANES`
 to 4 and has its own outline and die goal and no power goal (plan, section
 *Four-lane derivative*).
 
-![Routed four-lane derivative, same colours: the extra lanes fill the south
-and east of the larger outline](runs/routed_lanes4.png)
+![Routed four-lane derivative of release 1.7, same colours: the extra lanes
+fill the south and east of the larger outline](runs/routed_lanes4.png)
 
 ## Resampling against the annex
 
@@ -165,11 +164,21 @@ stops at 7% overflow (plan, section *Placement*).
 
 ## Release
 
-Release 1.7 carries the RTL of 32179e9 and is not signed off: its first
-release build (45b15c3) missed setup in the kind unit, and the released
-block of its second build (a clone of 32179e9 with later records pulled in)
-missed transition on 15 pins. The outdoor change and the four-lane build did
-not finish (run record *Releases*, section *Release 1.7*).
+Release 1.7 is the RTL of 32179e9 built with the flow of 37d843a (run
+record *Releases*, section *Release 1.7*). The released block and its
+outdoor revision were built in one clone that took the stages up to
+`5_7_setup_repair` from the earlier build of 32179e9, whose flow scripts
+for those stages are the same; the four-lane derivative was built in that
+earlier build's clone, resumed at `5_7_setup_repair`. The transition stage
+of the base ran with the script of 98ed961 and that of the four-lane level
+with e26c532; the later changes to the script act on neither's input (the
+run record gives why). The outdoor change ran with 37d843a and the views
+with e5a3de0, whose view scripts 37d843a keeps. Every level ran `make
+signoff-level` (the outdoor change `make signoff-eco` after its first build
+failed) and `make views`. The first build of release 1.7 (45b15c3) missed
+setup in the kind unit, and the second (32179e9) missed transition on 15 pins,
+which the transition stage now mends. `signoff run ... --release` was not
+run, since three rows stay open in `signoff/pending`.
 
 Release 1.6 is built from commit 5488ea8, in one clone, with each level
 built by `make signoff-level` (run record *Releases*, section *Release
@@ -186,9 +195,10 @@ names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
-| 1.7 | 32179e9 | `riverain_ilu` | base | **not signed off**: SIGNOFF FAIL, 27 passed, `electrical` failed (15 pins at up to 1.41 ns against 1.2 ns at slow); setup +0.050 ns, hold +0.032 ns, 109.86 mW; every own check run passes (clock skew 110 ps slow, 64 ps fast; latency 9 cycles; scan 8 of 8) | clone, `make signoff-level` |
-| 1.7 | 32179e9 | `riverain_ilu_eco` | outdoor part | not built: the change had not finished | the same clone |
-| 1.7 | 32179e9 | `riverain_ilu_lanes4` | four-lane derivative | not built: the layout had not finished; placement has two bins at up to 74.6% (`lanes4_bin_density`) | the same clone, restarted at the floorplan and at `3_1_global_place` |
+| 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 109.86 mW; starting utilization 52.67% against 52% (`lanes2_utilization`) | clone, stages to `5_7_setup_repair` taken from the 32179e9 build; `make signoff-level`, `make views-base` |
+| 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes, views pass, 109.97 mW (0.03 mW under the limit); starting utilization as the base (`lanes2_eco_utilization`) | the same clone; `make signoff-level`, whose outdoor change failed with e26c532, then `make signoff-eco` with 37d843a; `make views-outdoor` |
+| 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes (clock skew 0.116 ns at slow), views pass, 152.14 mW; two placement bins at 74.6% against 70% (`lanes4_bin_density`) | the 32179e9 build's clone, resumed at `5_7_setup_repair`, brought to e26c532 before `5_9_slew_repair`; `make signoff-level`, `make views-lanes4` |
+| 1.7 | 32179e9 | `riverain_ilu` | base, second build | **not signed off**: SIGNOFF FAIL, 27 passed, `electrical` failed (15 pins at up to 1.41 ns against 1.2 ns at slow) | clone, `make signoff-level`; stopped before the outdoor change and the four-lane layout finished |
 | 1.7 | 45b15c3 | `riverain_ilu` | base, first build | **not signed off**: `slack` fails, -1.744 ns at slow in the kind unit (63 endpoints); every other group that ran passed | clone, restarted at `3_1_global_place` after 27fc176; stopped during sign-off |
 | 1.6 | 5488ea8 | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 105.24 mW; starting utilization 53.67% against 52% (`lanes2_utilization`) | clone, `make signoff-level`, restarted at `5_4_route_repair`; `make views-base` |
 | 1.6 | 5488ea8 | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes (the floorplan check once run again with the pending row of c19fa4a), views pass, 105.31 mW; starting utilization as the base | the same clone; `make signoff-eco`, `make views-outdoor` |
@@ -208,19 +218,22 @@ locked limits now hold, so a checkout of a156357 judged by the current
 limits would not pass `power_mw`.
 
 In the release build the `lock` group reads not applicable, because the
-clone had no lock folder beside it. The same group passed (2 of 2) in the
-run at 31c62ae on this checkout.
+clones had no lock folder beside them. The same group passed on this
+checkout at a745449 (`signoff run ... --only lock`: 2 of 2 for the base and
+the four-lane level, 1 of 1 for the outdoor revision).
 
 The hand-off views of every level are built by `make views` (GDS, LEF,
 Liberty at slow, typical and fast, netlist, SPEF, and an SDC for each mode
 and corner), read back by `scripts/check_views.tcl` and timed by
 `scripts/time_views.tcl` against the sign-off run of the same revision;
 `doc/integration.rst` tells the chip team which set belongs to which part.
-For release 1.6 the three sets were built in the release build's clone,
+For release 1.7 the three sets were built in the release build's clones,
 read back without a failure (232 signal ports each), and timed within 5 ps
 of sign-off in all nine sessions of each set (`func`, `shift` and the port
-arcs at slow, typical and fast). The four-lane set's shift setup at slow,
-35 ps off in release 1.5, is 26.7435 ns in both.
+arcs at slow, typical and fast). Each SDC now folds into its port budgets
+the clock arrival of the register that the block's constraints count from,
+and states it beside the mean arrival (e5a3de0): with the mean, the
+four-lane set's shift setup read 7.7 ps better than sign-off at slow.
 
 ## State of the work
 
@@ -231,8 +244,8 @@ window checks, the full RTL (frozen, then changed for the annex's rules),
 the self-checking testbench (12 runs, every output word checked), the
 constraints for `func` and `shift`, the flow from synthesis through scan
 stitching, the project's own clock trees, routing, three rounds of repair
-on extracted wires, a last setup repair by resizing, and the GDS, the
-outdoor change in `eco/` with its last stage on extracted wires, the
+on extracted wires, a last setup repair by resizing, a transition repair
+on the routed database, and the GDS, the outdoor change in `eco/` with its last stage on extracted wires, the
 hand-off views of every level with their read-back and timing checks, and
 the project's own checks. What each release added is in the run record
 *Releases*.
@@ -242,7 +255,12 @@ sample follows its enhancement macroblock (080bd31, 32179e9), with the plan,
 the model, the generated cases, the bench's model and a new bench test
 changed with it (c5b1943, 45b15c3). The fetcher reads the kinds from the
 mode map in a kind pass (plan, section *Streams*), the design review gained
-rows 80 to 82, and both outlines were sized again with the new RTL.
+rows 80 to 82, and both outlines were sized again with the new RTL. Every
+level's routing now ends with the outdoor change's transition repair
+(`5_9_slew_repair`, 98ed961, e26c532 and 37d843a), since the antenna diodes of the
+route repair rounds' reroutes had left 15 pins over 1.2 ns. The stage holds
+the nets that it mends during its last `repair_design`, and its check
+counts an antenna diode as capacitance, not as a load, as sign-off does.
 
 Release 1.6 mends the five misses of the trial layout of the annex RTL
 (run record *Releases*, section *Release 1.6*): the `clk_ctrl` chain stops
@@ -257,12 +275,6 @@ picture's end at edges 1 and 2 of a core reset (31c62ae).
 
 Open:
 
-- Release 1.7 has no signed-off layout (section *Release*). The released
-  block misses transition on 15 pins that the route repair rounds' reroutes
-  loaded with antenna diodes after their slew repair, and the flow needs a
-  slew repair after those reroutes, or a scripted ECO stage on the routed
-  database. The outdoor revision, the four-lane layout and the views of all
-  three were not built.
 - The four-lane placement has two bins over 70% (74.6%) where the window's
   stage 3 registers gather (`lanes4_bin_density`).
 - The two-lane outline within the die goal starts at 52.67%, and 52% would
@@ -273,12 +285,6 @@ Open:
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
   rows 75, 76 and 81).
-- The four-lane derivative of release 1.6 missed the skew between the
-  clocks at one transfer pair (0.180 ns against 150 ps at slow,
-  `lanes4_clock_skew`). Its new layout is not finished. In both builds of
-  release 1.7 the first route repair round gave no register a clock buffer
-  of its own, and read the worst pair at 0.087 ns and 0.111 ns on the
-  flow's estimates (run record *Releases*, section *Release 1.7*).
 - Mutants 20 and 25 survive at both lane counts (below).
 - `signoff run ... --release` was not run, since the rows above stay open.
 
@@ -336,7 +342,7 @@ Known weaknesses:
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
-  (`scripts/antenna_strict.sh`) is run on both GDS by `make signoff` (release 1.6 in the table above).
+  (`scripts/antenna_strict.sh`) is run on every level's GDS by `make signoff-level` (release 1.7 in the table above).
   The rise from 30 to 60 markers at release 1.1 was not traced.
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
@@ -348,7 +354,10 @@ Known weaknesses:
   of `CTS_CTRL_LEAD` now absorbs. In release 1.6 it came out 0.073 ns late
   on the released block, and route repair gave 23 early registers a clock
   buffer of their own, and 0.123 ns ahead at four lanes, where it added
-  one balance buffer and gave 18 registers their own.
+  one balance buffer and gave 18 registers their own. In release 1.7 it
+  came out 0.016 ns ahead on the released block, where route repair gave
+  44 registers their own, and 0.130 ns ahead at four lanes, where it added
+  one balance buffer and gave 22 registers their own.
 - Route repair's rounds time the nets they change on estimates and lost
   about 0.2 ns each on the nets they rerouted. The last setup repair keeps
   0.3 ns of margin for that.
@@ -370,27 +379,29 @@ Known weaknesses:
   difference is the placement estimate of the clock wires (run record *Tree
   estimate and worst paths of release 1.4*), so trials judged on it carry
   that offset.
-- The released block's worst setup path runs from the window's stage 3
-  row registers to its tap registers (`stage3_row[23]` to
-  `luma_taps[140]`, +0.141 ns in release 1.6), through copies of different
-  gates, whose clock paths part at the `clk` port, so OCV takes part of
-  the clock path.
+- The released block's worst setup path in release 1.7 runs inside the
+  generator (`u_position/chroma_y_high[13]` to `chroma_tap_buffer[3]`,
+  +0.050 ns at slow), and was not traced further. In release 1.6 it ran
+  from the window's stage 3 row registers to its tap registers
+  (+0.141 ns), through copies of different gates, whose clock paths part
+  at the `clk` port, so OCV took part of the clock path.
 - `scan_en`'s edges between shift and capture are timed in no mode, since
   both sign-off modes hold it constant, and the scan-shift simulation has
   no delays (design review, row 54).
-- The four-lane placement's worst bin sits within about a point of 70%
-  and moves by that much between RTL versions (69.2% in release 1.6, 70.7%
-  on the trial of the annex RTL), so the density row may reopen with small
-  changes.
+- The four-lane placement's worst bin moves with the RTL (69.2% in
+  release 1.6, 70.7% on the trial of the annex RTL, 74.6% in release 1.7,
+  where it is open as `lanes4_bin_density`).
 - At four lanes the reroutes of the repair stages pass global-route overflow
   to the detailed router. It routed the overflowed nets to no violation in
-  both four-lane builds, and sign-off's DRC judges the result, but the
+  the four-lane builds of releases 1.5 to 1.7, and sign-off's DRC judges the result, but the
   overflow itself is not reported by the flow.
 - Release 1.6 was built in one clone, but not in one command left
   untouched: the released block's routing was restarted at
   `5_4_route_repair` after 5488ea8, and later commits (b73b1dc, 6e4337a,
   f152d53, 5488ea8) were pulled into the clone before the stages that
   read their files ran (run record *Releases*, section *Release 1.6*).
+  Release 1.7 was built in two clones from the stages of its second build
+  (section *Release*), not from scratch in one command.
 - On the four-lane derivative the worst setup paths lose 0.34 to 0.61 ns to
   skew between copies of the window's stage 3 and output gates, more than on
   the released block.
@@ -401,10 +412,15 @@ Known weaknesses:
 - The map fetcher reads one column that no tap uses when a row's last
   window lies in one macroblock column (plan, section *Streams*). It costs
   four map reads per row, and the bench's row time checks pass with it.
-- The four-lane derivative's tree left one transfer pair 0.180 ns apart
-  at slow (`signoff/pending`, `lanes4_clock_skew`). `registers[84]` of the
-  register file had been given a clock buffer of its own in the first
-  route repair round, and the pair was not traced further.
+- The released block's power in the workload is 109.86 mW and its
+  outdoor revision's 109.97 mW, against 110 mW at the typical corner, so a
+  change that adds cells or activity can break the limit.
+- Timing counts an antenna diode's pin as a load, and so does
+  `repair_design`. The transition stage's check leaves diodes out of the
+  fanout, as sign-off does, but the route repair rounds' `repair_design`
+  may buffer a net for its diodes' fanout. Whether the weak buffer
+  `fanout30486` that drove the 15 pins of the second build came from that
+  was not traced.
 
 ## Building and testing
 
@@ -448,7 +464,7 @@ released block's part took 2 hours 30 minutes. A level's own command is
 |---|---|
 | `make synth` | ORFS synthesis into `build/flow/lanes2/1_synth.v` (`build/flow/lanes4` with `LEVEL=riverain_ilu_lanes4`) |
 | `make place` | scan replacement, floorplan, macros, pins, power grid, global placement with scan stitching, detailed placement |
-| `make cts`, `make repair`, `make route`, `make final` | the clock trees (`flow/clock_tree.tcl`); timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`) and a last setup repair by resizing (`flow/setup_repair.tcl`, twice at four lanes); the final database and GDS |
+| `make cts`, `make repair`, `make route`, `make final` | the clock trees (`flow/clock_tree.tcl`); timing repair; global and detailed routing with three rounds of repair on extracted wires (`flow/route_repair.tcl`) and a last setup repair by resizing (`flow/setup_repair.tcl`, twice at four lanes), then the outdoor change's transition repair with the flow's constraints (`eco/slew_repair.tcl`, stage `5_9_slew_repair`); the final database and GDS |
 | `make tree-report` | arrival, slew, deepest unpadded path (below one gate with `TREE_DOMAIN`), buffers and delay buffers, and power by class and buffer size of a clock tree per corner, on placement estimates or on a sign-off run's wires (`TREE_SPEF_DIR`) |
 | `make gate-enable` | checks that every clock gate copy takes its gate's enable sources, and lists sign-off's slack at every gate's enables by mode and corner (`scripts/gate_enable.tcl`) |
 | `make eco` | the outdoor hold and transition change on the base's final database (`eco/`): two repair rounds, then the last stage on extracted wires, which fails with the pins if any is over its limit |
@@ -484,7 +500,7 @@ The project needs these installed tools, and no others:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model and the stream check |
-| `eco/` | the outdoor hold and transition change: its script, make rules and constraint patches |
+| `eco/` | the outdoor hold and transition change: its script, make rules and constraint patches; its transition stage (`eco/slew_repair.tcl`) also ends the flow of every level |
 | `tests/cases/` | cases generated by `tests/cases/make_cases.py` |
 | `flow/` | constraints and the flow's Tcl stages |
 | `scripts/` | the project's own checks, reports (`tree_power.py`, the tree's power by cell from sign-off's instance table) and pictures (`layout_picture.py`, `gate_picture.py`) |
