@@ -178,7 +178,9 @@ signoff-level` (the outdoor change `make signoff-eco` after its first build
 failed) and `make views`. The first build of release 1.7 (45b15c3) missed
 setup in the kind unit, and the second (32179e9) missed transition on 15 pins,
 which the transition stage now mends. `signoff run ... --release` was not
-run, since three rows stay open in `signoff/pending`.
+run, since three rows stay open in `signoff/pending`. No ECO script or
+patch in the tree serves only an earlier layout: `eco/` is the outdoor
+change of release 1.7, and its transition stage also ends the base flow.
 
 Release 1.6 is built from commit 5488ea8, in one clone, with each level
 built by `make signoff-level` (run record *Releases*, section *Release
