@@ -45,10 +45,9 @@ export CORE_UTILIZATION = 52
 export ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08
 export KEEPOUT_FRACTION = 0.25
-# The outline is frozen with the RTL that chooses the kind per enhancement
-# macroblock. 52% would need a die height of 1395.84 um, over the die goal, so
-# the outline is the largest within the goal (plan, section Floorplan).
-export DIE_HEIGHT = 1387.26
+# The outline is frozen at 52% with the RTL that maps the macroblock kinds'
+# point rows with the field's heights (plan, section Floorplan).
+export DIE_HEIGHT = 1394.82
 export CHANNEL_WIDTH = 100
 export WEST_COLUMN_WIDTH = 50
 export SPINE_WIDTH = 60
@@ -145,8 +144,8 @@ export SLEW_REPAIR_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*
 export SLEW_REPAIR_PASSES = 3
 
 # Four-lane derivative
-# Its outline was frozen at 2262.24 um by 1508.22 um with the RTL of
-# 0d7444c. Its channels hold only the row buffers' own cells (271 cells and
+# Its outline is frozen at 2330.40 um by 1553.58 um, 52% of the RTL that
+# maps the macroblock kinds' point rows with the field's heights. Its channels hold only the row buffers' own cells (271 cells and
 # 4,028 um2 each), a third of a 20 um half channel, so they are 60 um wide
 # and the rest of their rows goes to the logic south of the block. Cells that load the capture
 # registers are held to half density along the block's south and east edges,

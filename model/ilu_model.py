@@ -228,6 +228,15 @@ class Plane:
             self.height = scaled_height
         self.add_y = numerator // scaled_height + (1 << (shift_y - 5))
 
+        # The sample points of the enhancement macroblocks map with the heights
+        # of the picture as coded, the field's in a field picture, also for the
+        # shift above level 3.
+        if config.level_above_3:
+            self.point_shift_y = 31 - log2up(self.rows)
+        else:
+            self.point_shift_y = 16
+        self.point_scale_y = ((self.rows << self.point_shift_y) + (self.height >> 1)) // self.height
+
     def x_ref16(self, x):
         return (((x - self.offset_x) * self.scale_x + self.add_x) >> (self.shift_x - 4)) - self.delta_x
 
@@ -324,7 +333,7 @@ def intra_base_layer(config, plane, modes, coverage=None):
             intra_points = 0
             for j in range(4):
                 y = 16 * n + 4 * j + 1
-                y_point = ((y - plane.top) * plane.scale_y + (1 << (plane.shift_y - 1))) >> plane.shift_y
+                y_point = ((y - plane.top) * plane.point_scale_y + (1 << (plane.point_shift_y - 1))) >> plane.point_shift_y
                 y_point = plane.clamp_row(y_point)
                 for i in range(4):
                     x = 16 * m + 4 * i + 1

@@ -226,7 +226,7 @@ module ilu_position
                                                          : {2'b00, picture.scaled_height[11:1]});
   end
 
-  // Setup: eight divisions, then lane and row start values
+  // Setup: nine divisions, then lane and row start values
 
   typedef enum logic [2:0] {
     SETUP_DIVIDE,
@@ -262,6 +262,10 @@ module ilu_position
 
   // Scales and offsets are aligned to shift 28, whatever the picture's shift, so
   // that every position has its phase in bits 27:24 of the accumulators.
+  // scale_kind maps the sample points of the enhancement macroblocks. It is
+  // scale_y except in a field picture above level 3, where the points map with
+  // the field's heights and so at a shift one greater than the frame's.
+  logic [27:0] scale_kind;
   logic [27:0] scale_x;
   logic [27:0] scale_x_chroma;
   logic [27:0] scale_y;
@@ -272,22 +276,23 @@ module ilu_position
   logic [27:0] add_y_chroma;
   logic [27:0] add_quotient;
 
-  // steps 0..7 divide, 8..21 multiply and accumulate
-  localparam logic [4:0] STEP_LUMA_LANES     = 5'd8;
-  localparam logic [4:0] STEP_CHROMA_LANES   = 5'd9;
-  localparam logic [4:0] STEP_LUMA_ROWS      = 5'd10;
-  localparam logic [4:0] STEP_CHROMA_ROWS    = 5'd11;
-  localparam logic [4:0] STEP_LUMA_REWIND    = 5'd12;
-  localparam logic [4:0] STEP_CHROMA_REWIND  = 5'd13;
-  localparam logic [4:0] STEP_REWIND_TO_ODD  = 5'd14;
-  localparam logic [4:0] STEP_REWIND_TO_EVEN = 5'd15;
-  localparam logic [4:0] STEP_LUMA_LAST      = 5'd16;
-  localparam logic [4:0] STEP_CHROMA_LAST    = 5'd17;
-  localparam logic [4:0] STEP_POINT_COLUMN   = 5'd18;
-  localparam logic [4:0] STEP_COLUMN_SPAN    = 5'd19;
-  localparam logic [4:0] STEP_POINT_ROW      = 5'd20;
-  localparam logic [4:0] STEP_ROW_SPAN       = 5'd21;
-  localparam logic [4:0] STEP_FINISHED       = 5'd22;
+  // steps 0..8 divide, 9..22 multiply and accumulate
+  localparam logic [4:0] STEP_KIND_SCALE     = 5'd0;
+  localparam logic [4:0] STEP_LUMA_LANES     = 5'd9;
+  localparam logic [4:0] STEP_CHROMA_LANES   = 5'd10;
+  localparam logic [4:0] STEP_LUMA_ROWS      = 5'd11;
+  localparam logic [4:0] STEP_CHROMA_ROWS    = 5'd12;
+  localparam logic [4:0] STEP_LUMA_REWIND    = 5'd13;
+  localparam logic [4:0] STEP_CHROMA_REWIND  = 5'd14;
+  localparam logic [4:0] STEP_REWIND_TO_ODD  = 5'd15;
+  localparam logic [4:0] STEP_REWIND_TO_EVEN = 5'd16;
+  localparam logic [4:0] STEP_LUMA_LAST      = 5'd17;
+  localparam logic [4:0] STEP_CHROMA_LAST    = 5'd18;
+  localparam logic [4:0] STEP_POINT_COLUMN   = 5'd19;
+  localparam logic [4:0] STEP_COLUMN_SPAN    = 5'd20;
+  localparam logic [4:0] STEP_POINT_ROW      = 5'd21;
+  localparam logic [4:0] STEP_ROW_SPAN       = 5'd22;
+  localparam logic [4:0] STEP_FINISHED       = 5'd23;
 
   // division operands
   logic [9:0]  divide_reference;
@@ -299,50 +304,62 @@ module ilu_position
   logic [3:0]  quotient_align;
   logic [37:0] divide_rounding;
   logic [1:0]  chroma_phase_y_plus1;
+  logic        kind_shift;
 
   assign chroma_phase_y_plus1 = picture.chroma_phase_y_plus1;
+
+  // The kind scale of a field picture above level 3 is the frame heights'
+  // quotient at a shift one greater: the field's reference height has a
+  // log2up one less, and halving both heights leaves the quotient.
+  assign kind_shift = setup_step == STEP_KIND_SCALE && field_picture && picture.level_above_3;
 
   always_comb begin
     divide_reference = picture.base_width;
     divide_factor    = 3'd1;
     divide_shift     = 2'd2;
     divide_scaled    = picture.scaled_width;
-    case (setup_step[2:0])
-      3'd0: begin
+    case (setup_step[3:0])
+      4'd0: begin
+        divide_reference = picture.base_height;
+        divide_scaled    = picture.scaled_height;
       end
-      3'd1: begin
+      4'd1: begin
+      end
+      4'd2: begin
         divide_factor = 3'd2;
         divide_shift  = 2'd1;
       end
-      3'd2: begin
+      4'd3: begin
         divide_reference = {1'b0, picture.base_width[9:1]};
         divide_scaled    = {1'b0, picture.scaled_width[11:1]};
       end
-      3'd3: begin
+      4'd4: begin
         divide_reference = {1'b0, picture.base_width[9:1]};
         divide_scaled    = {1'b0, picture.scaled_width[11:1]};
         divide_factor    = {2'b00, picture.chroma_phase_x_plus1} + 3'd1;
         divide_shift     = 2'd1;
       end
-      3'd4: begin
+      4'd5: begin
         divide_reference = picture.base_height;
         divide_scaled    = picture.scaled_height;
       end
-      3'd5: begin
+      4'd6: begin
         divide_reference = picture.base_height;
         divide_scaled    = picture.scaled_height;
         divide_factor    = {picture.field & picture.bottom, 2'b10};
         divide_shift     = field_picture ? 2'd0 : 2'd1;
       end
-      3'd6: begin
+      4'd7: begin
         divide_reference = {1'b0, picture.base_height[9:1]};
         divide_scaled    = {1'b0, picture.scaled_height[11:1]};
       end
-      default: begin
+      4'd8: begin
         divide_reference = {1'b0, picture.base_height[9:1]};
         divide_scaled    = {1'b0, picture.scaled_height[11:1]};
         divide_factor    = {picture.field & picture.bottom, 1'b0, 1'b1} + {1'b0, chroma_phase_y_plus1};
         divide_shift     = field_picture ? 2'd0 : 2'd1;
+      end
+      default: begin
       end
     endcase
   end
@@ -364,8 +381,9 @@ module ilu_position
   end
 
   // Quotients are aligned by 28 less the picture's shift, which is
-  // 31 - log2up(reference) above level 3 and 16 otherwise.
-  assign quotient_align  = picture.level_above_3 ? reference_log2 - 4'd3 : 4'd12;
+  // 31 - log2up(reference) above level 3 and 16 otherwise. The kind scale of a
+  // field picture above level 3 takes 32 - log2up(reference).
+  assign quotient_align  = picture.level_above_3 ? reference_log2 - 4'd3 - 4'(kind_shift) : 4'd12;
   assign divide_rounding = 38'(divide_scaled[11:1]) << quotient_align;
 
   // multiply and accumulate operands: value = base - multiplier * scale
@@ -441,7 +459,7 @@ module ilu_position
       end
       STEP_POINT_ROW: begin
         mac_point      = 1'b1;
-        mac_scale      = scale_y;
+        mac_scale      = scale_kind;
         mac_multiplier = {1'b0, luma_top} - 13'd1;
       end
       // less 12 scales, from point 1 to point 13
@@ -449,7 +467,7 @@ module ilu_position
         mac_multiplier = 13'd12;
       end
       STEP_ROW_SPAN: begin
-        mac_scale      = scale_y;
+        mac_scale      = scale_kind;
         mac_multiplier = 13'd12;
       end
       default: begin
@@ -562,7 +580,7 @@ module ilu_position
     endcase
   end
 
-  // Quotients shift in from the top in division order, so that after the eighth
+  // Quotients shift in from the top in division order, so that after the ninth
   // one every register holds its own and no select is needed.
   logic quotient_clk;
 
@@ -582,6 +600,7 @@ module ilu_position
     scale_x_chroma <= add_x_chroma;
     add_x          <= scale_x_chroma;
     scale_x        <= add_x;
+    scale_kind     <= scale_x;
   end
 
   always_ff @(posedge clk) begin
@@ -611,7 +630,7 @@ module ilu_position
 
   assign store_value = state == PICTURE_SETUP && setup_phase == SETUP_STORE;
 
-  // rewinds shift in like the quotients, steps 12 to 15 in order
+  // rewinds shift in like the quotients, steps 13 to 16 in order
   logic rewind_clk;
 
   ilu_clock_gate u_rewind_gate (
@@ -1833,7 +1852,7 @@ module ilu_position
     .load_row_span  (store_value && setup_step == STEP_ROW_SPAN),
     .start_value    (mac_value),
     .scale_x        (scale_x),
-    .scale_y        (scale_y),
+    .scale_y        (scale_kind),
     .base_width     (base_width),
     .luma_rows      (luma_rows),
     .next_row       (kind_next_row),

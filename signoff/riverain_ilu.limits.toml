@@ -70,11 +70,11 @@ figure = "luma_per_lane_kcycle"
 value = "bench_luma_per_kcycle / bench_luma_lanes"
 min = 975
 
-# outline from the 52% starting utilization of the RTL with the annex's resampling rules
-# (about 2,808,556 um2 at two lanes), with 3% for the per-macroblock texture and residual choice
+# outline from the 52% starting utilization of the RTL with per-macroblock kinds
+# (2,918,410 um2 at two lanes), with about 1.4% for the field parameters of the kinds
 [[goal]]
 figure = "die_area_um2"
-max = 2893000
+max = 2960000
 
 # power in the workload at the typical corner
 [[goal]]

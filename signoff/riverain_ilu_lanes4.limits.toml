@@ -70,8 +70,8 @@ figure = "luma_per_lane_kcycle"
 value = "bench_luma_per_kcycle / bench_luma_lanes"
 min = 975
 
-# outline from the 52% starting utilization of the RTL with the annex's resampling rules at four
-# lanes (about 3,524,000 um2), with 3% for the per-macroblock texture and residual choice
+# outline from the 52% starting utilization of the RTL with per-macroblock kinds at four lanes
+# (3,620,463 um2 snapped to rows), with about 1.4% for the field parameters of the kinds
 [[goal]]
 figure = "die_area_um2"
-max = 3630000
+max = 3680000

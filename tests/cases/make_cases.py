@@ -380,6 +380,44 @@ def check_macroblock_kind(config, modes, planes, words, coverage):
         coverage["chroma residual with intra reference macroblock"])
 
 
+def case_macroblock_kind_field_level(rng):
+    # A field picture above level 3 at a vertical ratio other than 1.5 and 2:
+    # its points map with the field's heights at shift 23, where the frame
+    # height's shift 22 would move the first point row of enhancement
+    # macroblock row 3 into base macroblock row 1.
+    config = Config.build((32, 288), (48, 448), (48, 448), field=1, level_above_3=1,
+                          chroma_phase_plus1=(0, 1), ref_chroma_phase_plus1=(0, 1), ref_interlaced=1)
+    modes = [[I, I] if q == 2 else [0, 0] for q in range(config.mode_rows())]
+    luma_plane = ilu_model.Plane(config, False)
+    chroma_plane = ilu_model.Plane(config, True)
+    luma = [[100 if 32 <= r < 48 else -30 for _ in range(luma_plane.columns)] for r in range(luma_plane.rows)]
+    cb = [[100 if 16 <= r < 24 else -20 for _ in range(chroma_plane.columns)] for r in range(chroma_plane.rows)]
+    cr = [[50 if 16 <= r < 24 else 10 for _ in range(chroma_plane.columns)] for r in range(chroma_plane.rows)]
+    return config, modes, (luma, cb, cr), [
+        "macroblock I_BL", "macroblock points mixed", "luma texture with inter reference macroblock"]
+
+
+def check_macroblock_kind_field_level(config, modes, planes, words, coverage):
+    """Check the point rows and the I_BL map against the hand-worked ones."""
+    plane = ilu_model.Plane(config, False)
+    assert (plane.point_shift_y, plane.point_scale_y) == (23, 5392677), \
+        "point shift %d and scale %d" % (plane.point_shift_y, plane.point_scale_y)
+    rows = [((y - plane.top) * plane.point_scale_y + (1 << 22)) >> 23 for y in (49, 53, 57, 61)]
+    assert rows == [32, 34, 37, 39], "point rows of macroblock row 3: %s" % rows
+    flags = ilu_model.intra_base_layer(config, plane, modes)
+    found = ["".join("I" if flag else "." for flag in flag_row) for flag_row in flags]
+    by_hand = ["..."] * 14
+    by_hand[3] = "III"
+    assert found == by_hand, "I_BL map %s, expected %s" % (" ".join(found), " ".join(by_hand))
+    # row 48, word 0: texture by the plan's rule
+    word = words[48 * config.out_width // 4]
+    fields = [(word >> (9 * k)) & 0x1FF for k in range(6)]
+    fields = [value - 512 if value & 0x100 else value for value in fields]
+    assert fields == [0, 0, 0, 0, 18, 23], "row 48, word 0: %s" % fields
+    return "I_BL map %s, point rows of macroblock row 3 at %s, row 48 word 0 %s" % (
+        " ".join(found), rows, fields)
+
+
 CASES = (
     ("ratio2_frame", case_ratio2_frame, None),
     ("ratio15_crop", case_ratio15_crop, None),
@@ -398,6 +436,7 @@ CASES = (
     ("level_shift", case_level_shift, check_level_shift),
     ("macroblock_kind", case_macroblock_kind, check_macroblock_kind),
     ("macroblock_kind_field", case_macroblock_kind_field, check_macroblock_kind),
+    ("macroblock_kind_field_level", case_macroblock_kind_field_level, check_macroblock_kind_field_level),
 )
 
 
