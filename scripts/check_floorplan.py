@@ -157,7 +157,9 @@ def check_utilization(block, settings, side, pending=None, key=None):
 
 
 def driven_by_port(net, port):
-    for _ in range(16):
+    # Follow buffers back to the port. Placement's fanout repair
+    # gave scan_en of the four-lane block a tree 17 buffers deep.
+    for _ in range(64):
         if net is None:
             return False
         if any(term.getName() == port for term in net.getBTerms()):
