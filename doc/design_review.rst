@@ -13,9 +13,11 @@ release 1.3, rows 44 and 45 from the trials of release 1.4's tree, rows 46
 to 58 from the review of its clock-tree plan (gate copies by region),
 rows 59 to 61 from its routed trials, rows 62 to 73 from the review of
 the four-lane derivative's plan, rows 74 to 79 from the review of the
-resampling rules after they were brought to the H.264 SVC annex, and rows
+resampling rules after they were brought to the H.264 SVC annex, rows
 80 to 82 from the review of the choice of texture or residual per
-enhancement macroblock.
+enhancement macroblock, and rows 83 to 86 from the review of the point rows
+of field pictures, which added a ninth division to the setup. Row 83 is the
+fault that led to that change.
 
 .. list-table::
    :header-rows: 1
@@ -815,3 +817,41 @@ enhancement macroblock.
      - With the map reads it still keeps none. The plan gives the kind
        unit's cells.
      - plan, *Size*
+   * - 83
+     - A field picture above level 3 at 32x288 to 48x448 (``CONFIG`` 0xA2A
+       or 0xA2E) mapped point row ``y`` = 49 of enhancement macroblock row 3
+       with the frame height's shift 22 and scale 2696338 to base row 31,
+       inter, so rows 48 to 63 were residual (row 48, word 0: luma -30, Cb
+       -20, Cr 10). The annex maps with the field's heights, shift 23 and
+       scale 5392677, to rows 32 to 39, all intra.
+     - high
+     - The point rows map with ``pointShiftY`` and ``pointScaleY`` of the
+       heights as coded. A ninth division gives the scale, the frame
+       heights' quotient one bit finer in a field picture above level 3.
+     - bench ``test=macroblock_kind`` and ``test=annex`` (pictures
+       ``kind_field_top`` and ``kind_field_bottom``), model case
+       ``macroblock_kind_field_level``
+   * - 84
+     - The plan's size section still counted eight 28-bit quotients.
+     - low
+     - It counts nine.
+     - plan, *Size*
+   * - 85
+     - The plan gave the equality of the point and sample scales of a field
+       picture at level 3 and below as following from an even ``height``,
+       but at 288 to 450 rows ``height`` is 225 and both scales are still
+       41943.
+     - low
+     - The plan gives the reason that holds for every ``height``: the frame
+       sizes are twice the field's, which leaves the rounded quotient.
+     - plan, *Enhancement macroblocks*
+   * - 86
+     - The plan gave no cycles for a division or for the setup, so a ninth
+       division could not be checked against the stall at picture start.
+       No budget of the requirements bounds the setup, and one division is
+       about 0.01% of the clock at 240 fields a second.
+     - low
+     - The plan states 31 cycles a division and the setup's length at two
+       and four lanes, which overlaps the row writer's fill.
+     - plan, *Configuration*; bench throughput figure
+       (``luma_per_lane_kcycle``) in sign-off

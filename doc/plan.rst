@@ -119,8 +119,13 @@ For a field picture (``FIELD`` set, ``BOTTOM`` = b)::
     top    = offY / 2
     height = sH / 2
 
-The core computes the eight divisions (``scaleX``, ``scaleY``, ``addX`` and
-``addY`` for each component) with a sequential divider after the copy.
+The core computes nine divisions with a sequential divider after the copy:
+``scaleX``, ``scaleY``, ``addX`` and ``addY`` for each component, and the
+luma ``pointScaleY`` of *Enhancement macroblocks*. A division takes 31
+cycles. In RTL simulation of the generated cases the setup ends 716 cycles
+after the start at two lanes and 774 at four. The row writer fills the first
+rows meanwhile, so the setup lengthens the stall at picture start only where
+the fill is shorter.
 
 Positions
 ~~~~~~~~~
@@ -180,10 +185,25 @@ Enhancement macroblock ``(m, n)`` is I_BL when all 16 of its sample points,
 luma ``(16m + 4i + 1, 16n + 4j + 1)`` for ``i, j`` in 0 to 3, lie in intra
 macroblocks of the base picture. A point maps with the luma parameters of
 *Configuration* to base column ``xP`` and row ``yP``, which lie in base
-macroblock ``(xP // 16, yP // 16)``::
+macroblock ``(xP // 16, yP // 16)``. The rows map with the heights of the
+picture as coded, the field's in a field picture (``rows``, ``height`` and
+``top`` of *Configuration*), also for the shift::
+
+    pointShiftY = 31 - log2up(rows)  if LEVEL_ABOVE_3, else 16
+    pointScaleY = ((rows << pointShiftY) + (height >> 1)) // height
 
     xP = clip(((x - offX) * scaleX + (1 << (shiftX - 1))) >> shiftX, 0, refW - 1)
-    yP = clip(((y - top)  * scaleY + (1 << (shiftY - 1))) >> shiftY, 0, rows - 1)
+    yP = clip(((y - top)  * pointScaleY + (1 << (pointShiftY - 1))) >> pointShiftY, 0, rows - 1)
+
+In a frame picture ``pointShiftY`` and ``pointScaleY`` are ``shiftY`` and
+``scaleY``. In a field picture at level 3 and below they are too, because
+``refH`` and ``sH`` are twice ``rows`` and ``height``, and
+``((2 * rows << 16) + height) // (2 * height)`` equals ``pointScaleY`` for
+every ``height``. Above level 3, ``pointShiftY`` of a field picture is
+``shiftY + 1``, because the samples themselves take the frame height, and
+``pointScaleY`` is the frame heights' quotient at that shift. The
+annex's derivation of reference layer macroblocks (subclause G.6.1) maps the
+points so.
 
 Inside the scaled region, the samples of an I_BL macroblock are texture and
 all others are residual. Residual samples read the taps of intra macroblocks
@@ -501,7 +521,7 @@ three stages, and builds every 9-bit tap of a lane through a 5:1 row select, a
 12:1 column multiplexer and two 4:1 substitution multiplexers. The generator
 is more than twice its estimate because it holds 1,639 flops and the adders,
 comparators and selects that update them. They are the copy of the registers,
-eight 28-bit quotients and four 41-bit row-end rewinds from setup, a 41-bit
+nine 28-bit quotients and four 41-bit row-end rewinds from setup, a 41-bit
 serial multiply-accumulate, split horizontal accumulators for each luma lane
 and chroma component, the row engine, and the front stages that carry each
 lane's positions and tap columns. The divider and the tap decisions take only
@@ -748,11 +768,11 @@ keep-out. With die height ``h``, width ``1.5h``, core margins ``mx`` and
 
 The margins are whole sites and rows (``mx`` = 10.08 um, ``my`` = 11.34 um),
 and the core is snapped to whole rows (3.78 um) and sites (0.48 um). With two
-luma lanes the RTL of 32179e9 gives 826,222 um2 of cells and 594,926 um2 of
-macros. 52% then needs a die of 2092.32 um by 1394.82 um (2,918,410 um2),
-0.9% over the die goal of 2,893,000 um2, so the outline is the largest within
-the goal (``DIE_HEIGHT``), and it starts at 52.67%. Four lanes give a die of
-2330.40 um by 1553.58 um (section *Four-lane derivative*).
+luma lanes the RTL of cebef18 gives 825,991 um2 of cells and 594,926 um2 of
+macros at the floorplan stage. 52% then needs a die of 2092.32 um by
+1394.82 um (2,918,410 um2), within the die goal of 2,960,000 um2, and that
+outline is frozen (``DIE_HEIGHT``). Four lanes give a die of 2330.40 um by
+1553.58 um (section *Four-lane derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -760,13 +780,13 @@ the goal (``DIE_HEIGHT``), and it starts at 52.67%. Four lanes give a die of
    * - item
      - size
    * - die
-     - 2080.80 um x 1387.26 um
+     - 2092.32 um x 1394.82 um
    * - core
-     - 2060.64 um x 1364.58 um
+     - 2072.16 um x 1372.14 um
    * - keep-out (southwest, a quarter of the die height in whole rows)
      - 347.76 um square
    * - core less keep-out
-     - 2,698,306 um2, 52.67% filled at the start
+     - 2,729,691 um2, 52.05% filled at the start
    * - row buffer (RM_IHPSG13_1P_256x48_c2_bm_bist)
      - 596.48 um x 118.78 um
    * - mode map (RM_IHPSG13_1P_256x16_c2_bm_bist)

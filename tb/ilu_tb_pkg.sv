@@ -78,6 +78,8 @@ package ilu_tb_pkg;
     longint delta_y;
     int     shift_x;
     int     shift_y;
+    longint point_scale_y;
+    int     point_shift_y;
   } component_t;
 
   function automatic int clip(longint value, longint low, longint high);
@@ -366,6 +368,11 @@ package ilu_tb_pkg;
         c.top = offset_y / 2;
         c.height = s_h / 2;
       end
+
+      // Map the macroblock points with the heights as coded. Only a field
+      // above level 3 differs from the frame's shift and scale.
+      c.point_shift_y = level_above_3 ? 31 - log2up(c.rows) : 16;
+      c.point_scale_y = ((c.rows <<< c.point_shift_y) + (c.height >> 1)) / c.height;
       return c;
     endfunction
 
@@ -632,7 +639,8 @@ package ilu_tb_pkg;
 
     // Mark an enhancement macroblock I_BL when all 16 of its points lie in
     // intra base macroblocks. The points map with the luma parameters, also
-    // for the chroma samples of the macroblock.
+    // for the chroma samples of the macroblock, and their rows with the
+    // point shift and scale rather than those of the samples.
     function void find_intra_base();
       component_t c;
       c = component[0];
@@ -646,7 +654,8 @@ package ilu_tb_pkg;
             for (int i = 0; i < 4; i++) begin
               longint x_point, y_point;
               x_point = ((16 * m + 4 * i + 1 - c.offset_x) * c.scale_x + (64'sd1 <<< (c.shift_x - 1))) >>> c.shift_x;
-              y_point = ((16 * n + 4 * j + 1 - c.top) * c.scale_y + (64'sd1 <<< (c.shift_y - 1))) >>> c.shift_y;
+              y_point = ((16 * n + 4 * j + 1 - c.top) * c.point_scale_y + (64'sd1 <<< (c.point_shift_y - 1)))
+                        >>> c.point_shift_y;
               if (mode(clip(y_point, 0, c.rows - 1) / 16, clip(x_point, 0, c.row_length - 1) / 16)[0]) intra_points++;
             end
           intra_base[n * enhancement_columns + m] = intra_points == 16;

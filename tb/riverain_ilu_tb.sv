@@ -2004,6 +2004,139 @@ module riverain_ilu_tb;
     if (wrong != 0) fail($sformatf("%s: %0d words differ from the pattern %s", p.name, wrong, pattern));
   endtask
 
+  // Make a field of a 32x288 base above level 3 whose field macroblock row 2
+  // is intra: luma 100, Cb 100 and Cr 50 on its rows, -30, -20 and 10 elsewhere.
+  function automatic picture field_level_picture(string name, bit bottom);
+    picture p;
+    p = new(name, 32, 288, 48, 448, 48, 448);
+    p.level_above_3 = 1;
+    p.field = 1;
+    p.bottom = bottom;
+    p.size_arrays();
+    for (int q = 0; q < p.mb_rows; q++)
+      for (int m = 0; m < p.mb_columns; m++) p.set_mode(q, m, (q == 2) ? 16'h0001 : 16'h0000);
+    for (int r = 0; r < p.luma_rows; r++)
+      for (int c = 0; c < p.base_width; c++) p.luma[r * p.base_width + c] = (r >= 32 && r < 48) ? 9'd100 : -9'sd30;
+    for (int r = 0; r < p.chroma_rows; r++)
+      for (int c = 0; c < p.base_width / 2; c++) begin
+        p.cb[r * p.base_width / 2 + c] = (r >= 16 && r < 24) ? 9'd100 : -9'sd20;
+        p.cr[r * p.base_width / 2 + c] = (r >= 16 && r < 24) ? 9'd50 : 9'd10;
+      end
+    prepare(p, 1);
+    return p;
+  endfunction
+
+  // Compute a picture's words with its point rows mapped at the frame
+  // height's shift and scale, and leave the picture as it was.
+  function automatic void frame_point_words(picture p, output logic [53:0] words[]);
+    component_t luma;
+    int reached[COVER_COUNT];
+    luma = p.component[0];
+    reached = p.reached;
+    p.component[0].point_shift_y = luma.shift_y;
+    p.component[0].point_scale_y = luma.scale_y;
+    p.find_intra_base();
+    words = new[p.expected.size()];
+    for (int y = 0; y < p.out_rows; y++)
+      for (int n = 0; n < p.words_per_row; n++) begin
+        logic [53:0] word;
+        for (int k = 0; k < 4; k++) word[9 * k +: 9] = p.sample(0, 4 * n + k, y);
+        word[44:36] = p.sample(1, 2 * n + y % 2, y / 2);
+        word[53:45] = p.sample(2, 2 * n + y % 2, y / 2);
+        words[y * p.words_per_row + n] = word;
+      end
+    p.component[0] = luma;
+    p.find_intra_base();
+    p.reached = reached;
+  endfunction
+
+  function automatic string decimal_text(logic [53:0] word);
+    return $sformatf("luma %0d %0d %0d %0d, Cb %0d, Cr %0d", $signed(word[8:0]), $signed(word[17:9]),
+                     $signed(word[26:18]), $signed(word[35:27]), $signed(word[44:36]), $signed(word[53:45]));
+  endfunction
+
+  // Run a field_level_picture. Enhancement macroblock row 3 (output rows 48
+  // to 63) must be I_BL, and it is the only part that the frame height's
+  // point rows would change.
+  task automatic run_field_level_picture(picture p, logic [31:0] config_value, logic [53:0] named);
+    component_t luma;
+    logic [53:0] frame_words[];
+    logic [53:0] word;
+    string flags;
+    string rows;
+    int first;
+    int last;
+    int changed;
+    int outside;
+    int wrong;
+    int point_ys[4] = '{49, 53, 57, 61};
+
+    // check the bench model before the run
+    luma = p.component[0];
+    flags = "";
+    for (int n = 0; n < p.out_rows / 16; n++) begin
+      if (n != 0) flags = {flags, " "};
+      for (int m = 0; m < p.enhancement_columns; m++) flags = {flags, p.intra_base[n * p.enhancement_columns + m] ? "I" : "."};
+    end
+    rows = "";
+    foreach (point_ys[j]) begin
+      longint row;
+      row = ((point_ys[j] - luma.top) * luma.point_scale_y + (64'sd1 <<< (luma.point_shift_y - 1))) >>> luma.point_shift_y;
+      if (j != 0) rows = {rows, " "};
+      rows = {rows, $sformatf("%0d", row)};
+    end
+    frame_point_words(p, frame_words);
+    first = 48 * p.words_per_row;
+    last = 64 * p.words_per_row - 1;
+    changed = 0;
+    outside = 0;
+    foreach (frame_words[i])
+      if (frame_words[i] !== p.expected[i]) begin
+        if (i >= first && i <= last) changed++;
+        else outside++;
+      end
+    $display("[%0.1f ns] %s: point shift %0d scale %0d, point rows %s, I_BL map %s", $realtime, p.name,
+             luma.point_shift_y, luma.point_scale_y, rows, flags);
+    $display("[%0.1f ns] %s: %0d words of rows 48 to 63 and %0d others differ from the frame height's point rows",
+             $realtime, p.name, changed, outside);
+    if (p.config_word() != config_value || luma.shift_y != 22 || luma.scale_y != 2696338
+        || luma.point_shift_y != 23 || luma.point_scale_y != 5392677)
+      abandon($sformatf("bench: %s has CONFIG %h, shift %0d scale %0d, point shift %0d scale %0d", p.name,
+                        p.config_word(), luma.shift_y, luma.scale_y, luma.point_shift_y, luma.point_scale_y));
+    if (rows != "32 34 37 39")
+      abandon($sformatf("bench: %s maps the point rows of output rows 49 to 61 to %s", p.name, rows));
+    if (flags != "... ... ... III ... ... ... ... ... ... ... ... ... ...")
+      abandon($sformatf("bench: %s has the I_BL map %s", p.name, flags));
+    if (changed != last - first + 1 || outside != 0)
+      abandon($sformatf("bench: model of %s differs from the frame height's point rows in %0d words of rows 48 to 63 and %0d others",
+                        p.name, changed, outside));
+    if (p.expected[first] !== named || frame_words[first] !== {9'd10, -9'sd20, {4{-9'sd30}}})
+      abandon($sformatf("bench: model gives %s for row 48 word 0 of %s, %s by the frame height's point rows",
+                        decimal_text(p.expected[first]), p.name, decimal_text(frame_words[first])));
+    $display("  cover %s", p.cover_text());
+
+    // check row 48 word 0 by name as soon as it arrives
+    program_picture(p);
+    start_picture(p);
+    wait_words(first + 1);
+    word = p.received[first];
+    $display("[%0.1f ns] %s: row 48 word 0 reads %s", $realtime, p.name, decimal_text(word));
+    if (word !== named)
+      fail($sformatf("%s: row 48 word 0 reads %s, expected %s", p.name, decimal_text(word), decimal_text(named)));
+
+    // check that rows 48 to 63 are texture
+    wait_words(last + 1);
+    wrong = 0;
+    for (int i = first; i <= last; i++)
+      if (p.received[i] !== p.expected[i] || p.received[i] === frame_words[i]) wrong++;
+    $display("[%0.1f ns] %s: rows 48 to 63 checked as I_BL, %0d words wrong", $realtime, p.name, wrong);
+    if (wrong != 0) fail($sformatf("%s: %0d words of rows 48 to 63 are not the I_BL words", p.name, wrong));
+
+    wait_idle(p.name);
+    done_expected++;
+    check_status(0, 0, 0, done_expected, p.name);
+  endtask
+
   // output kind by enhancement macroblock
   task automatic test_macroblock_kind();
     picture p;
@@ -2027,6 +2160,15 @@ module riverain_ilu_tb;
       abandon($sformatf("bench: %s has CONFIG %h and %0d residual samples over an intra reference", p.name,
                         p.config_word(), p.reached[COVER_RESIDUAL_INTRA_REFERENCE]));
     run_kind_picture(p, "TTTTTTTTRRRRRRRR", 64, 2);
+
+    // Above level 3 the point rows of a field map at the field's shift 23,
+    // which puts those of enhancement macroblock row 3 on base rows 32, 34,
+    // 37 and 39, all intra. The frame height's shift 22 put the first one on
+    // row 31.
+    p = field_level_picture("kind_field_top", 0);
+    run_field_level_picture(p, 32'hA2A, {9'd23, 9'd18, {4{9'd0}}});
+    p = field_level_picture("kind_field_bottom", 1);
+    run_field_level_picture(p, 32'hA2E, {9'd18, 9'd3, {4{9'd0}}});
   endtask
 
   // position precision above level 3
