@@ -44,7 +44,15 @@ repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -repair_tns
 remove_buffer_chains
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt
+
+# Leave congestion to the detailed router where the level allows it
+# At four lanes the reroute of the 868 repair buffers of cebef18 stopped on
+# GRT-0232, where the first global route had no overflow.
+set congestion {}
+if {$::env(REROUTE_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt {*}$congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
