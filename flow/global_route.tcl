@@ -45,14 +45,16 @@ remove_buffer_chains
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
 
-# Leave congestion to the detailed router where the level allows it
-# At four lanes the reroute of the 868 repair buffers of cebef18 stopped on
-# GRT-0232, where the first global route had no overflow.
-set congestion {}
+# Route every net again where the level allows congestion
+# At four lanes the incremental reroute of the 868 repair buffers of cebef18
+# stopped on GRT-0232, and so did the antenna repair's reroute after it,
+# while a full global route of the same netlist had no overflow.
 if {$::env(REROUTE_ALLOW_CONGESTION)} {
-  set congestion -allow_congestion
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt
 }
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_global_route.repair.congestion.rpt {*}$congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
