@@ -20,6 +20,12 @@ detailed_placement
 set before [net_signatures]
 global_route -start_incremental
 
+# Remove the buffer chains that the route repair rounds strung
+# Those rounds keep every buffer, and on the released block of cebef18 they
+# left seven sg13g2_buf_1 in a row on a lane's slope path (0.72 ns), which
+# missed setup at sign-off by 0.016 ns.
+remove_buffer_chains
+
 # Time on the extracted wires of the last repair round
 # The placement estimate under the SPEF times the nets that a resized cell
 # drops from it. It must follow the legalization, or repair stops on the
