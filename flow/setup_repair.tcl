@@ -18,13 +18,24 @@ remove_fillers
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
 set before [net_signatures]
-global_route -start_incremental
 
 # Remove the buffer chains that the route repair rounds strung
 # Those rounds keep every buffer, and on the released block of cebef18 they
 # left seven sg13g2_buf_1 in a row on a lane's slope path (0.72 ns), which
-# missed setup at sign-off by 0.016 ns.
+# missed setup at sign-off by 0.016 ns. Removal inside the incremental
+# global route stops on GRT-0703, so it comes first, and the merged nets
+# lose their wires to be routed again with the rest.
 remove_buffer_chains
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -start_incremental
 
 # Time on the extracted wires of the last repair round
 # The placement estimate under the SPEF times the nets that a resized cell
