@@ -527,9 +527,13 @@ dict for {round items} $warnings {
   puts "stale spef: $round: [dict size [dict get $moved_pins $round]] nets, $pairs moved pins"
 }
 
-# Check that no later stage reads those nets stale again
+# Check that no later stage reads those pins stale again
 # Each later round and the last setup repair read the SPEF of the stage just
-# before them, and sign-off extracts the final database itself.
+# before them, and sign-off extracts the final database itself, so a pin
+# that a round moved is fresh in every later SPEF. A later round can move
+# other pins of the same net before its own read (a transfer register that
+# it clocks early leaves the same clock leaf), and those are that round's
+# own warnings, so the check is by net and instance.
 set later_warned {}
 set stage_warnings {}
 foreach stage [concat $rounds 5_7_setup_repair] {
@@ -541,9 +545,11 @@ foreach stage [concat $rounds 5_7_setup_repair] {
   set count 0
   set stream [open $log]
   while {[gets $stream line] >= 0} {
-    if {[regexp {STA-1651\].* not connected to net (\S+)\.$} $line -> net]} {
-      dict set later_warned $stage [plain $net] 1
+    if {[regexp {STA-1651\].* line \d+, (\S+) not connected to net (\S+)\.$} $line -> inst net]} {
+      dict set later_warned $stage [list [plain $net] [plain $inst]] 1
       incr count
+    } elseif {[regexp {STA-1651\]} $line]} {
+      fail "$stage: unparsed warning: $line"
     }
   }
   close $stream
@@ -552,8 +558,11 @@ foreach stage [concat $rounds 5_7_setup_repair] {
 dict for {round nets} $moved_pins {
   foreach stage [lrange [concat $rounds 5_7_setup_repair] [lsearch $rounds $round]+1 end] {
     dict for {net pins} $nets {
-      if {[dict exists $later_warned $stage [plain $net]]} {
-        fail "$net of $round is read stale again in $stage"
+      dict for {name item} $pins {
+        set inst [lindex $item 0]
+        if {[dict exists $later_warned $stage [list [plain $net] [plain $inst]]]} {
+          fail "$inst on $net, moved in $round, is read stale again in $stage"
+        }
       }
     }
   }
