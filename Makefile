@@ -35,6 +35,7 @@ FILL_VARS = FILL_CELLS
 DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
 ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF
 SETUP_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SETUP_REPAIR_MARGIN
+WIRE_REPAIR_VARS = $(SETUP_REPAIR_VARS) WIRE_REPAIR_MARGIN WIRE_REPAIR_LENGTH WIRE_REPAIR_SLEW WIRE_REPAIR_FRACTION WIRE_REPAIR_BUFFER
 SLEW_REPAIR_VARS = $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SLEW_REPAIR_LIMIT SLEW_REPAIR_PASSES \
 	ECO_SLEW_REPAIR_MARGIN ECO_SLEW_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER_PERCENT
 
@@ -139,6 +140,14 @@ $(RESULTS)/5_7_setup_repair.odb: $(RESULTS)/5_6_route_repair.odb $(RESULTS)/5_6_
 # ends its routing there (LAST_ROUTE_STAGE)
 $(RESULTS)/5_8_setup_repair.odb: $(RESULTS)/5_7_setup_repair.odb $(RESULTS)/5_7_setup_repair.spef $(SETUP_REPAIR_DEPENDS)
 	SETUP_REPAIR_INPUT=5_7_setup_repair SETUP_REPAIR_OUTPUT=5_8_setup_repair $(OPENROAD) flow/setup_repair.tcl 2>&1 | tee $(RESULTS)/5_8_setup_repair.log
+
+# Repeaters on the long nets of the paths that still miss setup, on the
+# second setup repair's extraction, where the level ends its routing there
+# (LAST_ROUTE_STAGE)
+WIRE_REPAIR_DEPENDS = flow/wire_repair.tcl flow/reroute.tcl flow/scan_setup.tcl $(STAGE_COMMON) $(RESULTS)/WIRE_REPAIR.settings
+
+$(RESULTS)/5_8_wire_repair.odb: $(RESULTS)/5_8_setup_repair.odb $(RESULTS)/5_8_setup_repair.spef $(WIRE_REPAIR_DEPENDS)
+	WIRE_REPAIR_INPUT=5_8_setup_repair WIRE_REPAIR_OUTPUT=5_8_wire_repair $(OPENROAD) flow/wire_repair.tcl 2>&1 | tee $(RESULTS)/5_8_wire_repair.log
 
 # Transition repair on the routed database
 # Each route repair round repairs slew before its reroute, and the antenna

@@ -138,6 +138,15 @@ export ROUTE_REPAIR_CAP_MARGIN = 10
 # because each earlier round lost about 0.2 ns on the nets that it rerouted.
 export SETUP_REPAIR_MARGIN = 0.3
 export LAST_ROUTE_STAGE = 5_7_setup_repair
+# Repeaters on long, slow nets of the paths that still miss setup (stage
+# 5_8_wire_repair, where a level ends its routing there): a net whose
+# farthest load lies over 200 um from a driver that it slows past 0.4 ns
+# gets a sg13g2_buf_16 at 15% of the way to its loads' centre.
+export WIRE_REPAIR_MARGIN = 0.0
+export WIRE_REPAIR_LENGTH = 200
+export WIRE_REPAIR_SLEW = 0.4
+export WIRE_REPAIR_FRACTION = 0.15
+export WIRE_REPAIR_BUFFER = sg13g2_buf_16
 # Transition repair on the last stage's extraction (Makefile, stage
 # 5_9_slew_repair) works to the constraints' own limit, read from them.
 export SLEW_REPAIR_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' $(PROJECT_DIR)/flow/func.sdc)
@@ -151,9 +160,9 @@ export SLEW_REPAIR_PASSES = 3
 # registers are held to half density along the block's south and east edges,
 # and the placer stops at 7% overflow, below which its wire length climbs
 # steeply. Repair on global routes keeps every buffer, the reroutes of the
-# repair stages leave overflow to the detailed router, and a second setup
-# repair runs on the first one's extraction (plan, section Four-lane
-# derivative).
+# repair stages leave overflow to the detailed router, a second setup
+# repair runs on the first one's extraction, and the wire repair ends the
+# routing (plan, section Four-lane derivative).
 ifeq ($(LEVEL),riverain_ilu_lanes4)
 export DIE_HEIGHT = 1553.58
 export CHANNEL_WIDTH = 60
@@ -167,5 +176,5 @@ export EAST_EDGE_DENSITY = 0
 export PLACE_OVERFLOW = 0.07
 export GLOBAL_ROUTE_BUFFER_REMOVAL = 0
 export REROUTE_ALLOW_CONGESTION = 1
-export LAST_ROUTE_STAGE = 5_8_setup_repair
+export LAST_ROUTE_STAGE = 5_8_wire_repair
 endif
