@@ -48,20 +48,21 @@ proc find_object {kind name} {
 # for the comparison with sign-off's own figures.
 proc measure_pins {view pins_file stream} {
 
-  # Read the moved pins of each warned net
+  # Read the moved pins of each warned net, by round and net
+  # A clock leaf can be warned on in two rounds, for different registers,
+  # and each round's pins are measured as that round's.
   set moved {}
   set new_nets {}
   set input [open $pins_file]
   while {[gets $input line] >= 0} {
     lassign [split $line \t] round net_name inst_name pin_name
-    dict set rounds $net_name $round
-    dict lappend moved $net_name [list $inst_name $pin_name]
+    dict lappend moved [list $round $net_name] [list $inst_name $pin_name]
   }
   close $input
 
   # List the net's pins and where its moved pins went
-  dict for {net_name moved_pins} $moved {
-    set round [dict get $rounds $net_name]
+  dict for {key moved_pins} $moved {
+    lassign $key round net_name
     set net [find_object Net $net_name]
     if {$net eq "NULL"} {
       puts $stream [join [list problem $view "net $net_name of $round is not in the database"] \t]
