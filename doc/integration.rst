@@ -3,23 +3,20 @@ Riverain-ILU integration notes
 
 ``riverain_ilu`` is the inter-layer upsampler of the encoder's spatial
 enhancement layer, delivered as one flat hardened block in IHP SG13G2. It is
-2080.80 um wide and 1387.26 um high, runs at 140 MHz on ``clk`` with its
+2092.32 um wide and 1394.82 um high, runs at 140 MHz on ``clk`` with its
 control registers on ``clk_ctrl``, and contains eight 256x48 row buffers and
 one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22.
 
-Both revisions of release 1.7 (RTL of 32179e9, flow of 37d843a) pass
+Both revisions of release 1.8 (RTL of cebef18, flow of 530e72b) pass
 sign-off, the base for the indoor part and the outdoor revision for the
-outdoor part. Their starting utilization is over its 52% target, because
-52% would need more die than the block's goal (README, section *Release*).
-The figures and views in these notes are release 1.7's.
+outdoor part. The figures and views in these notes are release 1.8's.
 
 The full-rate derivative ``riverain_ilu_lanes4`` is the same RTL with four
 luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2330.40 um by
 1553.58 um with the same ports, pin edges, clocks and register map. It
 delivers a word every cycle instead of every second cycle. It has no outdoor
-revision. It passes sign-off in release 1.7, with its placement's density
-over the block's own target in two bins (README, section *Release*).
+revision. It passes sign-off in release 1.8 but is not signed off: the kit's stricter antenna deck finds two gate shapes over its allowance (README, section *Release*).
 
 View sets
 ---------
@@ -114,7 +111,7 @@ Pins and layers
 
 Horizontal-edge pins are on Metal3 (0.72 um by 0.2 um) and vertical-edge
 pins on Metal4 (0.2 um by 0.72 um). The LEF of each set is the reference for
-pin positions. The positions below are those of the release 1.7 layout of
+pin positions. The positions below are those of the release 1.8 layout of
 the released block, at pin centres. The
 sample, mode and output pins stand 8.4 um apart, and the AXI4-Lite pins are
 spread evenly over their span.
@@ -125,19 +122,19 @@ spread evenly over their span.
    * - ports
      - edge
      - layer
-     - position in release 1.7
+     - position in release 1.8
    * - ``base_valid``, ``base_ready``, ``base_data``
      - west
      - Metal3
-     - y = 872.8 to 1183.6 um
+     - y = 880.3 to 1191.1 um
    * - ``mode_valid``, ``mode_ready``, ``mode_data``
      - west
      - Metal3
-     - y = 470.8 to 613.6 um
+     - y = 478.4 to 621.2 um
    * - ``out_valid``, ``out_ready``, ``out_data``
      - east
      - Metal3
-     - y = 462.8 to 924.8 um
+     - y = 466.6 to 928.6 um
    * - ``clk``, ``clk_ctrl``, ``rst_n``
      - north
      - Metal4
@@ -145,11 +142,11 @@ spread evenly over their span.
    * - ``s_axi_*``
      - north
      - Metal4
-     - x = 1338.2 to 1949.8 um
+     - x = 1343.0 to 1954.6 um
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north
      - Metal4
-     - x = 1959.4 to 2070.7 um
+     - x = 1969.0 to 2082.2 um
 
 The south edge has no pins. The block routes signals on Metal2 to Metal5 and
 uses TopMetal1 for its supply straps. TopMetal2 is left entirely to the chip,
@@ -177,19 +174,19 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs'
 array supply is tied to ``VDD`` inside. Its supply pins are 54 ``VDD`` and 55
-``VSS`` vertical TopMetal1 straps, 2.2 um wide and running from y = 11.12 um to
-1376.14 um, with one ``VSS`` and one ``VDD`` strap every 37.8 um (``VSS``
+``VSS`` vertical TopMetal1 straps, 2.2 um wide and running from y = 10.71 um (``VSS``) and 11.12 um (``VDD``) to
+1383.70 um and 1384.11 um, with one ``VSS`` and one ``VDD`` strap every 37.8 um (``VSS``
 centred at x = 28.98 um plus multiples of 37.8 um, ``VDD`` 18.9 um east of
 each). Connect them from TopMetal2 straps that cross the block, with TopVia2
 at every crossing.
 
 The IR-drop limit of 2% a rail covers the chip's grid and the block's own
 grid together, because their drops add. The block's own static drop was
-0.22% (2.67 mV on ``VSS``, the worse rail) at 109.86 mW, the typical
-corner with the workload's activity (release 1.7). That figure assumes
+0.16% (1.94 mV, the worse rail) at 108.70 mW, the typical corner with the
+workload's activity (release 1.8). That figure assumes
 every strap is held at the supply along its whole length, so your grid
 must feed every strap, and its drop up to the block's straps must stay
-within 1.78% (21.3 mV at 1.2 V).
+within 1.84% (22.1 mV at 1.2 V).
 
 Clocks
 ------
@@ -218,16 +215,16 @@ mean arrival at the block's registers, which was:
      - ``clk``
      - ``clk_ctrl``
    * - slow
-     - 1.701 ns
-     - 1.758 ns
+     - 1.773 ns
+     - 1.908 ns
    * - typical
-     - 1.080 ns
-     - 1.082 ns
+     - 1.123 ns
+     - 1.174 ns
    * - fast
-     - 0.727 ns
-     - 0.713 ns
+     - 0.757 ns
+     - 0.773 ns
 
-These are the base's figures in release 1.7, from its sign-off run. In scan shift both clocks run at 25 MHz (40 ns),
+These are the base's figures in release 1.8, from its sign-off run. In scan shift both clocks run at 25 MHz (40 ns),
 in phase, from their ports.
 
 Resets

@@ -11,80 +11,79 @@ SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
 block is built with two luma lanes, the count that the first synthesis chose,
 and as a four-lane derivative, `riverain_ilu_lanes4`.
 
-![Routed block of release 1.7 (RTL of 32179e9): row buffers at the
-north-west, generator (orange), window (dark blue), luma lanes (teal),
-chroma lanes (green), output (yellow), control (light blue); the keep-out is
-hatched](runs/routed.png)
+![Routed block of release 1.8 (RTL of cebef18, flow of 6e18566): row
+buffers at the north-west, generator (orange), window (dark blue), luma
+lanes (teal), chroma lanes (green), output (yellow), control (light blue);
+the keep-out is hatched](runs/routed.png)
 
-Release 1.7 chooses texture or residual per enhancement macroblock, as the
-H.264 SVC annex does (section *Resampling against the annex*, RTL of
-32179e9), in the outlines that the 52% rule gives that RTL within the
-locked die goals. Its release build (flow of 37d843a, which ends every
-level with a transition repair on the routed database) passed sign-off
-(SIGNOFF PASS) on the released block, on its outdoor revision with the hold
-and transition change of `eco/` (109.97 mW against 110 mW), and on the
-four-lane derivative, whose skew between the clocks now meets its target
-(0.116 ns at slow). Three rows stay open in `signoff/pending`: the two-lane
-outline, which the outdoor revision keeps, starts at 52.67%, since 52%
-would need 0.9% more die than the locked goal, and the four-lane placement
-has two bins at 74.6% against 70%. The annex's construction of intra
-samples in non-intra macroblocks is not built, because it needs more row
-buffers than the requirements give.
+Release 1.8 maps the point rows of the kinds of a field picture with the
+field's heights above level 3, as the H.264 SVC annex does (section
+*Resampling against the annex*, RTL of cebef18), and lays out every level
+in the outline that the 52% rule gives within the locked die goals:
+2092.32 x 1394.82 um at two lanes (52.05%) and 2330.40 x 1553.58 um at four
+(51.96%). Its release build (flow of 6e18566) passed sign-off (SIGNOFF PASS) and every own check on the released block and on its outdoor revision with the hold and transition change of `eco/`, and `signoff run ... --release` passed on both. The four-lane derivative passed sign-off (SIGNOFF PASS) once a wire repair stage mended its one setup miss, and meets the clock skew (0.097 ns at slow) and bin (69.7%) targets, but it is **not signed off**: the kit's stricter antenna deck finds two gate shapes at ratio 230.8, over the 220 that may stand.
+No row is open in sign-off's pending list. The annex's construction of
+intra samples in non-intra macroblocks is not built, because it needs more
+row buffers than the requirements give.
 
 ## Targets
 
-Figures come from the release build of release 1.7: clones brought to
-37d843a in `/var/cache`, one for the released block and its outdoor
-revision and one for the four-lane derivative, `make signoff-level` for each level, which
-runs sign-off with `--record` and the project's own checks, and `make
-views` (run record *Releases*, section *Release 1.7*, which says which
-stages each clone reused). `runs/signoff.csv` holds sign-off's figures. The
+Figures come from the release build of release 1.8 in one clone in
+`/var/cache` (run record *Releases*, section *Release 1.8*, which says
+which commit built which stage): `make signoff` on 530e72b, which built
+the released block, its outdoor revision and the four-lane derivative side
+by side and ran sign-off with `--record` and the project's own checks;
+then, at four lanes, `make signoff-level` on 6e18566, which took the
+stages up to `5_8_setup_repair` from that build and added the wire repair
+stage; and `make views`. `runs/signoff.csv` holds sign-off's figures. The
 figures of earlier releases are in the run record *Releases*.
 
 | target | limit | base (indoor) | outdoor | four lanes |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 28 passed |
-| power in the workload, typical corner | at most 110 mW (no limit at four lanes) | 109.86 mW (clock network 16.49 mW) | 109.97 mW (clock network 16.51 mW), 0.03 mW under the limit | 152.14 mW (clock network 22.97 mW) |
-| setup, slow corner, `func`, 0.21 ns uncertainty | no negative slack | +0.050 ns (typical +1.490, fast +2.212) | +0.126 ns (typical +1.536, fast +2.248) | +0.097 ns (typical +1.570, fast +2.272) |
-| shift at 40 ns | no negative slack | +26.282 ns setup, +0.032 ns hold | +26.342 ns setup, +0.048 ns hold | +25.250 ns setup, +0.031 ns hold |
-| hold, 40 ps uncertainty (60 ps outdoor) | no negative slack | +0.130 ns slow, +0.080 typical, +0.032 fast | +0.204 ns slow, +0.113 typical, +0.048 fast | +0.111 ns slow, +0.064 typical, +0.031 fast |
-| clock-gating checks at the gates and copies | no negative slack | +0.410 ns setup (slow), +0.332 ns hold (fast) | +0.383 ns setup (slow), +0.302 ns hold (fast) | +0.378 ns setup (slow), +0.309 ns hold (fast) |
-| mean register arrival of `clk` at slow | release target 2.0 ns | 1.701 ns (typical 1.080, fast 0.727) | 1.703 ns (typical 1.082, fast 0.728) | 1.796 ns (typical 1.141, fast 0.769) |
-| port registers from the mean arrival | 500 ps (release target 400 ps) | 0.177 ns slow, 0.117 typical, 0.078 fast | 0.178 ns slow, 0.117 typical, 0.078 fast | 0.179 ns slow, 0.092 typical, 0.056 fast |
+| sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 29 passed |
+| power in the workload, typical corner | at most 110 mW (no limit at four lanes) | 108.70 mW (clock network 15.74 mW) | 108.75 mW (clock network 15.73 mW) | 151.77 mW (clock network 22.79 mW) |
+| setup, slow corner, `func`, 0.21 ns uncertainty | no negative slack | +0.084 ns (typical +1.697, fast +2.361) | +0.039 ns (typical +1.684, fast +2.352) | +0.137 ns (typical +1.769, fast +2.398) |
+| shift at 40 ns | no negative slack | +26.397 ns setup, +0.032 ns hold | +26.392 ns setup, +0.050 ns hold | +26.014 ns setup, +0.032 ns hold |
+| hold, 40 ps uncertainty (60 ps outdoor) | no negative slack | +0.140 ns slow, +0.086 typical, +0.032 fast | +0.206 ns slow, +0.103 typical, +0.050 fast | +0.179 ns slow, +0.094 typical, +0.032 fast |
+| clock-gating checks at the gates and copies | no negative slack | +0.297 ns setup (slow), +0.285 ns hold (fast) | +0.277 ns setup (slow), +0.266 ns hold (fast) | +0.442 ns setup (slow), +0.370 ns hold (fast) |
+| mean register arrival of `clk` at slow | release target 2.0 ns | 1.773 ns (typical 1.123, fast 0.757) | 1.772 ns (typical 1.122, fast 0.756) | 1.808 ns (typical 1.152, fast 0.778) |
+| port registers from the mean arrival | 500 ps (release target 400 ps) | 0.202 ns slow, 0.151 typical, 0.124 fast | 0.202 ns slow, 0.151 typical, 0.124 fast | 0.157 ns slow, 0.099 typical, 0.071 fast |
 | port registers beside their pins | 60 um | 200 registers within 60 um | as the base | 200 registers within 60 um |
-| max transition | 1.2 ns (0.8 ns outdoor), and the Liberty pin limits | no pin over | no pin over; worst 0.7356 ns at slow | no pin over |
-| clock-pin slew at typical | 150 ps | 139.17 ps | 138.72 ps | 104.22 ps |
+| max transition | 1.2 ns (0.8 ns outdoor), and the Liberty pin limits | no pin over | no pin over; worst 0.7476 ns at slow | no pin over |
+| clock-pin slew at typical | 150 ps | 117.68 ps | 118.66 ps | 106.55 ps |
 | fanout, antennas | 8, clocks too; the kit's rules | no pin over, no net over | no pin over, no net over | no pin over, no net over |
 | DRC, LVS, equivalence | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 may stand | 8 markers, worst ratio 203.2, all within 220 | 8 markers, worst ratio 203.2, all within 220 | 28 markers, worst ratio 209.4, all within 220 |
-| hold buffers | under 8% of cell area | 0.07% (41 cells) | 0.23% (134 cells) | 0.06% (49 cells) |
-| skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 110 ps slow, 64 ps fast | 109 ps slow, 65 ps fast | 116 ps slow, 46 ps fast |
-| stale parasitics of the repair rounds | every warned net within its margin | 15 warned nets, none below its margin | not run | 13 warned nets, none below its margin |
-| static IR drop | 2% a rail | 0.22% (2.67 mV, `VSS`) | 0.23% (2.71 mV, `VSS`) | 0.14% (1.71 mV, `VSS`) |
+| stricter antenna deck | ratio 200, up to 220 may stand | no marker | 10 markers, worst ratio 200.3, all within 220 | **fails**: 38 markers, 30 within 220, 8 on two gate shapes at (680.4, 814.7 and 816.7) um at ratio 230.8 |
+| hold buffers | under 8% of cell area | 0.12% (69 cells) | 0.21% (122 cells) | 0.06% (48 cells) |
+| skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 110 ps slow, 68 ps fast | 107 ps slow, 68 ps fast | 97 ps slow, 79 ps fast |
+| stale parasitics of the repair rounds | every warned net within its margin | 10 warned nets, none below its margin (check of 10d1a0e) | not run | passes (check of 10d1a0e) |
+| static IR drop | 2% a rail | 0.16% (1.94 mV) | 0.16% (1.94 mV) | 0.14% (1.72 mV) |
 | read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | 9 cycles | 8 cycles |
+| read-address loop, row-buffer read (exit criterion 1) | positive slack at slow | +3.343 ns, +1.463 ns | | not read on the final database at landing |
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | as the base | 995 (3983 a kilocycle, 4 lanes) |
-| cells | 64,000, synthesis at most 1.5 times that | 51,029 logic cells (56,325 with buffers and ties), 69,367 placed | as the base, 69,564 placed | 75,986 logic cells (86,618 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 102,225 placed |
-| cell area | | 944,738 um2 of standard cells after routing | 948,180 um2 | 1,351,527 um2 |
-| die | at most 2,893,000 um2 (3,630,000 um2 at four lanes) | 2,886,611 um2 (2080.80 x 1387.26 um) | as the base | 3,620,463 um2 (2330.40 x 1553.58 um) |
-| starting utilization | 52% of the core less the keep-out | **open**: 52.67% (`lanes2_utilization`); 52% would need 2,918,410 um2 of die | as the base (`lanes2_eco_utilization`) | 51.95% |
-| placement density | under 70% in every 37.8 um bin | 66.3% worst bin | as the base | **open**: 74.6% in 2 bins (`lanes4_bin_density`) |
-| instances touched by the outdoor change | at most 4% | | 0.46% (161 added, 111 resized, 49 moved, of 69,367) | |
+| cells | 64,000, synthesis at most 1.5 times that | 51,034 logic cells (56,390 with buffers and ties), 69,514 placed | as the base, 69,664 placed | 76,071 logic cells (86,676 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 102,483 placed |
+| cell area | | 945,257 um2 of standard cells after routing | 947,507 um2 | 1,354,611 um2 |
+| die | at most 2,960,000 um2 (3,680,000 um2 at four lanes) | 2,918,410 um2 (2092.32 x 1394.82 um) | as the base | 3,620,463 um2 (2330.40 x 1553.58 um) |
+| starting utilization | 52% of the core less the keep-out | 52.05% | as the base | 51.96% |
+| placement density | under 70% in every 37.8 um bin | 67.1% worst bin | as the base | 69.7% worst bin |
+| instances touched by the outdoor change | at most 4% | | 0.38% (150 added, 101 resized, 43 moved over two rounds, of 69,514) | |
 | frozen logic, clock tree, pins, outline | unchanged | | sign-off's `frozen` passes; macros and supply shapes unchanged (`scripts/check_frozen_layout.py`) | |
-| coverage | 90% of lines and branches | 99.43% lines, 99.12% branches | as the base | 99.43% lines, 99.12% branches |
+| coverage | 90% of lines and branches | 99.43% lines, 99.12% branches | as the base | 99.43% lines, 99.13% branches |
 | mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (survivors below) | as the base | 28 of 30, 20 of 20 |
 | scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | 8 of 8 | 8 of 8 |
 | unknown control outputs after reset | none | none in 400 cycles (final netlist) | none | none |
-| hand-off views | read back clean, timing within 5 ps of sign-off | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions |
+| hand-off views | read back clean, timing within 5 ps of sign-off | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | not finished at landing |
 
-The read-address loop and the row-buffer read path, which the records of
-earlier releases give, were not measured in release 1.7.
+The read-address loop and the row-buffer read path come from `make report
+STAGE=6_final` on each level's final database (its own extraction at slow);
+the paths are in the run record *Releases*, section *Release 1.8*.
 
 The four-lane derivative (`designs/riverain_ilu_lanes4.json`, limits in
 `signoff/riverain_ilu_lanes4.limits.toml`) sets the define `ILU_LUMA_LANES`
 to 4 and has its own outline and die goal and no power goal (plan, section
 *Four-lane derivative*).
 
-![Routed four-lane derivative of release 1.7, same colours: the extra lanes
+![Routed four-lane derivative of release 1.8, same colours: the extra lanes
 fill the south and east of the larger outline](runs/routed_lanes4.png)
 
 ## Resampling against the annex
@@ -127,6 +126,14 @@ testbench's model and the RTL together:
   block gave 100. The fetcher reads the two point rows of each macroblock row
   from the mode map in a kind pass, and the plan's section *Streams* gives
   the mechanism.
+- In a field picture the point rows of the kinds map with the field's
+  heights, also for the shift above level 3 (cebef18), as the annex's
+  derivation of reference layer macroblocks does. At 32x288 to 48x448
+  (`CONFIG` 0xA2A or 0xA2E) rows 48 to 63 of the output field are now
+  texture (row 48, word 0: luma 0 0 0 0, Cb 18, Cr 23 in the top field,
+  was luma -30, Cb -20, Cr 10). A ninth division in the setup gives the
+  kind scale, and the setup takes 716 cycles at two lanes (685 before) and
+  774 at four.
 
 Not changed: the annex constructs the samples of every macroblock that is
 not intra from its intra neighbours before the texture filter. The block
@@ -142,61 +149,53 @@ memories are decided.
 |---|---|---|
 | model against a separate implementation of the annex's rules | 0 of 15,399,709 residual and 8,749,249 texture samples differ (texture whose taps leave intra macroblocks not compared) | model cross-check, 1,206 random pictures, 506fefd |
 | model's I_BL map against a separate implementation of the plan's rule | 0 of 7,372,197 enhancement macroblocks differ (2,816,590 I_BL); both follow the plan's formula, since no public text of the annex's subclause was found | 3,000 random configurations (frame and field, both level settings, crops, 20%, 50% and 80% intra), 45b15c3 |
-| model cases on the RTL | 17 of 17 at two and four lanes, every word equal | case runner outside the repository, full-rate streams, 45b15c3 |
-| bench | 12 of 12 runs (16 of 16 items) at two and four lanes; `test=macroblock_kind` fails on the RTL before 080bd31, as did each of the three tests of `test=annex` on the RTL of e9c1eca | `signoff run ... --only lock,design,bench,coverage,mutants` on 45b15c3 |
-| `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of 711b5b8 |
+| model cases on the RTL | 18 of 18 at two and four lanes, every word equal; `macroblock_kind_field_level` differs in 192 of 2688 words on the RTL of 9f985ba | case runner outside the repository, full-rate streams, cebef18 |
+| bench | 12 of 12 runs (16 of 16 items) at two and four lanes; `test=macroblock_kind` and `test=annex` fail on the RTL of 9f985ba (pictures `kind_field_top` and `kind_field_bottom`), `test=macroblock_kind` on the RTL before 080bd31, and each of the three tests of `test=annex` on the RTL of e9c1eca | `signoff run ... --only lock,design,bench` on 134d347 and sign-off of the release build |
+| `make model-check` | cases, window rule and stream check pass at both level settings | `.ci/run` in a fresh clone of 10d1a0e |
 
 ## RTL freeze
 
 The RTL is frozen at commit 7714592. After it, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The 52%
 rule gave a die of 2024.16 um by 1349.46 um (2,731,523 um2) for that RTL.
-The locked limits now allow the 52% outline of the RTL with the annex's
-rules and the per-macroblock kinds: a die of at most 2,893,000 um2 at two
-lanes and 3,630,000 um2 at four. With the RTL of 32179e9 the four-lane
-outline is the 52% one, 2330.40 um by 1553.58 um. At two lanes 52% needs
-2092.32 um by 1394.82 um (2,918,410 um2), 0.9% over the goal, so the outline
-is the largest within it, 2080.80 um by 1387.26 um, and starts at 52.67%
-(`signoff/pending`, `lanes2_utilization`). To keep every bin of the
-released block under 70%, global placement holds a strip along the north
-edge east of the row buffers to 55% and one along the east edge to 35%, and
-stops at 7% overflow (plan, section *Placement*).
+The locked limits allow the 52% outline of the RTL of cebef18: a die of at
+most 2,960,000 um2 at two lanes and 3,680,000 um2 at four. The outlines are
+2092.32 um by 1394.82 um (2,918,410 um2, 52.05%) and 2330.40 um by
+1553.58 um (3,620,463 um2, 51.96%). To keep every bin under 70%, global
+placement holds a strip along the north edge east of the row buffers and
+one along the east edge to lower densities, stops at 7% overflow, and
+detailed placement moves cells out of any bin still over 70% (plan,
+section *Placement*).
 
 ## Release
 
-Release 1.7 is the RTL of 32179e9 built with the flow of 37d843a (run
-record *Releases*, section *Release 1.7*). The released block and its
-outdoor revision were built in one clone that took the stages up to
-`5_7_setup_repair` from the earlier build of 32179e9, whose flow scripts
-for those stages are the same; the four-lane derivative was built in that
-earlier build's clone, resumed at `5_7_setup_repair`. The transition stage
-of the base ran with the script of 98ed961 and that of the four-lane level
-with e26c532; the later changes to the script act on neither's input (the
-run record gives why). The outdoor change ran with 37d843a and the views
-with e5a3de0, whose view scripts 37d843a keeps. Every level ran `make
-signoff-level` (the outdoor change `make signoff-eco` after its first build
-failed) and `make views`. The first build of release 1.7 (45b15c3) missed
-setup in the kind unit, and the second (32179e9) missed transition on 15 pins,
-which the transition stage now mends. `signoff run ... --release` was not
-run, since three rows stay open in `signoff/pending`. No ECO script or
-patch in the tree serves only an earlier layout: `eco/` is the outdoor
-change of release 1.7, and its transition stage also ends the base flow.
-
-Release 1.6 is built from commit 5488ea8, in one clone, with each level
-built by `make signoff-level` (run record *Releases*, section *Release
-1.6*). Later commits add tests, documents and records only. The bench run by
-the release build's sign-off is that of 5488ea8. The tests added at 31c62ae
-were run with `signoff run ... --only lock,design,bench,coverage,mutants`
-at both lane counts on the same RTL, and passed with the same coverage and
-mutant figures. `signoff run ... --release` was not run, since the
-utilization rows stay open in `signoff/pending`. Release 1.4 stays
-buildable from 0d7444c, release 1.3 from 2caef5e, release 1.2 from f37a2ec,
-release 1.1 from a156357 (its records are at acdf994), and release 1.0 from
-acd7665. A checkout of this repository holds no release tags, so the table
-names commits.
+Release 1.8 is the RTL of cebef18 built with the flow of 6e18566
+(run record *Releases*, section *Release 1.8*). One clone of 530e72b ran
+`make signoff`, which built every level from synthesis. The released block
+and its outdoor revision passed sign-off there. The four-lane level missed
+setup by 0.344 ns on one long net, and 6e18566 adds the wire repair
+stage (`flow/wire_repair.tcl`) that only the four-lane level runs; the
+clone was brought to 6e18566, whose files for every stage of the
+released block and its outdoor change are those of 530e72b, and
+`make signoff-level LEVEL=riverain_ilu_lanes4` ran again from
+`5_8_wire_repair`. 8ab822d and 10d1a0e correct the project's
+stale-parasitics check, which had failed on both levels of the 530e72b
+build (section *Known weaknesses* and the run record); `make stale-spef`
+ran again on the released block with 10d1a0e, and the four-lane run used it. `signoff run ... --release` then passed on the released block (30 passed) and its outdoor revision (31 passed), on the same databases. At four lanes it was not run, since the stricter antenna deck fails.
+No ECO script or patch in the tree serves only an earlier layout: `eco/` is
+the outdoor change of release 1.8, and its transition stage also ends the
+base flow. Release 1.7 stays buildable from 37d843a (RTL of 32179e9),
+release 1.6 from 5488ea8, release 1.4 from 0d7444c, release 1.3 from
+2caef5e, release 1.2 from f37a2ec, release 1.1 from a156357 (its records
+are at acdf994), and release 1.0 from acd7665. A checkout of this
+repository holds no release tags, so the table names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
+| 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), every own check passes, views pass, 108.70 mW | fresh clone, `make signoff`; `make stale-spef` with 10d1a0e; `make views-base` |
+| 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed, `lock` passed), every own check passes, views pass, 108.75 mW | the same clone and command; `make views-outdoor` |
+| 1.8 | 6e18566 (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (29 passed, `lock` passed) and every other own check passes (clock skew 0.097 ns at slow, worst bin 69.7%, 151.77 mW), but the stricter antenna deck fails: two gate shapes at ratio 230.8 against the 220 that may stand; views not finished at landing | the same clone, stages to `5_8_setup_repair` from `make signoff` on 530e72b; `make signoff-level` on 6e18566; `make views-lanes4` |
+| 1.8 | 530e72b (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, first build | **not signed off**: SIGNOFF FAIL, 28 passed, `slack` failed (-0.344 ns at slow, 7 endpoints in lane 1) | fresh clone, `make signoff` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 109.86 mW; starting utilization 52.67% against 52% (`lanes2_utilization`) | clone, stages to `5_7_setup_repair` taken from the 32179e9 build; `make signoff-level`, `make views-base` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes, views pass, 109.97 mW (0.03 mW under the limit); starting utilization as the base (`lanes2_eco_utilization`) | the same clone; `make signoff-level`, whose outdoor change failed with e26c532, then `make signoff-eco` with 37d843a; `make views-outdoor` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes (clock skew 0.116 ns at slow), views pass, 152.14 mW; two placement bins at 74.6% against 70% (`lanes4_bin_density`) | the 32179e9 build's clone, resumed at `5_7_setup_repair`, brought to e26c532 before `5_9_slew_repair`; `make signoff-level`, `make views-lanes4` |
@@ -219,23 +218,14 @@ Release 1.1 does not meet release 1.2's power goal (110 mW), which the
 locked limits now hold, so a checkout of a156357 judged by the current
 limits would not pass `power_mw`.
 
-In the release build the `lock` group reads not applicable, because the
-clones had no lock folder beside them. The same group passed on this
-checkout at a745449 (`signoff run ... --only lock`: 2 of 2 for the base and
-the four-lane level, 1 of 1 for the outdoor revision).
-
 The hand-off views of every level are built by `make views` (GDS, LEF,
 Liberty at slow, typical and fast, netlist, SPEF, and an SDC for each mode
 and corner), read back by `scripts/check_views.tcl` and timed by
 `scripts/time_views.tcl` against the sign-off run of the same revision;
 `doc/integration.rst` tells the chip team which set belongs to which part.
-For release 1.7 the three sets were built in the release build's clones,
-read back without a failure (232 signal ports each), and timed within 5 ps
-of sign-off in all nine sessions of each set (`func`, `shift` and the port
-arcs at slow, typical and fast). Each SDC now folds into its port budgets
-the clock arrival of the register that the block's constraints count from,
-and states it beside the mean arrival (e5a3de0): with the mean, the
-four-lane set's shift setup read 7.7 ps better than sign-off at slow.
+Each SDC folds into its port budgets the clock arrival of the register
+that the block's constraints count from, and states it beside the mean
+arrival. For release 1.8: the base and outdoor sets were built in the release clone, read back without a failure (232 signal ports each) and passed all nine timing sessions within 5 ps of sign-off; the four-lane set was being built when these records landed.
 
 ## State of the work
 
@@ -246,49 +236,22 @@ window checks, the full RTL (frozen, then changed for the annex's rules),
 the self-checking testbench (12 runs, every output word checked), the
 constraints for `func` and `shift`, the flow from synthesis through scan
 stitching, the project's own clock trees, routing, three rounds of repair
-on extracted wires, a last setup repair by resizing, a transition repair
-on the routed database, and the GDS, the outdoor change in `eco/` with its last stage on extracted wires, the
-hand-off views of every level with their read-back and timing checks, and
-the project's own checks. What each release added is in the run record
+on extracted wires, a last setup repair by resizing (twice at four lanes,
+then the wire repair), a transition repair on the routed database, and the
+GDS, the outdoor change in `eco/` with its last stage on extracted wires,
+the hand-off views of every level with their read-back and timing checks,
+and the project's own checks. What each release added is in the run record
 *Releases*.
-
-Release 1.7 mends the choice of texture or residual: the kind of each output
-sample follows its enhancement macroblock (080bd31, 32179e9), with the plan,
-the model, the generated cases, the bench's model and a new bench test
-changed with it (c5b1943, 45b15c3). The fetcher reads the kinds from the
-mode map in a kind pass (plan, section *Streams*), the design review gained
-rows 80 to 82, and both outlines were sized again with the new RTL. Every
-level's routing now ends with the outdoor change's transition repair
-(`5_9_slew_repair`, 98ed961, e26c532 and 37d843a), since the antenna diodes of the
-route repair rounds' reroutes had left 15 pins over 1.2 ns. The stage holds
-the nets that it mends during its last `repair_design`, and its check
-counts an antenna diode as capacitance, not as a load, as sign-off does.
-
-Release 1.6 mends the five misses of the trial layout of the annex RTL
-(run record *Releases*, section *Release 1.6*): the `clk_ctrl` chain stops
-0.3 ns ahead of `clk`, route repair gives a transfer register its own clock
-buffer only where that brings its worst pair closer, logs those registers
-one to a line, repairs slew to 30% under the limit, and the outdoor change
-sets its parasitics source before its last `repair_design`. The release
-build found two more faults: the map column count missed the clock by
-0.6 ns (registered in 7ce4456) and the first route repair round could stop
-on `EST-0104` (5488ea8). The bench gained a narrow crop's row time and a
-picture's end at edges 1 and 2 of a core reset (31c62ae).
 
 Open:
 
-- The four-lane placement has two bins over 70% (74.6%) where the window's
-  stage 3 registers gather (`lanes4_bin_density`).
-- The two-lane outline within the die goal starts at 52.67%, and 52% would
-  need 2,918,410 um2, 0.9% over the goal of 2,893,000 um2 that the locked
-  limits give (`lanes2_utilization`, `lanes2_eco_utilization`). The
-  limits allow 3% over the 52% outline of the earlier RTL for the
-  per-macroblock kinds, and the kind unit took more.
+- The four-lane derivative fails the kit's stricter antenna deck on two gate shapes at (680.4, 814.7) and (680.4, 816.7) um, ratio 230.8 against the 220 that may stand (run record *Releases*, section *Release 1.8*). The net was not traced, and no antenna repair was run on it, so the level is not signed off; release 1.7 (RTL of 32179e9) is the last signed-off four-lane layout, and it carries both faults that release 1.8 mends.
+- The four-lane view set and the read-address loop and row-buffer read on the four-lane final database were not finished when these records landed.
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
   rows 75, 76 and 81).
 - Mutants 20 and 25 survive at both lane counts (below).
-- `signoff run ... --release` was not run, since the rows above stay open.
+- `signoff run ... --release` was not run at four lanes, since its stricter antenna deck fails; it passed on the released block and its outdoor revision.
 
 Known weaknesses:
 
@@ -344,7 +307,8 @@ Known weaknesses:
   RTL (a part select of a function result in `rtl/ilu_position.sv`).
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
-  (`scripts/antenna_strict.sh`) is run on every level's GDS by `make signoff-level` (release 1.7 in the table above).
+  (`scripts/antenna_strict.sh`) is run on every level's GDS by `make
+  signoff-level` (release 1.8 in the table above).
   The rise from 30 to 60 markers at release 1.1 was not traced.
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
@@ -356,13 +320,20 @@ Known weaknesses:
   of `CTS_CTRL_LEAD` now absorbs. In release 1.6 it came out 0.073 ns late
   on the released block, and route repair gave 23 early registers a clock
   buffer of their own, and 0.123 ns ahead at four lanes, where it added
-  one balance buffer and gave 18 registers their own. In release 1.7 it
-  came out 0.016 ns ahead on the released block, where route repair gave
-  44 registers their own, and 0.130 ns ahead at four lanes, where it added
-  one balance buffer and gave 22 registers their own.
+  one balance buffer and gave 18 registers their own. In release 1.8 it
+  came out 0.073 ns ahead on the released block and 0.063 ns ahead at four
+  lanes, and the first route repair round added one balance buffer on
+  each (run record *Releases*, section *Release 1.8*).
 - Route repair's rounds time the nets they change on estimates and lost
   about 0.2 ns each on the nets they rerouted. The last setup repair keeps
   0.3 ns of margin for that.
+- The stale-parasitics check (`scripts/stale_spef_report.tcl`) failed
+  both levels of the 530e72b build on a clock leaf that two rounds each
+  changed before their reads, for different registers; 8ab822d compares
+  net and instance instead of net, and failed a copy of the released
+  block's logs with one repeated register added, and 10d1a0e measures such
+  a net once for each round. The four-lane level's first build was not
+  checked again with it.
 - The first repair round still reads the SPEF over the nets that it changes
   before the read. In release 1.4 that was one buffered SRAM output (two
   nets, four `STA-1651` warnings, against 140 in release 1.3), and such
@@ -374,48 +345,65 @@ Known weaknesses:
   a round on `GRT-0703`, and a trial with the flow of release 1.3 stopped on
   `GRT-0228` at a reroute. Neither error was traced inside the router.
 - Chains of single-load buffers are removed after setup repair on
-  placement and global routes, not in the rounds, which keep every buffer
-  and can string new ones.
+  placement and global routes and at the start of each last setup repair
+  on the routed database, not in the route repair rounds, which keep every
+  buffer and can string new ones. The chains go before the setup repair's
+  incremental global route, since their removal inside it stopped on
+  `GRT-0703`, and the merged nets are routed again from nothing.
+- The wire repair (`flow/wire_repair.tcl`, four lanes only) places its
+  repeaters by a fixed rule (15% of the way from the driver to the loads'
+  centre) and times the new nets on placement estimates before it
+  reroutes; its one repeater in release 1.8 was judged on the routed
+  extraction only after the stage. A net that crosses the block on a
+  failing path at the released block would get no repeater, since that
+  level ends its routing at `5_7_setup_repair`.
 - The tree stage's estimate of the mean `clk` arrival reads about 0.12 ns
   above sign-off (1.837 against 1.720 ns in release 1.4). The whole
   difference is the placement estimate of the clock wires (run record *Tree
   estimate and worst paths of release 1.4*), so trials judged on it carry
   that offset.
-- The released block's worst setup path in release 1.7 runs inside the
-  generator (`u_position/chroma_y_high[13]` to `chroma_tap_buffer[3]`,
-  +0.050 ns at slow), and was not traced further. In release 1.6 it ran
-  from the window's stage 3 row registers to its tap registers
-  (+0.141 ns), through copies of different gates, whose clock paths part
-  at the `clk` port, so OCV took part of the clock path.
+- The released block's worst setup path in release 1.8 (`g_lane[0].u_luma_lane/row_sum[1][1]` to `slope_weighted[19]`, +0.084 ns at slow, the path that the buffer chains had held to -0.016 ns on cebef18)
+  was not traced further. At four lanes the first build's miss lay on
+  lane 1's slope products, whose cells global placement spread over about
+  900 um between the window and the lane's multipliers; the placement was
+  not changed, and the wire repair mends the one long net.
 - `scan_en`'s edges between shift and capture are timed in no mode, since
   both sign-off modes hold it constant, and the scan-shift simulation has
   no delays (design review, row 54).
-- The four-lane placement's worst bin moves with the RTL (69.2% in
-  release 1.6, 70.7% on the trial of the annex RTL, 74.6% in release 1.7,
-  where it is open as `lanes4_bin_density`).
+- The four-lane placement's worst bin is 69.7%, 0.3 points under the
+  plan's 70%, after detailed placement moved 25 cells out of six bins of
+  up to 77.1%. The step moves cells a quarter bin past the bin's edge, so a
+  bin beside a full one can rise; the floorplan check reads every bin after
+  it.
 - At four lanes the reroutes of the repair stages pass global-route overflow
   to the detailed router. It routed the overflowed nets to no violation in
-  the four-lane builds of releases 1.5 to 1.7, and sign-off's DRC judges the result, but the
-  overflow itself is not reported by the flow.
-- Release 1.6 was built in one clone, but not in one command left
-  untouched: the released block's routing was restarted at
-  `5_4_route_repair` after 5488ea8, and later commits (b73b1dc, 6e4337a,
-  f152d53, 5488ea8) were pulled into the clone before the stages that
-  read their files ran (run record *Releases*, section *Release 1.6*).
-  Release 1.7 was built in two clones from the stages of its second build
-  (section *Release*), not from scratch in one command.
-- On the four-lane derivative the worst setup paths lose 0.34 to 0.61 ns to
-  skew between copies of the window's stage 3 and output gates, more than on
-  the released block.
+  the four-lane builds of releases 1.5 to 1.8, and sign-off's DRC judges the
+  result, but the overflow itself is not reported by the flow. After the
+  repair on global-route wires the four-lane level routes every net again
+  globally (`-congestion_iterations 100`), since the incremental reroute
+  stopped on `GRT-0232` on cebef18; that reroute can move wires that the
+  repair had timed.
+- Release 1.8 was built from scratch in one clone by `make signoff`, but
+  the four-lane level then ran again from `5_8_wire_repair` on
+  6e18566, and the released block's stale-parasitics check ran again
+  with 10d1a0e (section *Release*); no single command built all three
+  levels at one commit.
 - The outdoor change's rounds still time the nets that they change on
   placement estimates. Timing them on global routes stopped on saved routes
   that miss moved pins (`RSZ-0074`), so the last stage mends what the
   estimate misses.
+- The bench's field test of the point rows (`kind_field_top`,
+  `kind_field_bottom` in `test=macroblock_kind`) uses one height pair
+  (32x288 to 48x448), a top offset of 0, full-rate streams and no
+  constrained intra; it checks row 48 word 0 by name and rows 48 to 63
+  against the bench's model, whose point rows it first holds to the values
+  worked by hand. Other height pairs rest on the generated case, the model
+  and the case runner outside the repository.
 - The map fetcher reads one column that no tap uses when a row's last
   window lies in one macroblock column (plan, section *Streams*). It costs
   four map reads per row, and the bench's row time checks pass with it.
-- The released block's power in the workload is 109.86 mW and its
-  outdoor revision's 109.97 mW, against 110 mW at the typical corner, so a
+- The released block's power in the workload is 108.70 mW and its
+  outdoor revision's 108.75 mW, against 110 mW at the typical corner, so a
   change that adds cells or activity can break the limit.
 - Timing counts an antenna diode's pin as a load, and so does
   `repair_design`. The transition stage's check leaves diodes out of the
@@ -437,9 +425,9 @@ the flow through detailed placement (`make place`), the comparison of the
 released block's netlist with the recorded digest (`scripts/netlist_digest.sh`),
 the early sign-off run on the placed database, the floorplan and chain
 check (`scripts/check_floorplan.py`), the latency check and the four-state
-check. It took 13 minutes 24 seconds on 15 cores at 711b5b8, through
-`.ci/run`, while two antenna deck runs of the release build shared the
-machine.
+check. It took 859 seconds on 15 cores at 10d1a0e, through `.ci/run`
+in a fresh clone with an empty home folder, while the four-lane sign-off
+shared the machine.
 
 `make signoff` builds both levels side by side, each with `make
 signoff-level LEVEL=...`, which rebuilds everything from synthesis to the
@@ -507,6 +495,6 @@ The project needs these installed tools, and no others:
 | `flow/` | constraints and the flow's Tcl stages |
 | `scripts/` | the project's own checks, reports (`tree_power.py`, the tree's power by cell from sign-off's instance table) and pictures (`layout_picture.py`, `gate_picture.py`) |
 | `designs/` | the design description of the four-lane derivative |
-| `signoff/` | sign-off configuration and the locked limits of each level; open items go in `signoff/pending` |
+| `signoff/` | sign-off configuration and the locked limits of each level; open items go in `signoff/pending`, which is absent while none is open |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and the table of runs |
