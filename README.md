@@ -59,7 +59,7 @@ figures of earlier releases are in the run record *Releases*.
 | stale parasitics of the repair rounds | every warned net within its margin | 10 warned nets, none below its margin (check of 10d1a0e) | not run | passes (check of 10d1a0e) |
 | static IR drop | 2% a rail | 0.16% (1.94 mV) | 0.16% (1.94 mV) | 0.14% (1.72 mV) |
 | read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | 9 cycles | 8 cycles |
-| read-address loop, row-buffer read (exit criterion 1) | positive slack at slow | +3.343 ns, +1.463 ns | | not read on the final database at landing |
+| read-address loop, row-buffer read (exit criterion 1) | positive slack at slow | +3.343 ns, +1.463 ns | | +3.882 ns, +1.454 ns |
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | as the base | 995 (3983 a kilocycle, 4 lanes) |
 | cells | 64,000, synthesis at most 1.5 times that | 51,034 logic cells (56,390 with buffers and ties), 69,514 placed | as the base, 69,664 placed | 76,071 logic cells (86,676 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 102,483 placed |
 | cell area | | 945,257 um2 of standard cells after routing | 947,507 um2 | 1,354,611 um2 |
@@ -246,7 +246,7 @@ and the project's own checks. What each release added is in the run record
 Open:
 
 - The four-lane derivative fails the kit's stricter antenna deck on two gate shapes at (680.4, 814.7) and (680.4, 816.7) um, ratio 230.8 against the 220 that may stand (run record *Releases*, section *Release 1.8*). The net was not traced, and no antenna repair was run on it, so the level is not signed off; release 1.7 (RTL of 32179e9) is the last signed-off four-lane layout, and it carries both faults that release 1.8 mends.
-- The four-lane view set and the read-address loop and row-buffer read on the four-lane final database were not finished when these records landed.
+- The four-lane view set was not finished when these records landed.
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
   rows 75, 76 and 81).
