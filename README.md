@@ -72,7 +72,7 @@ figures of earlier releases are in the run record *Releases*.
 | mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 (survivors below) | as the base | 28 of 30, 20 of 20 |
 | scan | eight chains, one clock each | 8 of 8 chains shift a pattern through | 8 of 8 | 8 of 8 |
 | unknown control outputs after reset | none | none in 400 cycles (final netlist) | none | none |
-| hand-off views | read back clean, timing within 5 ps of sign-off | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | not finished at landing |
+| hand-off views | read back clean, timing within 5 ps of sign-off | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions | read back clean (232 ports), timed within 5 ps of sign-off in 9 of 9 sessions |
 
 The read-address loop and the row-buffer read path come from `make report
 STAGE=6_final` on each level's final database (its own extraction at slow);
@@ -194,7 +194,7 @@ repository holds no release tags, so the table names commits.
 |---|---|---|---|---|---|
 | 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), every own check passes, views pass, 108.70 mW | fresh clone, `make signoff`; `make stale-spef` with 10d1a0e; `make views-base` |
 | 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed, `lock` passed), every own check passes, views pass, 108.75 mW | the same clone and command; `make views-outdoor` |
-| 1.8 | 6e18566 (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (29 passed, `lock` passed) and every other own check passes (clock skew 0.097 ns at slow, worst bin 69.7%, 151.77 mW), but the stricter antenna deck fails: two gate shapes at ratio 230.8 against the 220 that may stand; views not finished at landing | the same clone, stages to `5_8_setup_repair` from `make signoff` on 530e72b; `make signoff-level` on 6e18566; `make views-lanes4` |
+| 1.8 | 6e18566 (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (29 passed, `lock` passed) and every other own check passes (clock skew 0.097 ns at slow, worst bin 69.7%, 151.77 mW), views pass, but the stricter antenna deck fails: two gate shapes at ratio 230.8 against the 220 that may stand | the same clone, stages to `5_8_setup_repair` from `make signoff` on 530e72b; `make signoff-level` on 6e18566; `make views-lanes4` |
 | 1.8 | 530e72b (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, first build | **not signed off**: SIGNOFF FAIL, 28 passed, `slack` failed (-0.344 ns at slow, 7 endpoints in lane 1) | fresh clone, `make signoff` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 109.86 mW; starting utilization 52.67% against 52% (`lanes2_utilization`) | clone, stages to `5_7_setup_repair` taken from the 32179e9 build; `make signoff-level`, `make views-base` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes, views pass, 109.97 mW (0.03 mW under the limit); starting utilization as the base (`lanes2_eco_utilization`) | the same clone; `make signoff-level`, whose outdoor change failed with e26c532, then `make signoff-eco` with 37d843a; `make views-outdoor` |
@@ -225,7 +225,7 @@ and corner), read back by `scripts/check_views.tcl` and timed by
 `doc/integration.rst` tells the chip team which set belongs to which part.
 Each SDC folds into its port budgets the clock arrival of the register
 that the block's constraints count from, and states it beside the mean
-arrival. For release 1.8: the base and outdoor sets were built in the release clone, read back without a failure (232 signal ports each) and passed all nine timing sessions within 5 ps of sign-off; the four-lane set was being built when these records landed.
+arrival. For release 1.8: the base and outdoor sets were built in the release clone, read back without a failure (232 signal ports each) and passed all nine timing sessions within 5 ps of sign-off; so did the four-lane set.
 
 ## State of the work
 
@@ -246,7 +246,6 @@ and the project's own checks. What each release added is in the run record
 Open:
 
 - The four-lane derivative fails the kit's stricter antenna deck on two gate shapes at (680.4, 814.7) and (680.4, 816.7) um, ratio 230.8 against the 220 that may stand (run record *Releases*, section *Release 1.8*). The net was not traced, and no antenna repair was run on it, so the level is not signed off; release 1.7 (RTL of 32179e9) is the last signed-off four-lane layout, and it carries both faults that release 1.8 mends.
-- The four-lane view set was not finished when these records landed.
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
   rows 75, 76 and 81).
