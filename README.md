@@ -245,7 +245,7 @@ and the project's own checks. What each release added is in the run record
 
 Open:
 
-- The four-lane derivative fails the kit's stricter antenna deck on two gate shapes at (680.4, 814.7) and (680.4, 816.7) um, ratio 230.8 against the 220 that may stand (run record *Releases*, section *Release 1.8*). The net was not traced, and no antenna repair was run on it, so the level is not signed off; release 1.7 (RTL of 32179e9) is the last signed-off four-lane layout, and it carries both faults that release 1.8 mends.
+- The four-lane derivative fails the kit's stricter antenna deck on two gate shapes at (680.4, 814.7) and (680.4, 816.7) um, ratio 230.8 against the 220 that may stand (run record *Releases*, section *Release 1.8*). The net was not traced, and no antenna repair was run on it, so the level is not signed off; release 1.7 (RTL of 32179e9) is the last signed-off four-lane layout, and it carries the field pictures' point rows of the RTL of 32179e9 and two placement bins at 74.6% against 70%.
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
   rows 75, 76 and 81).
