@@ -36,6 +36,7 @@ DETAIL_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS
 ROUTE_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_CAP_MARGIN CTS_BALANCE_BUF
 SETUP_REPAIR_VARS = $(REPAIR_VARS) $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SETUP_REPAIR_MARGIN
 WIRE_REPAIR_VARS = $(SETUP_REPAIR_VARS) WIRE_REPAIR_MARGIN WIRE_REPAIR_LENGTH WIRE_REPAIR_SLEW WIRE_REPAIR_FRACTION WIRE_REPAIR_BUFFER
+SRAM_DIODES_VARS = $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) MACRO_HALO SRAM_DIODE_AREA
 SLEW_REPAIR_VARS = $(ROUTE_VARS) $(FILL_VARS) $(DETAIL_ROUTE_VARS) SLEW_REPAIR_LIMIT SLEW_REPAIR_PASSES \
 	ECO_SLEW_REPAIR_MARGIN ECO_SLEW_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER_PERCENT
 
@@ -148,6 +149,23 @@ WIRE_REPAIR_DEPENDS = flow/wire_repair.tcl flow/reroute.tcl flow/scan_setup.tcl 
 
 $(RESULTS)/5_8_wire_repair.odb: $(RESULTS)/5_8_setup_repair.odb $(RESULTS)/5_8_setup_repair.spef $(WIRE_REPAIR_DEPENDS)
 	WIRE_REPAIR_INPUT=5_8_setup_repair WIRE_REPAIR_OUTPUT=5_8_wire_repair $(OPENROAD) flow/wire_repair.tcl 2>&1 | tee $(RESULTS)/5_8_wire_repair.log
+
+# Antenna diodes at the SRAM inputs whose unprotected metal, by the stricter
+# antenna deck's rule, is over SRAM_DIODE_AREA um2 on the wire repair's
+# output, where the level ends its routing there (LAST_ROUTE_STAGE). The
+# pins are listed first, and the stage fails if its routed output still has
+# one over the area.
+SRAM_DIODES_DEPENDS = flow/sram_diodes.tcl flow/reroute.tcl scripts/sram_antenna.py $(STAGE_COMMON) $(RESULTS)/SRAM_DIODES.settings
+
+$(RESULTS)/5_8_sram_diodes.odb: $(RESULTS)/5_8_wire_repair.odb $(SRAM_DIODES_DEPENDS)
+	rm -f $(RESULTS)/5_8_sram_diodes_routed.odb
+	openroad -python -exit scripts/sram_antenna.py $< $(SRAM_DIODE_AREA) $(RESULTS)/5_8_sram_diodes.pins \
+	  2>&1 | tee $(RESULTS)/5_8_sram_diodes_list.log
+	SRAM_DIODES_INPUT=5_8_wire_repair SRAM_DIODES_OUTPUT=5_8_sram_diodes_routed SRAM_DIODES_LIST=$(RESULTS)/5_8_sram_diodes.pins \
+	  $(OPENROAD) flow/sram_diodes.tcl 2>&1 | tee $(RESULTS)/5_8_sram_diodes.log
+	openroad -python -exit scripts/sram_antenna.py $(RESULTS)/5_8_sram_diodes_routed.odb $(SRAM_DIODE_AREA) \
+	  $(RESULTS)/5_8_sram_diodes_check.pins check 2>&1 | tee $(RESULTS)/5_8_sram_diodes_check.log
+	mv $(RESULTS)/5_8_sram_diodes_routed.odb $@
 
 # Transition repair on the routed database
 # Each route repair round repairs slew before its reroute, and the antenna

@@ -161,8 +161,9 @@ export SLEW_REPAIR_PASSES = 3
 # and the placer stops at 7% overflow, below which its wire length climbs
 # steeply. Repair on global routes keeps every buffer, the reroutes of the
 # repair stages leave overflow to the detailed router, a second setup
-# repair runs on the first one's extraction, and the wire repair ends the
-# routing (plan, section Four-lane derivative).
+# repair runs on the first one's extraction (plan, section Four-lane
+# derivative). The wire repair follows, and antenna diodes at the SRAM
+# inputs end the routing.
 ifeq ($(LEVEL),riverain_ilu_lanes4)
 export DIE_HEIGHT = 1553.58
 export CHANNEL_WIDTH = 60
@@ -176,5 +177,13 @@ export EAST_EDGE_DENSITY = 0
 export PLACE_OVERFLOW = 0.07
 export GLOBAL_ROUTE_BUFFER_REMOVAL = 0
 export REROUTE_ALLOW_CONGESTION = 1
-export LAST_ROUTE_STAGE = 5_8_wire_repair
+# The SRAMs' LEFs give the router no gate at their inputs, and the kit's
+# stricter antenna deck read the mode map's A_ADDR[1] (a gate of 0.201 um2)
+# at a ratio of 230.8 where the wire repair ended the routing. Each SRAM
+# input with more unprotected metal outside the macro than SRAM_DIODE_AREA
+# um2 gets a diode: with the 7.9 um2 inside the macro that the deck added
+# at that pin, 20 um2 is a ratio of 139 at that gate (run record *Stricter
+# antenna check*).
+export LAST_ROUTE_STAGE = 5_8_sram_diodes
+export SRAM_DIODE_AREA = 20
 endif

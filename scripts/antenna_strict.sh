@@ -9,7 +9,8 @@ if [ $# -ne 3 ]; then
 fi
 gds=$1
 topcell=$2
-report=$3
+# KLayout resolves a relative report path elsewhere, so make it absolute
+report=$(realpath -m "$3")
 threads=${ANTENNA_THREADS:-2}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
