@@ -8,7 +8,7 @@ control registers on ``clk_ctrl``, and contains eight 256x48 row buffers and
 one 256x16 mode map. The released block has two luma lanes, so
 ``CAPABILITY`` reads 0x22.
 
-Both revisions of release 1.8 (RTL of cebef18, flow of 530e72b) pass
+Both revisions of release 1.8 (RTL of cebef18, flow of 27f10c4) pass
 sign-off, the base for the indoor part and the outdoor revision for the
 outdoor part. The figures and views in these notes are release 1.8's.
 
@@ -16,7 +16,9 @@ The full-rate derivative ``riverain_ilu_lanes4`` is the same RTL with four
 luma lanes (``CAPABILITY`` reads 0x24), in an outline of 2330.40 um by
 1553.58 um with the same ports, pin edges, clocks and register map. It
 delivers a word every cycle instead of every second cycle. It has no outdoor
-revision. It passes sign-off in release 1.8 but is not signed off: the kit's stricter antenna deck finds two gate shapes over its allowance (README, section *Release*).
+revision. It is signed off in release 1.8 (README, section *Release*).
+Its flow adds antenna diodes at 32 SRAM inputs, which the two-lane layouts
+do not have.
 
 View sets
 ---------
@@ -376,10 +378,13 @@ functional use.
 Open points
 -----------
 
-* The SRAMs' abstracts carry no antenna values. The kit's stricter antenna
-  deck found one net into two row buffers at a ratio of 201.1 against 200,
-  which stands within the allowed 220 (run record *Stricter antenna check*,
-  b181793).
+* The SRAMs' abstracts carry no antenna values. In release 1.8 the kit's
+  stricter antenna deck passes on all three layouts: no marker on the
+  released block, 10 markers up to a ratio of 200.3 on the outdoor
+  revision, and 30 up to 200.6 on the four-lane derivative, all within the
+  allowed 220. The four-lane layout reached 230.8 on a mode-map address net
+  before its flow put diodes at the SRAM inputs (run record *Stricter
+  antenna check*).
 * The block's LEF carries no antenna values either, so the chip's own
   antenna check cannot see the gates behind the block's input pins. Place an
   ``sg13g2_antennanp`` beside each input pin before global routing, and run

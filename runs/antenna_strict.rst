@@ -129,3 +129,63 @@ and the outdoor change's::
 with a worst ratio of 206.8. The markers went from the fifth run's 30 to 60
 on the base; the layout differs from the first round of route repair on,
 and the cause of the rise was not traced. None is over 220.
+
+Four lanes, release 1.8
+-----------------------
+
+The four-lane GDS of the release 1.8 builds failed the script. The build
+of fee37da (the flow of 6e18566, which ends the routing with the wire
+repair; this is the same layout as the one the run record *Releases*
+gives for 6e18566) read, two threads, 918 s::
+
+    FAIL Ant.b_Metal4 at 680.375, 816.69: ratio 230.8, limit 200, 220 may stand
+    FAIL Ant.b_Metal4 at 680.375, 814.665: ratio 230.8, limit 200, 220 may stand
+    ... (the same two shapes at Metal5, TopMetal1 and TopMetal2)
+    antenna: 38 markers, 30 within the allowance, 8 failing
+    antenna: 2 gate shapes failing, 6 only within the allowance
+    antenna: FAIL
+
+Both shapes lie inside the mode map's SRAM (``u_mode_map/u_sram``, R0 at
+568.16, 788.34 um), near its address pins. The marker's values give the
+layer ratios m1 0.95, m2 45.24, m3 130.31, m4 54.25 and nothing above, and
+one Via1 cut (0.0361 um2) at a ratio of 0.1797 gives a gate of 0.201 um2.
+``scripts/sram_antenna.py`` on the final database (below) gives
+``A_ADDR[1]`` (net ``u_mode_map/net49263``) 26.15 um2 of unprotected
+Metal3 and 10.88 um2 of Metal4: over 0.201 um2 these are ratios 130.1 and
+54.2, the marker's. Its Metal2 outside the macro is 1.34 um2, so the
+macro's own Metal1 and Metal2 add about 7.9 um2 at this pin. The net runs
+from the pin on Metal3 and Metal4 and meets its driver,
+``u_mode_map/place49263`` (``sg13g2_buf_4`` at 1165.44, 835.38 um), only
+through 353 um of Metal5, so the deck counts every lower layer of the
+pin's side. The router's own check passes it, because the SRAM's LEF gives
+the pin no gate area.
+
+The stage ``5_8_sram_diodes`` (27f10c4) now ends the four-lane routing.
+``scripts/sram_antenna.py`` follows the deck's rule on the database's
+wires: at each routing layer L it joins the wire's segments and vias up to
+L, and if the part joined to an SRAM input pin holds no standard cell's
+output and no antenna diode, that part's metal on L counts. It cannot see
+the metal inside the macro. Each SRAM input over ``SRAM_DIODE_AREA``
+(20 um2 at four lanes; with the 7.9 um2 inside the macro, a ratio of 139 at
+a gate of 0.201 um2) gets an ``sg13g2_antennanp`` outside the macro's halo
+at the pin; the changed nets are routed again, and the stage fails if the
+script still finds a pin over the area. On the wire repair's output it
+lists 32 of 1834 SRAM inputs, the worst ``A_DIN[28]`` of the chroma row
+buffers 1 and 2 (73.37 um2, one net to both); ``check`` mode fails there
+(exit 1), which is the bad input it was seen to fail on.
+
+A copy of the fee37da build (``build/flow/lanes4ant``) ran the stage on
+27f10c4's files: 32 diodes, 20 nets routed again with no DRC violation and
+no antenna violation by the router's check, the worst pin 19.30 um2
+afterwards, and the transition repair and timing after it the same as
+without the stage (+0.137 ns setup and +0.032 ns hold at the stage's
+check). The script on its GDS, four threads::
+
+    STAND Ant.b_TopMetal2 at 681.965, 1157.325: ratio 200.3, limit 200, 220 may stand
+    antenna: 30 markers, 30 within the allowance, 0 failing
+    antenna: 0 gate shapes failing, 6 only within the allowance
+    antenna: PASS
+
+The 30 standing markers are the 30 of the run before the stage. The result
+of the release build, in which ``make signoff`` ran the stage, is in the
+run record *Releases*, section *Release 1.8*.

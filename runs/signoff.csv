@@ -43,17 +43,17 @@ riverain_ilu_lanes4,bench_luma_lanes,4
 riverain_ilu_lanes4,bench_luma_per_kcycle,3983
 riverain_ilu_lanes4,bench_luma_per_lane_kcycle,995
 riverain_ilu_lanes4,bench_status_settle_cycles,3
-riverain_ilu_lanes4,cell_area_um2,1.35461e+06
+riverain_ilu_lanes4,cell_area_um2,1.35479e+06
 riverain_ilu_lanes4,core_area_um2,3.53675e+06
 riverain_ilu_lanes4,die_area_um2,3.62046e+06
 riverain_ilu_lanes4,excepted_endpoints,4
 riverain_ilu_lanes4,exceptions,7
-riverain_ilu_lanes4,hold_slack_ns,0.031745
+riverain_ilu_lanes4,hold_slack_ns,0.031767
 riverain_ilu_lanes4,luma_per_lane_kcycle,995.75
 riverain_ilu_lanes4,max_delays_ns,7.142
 riverain_ilu_lanes4,period_ns,7.142
-riverain_ilu_lanes4,power_mw,151.769
-riverain_ilu_lanes4,setup_slack_ns,0.136782
+riverain_ilu_lanes4,power_mw,151.77
+riverain_ilu_lanes4,setup_slack_ns,0.136781
 riverain_ilu_lanes4,synth_cells,86676
 riverain_ilu_lanes4,timed_endpoints,31421
-riverain_ilu_lanes4,wire_length_um,5.83849e+06
+riverain_ilu_lanes4,wire_length_um,5.83873e+06

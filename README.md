@@ -11,7 +11,7 @@ SG13G2 at 140 MHz, with eight 256x48 row buffers and one 256x16 mode map. The
 block is built with two luma lanes, the count that the first synthesis chose,
 and as a four-lane derivative, `riverain_ilu_lanes4`.
 
-![Routed block of release 1.8 (RTL of cebef18, flow of 6e18566): row
+![Routed block of release 1.8 (RTL of cebef18, flow of 27f10c4): row
 buffers at the north-west, generator (orange), window (dark blue), luma
 lanes (teal), chroma lanes (green), output (yellow), control (light blue);
 the keep-out is hatched](runs/routed.png)
@@ -21,22 +21,21 @@ field's heights above level 3, as the H.264 SVC annex does (section
 *Resampling against the annex*, RTL of cebef18), and lays out every level
 in the outline that the 52% rule gives within the locked die goals:
 2092.32 x 1394.82 um at two lanes (52.05%) and 2330.40 x 1553.58 um at four
-(51.96%). Its release build (flow of 6e18566) passed sign-off (SIGNOFF PASS) and every own check on the released block and on its outdoor revision with the hold and transition change of `eco/`, and `signoff run ... --release` passed on both. The four-lane derivative passed sign-off (SIGNOFF PASS) once a wire repair stage mended its one setup miss, and meets the clock skew (0.097 ns at slow) and bin (69.7%) targets, but it is **not signed off**: the kit's stricter antenna deck finds two gate shapes at ratio 230.8, over the 220 that may stand.
+(51.96%). Its release build, `make signoff` on 27f10c4 in one checkout, passed sign-off (SIGNOFF PASS) and every own check on all three levels: the released block, its outdoor revision with the hold and transition change of `eco/`, and the four-lane derivative, whose routing now ends with a wire repair stage, which mends its one setup miss, and antenna diodes at the SRAM inputs, which mend the stricter antenna deck's one failing net.
 No row is open in sign-off's pending list. The annex's construction of
 intra samples in non-intra macroblocks is not built, because it needs more
 row buffers than the requirements give.
 
 ## Targets
 
-Figures come from the release build of release 1.8 in one clone in
-`/var/cache` (run record *Releases*, section *Release 1.8*, which says
-which commit built which stage): `make signoff` on 530e72b, which built
-the released block, its outdoor revision and the four-lane derivative side
-by side and ran sign-off with `--record` and the project's own checks;
-then, at four lanes, `make signoff-level` on 6e18566, which took the
-stages up to `5_8_setup_repair` from that build and added the wire repair
-stage; and `make views`. `runs/signoff.csv` holds sign-off's figures. The
-figures of earlier releases are in the run record *Releases*.
+Figures come from the release build of release 1.8 (run record
+*Releases*, section *Release 1.8*): `make signoff` on 27f10c4 in one
+checkout, with its build folder under `/var/cache`, which built the
+released block, its outdoor revision and the four-lane derivative side by
+side and ran sign-off with `--record` and the project's own checks; then
+`make views` and `make report STAGE=6_final` on the same databases.
+`runs/signoff.csv` holds sign-off's figures. The figures of earlier
+releases are in the run record *Releases*.
 
 | target | limit | base (indoor) | outdoor | four lanes |
 |---|---|---|---|---|
@@ -53,16 +52,16 @@ figures of earlier releases are in the run record *Releases*.
 | clock-pin slew at typical | 150 ps | 117.68 ps | 118.66 ps | 106.55 ps |
 | fanout, antennas | 8, clocks too; the kit's rules | no pin over, no net over | no pin over, no net over | no pin over, no net over |
 | DRC, LVS, equivalence | the kit's decks, no waiver | clean (the SRAMs are black boxes to the deck) | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 may stand | no marker | 10 markers, worst ratio 200.3, all within 220 | **fails**: 38 markers, 30 within 220, 8 on two gate shapes at (680.4, 814.7 and 816.7) um at ratio 230.8 |
+| stricter antenna deck | ratio 200, up to 220 may stand | no marker | 10 markers, worst ratio 200.3, all within 220 | 30 markers, worst ratio 200.6, all within 220 (after 32 diodes at SRAM inputs; 38 markers and 8 failing at ratio 230.8 without them) |
 | hold buffers | under 8% of cell area | 0.12% (69 cells) | 0.21% (122 cells) | 0.06% (48 cells) |
 | skew between `clk` and `clk_ctrl` at transfer registers | 150 ps | 110 ps slow, 68 ps fast | 107 ps slow, 68 ps fast | 97 ps slow, 79 ps fast |
-| stale parasitics of the repair rounds | every warned net within its margin | 10 warned nets, none below its margin (check of 10d1a0e) | not run | passes (check of 10d1a0e) |
-| static IR drop | 2% a rail | 0.16% (1.94 mV) | 0.16% (1.94 mV) | 0.14% (1.72 mV) |
+| stale parasitics of the repair rounds | every warned net within its margin | 10 warned nets, none below its margin | not run | 15 warned nets, none below its margin |
+| static IR drop | 2% a rail | 0.16% (1.94 mV) | 0.16% (1.94 mV) | 0.14% (1.71 mV) |
 | read-to-output latency | at most 10 cycles | 9 cycles, with and without input starvation | 9 cycles | 8 cycles |
-| read-address loop, row-buffer read (exit criterion 1) | positive slack at slow | +3.343 ns, +1.463 ns | | +3.882 ns, +1.454 ns |
+| read-address loop, row-buffer read (exit criterion 1) | positive slack at slow | +3.343 ns, +1.463 ns | | +3.881 ns, +1.459 ns |
 | throughput | 975 luma samples a lane per 1000 cycles | 997 (1995 a kilocycle, 2 lanes) | as the base | 995 (3983 a kilocycle, 4 lanes) |
-| cells | 64,000, synthesis at most 1.5 times that | 51,034 logic cells (56,390 with buffers and ties), 69,514 placed | as the base, 69,664 placed | 76,071 logic cells (86,676 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 102,483 placed |
-| cell area | | 945,257 um2 of standard cells after routing | 947,507 um2 | 1,354,611 um2 |
+| cells | 64,000, synthesis at most 1.5 times that | 51,034 logic cells (56,390 with buffers and ties), 69,514 placed | as the base, 69,664 placed | 76,071 logic cells (86,676 with buffers and ties), over the 64,000 but within 1.5 times, so sign-off's `size` passes; 102,516 placed |
+| cell area | | 945,257 um2 of standard cells after routing | 947,507 um2 | 1,354,791 um2 |
 | die | at most 2,960,000 um2 (3,680,000 um2 at four lanes) | 2,918,410 um2 (2092.32 x 1394.82 um) | as the base | 3,620,463 um2 (2330.40 x 1553.58 um) |
 | starting utilization | 52% of the core less the keep-out | 52.05% | as the base | 51.96% |
 | placement density | under 70% in every 37.8 um bin | 67.1% worst bin | as the base | 69.7% worst bin |
@@ -169,19 +168,19 @@ section *Placement*).
 
 ## Release
 
-Release 1.8 is the RTL of cebef18 built with the flow of 6e18566
-(run record *Releases*, section *Release 1.8*). One clone of 530e72b ran
-`make signoff`, which built every level from synthesis. The released block
-and its outdoor revision passed sign-off there. The four-lane level missed
-setup by 0.344 ns on one long net, and 6e18566 adds the wire repair
-stage (`flow/wire_repair.tcl`) that only the four-lane level runs; the
-clone was brought to 6e18566, whose files for every stage of the
-released block and its outdoor change are those of 530e72b, and
-`make signoff-level LEVEL=riverain_ilu_lanes4` ran again from
-`5_8_wire_repair`. 8ab822d and 10d1a0e correct the project's
-stale-parasitics check, which had failed on both levels of the 530e72b
-build (section *Known weaknesses* and the run record); `make stale-spef`
-ran again on the released block with 10d1a0e, and the four-lane run used it. `signoff run ... --release` then passed on the released block (30 passed) and its outdoor revision (31 passed), on the same databases. At four lanes it was not run, since the stricter antenna deck fails.
+Release 1.8 is the RTL of cebef18 built with the flow of 27f10c4
+(run record *Releases*, section *Release 1.8*). One checkout of 27f10c4
+ran `make signoff`, which built every level, and all three passed sign-off
+and every own check. Its first build, on 530e72b, had missed setup at four
+lanes by 0.344 ns on one long net; 6e18566 adds the wire repair stage
+(`flow/wire_repair.tcl`), and 8ab822d and 10d1a0e correct the project's
+stale-parasitics check, which had failed on both levels of that build. The
+four-lane layout of 6e18566 then passed sign-off but failed the stricter
+antenna deck on the mode map's address net `A_ADDR[1]`, and 27f10c4 adds
+the stage `5_8_sram_diodes` (`flow/sram_diodes.tcl`,
+`scripts/sram_antenna.py`), which only the four-lane level runs. The
+released block's stages took the same files in all three commits, and its
+figures and `runs/signoff.csv` rows are the same as in the 530e72b build.
 No ECO script or patch in the tree serves only an earlier layout: `eco/` is
 the outdoor change of release 1.8, and its transition stage also ends the
 base flow. Release 1.7 stays buildable from 37d843a (RTL of 32179e9),
@@ -192,9 +191,11 @@ repository holds no release tags, so the table names commits.
 
 | release | commit | level | revision | state | run |
 |---|---|---|---|---|---|
-| 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), every own check passes, views pass, 108.70 mW | fresh clone, `make signoff`; `make stale-spef` with 10d1a0e; `make views-base` |
-| 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed, `lock` passed), every own check passes, views pass, 108.75 mW | the same clone and command; `make views-outdoor` |
-| 1.8 | 6e18566 (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **not signed off**: SIGNOFF PASS (29 passed, `lock` passed) and every other own check passes (clock skew 0.097 ns at slow, worst bin 69.7%, 151.77 mW), views pass, but the stricter antenna deck fails: two gate shapes at ratio 230.8 against the 220 that may stand | the same clone, stages to `5_8_setup_repair` from `make signoff` on 530e72b; `make signoff-level` on 6e18566; `make views-lanes4` |
+| 1.8 | 27f10c4 (RTL of cebef18) | `riverain_ilu` | base, indoor part | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), every own check passes, views pass, 108.70 mW | checkout of 27f10c4, `make signoff`; `make views-base` |
+| 1.8 | 27f10c4 (RTL of cebef18) | `riverain_ilu_eco` | outdoor part | **signed off**: SIGNOFF PASS (30 passed, `lock` passed), every own check passes, views pass, 108.75 mW | the same checkout and command; `make views-outdoor` |
+| 1.8 | 27f10c4 (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, no outdoor revision | **signed off**: SIGNOFF PASS (29 passed, `lock` passed), every own check passes (clock skew 0.097 ns at slow, worst bin 69.7%, stricter antenna deck 30 markers within 220), views pass, 151.77 mW | the same checkout and command; `make views-lanes4` |
+| 1.8 | 6e18566 (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, second build | **not signed off**: SIGNOFF PASS (29 passed) and every other own check passes, but the stricter antenna deck fails: two gate shapes at ratio 230.8 against the 220 that may stand | clone, stages to `5_8_setup_repair` from `make signoff` on 530e72b; `make signoff-level` on 6e18566 |
+| 1.8 | 530e72b (RTL of cebef18; stale check of 10d1a0e) | `riverain_ilu`, `riverain_ilu_eco` | base and outdoor, first build | passed sign-off (29 and 30 passed) and every own check, with the stale check of 10d1a0e; `--release` passed (30 and 31 passed); the same figures as the 27f10c4 build | fresh clone, `make signoff`; `make stale-spef` with 10d1a0e |
 | 1.8 | 530e72b (RTL of cebef18) | `riverain_ilu_lanes4` | four-lane derivative, first build | **not signed off**: SIGNOFF FAIL, 28 passed, `slack` failed (-0.344 ns at slow, 7 endpoints in lane 1) | fresh clone, `make signoff` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu` | base, indoor part | **signed off, one limit open**: SIGNOFF PASS (28 passed), every own check passes, views pass, 109.86 mW; starting utilization 52.67% against 52% (`lanes2_utilization`) | clone, stages to `5_7_setup_repair` taken from the 32179e9 build; `make signoff-level`, `make views-base` |
 | 1.7 | 37d843a (RTL of 32179e9) | `riverain_ilu_eco` | outdoor part | **signed off, one limit open**: SIGNOFF PASS (29 passed), every own check passes, views pass, 109.97 mW (0.03 mW under the limit); starting utilization as the base (`lanes2_eco_utilization`) | the same clone; `make signoff-level`, whose outdoor change failed with e26c532, then `make signoff-eco` with 37d843a; `make views-outdoor` |
@@ -225,7 +226,7 @@ and corner), read back by `scripts/check_views.tcl` and timed by
 `doc/integration.rst` tells the chip team which set belongs to which part.
 Each SDC folds into its port budgets the clock arrival of the register
 that the block's constraints count from, and states it beside the mean
-arrival. For release 1.8: the base and outdoor sets were built in the release clone, read back without a failure (232 signal ports each) and passed all nine timing sessions within 5 ps of sign-off; so did the four-lane set.
+arrival. For release 1.8: each of the three sets was built from the 27f10c4 build's databases, read back without a failure (232 signal ports each) and passed all nine timing sessions within 5 ps of sign-off.
 
 ## State of the work
 
@@ -237,7 +238,8 @@ the self-checking testbench (12 runs, every output word checked), the
 constraints for `func` and `shift`, the flow from synthesis through scan
 stitching, the project's own clock trees, routing, three rounds of repair
 on extracted wires, a last setup repair by resizing (twice at four lanes,
-then the wire repair), a transition repair on the routed database, and the
+then the wire repair and antenna diodes at the SRAM inputs), a transition
+repair on the routed database, and the
 GDS, the outdoor change in `eco/` with its last stage on extracted wires,
 the hand-off views of every level with their read-back and timing checks,
 and the project's own checks. What each release added is in the run record
@@ -245,15 +247,27 @@ and the project's own checks. What each release added is in the run record
 
 Open:
 
-- The four-lane derivative fails the kit's stricter antenna deck on two gate shapes at (680.4, 814.7) and (680.4, 816.7) um, ratio 230.8 against the 220 that may stand (run record *Releases*, section *Release 1.8*). The net was not traced, and no antenna repair was run on it, so the level is not signed off; release 1.7 (RTL of 32179e9) is the last signed-off four-lane layout, and it carries the field pictures' point rows of the RTL of 32179e9 and two placement bins at 74.6% against 70%.
 - The annex's construction of intra samples in non-intra macroblocks needs
   about 13 row buffers where the requirements fix eight (design review,
   rows 75, 76 and 81).
 - Mutants 20 and 25 survive at both lane counts (below).
-- `signoff run ... --release` was not run at four lanes, since its stricter antenna deck fails; it passed on the released block and its outdoor revision.
+- `signoff run ... --release` was not run on the databases of the 27f10c4 build; it passed on the released block and its outdoor revision of the 530e72b build, whose figures are the same.
 
 Known weaknesses:
 
+- `scripts/sram_antenna.py`, which chooses the SRAM inputs that get a
+  diode at four lanes, sees only the wires outside the macros and takes
+  every input against one area limit. At the one pin that the deck has
+  measured (`A_ADDR[1]` of the mode map, a gate of 0.201 um2) the macro
+  adds 7.9 um2, so the limit of 20 um2 is a ratio of 139 there; other pins'
+  gates and inner metal were not measured. The stricter deck on the GDS
+  stays the check. The released block and its outdoor revision have no
+  such diodes; their deck runs pass without them (no marker, and 10
+  markers up to 200.3).
+- `flow/sram_diodes.tcl` repeats the opening of `flow/wire_repair.tcl` and
+  `flow/setup_repair.tcl` (the `duplicates` tool lists both), because
+  moving it into `flow/reroute.tcl` would change an input of the released
+  block's stages and build them again.
 - The block has no slice input, so `CONSTRAINED_INTRA` treats the base
   picture as one slice.
 - One transcription of the annex adds the bottom field flag to the row
@@ -307,7 +321,8 @@ Known weaknesses:
 - The SRAMs' abstracts carry no antenna values, so sign-off's antenna check
   cannot see nets into the macros' pins. The kit's stricter antenna deck
   (`scripts/antenna_strict.sh`) is run on every level's GDS by `make
-  signoff-level` (release 1.8 in the table above).
+  signoff-level` (release 1.8 in the table above), and the four-lane flow
+  puts diodes at the SRAM inputs that carry the most unprotected metal.
   The rise from 30 to 60 markers at release 1.1 was not traced.
 - The DRC run treats the SRAMs as black boxes, so the 20 um seam between rows
   2 and 3 was not checked with the macros' full layout in place.
@@ -382,11 +397,13 @@ Known weaknesses:
   globally (`-congestion_iterations 100`), since the incremental reroute
   stopped on `GRT-0232` on cebef18; that reroute can move wires that the
   repair had timed.
-- Release 1.8 was built from scratch in one clone by `make signoff`, but
-  the four-lane level then ran again from `5_8_wire_repair` on
-  6e18566, and the released block's stale-parasitics check ran again
-  with 10d1a0e (section *Release*); no single command built all three
-  levels at one commit.
+- The release build of 27f10c4 ran in a checkout whose build folder held
+  the stages of an earlier `make signoff` of fee37da on the same machine
+  (the same stage inputs at both levels but the four-lane diode stage), so
+  that command built every stage from synthesis and 27f10c4's `make
+  signoff` built the four-lane level from `5_8_sram_diodes` and ran
+  every sign-off and own check again. A fresh clone that builds all three
+  levels from nothing at 27f10c4 was not run.
 - The outdoor change's rounds still time the nets that they change on
   placement estimates. Timing them on global routes stopped on saved routes
   that miss moved pins (`RSZ-0074`), so the last stage mends what the
